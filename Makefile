@@ -1,0 +1,39 @@
+# Neiva-DET build and sign-off
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+JOBS ?= 8
+
+export TMPDIR := /tmp
+
+.PHONY: all cases cases-check bench ci signoff signoff-lane signoff-top early clean
+
+all: signoff
+
+# TEST CASES
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+cases-check:
+	rm -rf build/cases-check
+	$(PYTHON) model/gen_cases.py --out build/cases-check
+	diff -r -q tests/cases build/cases-check
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run signoff/det_lane.toml --only lock,design,bench --out build/signoff/bench-lane
+	$(SIGNOFF) run signoff/det_top.toml --only lock,design,bench --out build/signoff/bench-top
+
+include flow/flow.mk
+
+# SIGN-OFF
+signoff: signoff-lane signoff-top
+
+signoff-lane: lane-final
+	$(SIGNOFF) run signoff/det_lane.toml -j $(JOBS)
+
+signoff-top: signoff-lane top-final
+	$(SIGNOFF) run signoff/det_top.toml -j $(JOBS)
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,37 @@
+include = "signoff/det_lane.limits.toml"
+design = "designs/det_lane.json"
+
+[files]
+synth = "build/det_lane/results/asap7/det_lane/base/1_2_yosys.v"
+odb = "build/det_lane/results/asap7/det_lane/base/6_final.odb"
+gds = "build/det_lane/results/asap7/det_lane/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/det_lane_func.sdc"]
+
+# A lane keeps its functional constraints with the south row off: a north lane runs and a south lane is unpowered
+[[mode]]
+name = "south_off"
+sdc = ["constraints/det_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/det_lane_shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after floorplan, so the RTL ties the chain outputs low"

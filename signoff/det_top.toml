@@ -1,0 +1,44 @@
+include = "signoff/det_top.limits.toml"
+design = "designs/det_top.json"
+patience = 4
+
+[files]
+synth = "build/det_top/results/asap7/det_top/base/1_2_yosys.v"
+odb = "build/det_top/results/asap7/det_top/base/6_final.odb"
+gds = "build/det_top/results/asap7/det_top/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/det_top_func.sdc"]
+
+[[mode]]
+name = "south_off"
+sdc = ["constraints/det_top_south_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/det_top_shift.sdc"]
+
+# LANE PARTITION
+[[macro]]
+name = "det_lane"
+lef = "build/det_lane/abstract/det_lane.lef"
+gds = "build/det_lane/results/asap7/det_lane/base/6_final.gds"
+lib = { slow = "build/det_lane/abstract/det_lane_slow.lib", fast = "build/det_lane/abstract/det_lane_fast.lib", typical = "build/det_lane/abstract/det_lane_typical.lib" }
+
+# MEMORIES
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after floorplan, so the RTL ties the top's chain outputs low"
