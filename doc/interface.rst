@@ -37,7 +37,8 @@ configuration is then active and the latched lane count is four. Only ``rst_n``
 resets the power-controller interface. Each pin is passed through a two-flop
 synchronizer into each domain, so a reset takes effect within three cycles of
 the clock of the side concerned, and ends within three cycles after the pin
-rises.
+rises. A reset pin must stay low for at least three cycles of ``clk_fe``, with
+both clocks running.
 
 Port ready signals are low while either side of the FIFO behind the port is in
 reset. Words accepted on a front-end port between a reset pin falling and that
@@ -339,10 +340,20 @@ Lanes 4 to 7 are on VDD_SW. Their outputs reach the top through clamps that
      - lowers ``pwr_south_iso`` and ``pwr_south_req``
      - lowers ``pwr_south_idle`` in the cycle after iso falls
 
+The clamps follow ``pwr_south_iso`` through a flop, so VDD_SW may be switched
+off no earlier than two ``clk`` cycles after iso rises.
+
 ``pwr_south_idle`` stays high from its rise until ``pwr_south_iso`` falls. If
-``pwr_south_req`` falls before ``pwr_south_iso`` rises, ``pwr_south_idle``
-falls in the next cycle and N = 8 passes are opened again. Passes with N = 4
-run throughout the sequence.
+``pwr_south_req`` is still high when iso falls, ``pwr_south_idle`` rises again
+as soon as the conditions of step 2 hold. If ``pwr_south_req`` falls before
+``pwr_south_iso`` rises, ``pwr_south_idle`` falls in the next cycle and N = 8
+passes are opened again. Passes with N = 4 run throughout the sequence.
+
+A broken sequence is not recovered by the detector. If ``pwr_south_iso`` rises
+while ``pwr_south_idle`` is low, an open N = 8 pass stalls and its remaining
+LLRs are lost. If ``pwr_south_rst_n`` falls while iso is low, an open N = 8
+pass gives undefined LLRs. In both cases a reset pin returns the detector to
+the slot boundary.
 
 Lane ports
 ----------
@@ -428,18 +439,24 @@ A lane (``det_lane``) has one clock, ``clk``, and a synchronous reset
      - round
      - ``[4:0]`` tones of unit A, ``[9:5]`` tones of unit B (0 to 16 each)
 
-The top sends the pass, scales and noise beats, in that order, to every active
-lane when a pass opens, and one round beat for each round in which the lane
-has a unit, before any channel beat of that round. A round beat with both
-counts zero is never sent. A channel word becomes eight beats of type 1 or 2,
+Opcodes 4 to 15 are reserved, and a lane discards them. The top sends the
+pass, scales and noise beats, in that order, to every active lane when a pass
+opens. A lane takes these three beats only when it holds no work, so they wait
+on the link until then. The top sends one round beat for each round in which
+the lane has a unit, before any channel beat of that round. A round beat with
+both counts zero is never sent, and unit A of a round is never empty when
+unit B has tones. Beats of different words may interleave, but the beats of one
+word arrive in order. A sample beat of a tone is sent only after both channel
+words of that tone. A channel word becomes eight beats of type 1 or 2,
 beat *k* carrying element *k* as ``{Q, I}``; a lane receives its channel words
 in tone order, unit A then unit B. A sample word becomes four beats of type 3,
 beat *a* carrying antenna *a*.
 
 A lane stores two rounds of channel words, one bank each. It holds
 ``wk_ready`` low on a channel beat whose bank still serves a round that has
-not finished, and the top sends the channel of round *r* + 2 to a lane only
-after that lane has taken its last sample beat of round *r*.
+not finished, and the top sends the round beat and the channel of round
+*r* + 2 to a lane only after that lane has taken its last sample beat of
+round *r*.
 
 **Soft-symbol link.** In pass two the top sends four beats for each RE of the
 lane, in the lane's RE order: group 0 layer 0, group 0 layer 1, group 1 layer

@@ -1,0 +1,244 @@
+Neiva-DET integration notes
+===========================
+
+The detector is delivered as one hard block, ``det_top``, that holds the top
+logic and eight hardened ``det_lane`` partitions with their 48 fakeram macros.
+It needs two clocks, two resets, two supplies and a ground, a power controller
+for the south row, and the front-end and decoder links of
+*Neiva-DET interface*. These notes list what the chip must provide and what it
+receives. The design itself is described in *Neiva-DET specification*.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout with the installed tools.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``det_top``
+     - ``det_lane``
+     - notes
+   * - GDS
+     - yes
+     - yes
+     - the fakeram macros are empty cells, because the kit ships only their
+       abstracts, and the chip's memory layouts replace them
+   * - LEF
+     - yes
+     - yes (lane abstract)
+     - supply pins on M9 for the top and on M6 for the lane
+   * - Liberty
+     - SS, TT, FF
+     - SS, TT, FF (lane abstract)
+     - each corner written in a session of its own, from constraints without a
+       driving cell
+   * - netlist
+     - yes
+     - yes
+     - final Verilog, lanes as instances of ``det_lane``
+   * - SPEF
+     - each corner
+     - each corner
+     - the top's lane instances are read with the lane's own SPEF
+   * - SDC
+     - ``func``, ``south_off``, ``shift``
+     - ``func``, ``shift``
+     - a lane's ``south_off`` reads its ``func`` constraints
+   * - UPF
+     - yes
+     - no
+     - IEEE 1801 (UPF 2.0), domains ``PD_TOP`` and ``PD_SOUTH``
+
+The static IR-drop results of both levels and the four-state power-cycle run on
+the final netlists are handed off with the views, as run records.
+
+The fakeram macros have only a typical Liberty view, so every timing and power
+figure that passes through them is an estimate, derated by 10% at sign-off.
+Flat timing across both levels must read both netlists and each level's SPEF,
+because the top's Liberty view of a lane leaves out its inner paths.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - provide
+   * - ``clk``
+     - 1.06 GHz (943 ps), 100 MHz in scan shift
+   * - ``clk_fe``
+     - 983.04 MHz (1,017 ps), asynchronous to ``clk``, 100 MHz in scan shift
+   * - ``rst_n``
+     - active low, asserted and released at any time
+   * - ``rst_fe_n``
+     - active low, asserted and released at any time
+
+Both clocks must run while either reset is low, because every register resets
+synchronously behind a two-flop synchronizer. A reset pin is held low for at
+least three cycles of ``clk_fe``, the slower clock, so that both domains see
+it. At power-on both resets are applied. The decoder restart handshake then runs
+once before the first slot, and the decoder must answer it.
+
+``clk`` must also run while ``pwr_south_rst_n`` is low, for at least 16 of its
+cycles.
+
+Port timing budgets
+-------------------
+
+The budgets count from the mean clock arrival at the block's port registers.
+The chip keeps the outside share, and the block keeps the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside share
+     - outside, ps
+     - inside, ps
+   * - ``fe_*``
+     - ``clk_fe``
+     - 45%
+     - 458
+     - 559
+   * - ``dec_*``
+     - ``clk``
+     - 65%
+     - 613
+     - 330
+   * - ``pwr_*``
+     - ``clk``
+     - 50%
+     - 471
+     - 471
+   * - ``scan_*``
+     - shift clocks
+     - 50%
+     - 5,000
+     - 5,000
+
+Input hold is checked with no delay outside, so an input may change right after
+the clock edge. The block is timed with every input driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF, or 10 fF on the decoder
+outputs. The decoder ports have the largest outside share because the decoder
+sits across the modem. Every top input is captured by a flop at the pin and
+every output leaves a flop, so the chip sees no combinational path through the
+block.
+
+Power controller
+----------------
+
+The chip's power controller drives ``pwr_south_req``, ``pwr_south_iso`` and
+``pwr_south_rst_n``, reads ``pwr_south_idle``, and switches VDD_SW through the
+PMIC. Its sequence for a half-width carrier is:
+
+1. Raise ``pwr_south_req``.
+2. Wait for ``pwr_south_idle``.
+3. Raise ``pwr_south_iso``.
+4. Switch VDD_SW off, at least two ``clk`` cycles after iso rose, since the
+   clamps take iso through the flop at its pin. Switch it on again before lanes
+   4 to 7 are needed.
+5. Hold ``pwr_south_rst_n`` low for at least 16 ``clk`` cycles with VDD_SW
+   stable and the clock running, then release it.
+6. Lower ``pwr_south_iso`` and ``pwr_south_req``.
+
+``pwr_south_idle`` stays high from its rise until iso falls. Slots with four
+lanes run throughout, and slots with eight lanes wait until step 6. What the
+detector does when the sequence is broken is stated in
+*Neiva-DET specification* (section Power domains and the power cycle). All
+four pins are on ``clk`` and are taken by a flop at the pin, so the controller
+must drive them synchronously to ``clk``.
+
+Supplies and bumps
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - feeds
+     - bumps
+   * - VDD
+     - the top and lanes 0 to 3, and every clamp
+     - own array, 50 um pitch, over the north row and the spine
+   * - VDD_SW
+     - lanes 4 to 7
+     - own array, 50 um pitch, over the south row only
+   * - VSS
+     - everything
+     - own array, 50 um pitch, over the whole block
+
+The arrays of the rails are offset from each other by half a pitch. Both supply
+rails run at 0.7 V nominal and 0.63 V at the slow corner, so no level shifters
+are needed. M8 and M9 carry the rails inside the block, and the chip's bumps
+land on the M9 straps. The static drop inside the block is budgeted at 2.4% of
+the supply at the full-carrier pass-two power (0.5% in a lane, 1.9% in the
+top), with the bumps as pad-sized sources. The drop between the bumps and the
+PMIC is the chip's.
+
+Clamps
+------
+
+Every output of lanes 4 to 7 passes through its own ``det_clamp`` in the spine,
+on VDD, before it reaches any top logic. The clamps are in the RTL and the
+netlist, so the chip's flow must not insert isolation cells of its own for
+``PD_SOUTH``. ``pwr_south_iso`` enables all of them, through the flop at its
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane output
+     - clamped to
+     - clamps per lane
+   * - ``idle``
+     - 1
+     - 1
+   * - ``wk_ready``, ``sf_ready``, ``llr_valid``, ``llr_last``
+     - 0
+     - 4
+   * - ``llr_data[63:0]``
+     - 0
+     - 64
+   * - ``scan_out[3:0]``
+     - 0
+     - 4
+
+That is 73 clamps for each south lane and 292 in all. Inputs of lanes 4 to 7 are
+not isolated, because they are driven from VDD into gate inputs only.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - connect
+   * - ``scan_en``
+     - high for shift, low for capture and in functional use
+   * - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - top chains on ``clk``
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - top chain on ``clk_fe``
+   * - ``scan_in[4+4l +: 4]``, ``scan_out[4+4l +: 4]``
+     - the four chains of lane *l*, on ``clk``
+
+All 36 chains shift at 100 MHz, with ``clk`` and ``clk_fe`` as the shift clocks,
+and with VDD_SW on and ``pwr_south_iso`` low. Scan inputs enter on the west
+edge and outputs leave on the east edge. No chain crosses a clock or power
+domain, and none needs a lockup latch. The chains invert at every ``SDFHx1``,
+which has only an inverted output, so the pattern generator must read the chain
+netlist rather than assume the data passes through unchanged. While the south
+row is off, ``scan_out[35:20]`` read 0.
+
+In functional use ``scan_en`` must be tied low and ``scan_in`` may be tied to
+either level.
+
+Not signed off yet
+------------------
+
+This section lists what is still open at hand-off.
