@@ -1,0 +1,22 @@
+// Behavioural model of the fakeram_256x64 macro.
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // A write also reads the old word, as the macro does. rd_out holds while ce_in is low.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
