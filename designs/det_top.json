@@ -6,10 +6,12 @@
     "rtl/common/det_clamp.sv",
     "rtl/lane/det_beat_queue.sv",
     "rtl/lane/det_channel_store.sv",
+    "rtl/lane/det_complex_multiply.sv",
     "rtl/lane/det_demap_llr.sv",
     "rtl/lane/det_demapper.sv",
     "rtl/lane/det_ingress.sv",
     "rtl/lane/det_lane.sv",
+    "rtl/lane/det_leading_zeros.sv",
     "rtl/lane/det_llr_reorder.sv",
     "rtl/lane/det_mac_cell.sv",
     "rtl/lane/det_re_feeder.sv",

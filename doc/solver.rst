@@ -1,0 +1,344 @@
+Lane solver
+===========
+
+The solver (``det_solver``) turns one resource element (RE) at a time into the
+equalizer outputs of its two groups: for each layer, ``z`` and ``rho`` as
+defined in the internal contracts, group 0 then group 1, in RE order. It holds
+``MAC_CELLS`` complex MAC cells, one shared pivot reciprocal, a sequencer and a
+program table. The bit-exact reference is ``model/solver.py``. The program
+table ``rtl/lane/det_schedule.sv`` and the seed table
+``rtl/lane/det_recip_seed.sv`` are generated from the same model by
+``model/schedule.py``, so the RTL executes exactly the operation lists of the
+model.
+
+Organization
+------------
+
+Every MAC cell runs the same program on its own group-RE, one cycle behind the
+cell before it. A batch therefore covers ``MAC_CELLS`` group-REs: cells 0 and 1
+take both groups of one RE, cells 2 and 3 those of the next, and with five
+cells, cell 4 takes group 0 of a third RE in one batch and its group 1 in the
+next. The one-cycle stagger lets the cells share one reciprocal unit, since the
+schedule spaces reciprocal requests by at least ``MAC_CELLS`` steps.
+
+Each cell has its own register file of 36 complex values and six reciprocal
+registers. A program step issues at most one MAC operation and one load per
+cell. Loads move a word of the RE's slot into the register file. A group 1
+cell swaps the halves of each channel pair while loading, and takes the other
+group's soft beats, so that both groups run one program.
+
+.. list-table:: Programs at four cells
+   :header-rows: 1
+
+   * - program
+     - runs for
+     - MAC operations
+     - loads
+     - steps
+     - initiation interval
+   * - pass two
+     - every batch of pass two
+     - 116
+     - 28
+     - 146
+     - 125
+   * - tone
+     - the first RE of each tone in pass one
+     - 104
+     - 16
+     - 132
+     -
+   * - apply
+     - up to four REs of one tone in pass one, two per cell pair
+     - 16
+     - 8
+     - 36
+     - 23
+
+A run takes its program's steps plus ``MAC_CELLS + 2`` cycles for the stagger
+and the result capture. Pass two and apply runs of one program can follow each
+other at the initiation interval: the generator schedules them modulo that
+interval (one MAC issue and one load per residue, reciprocal requests at least
+``MAC_CELLS`` residues apart, register lifetimes disjoint modulo the interval),
+and a second table holds the tail steps of the previous run, which are OR-ed
+into the first steps of the next. The sequencer starts a following run only at
+that one step, and only while the result buffer is empty, so the previous
+run's capture never waits. A tone run, or a batch that is not ready in time,
+starts after the previous run has finished.
+
+The sequencer starts a batch when it is full, or when it holds at least one RE
+and no further RE that could join it is offered. A slot is refilled as soon as
+its last cell has loaded from it. In pass one a batch never mixes tones, and
+the tone program of a tone runs after the last batch of the previous tone. A
+change of ``pass_two`` or ``n0`` is taken as a new pass, and its first RE
+waits until the solver is empty.
+
+Number format
+-------------
+
+Every value is a complex float with a 22-bit signed mantissa per component and
+one 8-bit signed exponent: value = (mi + j mq) 2^e. Real values keep mq = 0.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - value
+     - format
+   * - register file entry
+     - mi, mq 22 bits signed, e 8 bits signed; zero is (0, 0, -128)
+   * - reciprocal register
+     - 22-bit positive mantissa, 8-bit exponent
+   * - port codes on loading
+     - channel and sample code / 4096, soft symbol code / 1024, variance code / 128,
+       ``n0`` code / 16384, each normalized on loading
+   * - sum inside the MAC
+     - 46 bits per component, one exponent
+   * - ``eq_*`` outputs
+     - z 18 bits signed, rho 18 bits unsigned, one 8-bit exponent per layer
+
+Inputs are normalized on loading (the larger component has its two top bits
+different), because the MAC aligns its operands by exponent alone.
+
+MAC operation
+-------------
+
+An operation computes ``c + a b`` or ``c - a b``, with ``b`` optionally
+conjugated, and optionally keeps only the real part. It takes seven stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - operand read
+     - three operands through one-hot multiplexers from the register file, the
+       reciprocal registers and the constants zero, one and ``n0``; the
+       selects were decoded in the previous cycle
+   * - product slices
+     - each b component cut into two unsigned 7-bit slices and a signed 8-bit
+       top slice; twelve 22 x 8 products, at most four partial-product rows
+       each. A negated term takes the inverted operand, and the operand once
+       more in the sum (-x = ~x + 1). The exponent sum and the alignment shift
+       are worked out alongside
+   * - product sum
+     - seven terms a component through four levels of carry-save adders and one
+       carry-propagate adder
+   * - align
+     - ``c`` is placed 22 bits up in a 46-bit frame; the operand with the
+       smaller exponent is shifted right by the exponent difference (saturated
+       at 63, arithmetic, truncating)
+   * - add
+     - add or subtract; the real sum and its exponent also go to the reciprocal
+   * - count
+     - redundant sign bits of both components, by ``det_leading_zeros``
+   * - normalize
+     - both components shifted left by the smaller count, the top 22 bits kept
+       (truncation toward minus infinity), written to the register file
+
+An exponent below -128 flushes the value to zero, one above 127 saturates (no
+input in range reaches either). A result is readable seven steps after its
+operation issues.
+
+Reciprocal
+----------
+
+The reciprocal takes the unnormalized real sum of a MAC operation from the add
+stage and takes six stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - count
+     - leading zeros; exponent of the normalized value and its comparison with
+       the floor's exponent
+   * - normalize and seed
+     - shift to a 22-bit mantissa in [1, 2); 12-bit seed from the nine bits
+       below the leading one (512 entries, the reciprocal of each interval's
+       middle); the floor's mantissa, exponent and seed replace the value's
+       when it is below the floor or not positive
+   * - first Newton slices
+     - ``d x0`` as three slice products
+   * - first Newton sum
+     - their sum; ``2 - d x0`` is taken as the one's complement, so no adder
+       follows
+   * - second Newton slices
+     - ``x0 (2 - d x0)`` as three slice products
+   * - second Newton sum
+     - their sum, kept to 22 bits and saturated below 1, written to the
+       reciprocal register of the requesting cell
+
+The floor is ``max(n0, 1) / 16384``: a pivot of R is never below N0, so the
+floor only catches rounding at very high interference-to-noise ratios and an
+``n0`` of zero. ``n0`` holds still through a pass, so the floor and its seed
+are registered once and stay out of the loop.
+
+Pivot loop
+----------
+
+A pivot operation ``d_k = R_kk - r_(k-1) Q_kk`` issues, and the next
+operation on ``r_k`` can issue 11 cycles later: operand read, product slices,
+product sum, align, add, then the six reciprocal stages. Trailing updates are
+written as ``R_ij - r_k (R_ik conj R_jk)``, with the product in parentheses
+formed before ``r_k`` is known, so every update costs one operation after its
+reciprocal. In the pass-two program the pivots issue at steps 29, 45, 57 and
+72. Each waits for its ``Q`` product (update, then square, 14 steps), not for
+the reciprocal.
+
+This is longer than the 7 cycles that the plan allows. The rule came from four
+dependent pivots sharing a 36-cycle slot. Here every cell keeps its group-RE
+for a whole program of 146 steps, and the program's critical path (106 steps,
+of which the four pivots take 43) stays below its 125-step initiation
+interval, which is set by the 116 operations. The loop therefore does not set
+the throughput. We lengthened it because the 22 x 22 complex product and the
+reciprocal's normalization did not close at 943 ps in fewer stages.
+
+Operation count
+---------------
+
+Operations are counted per group-RE. Pass one counts the per-RE filter plus
+the tone program divided by the symbols per tone ``S``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - pass two
+     - pass one, per tone
+     - pass one, per RE
+   * - ``y - H_o s_o``
+     - 8
+     -
+     -
+   * - ``H_o V_o``
+     - 8
+     -
+     -
+   * - covariance R (ten entries, two terms)
+     - 20
+     - 20
+     -
+   * - LDL^H: products ``R_ik conj R_jk``, updates, multipliers
+     - 26
+     - 26
+     -
+   * - forward substitution of the right-hand columns
+     - 18
+     - 12
+     -
+   * - ``D^-1 F``
+     - 8
+     - 8
+     -
+   * - ``A - I`` and the two reciprocal inputs
+     - 14
+     - 14
+     -
+   * - ``b = F^H D^-1 y'``
+     - 8
+     -
+     -
+   * - back substitution for the filter
+     -
+     - 12
+     -
+   * - ``q``, ``rho``
+     - 4
+     - 4
+     -
+   * - ``z`` (pass two) or the 2 x 4 filter (pass one)
+     - 2
+     - 8
+     -
+   * - ``z = M y``
+     -
+     -
+     - 8
+   * - total
+     - 116
+     - 104
+     - 8
+
+With ``S`` = 14 the two passes take 116 + 8 + 104 / 14 = 131.4 operations per
+group-RE, within the 144 of the specification. With ``S`` = 1, pass one alone
+costs 112 operations per group-RE.
+
+Throughput
+----------
+
+Measured with the unit testbench, 448 REs, ``eq_ready`` always high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MAC_CELLS``
+     - pass two, cycles per group-RE
+     - pass one, ``S`` = 14, cycles per group-RE
+   * - 4
+     - 31.3
+     - 9.61
+   * - 5
+     - 25.0
+     - 9.71
+
+Pass two stays within 144 / ``MAC_CELLS`` (36 at four cells). Pass one misses
+the eight cycles of the decoder port, and the five that the plan assumed: the
+tone program keeps every cell for 132 steps, because all cells run one
+program, so a cell pair computes the same factorization twice, and the apply
+runs follow each other only every 23 steps. With eight lanes both passes take
+about 2,400 + 7,830 = 10,230 cycles per thousand REs, within the 11,556 of the
+throughput limit.
+
+``MAC_CELLS`` outside 3 to 5, or a count whose 144 / ``MAC_CELLS`` exceeds the
+46 cycles per group-RE that the throughput limit leaves each of eight lanes,
+stops elaboration; three cells are rejected this way.
+
+Accuracy
+--------
+
+``tests/unit/solver/accuracy.py`` compares the model with a double-precision
+MMSE on 1,000 REs: channel elements complex Gaussian with an RMS of 0.25 to 2,
+``n0`` from 1e-3 to 1, QPSK symbols sent through both channels with noise,
+soft symbols with variances of 0 to 1. The error power of ``z`` is given
+relative to its noise power ``rho``, by post-MMSE SINR:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SINR
+     - pass one, median
+     - pass one, 95th percentile
+     - pass two, median
+     - pass two, 95th percentile
+   * - 10 to 20 dB
+     - 1.7e-8
+     - 2.1e-6
+     - 3.9e-9
+     - 1.3e-7
+   * - 20 to 30 dB
+     - 4.0e-6
+     - 6.9e-4
+     - 1.1e-7
+     - 5.4e-5
+   * - 30 to 40 dB
+     - 1.1e-3
+     - 0.16
+     - 1.8e-5
+     - 6.1e-3
+
+The error grows with the interference-to-noise ratio that the LDL^H has to
+cancel, which is highest in pass one, where the other group's layers count at
+full power. We chose 22-bit mantissas because 18 bits gave a median of 0.58
+and a 95th percentile of 72 in pass one at 30 to 40 dB.
+
+Verification
+------------
+
+``tests/unit/solver/run.sh`` draws resource elements with
+``tests/unit/solver/gen_vectors.py`` (well conditioned, rank-one, aligned and
+zero channels, full-scale codes, ``n0`` codes 0 to 65,535, one to 14 symbols a
+tone, both passes, soft symbols with variance 0 to 2) and runs the testbench
+``det_solver_tb`` four times: without gaps, with gaps on ``re_valid``, with
+``eq_ready`` low 60% of the time, and with both. Every output word is compared
+with the model.

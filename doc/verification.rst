@@ -1,0 +1,317 @@
+Neiva-DET verification
+======================
+
+The detector is verified at its ports by two self-checking testbenches, one
+for ``det_top`` and one for ``det_lane``. Both compare every LLR word that
+leaves the design with a bit-accurate reference model in Python, written from
+*Neiva-DET interface* and *Neiva-DET specification* and not from the RTL. The
+benches run in Verilator (``--binary --timing``), read their expected results
+with ``$readmemh`` from ``tests/cases/`` and end with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+Reference model
+---------------
+
+The model is built in layers, each with integer codes in and out.
+
+- ``model/solver.py``, ``model/demapper.py`` and ``model/soft_symbols.py``
+  model one lane's arithmetic for one RE: the whitened MMSE solve of both
+  groups, the max-log LLR word, and the soft symbols made from an a-priori
+  word. They define the fixed-point rules (*Neiva-DET solver*).
+- ``model/detector.py`` models the detector at its ports on top of them:
+  configuration decode and the latched lane count, the channel, detector and
+  decoder orders with partial rounds and chunks, both passes, and the streams
+  that one lane sees on its work, soft-symbol and LLR links.
+- ``model/gen_cases.py`` defines every run of both benches and writes its
+  expected results to ``tests/cases/``. It is deterministic and takes about
+  three minutes (``python3 model/gen_cases.py``, or name single runs such as
+  ``workload`` or ``lane_reset``).
+
+Pass one of the RTL factors R once per tone and reuses it for the S symbols,
+while the model solves every RE from scratch. The solver's fixed-point rules
+make both give the same bits, so the bench checks that reuse too.
+
+Stimulus
+--------
+
+The stimulus of a pass is a pure function of its seed and of the RE that it
+belongs to, so the top bench regenerates every channel, sample and a-priori
+word itself and the case files hold only the pass parameters and the expected
+LLRs. Both sides use the same 64-bit hash, and the bench's copy has been
+compared with the model word for word.
+
+- Channels are drawn per tone and TRP, each element complex Gaussian (a sum of
+  four uniform draws), with TRP 1 3 dB below TRP 0.
+- Symbols follow the Gray mapping of 3GPP TS 38.211 section 5.1 with unit
+  average power, from random bits.
+- Samples are H0 x0 + H1 x1 plus Gaussian noise of the configured N0, rounded
+  and saturated to the 16-bit port codes.
+- A-priori LLRs are consistent Gaussian LLRs of the true bits (mean mu and
+  variance 2 mu nats), saturated to -8 to +7. Nibbles beyond the modulation
+  order carry random filler, which the detector must ignore.
+
+The model prints the bit error rate of the hard decisions of each pass as a
+sanity figure. On the workload (256-QAM, N0 = 49/16384, a-priori mean 4 nats)
+it is 6.7% after pass one and 5.7% after pass two.
+
+Expected results
+~~~~~~~~~~~~~~~~
+
+A stream of up to 20,000 words is stored word by word. Longer streams
+(``workload`` and ``partial``) are stored as one 64-bit signature per chunk,
+folded over the chunk's words in decoder order, so a failure is located to its
+chunk. ``dec_llr_last`` is checked on every word in both cases, from the chunk
+sizes that the bench derives from the configuration. The case files total
+about 0.9 MB.
+
+Top-level testbench
+-------------------
+
+``tb/det_top_tb.sv`` (top module ``det_top_tb``) drives all four links and the
+power-controller pins and acts as the decoder in the restart handshake. The
+runs start from the project's root and are selected with ``+test=NAME``. Each
+reads ``tests/cases/top_NAME.hex``. ``clk_fe`` is derived from the ``clk``
+period as 1,017/943 of it, with an offset that drifts through every phase.
+
+.. list-table:: Top-level runs
+   :header-rows: 1
+   :widths: 14 46 22 18
+
+   * - run
+     - what it covers
+     - pass criterion
+     - design review
+   * - ``workload``
+     - 3,276 tones, S = 14, N = 8, 256-QAM on both groups, both passes. The
+       front end is always valid and the decoder always ready. Prints
+       ``FIGURE cycles_per_kre`` (cycles of ``clk`` from the pass-one
+       configuration to the last pass-two LLR, per 1,000 REs), the cycles of
+       each pass and the decoder port's occupancy. Gives the activity for
+       power.
+     - every chunk's signature and every ``dec_llr_last``;
+       ``cycles_per_kre`` at most 11,556
+     - R1, R2, R9, R10
+   * - ``partial``
+     - 1,596 tones (133 PRBs), S = 12, N = 4, both passes: a last round with
+       unit A only and a 12-tone chunk. The 3,276-tone short round at N = 8 is
+       in ``workload``.
+     - every chunk's signature and every ``dec_llr_last``
+     - R2
+   * - ``modulations``
+     - Four slots of 24 tones (an 8-tone last chunk), S = 2, with every
+       modulation on each group, scales from 1 to 255, N0 codes from 0 to
+       65,535, a-priori means from 0 to 6 nats, N = 4 and 8. Then three
+       corners of the arithmetic at S = 1: channels 18 and 12 dB up with no
+       noise, N0 = 0 and scales 0 and 255 (saturated samples), no channel
+       from TRP 0, and no channel and no noise at all.
+     - every word
+     -
+   * - ``backpressure``
+     - 264 tones, S = 2, N = 8, both passes, with random gaps on the three
+       input links, random ``dec_llr_ready`` and held stalls of 400 cycles on
+       every source and of 1,000 cycles on the decoder.
+     - every word
+     - R1
+   * - ``resets``
+     - Eight resets of passes of 72 tones, ``rst_n`` and ``rst_fe_n`` alone in
+       turn, in pass one and pass two, with valid held on every input link, at
+       phases of ``clk_fe`` against ``clk`` spread over 1 ns. The next configuration and channel
+       word are offered in the first ``clk_fe`` cycle after the pin rises.
+       A pass two with ``lanes8`` set follows one reset, so N must be four.
+     - words before the reset match the model's prefix; every later pass
+       matches in full
+     - R4, R14
+   * - ``power``
+     - The power cycle with an N = 4 slot running through it, an N = 8
+       configuration waiting through the south reset hold, iso falling in
+       mid-pass of the N = 4 slot, slots of N = 4, 8, 4, 8 and 8 back to back
+       with the channel link running ahead, a request withdrawn before iso, a
+       short request inside an open N = 8 pass, and full cycles between the
+       two passes of N = 8 slots, one of which leaves lanes 4 to 7 without
+       work (48 tones), so that only the open pass holds idle low.
+     - every word, and the power-controller checks below
+     - R3, R11, R12
+   * - ``channel_ahead``
+     - A slot of 300 tones at N = 8 whose whole channel is taken before its
+       first sample is offered (it fits the lanes' two banks), then a slot of
+       300 tones (three rounds) at N = 4 whose samples start only after the
+       lanes have taken at least a round of its channel and the channel link
+       has then stalled for 300 cycles. S = 1.
+     - every word, no stall of 200,000 cycles
+     - R13, R15
+   * - ``config``
+     - Samples with no pass open (after reset and after a pass), configuration
+       words with tones 0, 13, 3,288 and 4,092 and with symbols 0 and 15, a
+       pass two first after reset, a pass two with ``lanes8`` clear in an
+       N = 8 slot, and a pass of 12 tones with S = 14.
+     - every word of the valid passes, nothing else on the port
+     - R3
+
+Every run also applies these checks in every cycle after the power-on reset:
+
+- No word leaves the LLR port when none is expected, and ``dec_llr_valid`` is
+  low 500 cycles after the last one.
+- ``dec_restart`` is high from the third ``clk`` edge after either reset pin
+  falls, never rises without a reset, and falls only while
+  ``dec_restart_ack`` is high and both pins are high.
+- ``dec_llr_valid`` and ``dec_apriori_ready`` are low while ``dec_restart`` or
+  ``dec_restart_ack`` is high, and ``fe_chan_ready``, ``fe_smp_ready`` and
+  ``dec_apriori_ready`` are low from the third edge of their clock after a
+  reset pin falls until it rises. ``pwr_south_idle`` is low during ``rst_n``.
+- ``pwr_south_idle`` rises only with ``pwr_south_req`` high, is never high
+  while an N = 8 pass is still sending LLRs, stays high until iso falls, and
+  falls in the cycle after iso falls (after the first rising edge of ``clk``
+  that sees iso low), or in the cycle after a request withdrawn before iso.
+  No LLR of an N = 8 pass leaves while iso is high or ``pwr_south_rst_n`` is
+  low.
+- Control outputs are never unknown.
+
+The decoder's side of the restart handshake answers ``dec_restart`` after
+zero to four cycles, or up to 40 in ``resets`` so that the detector must wait
+for the acknowledge after its reset ends, and drops any a-priori word that it
+holds. A-priori words
+of a pass two are offered once its configuration has been taken and every LLR
+of the pass before has arrived, as a real decoder would.
+
+Lane testbench
+--------------
+
+``tb/det_lane_tb.sv`` (top module ``det_lane_tb``) drives ``det_lane``'s work
+and soft-symbol links with the beats that the top would send one lane, taken
+from the model's per-lane streams, and checks the LLR link word by word with
+``llr_last``. Each run reads ``tests/cases/lane_NAME.hex``. A pass is opened
+only after the last LLR of the pass before has left the lane, as at the top.
+
+.. list-table:: Lane runs
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - run
+     - what it covers
+     - pass criterion
+   * - ``passes``
+     - Lane 1 of a 384-tone slot at N = 4, three full rounds, S = 4, pass one
+       and pass two, then lane 1 of the three arithmetic corners of the top's
+       ``modulations`` run.
+     - every word and ``llr_last``
+   * - ``partial``
+     - A 12-tone slot (unit A of 12 tones, unit B empty) at S = 1 and at
+       S = 14, and a 72-tone slot (unit B of 8 tones) at S = 3, both passes.
+     - every word and ``llr_last``
+   * - ``backpressure``
+     - Lane 0 of a 264-tone slot at N = 8, S = 3, with random gaps on both
+       input links, random ``llr_ready`` and held stalls of 600 and 1,000
+       cycles.
+     - every word and ``llr_last``
+   * - ``reset``
+     - ``rst_n`` in mid-pass with valid held on both links: after 40 LLR
+       words of a pass one, after 200 work beats of a pass two, and after 100
+       LLR words of a pass two. The next pass's first beat is offered in the
+       first cycle after reset.
+     - words before each reset match the prefix, later passes match in full,
+       no link moves from the second edge of reset
+   * - ``channel_ahead``
+     - Lane 2 of a 384-tone slot with the channel of round *r* + 1 sent before
+       the samples of round *r*, the most that two banks allow.
+     - every word and ``llr_last``
+   * - ``idle``
+     - A short slot with pauses of 100 cycles after each round beat and
+       random stalls on the LLR link.
+     - the idle checks below
+
+In every run ``idle`` must be low while a round is open (from its round beat
+until its last LLR word has left), high within 16 cycles after the last word
+of every open round has left, and high at the end.
+
+Watchdogs and run time
+----------------------
+
+Each run fails when no word moves on any link for 200,000 cycles (100,000 in
+the lane bench) or when it passes its cycle limit, and prints the progress of
+every link when it does.
+
+Every run passes on the RTL at the time of writing. The times below are wall
+seconds of a Verilator build on a shared machine with a load average of about
+nine, so they are upper bounds.
+
+.. list-table:: Runs on the RTL
+   :header-rows: 1
+
+   * - bench
+     - run
+     - cycles of ``clk``
+     - seconds
+     - result
+   * - top
+     - ``workload``
+     - 461,988
+     - 67.6
+     - pass, ``cycles_per_kre`` 10,061
+   * - top
+     - ``partial``
+     - 376,001
+     - 57.8
+     - pass
+   * - top
+     - ``modulations``
+     - 21,447
+     - 3.2
+     - pass
+   * - top
+     - ``backpressure``
+     - 20,086
+     - 3.0
+     - pass
+   * - top
+     - ``resets``
+     - 51,584
+     - 7.2
+     - pass
+   * - top
+     - ``power``
+     - 61,403
+     - 8.7
+     - pass
+   * - top
+     - ``channel_ahead``
+     - 48,796
+     - 7.3
+     - pass
+   * - top
+     - ``config``
+     - 28,788
+     - 4.4
+     - pass
+   * - lane
+     - all six runs
+     - 147,200
+     - 0.8
+     - pass
+
+The workload spends 113,290 cycles in pass one (2,470 per 1,000 REs, against
+the port's bound of 2,000) and 348,156 in pass two (7,591 per 1,000 REs), and
+the decoder port is busy 40% of the time over both passes.
+
+The top-level runs take about 160 seconds together, four times the budget of
+40 seconds for all runs of a level. The workload alone, at the full carrier,
+takes more than the budget. ``partial`` at S = 2 instead of 12 would save
+about 50 seconds.
+
+What is not covered
+-------------------
+
+- The cycles that a lane waits for a reorder buffer (R1) and the work sent to
+  lanes 4 to 7 while ``pwr_south_idle`` is high (R11) are not visible at the
+  ports. The throughput figure and the port occupancy stand in for the first.
+- The pivot loop's bound of 7 cycles (R8) is inside the solver, which a
+  port-level bench cannot see. It needs an assertion in the RTL.
+- Broken power sequences other than a withdrawn request (iso rising while
+  ``pwr_south_idle`` is low, ``pwr_south_rst_n`` falling while iso is low)
+  have undefined LLRs and are not run.
+- The data outputs while their valid is low are not checked, since the
+  specification leaves them free.
+- A port's ready is checked low from the third edge after a reset pin falls
+  until the pin rises. In the few cycles after the pin rises, before both
+  sides of its FIFO are out of reset, it is not checked.
+- Scan, the four-state power cycle and the gate-level runs are separate
+  checks.

@@ -1,0 +1,211 @@
+// Solver results in group-RE order, z and rho on one exponent per layer.
+module det_solver_output #(
+  parameter int MAC_CELLS = 4,
+  parameter int MANT = 22
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  capture,
+  input  logic                  apply,
+  input  logic [2:0]            run_slots,
+  input  logic [1:0]            run_cell4,
+  input  logic [3:0]            run_samples,
+  input  logic [2*MANT+7:0]     cell_value [MAC_CELLS][6],
+  output logic                  busy,
+  output logic                  eq_valid,
+  input  logic                  eq_ready,
+  output logic                  eq_group,
+  output logic [17:0]           eq_z0_i,
+  output logic [17:0]           eq_z0_q,
+  output logic [17:0]           eq_rho0,
+  output logic [7:0]            eq_exp0,
+  output logic [17:0]           eq_z1_i,
+  output logic [17:0]           eq_z1_q,
+  output logic [17:0]           eq_rho1,
+  output logic [7:0]            eq_exp1
+);
+
+  localparam int VALUE = 2 * MANT + 8;
+  localparam int DROP = MANT - 18;
+  localparam logic [1:0] CELL4_GROUP0 = 2'd1;
+  localparam logic [1:0] CELL4_GROUP1 = 2'd2;
+
+  // CAPTURED RESULTS
+  logic [VALUE-1:0] held [MAC_CELLS][6];
+  logic             held_apply;
+  logic [2:0]       held_slots;
+  logic [1:0]       held_cell4;
+  logic [3:0]       held_samples;
+  logic [2:0]       position;
+
+  logic gated_clk;
+
+  det_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    held <= cell_value;
+    held_apply <= apply;
+    held_slots <= run_slots;
+    held_cell4 <= run_cell4;
+    held_samples <= run_samples;
+  end
+
+  // POSITION TO CELL
+  logic [2:0] source;
+  logic       sub;
+  logic       present;
+  logic       last;
+  logic       group;
+
+  always_comb begin
+    source = position;
+    sub = 1'b0;
+    present = 1'b0;
+    last = 1'b0;
+    if (held_apply) begin
+      source = {1'b0, position[2], position[0]};
+      sub = position[1];
+      present = held_samples[position[2:1]];
+      last = position == 3'd7;
+    end else if (MAC_CELLS == 5 && held_cell4 == CELL4_GROUP1) begin
+      source = (position == 3'd0) ? 3'd4 : position - 3'd1;
+      present = (position == 3'd0) || held_slots[source[2:1]];
+      last = position == 3'd4;
+    end else begin
+      source = position;
+      if (position < 3'd4)
+        present = held_slots[position[2:1]];
+      else
+        present = held_cell4 == CELL4_GROUP0;
+      last = position == 3'(MAC_CELLS - 1);
+    end
+    group = (source == 3'd4) ? (held_cell4 == CELL4_GROUP1) : source[0];
+  end
+
+  // PACKING
+  // the exponent work is done while picking, the shifts while packing
+  function automatic logic [19:0] plan(input logic [VALUE-1:0] z, input logic [VALUE-1:0] rho);
+    logic signed [7:0] z_e;
+    logic signed [7:0] rho_e;
+    logic signed [8:0] exponent;
+    logic [8:0]        z_shift;
+    logic [8:0]        rho_shift;
+    logic signed [8:0] out_exp;
+    z_e = z[VALUE-1 -: 8];
+    rho_e = rho[VALUE-1 -: 8];
+    exponent = (z_e > rho_e) ? 9'(z_e) : 9'(rho_e);
+    z_shift = 9'(exponent - 9'(z_e) + 9'(DROP));
+    rho_shift = 9'(exponent - 9'(rho_e) + 9'(DROP));
+    out_exp = exponent + 9'(DROP);
+    if (out_exp > 9'sd127)
+      out_exp = 9'sd127;
+    return {out_exp[7:0], (rho_shift > 9'd63) ? 6'd63 : rho_shift[5:0], (z_shift > 9'd63) ? 6'd63 : z_shift[5:0]};
+  endfunction
+
+  function automatic logic [61:0] pack(input logic [VALUE-1:0] z, input logic [VALUE-1:0] rho,
+                                       input logic [19:0] shifts);
+    logic signed [MANT-1:0] z_i;
+    logic signed [MANT-1:0] z_q;
+    logic signed [MANT-1:0] rho_m;
+    logic signed [MANT-1:0] out_i;
+    logic signed [MANT-1:0] out_q;
+    logic signed [MANT-1:0] out_rho;
+    z_i = z[MANT-1:0];
+    z_q = z[2*MANT-1:MANT];
+    rho_m = rho[MANT-1] ? '0 : rho[MANT-1:0];
+    out_i = z_i >>> shifts[5:0];
+    out_q = z_q >>> shifts[5:0];
+    out_rho = rho_m >>> shifts[11:6];
+    return {shifts[19:12], out_rho[17:0], out_q[17:0], out_i[17:0]};
+  endfunction
+
+  // PICK STAGE
+  // the result is picked in one cycle and packed in the next, each stage
+  // holding while the one after it is full
+  logic             pick_valid;
+  logic             pick_group;
+  logic [VALUE-1:0] pick_z0;
+  logic [VALUE-1:0] pick_z1;
+  logic [VALUE-1:0] pick_rho0;
+  logic [VALUE-1:0] pick_rho1;
+  logic [19:0]      pick_plan0;
+  logic [19:0]      pick_plan1;
+  logic [VALUE-1:0] select_z0;
+  logic [VALUE-1:0] select_z1;
+  logic             pick_load;
+  logic             pack_load;
+  logic [61:0]      layer0;
+  logic [61:0]      layer1;
+
+  assign pack_load = pick_valid && (!eq_valid || eq_ready);
+  assign pick_load = busy && present && (!pick_valid || pack_load);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pick_valid <= 1'b0;
+    else if (pick_load)
+      pick_valid <= 1'b1;
+    else if (pack_load)
+      pick_valid <= 1'b0;
+  end
+
+  assign select_z0 = sub ? held[source][4] : held[source][0];
+  assign select_z1 = sub ? held[source][5] : held[source][1];
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      pick_group <= group;
+      pick_z0 <= select_z0;
+      pick_z1 <= select_z1;
+      pick_rho0 <= held[source][2];
+      pick_rho1 <= held[source][3];
+      pick_plan0 <= plan(select_z0, held[source][2]);
+      pick_plan1 <= plan(select_z1, held[source][3]);
+    end
+  end
+
+  assign layer0 = pack(pick_z0, pick_rho0, pick_plan0);
+  assign layer1 = pack(pick_z1, pick_rho1, pick_plan1);
+
+  // HANDSHAKE
+  logic advance;
+  assign advance = busy && (!present || pick_load);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      position <= '0;
+    end else if (capture) begin
+      busy <= 1'b1;
+      position <= '0;
+    end else if (advance) begin
+      position <= position + 3'd1;
+      if (last)
+        busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      eq_valid <= 1'b0;
+    else if (pack_load)
+      eq_valid <= 1'b1;
+    else if (eq_ready)
+      eq_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pack_load) begin
+      eq_group <= pick_group;
+      {eq_exp0, eq_rho0, eq_z0_q, eq_z0_i} <= layer0;
+      {eq_exp1, eq_rho1, eq_z1_q, eq_z1_i} <= layer1;
+    end
+  end
+
+endmodule

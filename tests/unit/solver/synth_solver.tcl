@@ -1,0 +1,63 @@
+yosys -import
+
+set root [file normalize [file join [file dirname [info script]] .. .. ..]]
+set cells $::env(MAC_CELLS)
+set out $::env(OUT)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set vt $::env(VT)
+set top $::env(TOP)
+
+set libs {}
+foreach vt_name $vt {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend libs [glob $lib_dir/asap7sc7p5t_${group}_${vt_name}_SS_nldm_2*.lib.gz]
+  }
+  lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt_name}_SS_nldm_220123.lib
+}
+
+set parameters {}
+if {$top in {det_solver det_solver_output det_sequencer}} {
+  set parameters [list -G MAC_CELLS=$cells]
+}
+read_slang {*}$parameters --top $top --keep-hierarchy \
+  $root/rtl/common/det_clock_gate.sv \
+  $root/rtl/lane/det_recip_seed.sv \
+  $root/rtl/lane/det_schedule.sv \
+  $root/rtl/lane/det_leading_zeros.sv \
+  $root/rtl/lane/det_complex_multiply.sv \
+  $root/rtl/lane/det_mac_cell.sv \
+  $root/rtl/lane/det_recip.sv \
+  $root/rtl/lane/det_sequencer.sv \
+  $root/rtl/lane/det_solver_output.sv \
+  $root/rtl/lane/det_solver.sv
+
+# the MAC cells are synthesized alone, once, and stay black boxes here
+if {$top eq "det_solver"} {
+  yosys blackbox {det_mac_cell*}
+}
+hierarchy -top $top
+synth -top $top -booth -run :fine
+opt -fast -full
+memory_map
+opt -full
+# parallel-prefix carry chains, because ripple carries do not close one stage
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast
+
+set liberty_args {}
+set dont_use {}
+foreach lib $libs {
+  lappend liberty_args -liberty $lib
+}
+foreach cell {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*} {
+  lappend dont_use -dont_use $cell
+}
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+dfflibmap {*}$liberty_args {*}$dont_use
+abc -D 800 {*}$liberty_args {*}$dont_use
+setundef -zero
+set tie_tag [dict get {LVT L RVT R SLVT SL} [lindex $vt 0]]
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tie_tag H -locell TIELOx1_ASAP7_75t_$tie_tag L
+opt_clean -purge
+tee -o $out/stat.txt stat {*}$liberty_args -top $top
+write_verilog -noattr $out/$top.v
