@@ -246,18 +246,25 @@ before placement, not sign-off figures.
      - flip-flops
      - worst setup slack
    * - RVT and LVT
-     - 15,041
-     - 1,796
+     - 14,816
+     - 1,773
      - 874
-     - -128 ps
-   * - RVT, LVT and SLVT (29% SLVT)
-     - 15,039
-     - 1,796
+     - -204 ps
+   * - RVT, LVT and SLVT (26% SLVT)
+     - 14,816
+     - 1,775
      - 874
-     - +24 ps
+     - -25 ps
+   * - the same with Kogge-Stone adders
+     - 15,247
+     - 1,807
+     - 874
+     - -4 ps
 
-With RVT and LVT only, the worst paths are the per-bit value and rounding
-stage, the 18 x 18 multiplies and the region comparisons, each about 120 ps
-short. With SLVT allowed every stage closes. Working on one axis a cycle
-instead would take 10,042 cells (1,197 um2), but would hold the solver's
-pass-one apply runs to half their rate.
+The three 18 x 18 multiplies of the scaled stage and the per-bit stage are
+the worst paths, within about 50 ps of each other, and ABC's results moved by
+about as much between small changes of unrelated logic. The multiply stage is
+therefore at the limit before placement. Booth encoding closes it
+(+6 ps) at 27% more area. Working on one axis a cycle instead would take
+about 10,000 cells (1,200 um2), but would hold the solver's pass-one apply
+runs to half their rate.

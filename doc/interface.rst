@@ -235,8 +235,10 @@ mapping (section 5.1), so bits 0, 2, 4 and 6 select the in-phase level and
 bits 1, 3, 5 and 7 the quadrature level. A positive LLR favours a bit of 0.
 Bits beyond the modulation order (two bits for QPSK, four for 16-QAM, six
 for 64-QAM) are zero in output words and ignored in a-priori words. The output
-LLR of bit *j* is ``scale`` times its max-log value, rounded and saturated to
--7 to +7; the code -8 is never produced.
+LLR of bit *j* is ``scale`` times its max-log value (the difference of the
+nearest squared distances over the unit-power constellation, in nats),
+computed and rounded as *Neiva-DET demapper* defines and saturated to -7 to
++7. The code -8 is never produced.
 
 Configuration and passes
 ------------------------
@@ -462,7 +464,7 @@ round *r*.
 lane, in the lane's RE order: group 0 layer 0, group 0 layer 1, group 1 layer
 0, group 1 layer 1. A beat is ``[11:0]`` soft symbol I and ``[23:12]`` Q,
 signed, value = code / 1024, and ``[31:24]`` residual variance, unsigned,
-value = code / 128.
+value = code / 128, saturated at 255.
 
 **LLR link.** A lane sends the words of each unit in the unit's decoder order
 (symbol-major, group 0 then group 1), unit A before unit B of a round, with

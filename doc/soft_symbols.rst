@@ -198,6 +198,11 @@ placement.
      - 1,695
      - 646
      - +38 ps
+   * - the same with Kogge-Stone adders
+     - 14,738
+     - 1,730
+     - 646
+     - +54 ps
 
 The multipliers dominate: for each of the two axes, ``t p_2`` (13 x 15),
 ``G m`` (15 x 16) and ``f^2`` (14 x 14). With RVT and LVT only, ``G m`` and

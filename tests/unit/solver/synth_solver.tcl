@@ -61,3 +61,10 @@ hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tie_tag H -locell TIELOx1_ASAP7_75
 opt_clean -purge
 tee -o $out/stat.txt stat {*}$liberty_args -top $top
 write_verilog -noattr $out/$top.v
+if {$top eq "det_solver"} {
+  # empty MAC cells, so that the netlist links for timing of the rest
+  write_verilog -noattr -blackboxes $out/black_boxes.v
+  set handle [open $out/$top.v a]
+  puts $handle [read [open $out/black_boxes.v]]
+  close $handle
+}
