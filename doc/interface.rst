@@ -252,7 +252,10 @@ configuration sets it.
 
 A configuration word with ``tones`` that is zero, not a multiple of 12 or over
 3,276, or with ``symbols`` of zero or over 14, is discarded. Sample words that
-arrive while no pass is open are discarded.
+arrive while no pass is open, or beyond the pass's ``tones`` × ``symbols``, are
+discarded. Channel words wait in their FIFO until a pass opens.
+``dec_apriori_ready`` is low while no pass two is open and after the pass's
+``2 × tones × symbols`` a-priori words have been taken.
 
 A pass-one configuration with ``lanes8`` = 1 waits in the sample FIFO,
 without stopping channel traffic already routed, while any of these holds:
@@ -345,9 +348,12 @@ Lanes 4 to 7 are on VDD_SW. Their outputs reach the top through clamps that
 The clamps follow ``pwr_south_iso`` through a flop, so VDD_SW may be switched
 off no earlier than two ``clk`` cycles after iso rises.
 
-``pwr_south_idle`` stays high from its rise until ``pwr_south_iso`` falls. If
-``pwr_south_req`` is still high when iso falls, ``pwr_south_idle`` rises again
-as soon as the conditions of step 2 hold. If ``pwr_south_req`` falls before
+``pwr_south_idle`` stays high from its rise until the first ``clk`` edge at
+which ``pwr_south_iso`` is sampled low. If ``pwr_south_req`` is still high
+then, ``pwr_south_idle`` rises again once the conditions of step 2 hold, so
+the controller should lower ``pwr_south_req`` no later than
+``pwr_south_iso``. ``rst_n`` lowers ``pwr_south_idle``, which rises again
+after the reset by step 2 if ``pwr_south_req`` is high. If ``pwr_south_req`` falls before
 ``pwr_south_iso`` rises, ``pwr_south_idle`` falls in the next cycle and N = 8
 passes are opened again. Passes with N = 4 run throughout the sequence.
 
@@ -460,7 +466,9 @@ not finished, and the top sends the round beat and the channel of round
 *r* + 2 to a lane only after that lane has taken its last sample beat of
 round *r*.
 
-**Soft-symbol link.** In pass two the top sends four beats for each RE of the
+**Soft-symbol link.** Soft beats of a pass may reach a lane before that pass's
+pass beat on the work link, so a lane never clears its soft queue at a pass
+beat. In pass two the top sends four beats for each RE of the
 lane, in the lane's RE order: group 0 layer 0, group 0 layer 1, group 1 layer
 0, group 1 layer 1. A beat is ``[11:0]`` soft symbol I and ``[23:12]`` Q,
 signed, value = code / 1024, and ``[31:24]`` residual variance, unsigned,

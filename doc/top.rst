@@ -88,18 +88,18 @@ work from a ``clk`` flop. Ready is registered and counts a word as taken in
 every cycle that it is high, so it has no path from the valid pin. Two entries
 are therefore always reserved for words in flight.
 
-The depths follow from the rates of the workload (*S* = 14, N = 8):
+The depths follow from the rates of the workload (*S* = 14, N = 8). A written
+slot is seen free again by the writer about seven cycles later (the write
+pointer's synchronizer, the head load and the read pointer's synchronizer).
+With the two reserved entries, a FIFO of 2, 4 or 8 entries therefore carries
+at most about 0.28, 0.54 or 0.93 words a cycle.
 
 - Samples. Pass one is bound by the decoder port at two words a resource
-  element, so the sample link must carry a word every two cycles. A slot is
-  free again about six cycles after its word is written (the write pointer's
-  synchronizer, the head load and the read pointer's synchronizer), so about
-  three words are in flight at that rate. With the two reserved entries that is
-  five, and the Gray pointers round it up to 8 entries.
+  element, so the sample link must carry a word every two cycles. Four entries
+  (0.54 words a cycle) are the smallest that keep up.
 - Channel. A channel word leaves as eight beats on one lane's work link, so
-  the FIFO never drains faster than a word in eight cycles, against two words
-  a tone, or one in 14 cycles, in pass one. Two entries and the head register
-  cover the six-cycle turnaround of a slot.
+  the FIFO never drains faster than a word in eight cycles (0.125), against two
+  words a tone, or one in 14 cycles, in pass one. Two entries are enough.
 
 Configuration and passes
 ------------------------
@@ -295,7 +295,7 @@ the flow, so ``scan_out[3:0]`` is tied low in the RTL.
 Size
 ----
 
-The top has about 6,600 flops, 84 clock gates and 292 clamps, counted from the
+The top has about 6,100 flops, 80 clock gates and 292 clamps, counted from the
 widths:
 
 .. list-table::
@@ -304,7 +304,7 @@ widths:
    * - part
      - flops
    * - front-end port registers, FIFOs and head registers
-     - 2,340
+     - 1,820
    * - sample holders and lane multiplexers, eight lanes
      - 1,210
    * - spine slices on work and soft-symbol links (24) and the router's slice

@@ -35,12 +35,21 @@ module det_fe_fifo #(
   logic             capture_valid;
   logic [WIDTH-1:0] capture_data;
 
+  // the valid pin goes straight into a flop and is qualified by the ready that it met
+  logic valid_pin;
+  logic ready_met;
+
   always_ff @(posedge clk_fe) begin
-    if (!fe_rst_n)
-      capture_valid <= 1'b0;
-    else
-      capture_valid <= port_valid & port_ready;
+    if (!fe_rst_n) begin
+      valid_pin <= 1'b0;
+      ready_met <= 1'b0;
+    end else begin
+      valid_pin <= port_valid;
+      ready_met <= port_ready;
+    end
   end
+
+  assign capture_valid = valid_pin & ready_met;
 
   always_ff @(posedge clk_fe) begin
     capture_data <= port_data;

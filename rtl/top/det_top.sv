@@ -58,7 +58,7 @@ module det_top (
   logic         sample_head_ready;
   logic [128:0] sample_head_data;
 
-  // one channel word takes eight cycles to leave, so two entries and the head register are enough
+  // one channel word takes eight cycles to leave, so two entries carry it
   det_fe_fifo #(
     .WIDTH (256),
     .ADDR  (1)
@@ -77,9 +77,10 @@ module det_top (
     .out_data   (chan_head_data)
   );
 
+  // pass one needs a sample word every two cycles, which four entries carry
   det_fe_fifo #(
     .WIDTH (129),
-    .ADDR  (3)
+    .ADDR  (2)
   ) u_sample_fifo (
     .clk_fe     (clk_fe),
     .fe_rst_n   (fe_rst_n),

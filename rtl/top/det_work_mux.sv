@@ -87,6 +87,7 @@ module det_work_mux (
     end
   end
 
+  // HOLDER REGISTERS
   logic holder_clk;
 
   det_clock_gate u_holder_gate (
