@@ -9,24 +9,29 @@ rate at which the solver's pass-one apply runs deliver results (eight
 group-REs in 16 cycles with four MAC cells), so the demapper never holds the
 solver back. The bit-exact reference is ``model/demapper.py`` (``llr_word``).
 
+The outputs are 4-bit codes, so the datapath carries 12 significant bits of
+``z`` and ``rho`` and works in LLR units only once the distances to the
+decision thresholds are known. The widths below are the narrowest that keep
+the codes within about half a code of the unquantized max-log LLR (see
+`Accuracy`_).
+
 Interface
 ---------
 
 The ports are those of the internal contract: ``in_*`` carries the group, its
 modulation and scale code and both layers' ``(z_i, z_q, rho, exp)``, and
 ``out_*`` the group and the LLR word in the layout of *Neiva-DET interface*.
-Both sides are valid/ready links that may stall for any number of cycles.
+Both sides are valid/ready links.
 
-- ``in_ready`` depends on registers only. It is high when the hold stage can
-  take a group-RE and fewer than five group-REs are inside the unit.
-- The datapath never stalls. Every group-RE that is taken has a place
-  reserved in the five-entry output queue, so ``out_ready`` reaches nothing
-  but the queue's read pointer.
-- A group-RE can leave eight cycles after the cycle in which it was taken,
-  and the order is kept. With ``out_ready`` high the unit takes one every two
-  cycles.
-- A reset empties the queue and the pipeline, and ``in_ready`` is high in the
-  first cycle after it.
+- Every stage moves when the output register is empty or taken. ``in_ready``
+  is that condition, low in the cycle after a group-RE is taken, so it follows
+  ``out_ready`` in the same cycle through two gates.
+- Layer 0 enters the pipeline straight from the ports in the cycle it is
+  taken, and layer 1 follows from a hold register in the next cycle.
+- A group-RE leaves nine cycles after the cycle in which it was taken, in
+  order. With ``out_ready`` high the unit takes one every two cycles.
+- A reset empties the pipeline and the output register whatever
+  ``out_ready`` does, and ``in_ready`` is high in the first cycle after it.
 
 Arithmetic
 ----------
@@ -37,62 +42,93 @@ max-log LLR of bit *b* is
     ``LLR = [min over P1 of |z - rho p|^2 - min over P0 of |z - rho p|^2] / rho``
 
 over the constellation points of unit average power (3GPP TS 38.211 section
-5.1). Per axis this is a difference of the metrics ``rho p^2 - 2 z p``, so no
-division is needed. Every step below is integer arithmetic with the stated
-rounding. All right shifts of signed values round toward minus infinity.
+5.1). With ``a = 1 / sqrt(N)`` (N = 2, 10, 42, 170 for ``mod`` = 0 to 3),
+``U = a |z|`` and ``R = a^2 rho``, the folded axis has the levels 1, 3, ... up
+to ``2^(mod+1) - 1`` times ``R``. If the nearest level is ``2c + 1`` and the
+nearest level with the other value of the bit is ``2c + 1 + 2d``, the metric
+difference is exactly ``4 |d| (t + (|d| - 1) R)``, where *t* is the distance of
+``U`` from the threshold between the two levels. No division is needed. All
+right shifts round toward minus infinity.
 
-Gains
-~~~~~
+Input cut
+~~~~~~~~~
 
-The scale code is normalized first. With *lz* the number of leading zeros of
-the 8-bit code, ``s = scale << lz`` lies in 128..255 (a zero code gives zero
-gains and every LLR zero). With ``a = 1 / sqrt(N)`` and N = 2, 10, 42, 170 for
-``mod`` = 0 to 3:
+Each ``z`` becomes its ones' complement magnitude (``~z`` when negative,
+``0 .. 2^17 - 1``), and the sign is kept for the sign bit. When ``rho`` has bit
+17 set, both magnitudes and ``rho`` are shifted down by one and the exponent is
+raised by one. The magnitudes and ``rho`` are then cut to their top 12 bits
+(shifted down by 5). The solver delivers the larger of ``z`` and ``rho``
+normalized, so these are 12 significant bits in normal operation.
 
-.. list-table:: Constellation constants
+U and R
+~~~~~~~
+
+``U = sum of s * floor(|z| * 2^(p+2))`` and
+``R = sum of s * floor(rho * 2^(p+2))`` over the terms ``(p, s)`` below, so
+both carry 2 fraction bits on a grid of ``2^(exp - j - 2)`` after the cut. The
+pairs keep the ratio ``U / R``, which places the thresholds, within 8e-5; their
+common error only scales the LLRs, by at most 0.4%.
+
+.. list-table:: Constellation terms
    :header-rows: 1
 
    * - ``mod``
-     - level constant, ``round(2^(17+mod) a)``
-     - energy constant, ``round(2^(17+mod) a^2)``
-   * - 0 (QPSK)
-     - 92,682
-     - 65,536
-   * - 1 (16-QAM)
-     - 82,897
-     - 26,214
-   * - 2 (64-QAM)
-     - 80,899
-     - 12,483
-   * - 3 (256-QAM)
-     - 80,422
-     - 6,168
+     - *j*
+     - terms of ``2^j a``
+     - terms of ``2^j a^2``
+   * - 0
+     - 0
+     - (0,+) (-2,-) (-4,-) (-6,+) (-8,+)
+     - (-1,+)
+   * - 1
+     - 3
+     - (1,+) (-1,+) (-6,+) (-8,+) (-11,+)
+     - (0,+) (-2,-) (-4,+) (-6,-)
+   * - 2
+     - 5
+     - (2,+) (0,+) (-4,-) (-10,-)
+     - (0,+) (-2,-) (-6,+) (-8,-)
+   * - 3
+     - 7
+     - (3,+) (1,+) (-2,-) (-4,+) (-8,+)
+     - (0,+) (-2,-) (-8,+) (-10,-)
 
-The group gains are ``Kz = (s * level) >> 7`` (18 bits) and
-``Kr = (s * energy) >> 7`` (17 bits). Each axis value and ``rho`` are then
-scaled to ``Z = (z * Kz) >> 17`` (19 bits, signed) and ``R = (rho * Kr) >> 17``
-(18 bits). One unit of ``Z`` or ``R`` is ``2^(lz + mod - exp - 3)`` of the LLR
-units that leave the unit after the scale, which is where the exponent comes
-back in.
+Region
+~~~~~~
 
-Nearest level and threshold distances
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The region *c* counts the thresholds ``2mR`` (m = 1 .. ``2^mod - 1``) that
+``U`` exceeds; ``U`` equal to a threshold takes the lower region. It is found
+by three restoring steps against ``8R`` (256-QAM only), ``4R`` (64-QAM and up)
+and ``2R`` (16-QAM and up). Each step subtracts when the rest is strictly
+larger. The final rest is the distance below, ``t_b = U - 2cR``. Outside the
+outermost region the distance above is ``t_a = 2R - t_b``, and the nearer
+threshold is the upper one when ``t_b > R``.
 
-With ``u = |Z|``, the folded axis has the odd levels 1, 3, ... up to
-``2^(mod+1) - 1`` times ``R``. The nearest level is ``2c + 1``, where *c*
-counts the thresholds ``2mR`` (m = 1 .. ``2^mod - 1``) that ``u`` exceeds;
-``u`` equal to a threshold takes the lower region. The distances to the two
-thresholds around the region are
+LLR grid and scale
+~~~~~~~~~~~~~~~~~~
 
-- below: ``u - 2cR``
-- above: ``2(c + 1)R - u``, not used in the outermost region.
+With *lz* the number of leading zeros of the 8-bit scale code and
+``n = scale << lz`` (128 .. 255, or 0 for a zero code), the shift to LLR units
+is ``k = exp' + 8 - j - lz``, where ``exp'`` includes the raise of the input
+cut. The nearer distance and ``R`` are brought to LLR units before the scale,
 
-For a bit whose nearest level of the other value is ``2c + 1 + 2d``, the metric
-difference is exactly ``4|d| (t + (|d| - 1) R)``, where *t* is the distance on
-the side of that level. Both terms are never negative, which is what lets
-large values be clamped below. The step is ``|d|`` in the table. The sign bit
-always has ``d = -(c + 1)`` on the side below, and its LLR takes the sign of ``Z``. For the other bits, *d*, the
-side and the sign come from the Gray mapping:
+    ``T = min(floor(t_near * 2^(k+8)), 2^11 - 1)`` (8 fraction bits)
+
+    ``G = min(floor(R * 2^(k+10)), 2^13 - 1)`` (10 fraction bits)
+
+and then scaled, with an offset of half a unit that centres both floors,
+
+    ``T' = ((2T + 1) n + 128) >> 8``, ``R' = ((2G + 1) n + 128) >> 8``.
+
+Both clamps only cut values of 8 LLR units and more before the scale, which
+saturate every code that uses them.
+
+Bits
+~~~~
+
+Each bit takes its step ``|d|`` and side from its region. The sign bit always
+has ``|d| = c + 1`` on the side below, and its LLR takes the sign of ``z``.
+For the other bits the step, side and sign come from the Gray mapping:
 
 .. list-table:: Step, side (a above, b below) and LLR sign per region c
    :header-rows: 1
@@ -121,41 +157,45 @@ side and the sign come from the Gray mapping:
 
 Axis bit *i* is bit ``2i`` (I) or ``2i + 1`` (Q) of the layer in the LLR word.
 A minus sign means the nearest level has the bit at 1, so the LLR is negative.
+With ``N' = 4 T'`` (10 fraction bits), a bit whose side is the nearer one has
+``V = N' + (|d| - 1) R'``. A bit on the far side, which lies ``2R`` beyond the
+near threshold, has ``V = max((|d| + 1) R' - N', 0)``. Then
 
-Scale and rounding
-~~~~~~~~~~~~~~~~~~
+    ``code = min(7, (|d| V + 2^9) >> 10)``, negated for a minus sign.
 
-With ``n = lz + mod - exp - 5``, the LLR magnitude is ``|d| (t + (|d| - 1) R)``
-times ``2^-n``. The distances and ``R`` are brought to LLR units with 12
-fraction bits, ``t' = floor(t * 2^(12-n))`` and ``R' = floor(R * 2^(12-n))``
-(a left shift where ``n`` is 12 or less), and
-
-    ``W = |d| t' + |d| (|d| - 1) R'``
-
-    ``code = min(7, (W + 2^11) >> 12)``, negated for a minus sign.
-
-Bits beyond the modulation order give code 0, so code -8 never appears. The
-RTL clamps ``n`` to -3 .. 25, ``t'`` below ``2^15`` and ``R'`` below ``2^14``.
-None of these changes a code: at ``n`` = -3 any nonzero value saturates, above
-25 every value rounds to zero, ``t'`` of 8 LLR units saturates any bit that
-uses it, and ``R'`` of 4 units saturates any bit that weights it by two or
-more.
+Bits beyond the modulation order give code 0, so code -8 never appears.
 
 Special cases follow from the formulas:
 
-- ``rho = 0`` puts every nonzero ``z`` in the outermost region, so the LLRs
-  are the limit of the metric difference, ``4|d| u`` scaled.
-- ``z = 0`` gives region 0 and a sign-bit LLR of zero.
+- ``rho = 0`` puts every nonzero ``z`` in the outermost region.
+- ``z = 0`` or ``z = -1`` gives region 0 and a sign-bit LLR of zero.
 - A scale code of zero gives an all-zero word.
 
 Accuracy
 ~~~~~~~~
 
-The flooring of ``t'`` and ``R'`` costs at most ``|d|^2`` units of ``2^-12``,
-under 0.02 of a code. Against the unquantized scaled max-log LLR, the codes
-of the model deviate by at most 0.534 of a code over 20,000 random layers
-(``python3 model/demapper.py``), and by at most 0.52 over layers whose
-mantissas are normalized as the solver delivers them.
+``python3 model/demapper.py`` compares the codes with the unquantized scaled
+max-log LLR (clipped to +-7) over 20,000 layers of each set below. Solver-like
+layers are constellation points plus noise with the larger mantissa
+normalized, as the solver delivers them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - largest deviation (codes)
+   * - solver-like, ``R`` in LLR units from 2^-4 to 2^4
+     - 0.543
+   * - solver-like, ``R`` from 2^4 to 2^6
+     - 0.715
+   * - random fields, exponent -30 to -11
+     - 0.588
+
+Beyond half a code of rounding, the error grows with ``R`` in LLR units,
+because the thresholds of the outer regions lie up to ``15R`` from zero and
+``U`` keeps 12 significant bits. Keeping 11 bits costs 0.565 and 1.047 on the
+first two sets, 7 and 9 fraction bits in the LLR grid cost 0.594. At ``R`` of
+16 LLR units and more every bit with ``|d|`` of 2 or more is saturated anyway.
 
 Pipeline
 --------
@@ -165,26 +205,24 @@ Pipeline
 
    * - stage
      - work
-   * - hold
-     - group-RE registered with its gains (scale normalization and two 8 x 17
-       multiplies) and both layers' clamped shifts; layer 1 moves into the
-       places of layer 0 after the first cycle
-   * - scaled
-     - ``Z`` of both axes and ``R``, three 18 x 18 multiplies
-   * - nearest
-     - seven threshold comparisons per axis, region *c*, ``u = |Z|``
-   * - distance
-     - distances below and above, per axis
-   * - aligned
-     - five shifts by ``n`` with clamping
-   * - code
-     - eight ``det_demap_llr``, one per bit of the layer: table, ``W``,
-       rounding, saturation and sign
-   * - queue
-     - the layer's 32 bits written into the entry being built
+   * - front
+     - input cut, ``U`` of both axes and ``R`` (one adder tree each, operands
+       chosen by ``mod``), shift amount
+   * - steps 1 to 3
+     - restoring steps against ``8R``, ``4R`` and ``2R``, both axes
+   * - grid
+     - ``t_a``, nearer threshold, shift to LLR units and clamp of ``T`` and
+       ``G``
+   * - scale
+     - three 8-bit multiplies by ``n``
+   * - bits
+     - per bit ``V`` (``det_demap_llr``, first stage)
+   * - output
+     - ``|d| V``, rounding, saturation and sign into the output register;
+       layer 0's half waits there for layer 1's
 
-Every stage holds at most one carry-propagate adder, counting a multiply as
-one.
+Every stage holds one carry-propagate adder, counting a multiply or an adder
+tree as one.
 
 Verification
 ------------
@@ -192,14 +230,13 @@ Verification
 ``tests/unit/demapper`` compares the RTL with the model in Verilator
 (``make`` there). The vectors mix layers of random constellation points with
 noise, with the exponent set so that the scaled ``rho`` is between 0.5 and 30
-LLR units; layers placed exactly at and next to decision thresholds; fully
+LLR units; layers with ``U`` placed at and next to decision thresholds; fully
 random fields; and edge values (``rho`` = 0, full-scale ``z``, exponents
 -128 and 127, scale codes 0, 1 and 255). The bench runs them with the output
 always ready, with random input gaps and output stalls of up to 200 cycles,
-and twice with a reset in mid-traffic. Before each reset the output is held
-off for 30 cycles, so that the reset meets a full queue, and a word is offered
-in the first cycle after it. Two further sets of 399,000 group-REs (other
-seeds, with gaps and stalls) also passed.
+and twice with a reset in mid-traffic. The output is held off for 30 cycles
+before each reset and during it, so that the reset meets a full pipeline and a
+stalled consumer, and a word is offered in the first cycle after it.
 
 .. list-table:: Unit results
    :header-rows: 1
@@ -215,7 +252,7 @@ seeds, with gaps and stalls) also passed.
    * - random gaps and stalls
      - 200,000
      - 0
-     - 3.40
+     - 4.10
    * - reset at cycle 777, always ready
      - 200,000 less those lost
      - 0
@@ -223,11 +260,14 @@ seeds, with gaps and stalls) also passed.
    * - reset at cycle 5,003, gaps and stalls
      - 200,000 less those lost
      - 0
-     - 3.40
+     - 4.12
+
+With output stalls the rate is set by the consumer, since no output queue
+decouples the pipeline. The LLR reorder is ready except while a half is full.
 
 The bench was seen to fail on three altered copies of the RTL: a wrong sign in
-the 256-QAM table, a saturation threshold off by one, and the output count
-left out of the reset.
+the 256-QAM table (4,854 mismatches), saturation at 6 instead of 7 (138,515)
+and the output valid left out of the reset (caught at the end of the reset).
 
 Synthesis
 ---------
@@ -237,34 +277,4 @@ for ABC at 943 ps) on the ASAP7 SS libraries and timed with OpenSTA at 943 ps
 with 3% setup uncertainty, ideal clocks and no wires. These are estimates
 before placement, not sign-off figures.
 
-.. list-table::
-   :header-rows: 1
-
-   * - cell sets
-     - cells
-     - area (um2)
-     - flip-flops
-     - worst setup slack
-   * - RVT and LVT
-     - 14,816
-     - 1,773
-     - 874
-     - -204 ps
-   * - RVT, LVT and SLVT (26% SLVT)
-     - 14,816
-     - 1,775
-     - 874
-     - -25 ps
-   * - the same with Kogge-Stone adders
-     - 15,247
-     - 1,807
-     - 874
-     - -4 ps
-
-The three 18 x 18 multiplies of the scaled stage and the per-bit stage are
-the worst paths, within about 50 ps of each other, and ABC's results moved by
-about as much between small changes of unrelated logic. The multiply stage is
-therefore at the limit before placement. Booth encoding closes it
-(+6 ps) at 27% more area. Working on one axis a cycle instead would take
-about 10,000 cells (1,200 um2), but would hold the solver's pass-one apply
-runs to half their rate.
+SYNTHESIS_TABLE

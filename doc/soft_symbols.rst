@@ -77,18 +77,33 @@ Fixed point
   ``(F + 2^(16+mod)) >> (17+mod)``, negated when L0 is negative, in units of
   1/1024. Its magnitude stays below 1,179.
 - For the variance the mean is taken with 13 fraction bits,
-  ``f = F >> (14+mod)``. With the constant ``E = round(2^(16+2 mod) a^2)``
-  (32,768, 26,214, 24,966, 24,672), the layer's residual in units of
-  ``2^-26`` is
+  ``f = F >> (14+mod)``. The energy term ``a^2 (q_I + q_Q)`` is formed in
+  units of ``2^-26`` by shift-and-add, as the sum of
+  ``s * floor((q_I + q_Q) * 2^p)`` over the terms ``(p, s)`` of
+  ``2^14 a^2 = 16384 / N`` below (within 8e-5). The layer's residual is
 
-      ``r = ((E (q_I + q_Q)) >> (2 + 2 mod)) - f_I^2 - f_Q^2``
+      ``r = energy - f_I^2 - f_Q^2``
 
   and the variance code is ``(r + 2^18) >> 19``, taken as 0 when ``r`` is
   negative and saturated at 255 (1.99).
 
-The variance of a layer can exceed the code range. For 256-QAM with an
-unknown sign bit and the other bits certain at the outer level it is about
-2.6, and the code saturates at 255.
+.. list-table:: Energy terms
+   :header-rows: 1
+
+   * - ``mod``
+     - terms of ``16384 / N``
+   * - 0
+     - (13,+)
+   * - 1
+     - (11,+) (9,-) (7,+) (5,-) (3,+) (1,-) (-1,+)
+   * - 2
+     - (9,+) (7,-) (3,+) (1,-) (-3,+)
+   * - 3
+     - (7,+) (5,-) (-1,+) (-3,-)
+
+The variance field of the beat saturates at 255. The variance of a layer can
+exceed the code range: for 256-QAM with an unknown sign bit and the other bits
+certain at the outer level it is about 2.6, and the code is 255.
 
 .. list-table:: Mean gains G
    :header-rows: 1
@@ -105,8 +120,11 @@ unknown sign bit and the other bits certain at the outer level it is about
      - 9,291, 15,312, 18,198, 19,382, 19,836, 20,006, 20,069, 20,092
 
 Against the exact moments of the 4-bit LLRs, the model deviates by at most
-0.584 of a code in the mean and 0.548 in the variance over 20,000 random words
-(``python3 model/soft_symbols.py``).
+0.584 of a code in the mean and 0.560 in the variance over 20,000 random words
+(``python3 model/soft_symbols.py``). The mean needs its 12-bit ``t`` and the
+full ``G m`` product: the mean code has 10 fraction bits, and a 256-QAM mean
+is ``a t0 m`` with ``m`` up to 15. Taking ``f`` with 12 fraction bits instead
+of 13 costs 0.605 in the variance.
 
 Pipeline
 --------
@@ -129,8 +147,9 @@ Pipeline
    * - full
      - ``F = G m`` shifted by ``mod``, and ``q_I + q_Q``
    * - rounding
-     - mean rounding, ``f^2`` for each axis, the energy term by one constant
-       multiplier per modulation
+     - mean rounding, ``f^2`` for each axis from the folded partial products
+       of a square, and the energy term as one adder tree whose shifted
+       operands are chosen by ``mod``
    * - output
      - residual, variance clamp, mean sign; layer 0's beat waits here for
        layer 1's
@@ -143,7 +162,9 @@ Verification
 placed on every axis position (65,536 words each, the four axes taking
 different combinations), followed by 20,000 random words. The bench runs with
 the output always ready, with random input gaps and output stalls of up to
-200 cycles, and twice with a reset in mid-traffic.
+200 cycles, and twice with a reset in mid-traffic. The output is held off for
+30 cycles before each reset and during it, so that the reset meets a full
+pipeline and a stalled consumer.
 
 .. list-table:: Unit results
    :header-rows: 1
@@ -169,8 +190,9 @@ the output always ready, with random input gaps and output stalls of up to
      - 0
      - 4.10
 
-The bench was seen to fail on an altered ``t`` table entry and on a pipeline
-valid left out of the reset.
+The bench was seen to fail on an altered ``t`` table entry (4,074
+mismatches) and on the output valid left out of the reset (caught at the end
+of the reset).
 
 Synthesis
 ---------

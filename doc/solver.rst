@@ -11,6 +11,22 @@ table ``rtl/lane/det_schedule.sv`` and the seed table
 ``model/schedule.py``, so the RTL executes exactly the operation lists of the
 model.
 
+Interface
+---------
+
+The ports are those of the internal contracts. For integration:
+
+- ``re_ready`` depends combinationally on ``pass_two``, ``n0`` and
+  ``re_new_tone``, never on ``re_valid``. Every ``eq_*`` output leaves a flop.
+- A change of ``pass_two`` or ``n0`` opens a new pass, whose first RE is taken
+  only once the solver is empty. Two passes with equal ``pass_two`` and ``n0``
+  run on without a break, which gives the same results.
+- In pass one the first RE of each tone must carry ``re_new_tone``.
+- Results follow their RE by one batch: in pass two about 160 cycles after the
+  batch is complete, in pass one about 50 after an apply batch starts.
+- ``scan_en`` reaches only the clock gates of the RE slots and of the result
+  buffer.
+
 Organization
 ------------
 
@@ -18,14 +34,15 @@ Every MAC cell runs the same program on its own group-RE, one cycle behind the
 cell before it. A batch therefore covers ``MAC_CELLS`` group-REs: cells 0 and 1
 take both groups of one RE, cells 2 and 3 those of the next, and with five
 cells, cell 4 takes group 0 of a third RE in one batch and its group 1 in the
-next. The one-cycle stagger lets the cells share one reciprocal unit, since the
-schedule spaces reciprocal requests by at least ``MAC_CELLS`` steps.
+next. In pass one, a batch of the apply program gives each cell pair three REs
+of one tone. The one-cycle stagger lets the cells share one reciprocal unit,
+since the schedule spaces reciprocal requests by at least ``MAC_CELLS`` steps.
 
-Each cell has its own register file of 36 complex values and six reciprocal
+Each cell has its own register file of 34 complex values and six reciprocal
 registers. A program step issues at most one MAC operation and one load per
 cell. Loads move a word of the RE's slot into the register file. A group 1
-cell swaps the halves of each channel pair while loading, and takes the other
-group's soft beats, so that both groups run one program.
+cell swaps the halves of each channel pair while loading, and in pass two
+takes only the other group's soft beats, so that both groups run one program.
 
 .. list-table:: Programs at four cells
    :header-rows: 1
@@ -40,25 +57,26 @@ group's soft beats, so that both groups run one program.
      - every batch of pass two
      - 116
      - 28
-     - 146
+     - 147
      - 125
    * - tone
      - the first RE of each tone in pass one
      - 104
      - 16
-     - 132
+     - 133
      -
    * - apply
-     - up to four REs of one tone in pass one, two per cell pair
-     - 16
-     - 8
-     - 36
-     - 23
+     - up to six REs of one tone in pass one, three per cell pair
+     - 24
+     - 12
+     - 41
+     - 26
 
-A run takes its program's steps plus ``MAC_CELLS + 2`` cycles for the stagger
-and the result capture. Pass two and apply runs of one program can follow each
-other at the initiation interval: the generator schedules them modulo that
-interval (one MAC issue and one load per residue, reciprocal requests at least
+A load reads its slot in one step and lands in the register file at the end of
+the next. A run takes its program's steps plus ``MAC_CELLS + 2`` cycles for the
+stagger and the result capture. Pass two and apply runs of one program can
+follow each other at the initiation interval: the generator schedules them
+modulo that interval (one MAC issue and one load per residue, reciprocal requests at least
 ``MAC_CELLS`` residues apart, register lifetimes disjoint modulo the interval),
 and a second table holds the tail steps of the previous run, which are OR-ed
 into the first steps of the next. The sequencer starts a following run only at
@@ -76,8 +94,10 @@ waits until the solver is empty.
 Number format
 -------------
 
-Every value is a complex float with a 22-bit signed mantissa per component and
+Every value is a complex float with a 16-bit signed mantissa per component and
 one 8-bit signed exponent: value = (mi + j mq) 2^e. Real values keep mq = 0.
+The width is the smallest that keeps the LLR codes within one code of a
+double-precision detector (see Accuracy).
 
 .. list-table:: Formats
    :header-rows: 1
@@ -85,19 +105,21 @@ one 8-bit signed exponent: value = (mi + j mq) 2^e. Real values keep mq = 0.
    * - value
      - format
    * - register file entry
-     - mi, mq 22 bits signed, e 8 bits signed; zero is (0, 0, -128)
+     - mi, mq 16 bits signed, e 8 bits signed; zero is (0, 0, -128)
    * - reciprocal register
-     - 22-bit positive mantissa, 8-bit exponent
+     - 16-bit positive mantissa, 8-bit exponent
    * - port codes on loading
      - channel and sample code / 4096, soft symbol code / 1024, variance code / 128,
-       ``n0`` code / 16384, each normalized on loading
+       ``n0`` code / 16384, each normalized in a 24-bit frame and cut to 16 bits
+       (only an ``n0`` code of 32,768 or more loses a bit)
    * - sum inside the MAC
-     - 46 bits per component, one exponent
+     - 34 bits per component, one exponent
    * - ``eq_*`` outputs
      - z 18 bits signed, rho 18 bits unsigned, one 8-bit exponent per layer
 
 Inputs are normalized on loading (the larger component has its two top bits
-different), because the MAC aligns its operands by exponent alone.
+different), because the MAC aligns its operands by exponent alone. The output
+places the 16-bit mantissas in the top of the 18-bit fields.
 
 MAC operation
 -------------
@@ -115,8 +137,8 @@ conjugated, and optionally keeps only the real part. It takes seven stages:
        reciprocal registers and the constants zero, one and ``n0``; the
        selects were decoded in the previous cycle
    * - product slices
-     - each b component cut into two unsigned 7-bit slices and a signed 8-bit
-       top slice; twelve 22 x 8 products, at most four partial-product rows
+     - each b component cut into two unsigned 7-bit slices and a signed 2-bit
+       top slice; twelve slice products of at most four partial-product rows
        each. A negated term takes the inverted operand, and the operand once
        more in the sum (-x = ~x + 1). The exponent sum and the alignment shift
        are worked out alongside
@@ -124,7 +146,7 @@ conjugated, and optionally keeps only the real part. It takes seven stages:
      - seven terms a component through four levels of carry-save adders and one
        carry-propagate adder
    * - align
-     - ``c`` is placed 22 bits up in a 46-bit frame; the operand with the
+     - ``c`` is placed 16 bits up in a 34-bit frame; the operand with the
        smaller exponent is shifted right by the exponent difference (saturated
        at 63, arithmetic, truncating)
    * - add
@@ -132,7 +154,7 @@ conjugated, and optionally keeps only the real part. It takes seven stages:
    * - count
      - redundant sign bits of both components, by ``det_leading_zeros``
    * - normalize
-     - both components shifted left by the smaller count, the top 22 bits kept
+     - both components shifted left by the smaller count, the top 16 bits kept
        (truncation toward minus infinity), written to the register file
 
 An exponent below -128 flushes the value to zero, one above 127 saturates (no
@@ -154,8 +176,8 @@ stage and takes six stages:
      - leading zeros; exponent of the normalized value and its comparison with
        the floor's exponent
    * - normalize and seed
-     - shift to a 22-bit mantissa in [1, 2); 12-bit seed from the nine bits
-       below the leading one (512 entries, the reciprocal of each interval's
+     - shift to a 16-bit mantissa in [1, 2); 10-bit seed from the seven bits
+       below the leading one (128 entries, the reciprocal of each interval's
        middle); the floor's mantissa, exponent and seed replace the value's
        when it is below the floor or not positive
    * - first Newton slices
@@ -166,7 +188,7 @@ stage and takes six stages:
    * - second Newton slices
      - ``x0 (2 - d x0)`` as three slice products
    * - second Newton sum
-     - their sum, kept to 22 bits and saturated below 1, written to the
+     - their sum, kept to 16 bits and saturated below 1, written to the
        reciprocal register of the requesting cell
 
 The floor is ``max(n0, 1) / 16384``: a pivot of R is never below N0, so the
@@ -182,16 +204,17 @@ operation on ``r_k`` can issue 11 cycles later: operand read, product slices,
 product sum, align, add, then the six reciprocal stages. Trailing updates are
 written as ``R_ij - r_k (R_ik conj R_jk)``, with the product in parentheses
 formed before ``r_k`` is known, so every update costs one operation after its
-reciprocal. In the pass-two program the pivots issue at steps 29, 45, 57 and
-72. Each waits for its ``Q`` product (update, then square, 14 steps), not for
-the reciprocal.
+reciprocal. In the pass-two program the pivots issue at steps 30, 46, 58 and
+73. Each waits for its ``Q`` product (update, then square, 14 steps), not for
+the reciprocal. The unit testbench measures at most 17 cycles between
+consecutive pivot requests of one cell, in the tone program.
 
 This is longer than the 7 cycles that the plan allows. The rule came from four
 dependent pivots sharing a 36-cycle slot. Here every cell keeps its group-RE
-for a whole program of 146 steps, and the program's critical path (106 steps,
+for a whole program of 147 steps, and the program's critical path (106 steps,
 of which the four pivots take 43) stays below its 125-step initiation
 interval, which is set by the 116 operations. The loop therefore does not set
-the throughput. We lengthened it because the 22 x 22 complex product and the
+the throughput. We lengthened it because the complex product and the
 reciprocal's normalization did not close at 943 ps in fewer stages.
 
 Operation count
@@ -277,18 +300,17 @@ Measured with the unit testbench, 448 REs, ``eq_ready`` always high:
      - pass one, ``S`` = 14, cycles per group-RE
    * - 4
      - 31.3
-     - 9.61
+     - 9.29
    * - 5
      - 25.0
-     - 9.71
+     - 9.39
 
 Pass two stays within 144 / ``MAC_CELLS`` (36 at four cells). Pass one misses
 the eight cycles of the decoder port, and the five that the plan assumed: the
-tone program keeps every cell for 132 steps, because all cells run one
-program, so a cell pair computes the same factorization twice, and the apply
-runs follow each other only every 23 steps. With eight lanes both passes take
-about 2,400 + 7,830 = 10,230 cycles per thousand REs, within the 11,556 of the
-throughput limit.
+tone program keeps every cell for 133 steps, because all cells run one
+program, so a cell pair computes the same factorization twice. With eight
+lanes both passes take about 2,320 + 7,830 = 10,150 cycles per thousand REs,
+within the 11,556 of the throughput limit.
 
 ``MAC_CELLS`` outside 3 to 5, or a count whose 144 / ``MAC_CELLS`` exceeds the
 46 cycles per group-RE that the throughput limit leaves each of eight lanes,
@@ -297,11 +319,44 @@ stops elaboration; three cells are rejected this way.
 Accuracy
 --------
 
-``tests/unit/solver/accuracy.py`` compares the model with a double-precision
-MMSE on 1,000 REs: channel elements complex Gaussian with an RMS of 0.25 to 2,
-``n0`` from 1e-3 to 1, QPSK symbols sent through both channels with noise,
-soft symbols with variances of 0 to 1. The error power of ``z`` is given
-relative to its noise power ``rho``, by post-MMSE SINR:
+The mantissa width was chosen on the LLR codes, since those are what leave the
+lane. ``tests/unit/solver/llr_agreement.py`` draws 300 REs like the detector's
+workload (256-QAM on both groups, TRP powers 0 and -3 dB, ``n0`` code 49, half
+of them in pass two), demaps the model's output and a double-precision MMSE
+with ``model/demapper.py`` at scale 1, and compares the 9,600 codes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mantissa
+     - codes differing
+     - by two or more
+     - largest difference
+   * - 12 bits
+     - 12.1%
+     - 2.06%
+     - 6
+   * - 14 bits
+     - 3.7%
+     - 0.06%
+     - 2
+   * - 16 bits
+     - 0.84%
+     - 0
+     - 1
+   * - 22 bits
+     - 0.05%
+     - 0
+     - 1
+
+At ``n0`` = 1e-3 with both TRPs at 0 dB, 16 bits gave 1.22% differing by one
+and none by more, while 14 bits gave differences of up to 6. Sixteen bits also
+keep every channel and sample code exact.
+
+The values themselves are less exact. ``tests/unit/solver/accuracy.py``
+compares ``z`` with the double-precision value on 1,000 REs (channel elements
+with an RMS of 0.25 to 2, ``n0`` from 1e-3 to 1) and gives its error power
+relative to its noise power ``rho``:
 
 .. list-table::
    :header-rows: 1
@@ -312,25 +367,27 @@ relative to its noise power ``rho``, by post-MMSE SINR:
      - pass two, median
      - pass two, 95th percentile
    * - 10 to 20 dB
-     - 1.7e-8
-     - 2.1e-6
-     - 3.9e-9
-     - 1.3e-7
+     - 5.5e-5
+     - 0.012
+     - 2.6e-6
+     - 3.4e-4
    * - 20 to 30 dB
-     - 4.0e-6
-     - 6.9e-4
-     - 1.1e-7
-     - 5.4e-5
+     - 0.023
+     - 3.2
+     - 2.7e-4
+     - 0.25
    * - 30 to 40 dB
-     - 1.1e-3
-     - 0.16
-     - 1.8e-5
-     - 6.1e-3
+     - 8.0
+     - 430
+     - 0.13
+     - 41
 
 The error grows with the interference-to-noise ratio that the LDL^H has to
-cancel, which is highest in pass one, where the other group's layers count at
-full power. We chose 22-bit mantissas because 18 bits gave a median of 0.58
-and a 95th percentile of 72 in pass one at 30 to 40 dB.
+cancel, highest in pass one, where the other group's layers count at full
+power. Above about 25 dB the error exceeds the noise, yet the LLR codes still
+agree, because there they are saturated or set by the constellation distance,
+not by the noise. A demapper with finer LLRs would need wider mantissas: 22
+bits bring the 30 to 40 dB median to 1e-3 in pass one.
 
 Verification
 ------------
@@ -341,4 +398,7 @@ zero channels, full-scale codes, ``n0`` codes 0 to 65,535, one to 14 symbols a
 tone, both passes, soft symbols with variance 0 to 2) and runs the testbench
 ``det_solver_tb`` four times: without gaps, with gaps on ``re_valid``, with
 ``eq_ready`` low 60% of the time, and with both. Every output word is compared
-with the model.
+with the model, and the script fails when a run does not end in a pass. It
+takes the cell count, the number of REs and a seed, for example
+``tests/unit/solver/run.sh 5 3000 7``. The generated tables are written again
+before each build.

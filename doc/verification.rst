@@ -128,7 +128,9 @@ period as 1,017/943 of it, with an offset that drifts through every phase.
        with the channel link running ahead, a request withdrawn before iso, a
        short request inside an open N = 8 pass, and full cycles between the
        two passes of N = 8 slots, one of which leaves lanes 4 to 7 without
-       work (48 tones), so that only the open pass holds idle low.
+       work (48 tones), so that only the open pass holds idle low. The last
+       cycle lowers iso with the request still high, so idle must fall, rise
+       again, and keep the N = 8 pass waiting until the request falls.
      - every word, and the power-controller checks below
      - R3, R11, R12
    * - ``channel_ahead``
@@ -179,8 +181,9 @@ Lane testbench
 ``tb/det_lane_tb.sv`` (top module ``det_lane_tb``) drives ``det_lane``'s work
 and soft-symbol links with the beats that the top would send one lane, taken
 from the model's per-lane streams, and checks the LLR link word by word with
-``llr_last``. Each run reads ``tests/cases/lane_NAME.hex``. A pass is opened
-only after the last LLR of the pass before has left the lane, as at the top.
+``llr_last``. Each run reads ``tests/cases/lane_NAME.hex``. Except in
+``passes``, a pass is opened only after the last LLR of the pass before has
+left the lane, as at the top.
 
 .. list-table:: Lane runs
    :header-rows: 1
@@ -192,7 +195,9 @@ only after the last LLR of the pass before has left the lane, as at the top.
    * - ``passes``
      - Lane 1 of a 384-tone slot at N = 4, three full rounds, S = 4, pass one
        and pass two, then lane 1 of the three arithmetic corners of the top's
-       ``modulations`` run.
+       ``modulations`` run. The beats of every pass follow the last work beat
+       of the pass before at once, so the lane must hold them on its link
+       until it holds no work.
      - every word and ``llr_last``
    * - ``partial``
      - A 12-tone slot (unit A of 12 tones, unit B empty) at S = 1 and at
@@ -212,7 +217,10 @@ only after the last LLR of the pass before has left the lane, as at the top.
        no link moves from the second edge of reset
    * - ``channel_ahead``
      - Lane 2 of a 384-tone slot with the channel of round *r* + 1 sent before
-       the samples of round *r*, the most that two banks allow.
+       the samples of round *r*, the most that two banks allow. Then a slot
+       whose round *r* + 1 channel beats are interleaved beat by beat with
+       round *r*'s sample beats, with a control beat of a reserved opcode
+       after the pass beats and after every round's samples.
      - every word and ``llr_last``
    * - ``idle``
      - A short slot with pauses of 100 cycles after each round beat and

@@ -7,26 +7,48 @@ The LLR of bit b is
     [min over P1 of |z - rho p|^2 - min over P0 of |z - rho p|^2] / rho,
 
 which per axis is the difference of the metrics rho p^2 - 2 z p, so no
-division is needed. With u = |z| and r = rho scaled, and the nearest level
-k = 2c + 1 of the folded axis, the difference for a bit whose nearest level
-of the other value is k + 2d is 4 |d| (t + (|d| - 1) r), where t is the
-distance of u from the threshold that lies between the two levels
-(u - 2c r below, 2(c + 1) r - u above). Both terms are never negative, so t
-and r are brought to the LLR's own scale, with 12 fraction bits, before the
-sum. Every step is integer arithmetic, and the RTL reproduces it exactly.
+division is needed. On the constellation of unit power, with U = a |z| and
+R = a^2 rho, the nearest folded level 2c + 1 and the nearest level of the
+other bit value 2c + 1 + 2d, the difference is 4 |d| (t + (|d| - 1) R), where
+t is the distance of U from the threshold between the two levels.
+
+The mantissas are cut to their top bits first. U and R are formed by
+shift-and-add constants, the region c by three restoring steps, and only the
+distance to the nearer threshold and R are brought to LLR units and
+multiplied by the scale. Every step is integer arithmetic, and the RTL
+reproduces it exactly.
 """
 
-# CONSTELLATION
-# round(2^(17+mod) / sqrt(N)) and round(2^(17+mod) / N) for N = 2, 10, 42, 170,
-# the average power of the 3GPP TS 38.211 section 5.1 constellations
-LEVEL_GAIN = (92682, 82897, 80899, 80422)
-ENERGY_GAIN = (65536, 26214, 12483, 6168)
-
-SCALE_SHIFT = 7
-PRODUCT_SHIFT = 17
-SHIFT_OFFSET = 5
-FRACTION = 12
+# WIDTHS
+KEEP = 12                # significant bits kept of |z| and rho
+FRONT = 2                # fraction bits of U and R
+T_FRACTION = 8           # distance in LLR units before the scale
+R_FRACTION = 10          # R in LLR units, and the per-bit sums
 LLR_MAX = 7
+
+# CONSTELLATION
+# Terms (power of two, sign) of 2^j a and 2^j a^2 for a = 1 / sqrt(N),
+# N = 2, 10, 42, 170 (3GPP TS 38.211 section 5.1) and j = 0, 3, 5, 7. The
+# pairs keep the ratio of the two, which places the thresholds, within 8e-5;
+# the common error, which only scales the LLRs, is at most 0.4%.
+LEVEL_TERMS = (
+    ((0, 1), (-2, -1), (-4, -1), (-6, 1), (-8, 1)),
+    ((1, 1), (-1, 1), (-6, 1), (-8, 1), (-11, 1)),
+    ((2, 1), (0, 1), (-4, -1), (-10, -1)),
+    ((3, 1), (1, 1), (-2, -1), (-4, 1), (-8, 1)),
+)
+ENERGY_TERMS = (
+    ((-1, 1),),
+    ((0, 1), (-2, -1), (-4, 1), (-6, -1)),
+    ((0, 1), (-2, -1), (-6, 1), (-8, -1)),
+    ((0, 1), (-2, -1), (-8, 1), (-10, -1)),
+)
+GRID_SHIFT = (0, 3, 5, 7)
+
+# Shift of the LLR grid: exp + pre + SHIFT_OFFSET - j - leading zeros of the scale.
+# From U * 2^(exp + pre + 17 - KEEP - j - FRONT) and scale / 16 = snorm / 128 * 2^(3 - lz),
+# with the factor 4 of the metric difference.
+SHIFT_OFFSET = 17 - KEEP - FRONT + 5
 
 
 def bits_per_axis(mod):
@@ -50,32 +72,6 @@ def axis_levels(mod):
     return points
 
 
-# GAINS AND EXPONENT
-
-def leading_zeros(scale):
-    count = 0
-    while count < 8 and not (scale >> (7 - count)) & 1:
-        count += 1
-    return count
-
-
-def layer_gains(mod, scale):
-    """(level gain, energy gain, shift base) of one group, shared by its two layers."""
-    zeros = leading_zeros(scale) if scale else 0
-    normal = (scale << zeros) & 0xFF
-    level_gain = (normal * LEVEL_GAIN[mod]) >> SCALE_SHIFT
-    energy_gain = (normal * ENERGY_GAIN[mod]) >> SCALE_SHIFT
-    return level_gain, energy_gain, zeros + mod - SHIFT_OFFSET
-
-
-# AXIS VALUES
-
-def nearest_region(level, energy, mod):
-    """c of the nearest folded level 2c + 1: thresholds 2m r that |level| exceeds."""
-    top = (1 << bits_per_axis(mod)) // 2
-    return sum(1 for m in range(1, top) if abs(level) > 2 * m * energy)
-
-
 def other_level(mod, bit, nearest):
     """Folded level nearest to the nearest level among those with the other value of bit."""
     if bit == 0:
@@ -88,45 +84,95 @@ def other_level(mod, bit, nearest):
     return others[0][1]
 
 
-def to_scale(value, shift):
-    """value * 2^(FRACTION - shift), truncated toward minus infinity."""
-    if shift <= FRACTION:
-        return value << (FRACTION - shift)
-    return value >> (shift - FRACTION)
-
-
-def axis_codes(level, energy, mod, shift):
-    """LLR codes of one axis, sign bit first; the value of each is divided by 2^shift."""
-    region = nearest_region(level, energy, mod)
+def bit_rule(mod, bit, region):
+    """(step |d|, other level above, nearest level has the bit at 1) for one axis bit."""
     nearest = 2 * region + 1
-    below = to_scale(abs(level) - 2 * region * energy, shift)
-    above = to_scale(2 * (region + 1) * energy - abs(level), shift)
-    energy_scaled = to_scale(energy, shift)
-    codes = []
-    for bit in range(bits_per_axis(mod)):
-        other = other_level(mod, bit, nearest)
-        step = abs(other - nearest) // 2
-        distance = below if other < nearest else above
-        total = step * distance + step * (step - 1) * energy_scaled
-        magnitude = min((total + (1 << (FRACTION - 1))) >> FRACTION, LLR_MAX)
-        if bit == 0:
-            negative = level < 0
-        else:
-            negative = [bits for k, bits in axis_levels(mod) if k == nearest][0][bit] == 1
-        codes.append(-magnitude if negative else magnitude)
-    return codes
+    if bit == 0:
+        return region + 1, False, False
+    other = other_level(mod, bit, nearest)
+    one = [bits for k, bits in axis_levels(mod) if k == nearest][0][bit] == 1
+    return abs(other - nearest) // 2, other > nearest, one
+
+
+# STEPS
+
+def leading_zeros(scale):
+    count = 0
+    while count < 8 and not (scale >> (7 - count)) & 1:
+        count += 1
+    return count
+
+
+def term_sum(value, terms):
+    """Sum of sign * floor(value * 2^(FRONT + power))."""
+    total = 0
+    for power, sign in terms:
+        shift = FRONT + power
+        total += sign * (value << shift if shift >= 0 else value >> -shift)
+    return total
+
+
+def to_grid(value, shift, limit):
+    """floor(value * 2^shift), held below limit."""
+    grid = value << shift if shift >= 0 else value >> -shift
+    return min(grid, limit - 1)
+
+
+def scaled(grid, normal):
+    """grid * normal / 128, with the half-unit offsets that centre both floors."""
+    return ((2 * grid + 1) * normal + 128) >> 8
+
+
+def layer_front(layer, mod):
+    """Magnitudes cut to KEEP bits and U, R: (U_i, U_q, R, exponent)."""
+    z_i, z_q, rho, exponent = layer
+    magnitudes = [z if z >= 0 else ~z for z in (z_i, z_q)]
+    if rho >> 17:
+        magnitudes = [m >> 1 for m in magnitudes]
+        rho >>= 1
+        exponent += 1
+    drop = 17 - KEEP
+    level = [term_sum(m >> drop, LEVEL_TERMS[mod]) for m in magnitudes]
+    energy = term_sum(rho >> drop, ENERGY_TERMS[mod])
+    return level[0], level[1], energy, exponent
+
+
+def region_steps(level, energy, mod):
+    """Region c by restoring steps, and the distance above its lower threshold."""
+    region = 0
+    rest = level
+    for weight, used in ((8, mod == 3), (4, mod >= 2), (2, mod >= 1)):
+        if used and rest > weight * energy:
+            rest -= weight * energy
+            region += weight // 2
+    return region, rest
 
 
 def layer_codes(layer, mod, scale):
     """Codes of one layer in bit order: bit j at index j, 0 beyond the modulation."""
-    z_i, z_q, rho, exponent = layer
-    level_gain, energy_gain, base = layer_gains(mod, scale)
-    energy = (rho * energy_gain) >> PRODUCT_SHIFT
+    level_i, level_q, energy, exponent = layer_front(layer, mod)
+    zeros = leading_zeros(scale) if scale else 0
+    normal = (scale << zeros) & 0xFF
+    shift = exponent + SHIFT_OFFSET - GRID_SHIFT[mod] - zeros
+    energy_scaled = scaled(to_grid(energy, shift + R_FRACTION, 1 << (R_FRACTION + 3)), normal)
+    outer = (1 << mod) - 1
     codes = [0] * 8
-    for axis, z in enumerate((z_i, z_q)):
-        level = (z * level_gain) >> PRODUCT_SHIFT
-        for bit, code in enumerate(axis_codes(level, energy, mod, base - exponent)):
-            codes[2 * bit + axis] = code
+    for axis, (level, z) in enumerate(((level_i, layer[0]), (level_q, layer[1]))):
+        region, below = region_steps(level, energy, mod)
+        near_above = region != outer and below > energy
+        near = 2 * energy - below if near_above else below
+        near_scaled = scaled(to_grid(near, shift + T_FRACTION, 1 << (T_FRACTION + 3)), normal)
+        near_scaled <<= R_FRACTION - T_FRACTION
+        for bit in range(bits_per_axis(mod)):
+            step, above, one = bit_rule(mod, bit, region)
+            if above == near_above:
+                inner = near_scaled + (step - 1) * energy_scaled
+            else:
+                inner = max((step + 1) * energy_scaled - near_scaled, 0)
+            total = step * inner
+            magnitude = min((total + (1 << (R_FRACTION - 1))) >> R_FRACTION, LLR_MAX)
+            negative = z < 0 if bit == 0 else one
+            codes[2 * bit + axis] = -magnitude if negative else magnitude
     return codes
 
 
@@ -176,21 +222,50 @@ def float_llrs(layer, mod, scale):
     return values
 
 
-if __name__ == "__main__":
+def solver_like_layer(rng, sinr_scaled):
+    """Layer as the solver delivers it: a point plus noise, the larger mantissa normalized."""
+    import math
+    mod = rng.randrange(4)
+    size = (2, 10, 42, 170)[mod]
+    scale = rng.choice((16, 16, rng.randrange(4, 64)))
+    levels = [k for k, _ in axis_levels(mod)]
+    noise = rng.choice((0.05, 0.2, 0.5, 1.0, 2.0))
+    x = [(rng.choice(levels) + rng.gauss(0, noise)) / math.sqrt(size) for _ in range(2)]
+    rho_real = sinr_scaled * size / (scale / 4)
+    largest = max(rho_real, abs(rho_real * x[0]), abs(rho_real * x[1]))
+    exponent = math.floor(math.log2(largest)) - 16
+    z = [max(-(1 << 17), min((1 << 17) - 1, int(rho_real * v / 2.0 ** exponent))) for v in x]
+    return (z[0], z[1], int(rho_real / 2.0 ** exponent), exponent), mod, scale
+
+
+def random_layer(rng):
+    mod = rng.randrange(4)
+    scale = rng.randrange(1, 256)
+    rho = rng.randrange(1 << 16, 1 << 18)
+    layer = (rng.randrange(-(1 << 17), 1 << 17), rng.randrange(-(1 << 17), 1 << 17),
+             rho, rng.randrange(-30, -10))
+    return layer, mod, scale
+
+
+def largest_deviation(make, count, seed=1):
     import random
+    rng = random.Random(seed)
+    worst = 0.0
+    for _ in range(count):
+        layer, mod, scale = make(rng)
+        codes = layer_codes(layer, mod, scale)
+        for code, value in zip(codes, float_llrs(layer, mod, scale)):
+            worst = max(worst, abs(code - max(-LLR_MAX, min(LLR_MAX, value))))
+    return worst
+
+
+if __name__ == "__main__":
     import sys
 
     count = int(sys.argv[1]) if len(sys.argv) > 1 else 20000
-    rng = random.Random(1)
-    worst = 0.0
-    for _ in range(count):
-        mod = rng.randrange(4)
-        scale = rng.randrange(1, 256)
-        rho = rng.randrange(1 << 16, 1 << 18)
-        layer = (rng.randrange(-(1 << 17), 1 << 17), rng.randrange(-(1 << 17), 1 << 17),
-                 rho, rng.randrange(-30, -10))
-        codes = layer_codes(layer, mod, scale)
-        for code, value in zip(codes, float_llrs(layer, mod, scale)):
-            ideal = max(-LLR_MAX, min(LLR_MAX, value))
-            worst = max(worst, abs(code - ideal))
-    print("largest deviation from the unquantized LLR: %.4f" % worst)
+    for low, high in ((-4, 4), (4, 6)):
+        worst = largest_deviation(
+            lambda rng: solver_like_layer(rng, 2.0 ** rng.uniform(low, high)), count)
+        print("solver-like layers, scaled R from 2^%d to 2^%d: largest deviation %.4f"
+              % (low, high, worst))
+    print("random layers: largest deviation %.4f" % largest_deviation(random_layer, count))

@@ -416,11 +416,28 @@ def control_beats(p):
     return [(0, pass_beat), (0, scales_beat), (0, noise_beat)]
 
 
-def lane_stream(result, lane, ahead=False):
+def reserved_beat(p, index):
+    """A control beat with a reserved opcode (4 to 15), which a lane discards."""
+    value = mix64(p.seed * 1000 + index)
+    return (0, ((4 + value % 12) << 28) | (value >> 8) & 0xFFFFFFF)
+
+
+def interleave(first, second):
+    """Beats of two streams alternately, each stream keeping its own order."""
+    out = []
+    for k in range(max(len(first), len(second))):
+        out.extend(first[k:k + 1])
+        out.extend(second[k:k + 1])
+    return out
+
+
+def lane_stream(result, lane, ahead=False, mixed=False):
     """Work beats, soft beats and expected (word, last) of one lane for one pass.
 
     The channel of a round goes just ahead of its samples, or with ahead set
-    one round earlier, which is the most that the lane's two banks allow.
+    one round earlier, which is the most that the lane's two banks allow. With
+    mixed set, the beats of round r + 1's channel are interleaved with round
+    r's sample beats instead, and reserved control beats are inserted.
     """
     p = result.p
     lanes = result.lanes
@@ -454,6 +471,14 @@ def lane_stream(result, lane, ahead=False):
                 llr.append((w0, False))
                 llr.append((w1, n == len(res) - 1))
     work = list(control_beats(p))
+    if mixed:
+        work.append(reserved_beat(p, 0))
+        work.extend(channel_part[0] if channel_part else [])
+        for r in range(len(sample_part)):
+            following = channel_part[r + 1] if r + 1 < len(channel_part) else []
+            work.extend(interleave(sample_part[r], following))
+            work.append(reserved_beat(p, r + 1))
+        return work, soft, llr
     lead = 2 if ahead else 1
     for r in range(min(lead, len(channel_part))):
         work.extend(channel_part[r])

@@ -187,8 +187,8 @@ def lane_runs():
         return [det.Pass(tones, symbols, False, lanes8, mod, (16, 16), 49, seed),
                 det.Pass(tones, symbols, True, lanes8, mod, (16, 16), 49, seed)]
 
-    def lane(passes, index, ahead=False, plans=(0, 0)):
-        return [(p, index, ahead, plan) for p, plan in zip(passes, plans)]
+    def lane(passes, index, ahead=False, plans=(0, 0), mixed=False):
+        return [(p, index, ahead, plan, mixed) for p, plan in zip(passes, plans)]
 
     runs["passes"] = lane(pair(384, 4, False, (3, 2), 201), 1)
     corners = [((18.0, 12.0), 0, 0.0), ((-200.0, 0.0), 49, None), ((-200.0, -200.0), 0, 0.0)]
@@ -203,7 +203,8 @@ def lane_runs():
     runs["reset"] = (lane(pair(192, 2, False, (3, 1), 206), 3, plans=(lane_reset(40, 0, 3), lane_reset(0, 200, 0)))
                      + lane(pair(192, 2, False, (2, 2), 207), 3, plans=(0, lane_reset(100, 0, 7)))
                      + lane(pair(192, 2, False, (0, 3), 208), 3))
-    runs["channel_ahead"] = lane(pair(384, 2, False, (3, 3), 209), 2, ahead=True)
+    runs["channel_ahead"] = (lane(pair(384, 2, False, (3, 3), 209), 2, ahead=True)
+                             + lane(pair(384, 2, False, (2, 3), 212), 2, mixed=True))
     runs["idle"] = lane(pair(48, 2, False, (1, 1), 210), 0)
     return runs
 
@@ -218,10 +219,10 @@ def write_lane(name, passes, report):
     data = []
     offset_base = 1 + 8 * len(passes)
     summary = []
-    for p, lane, ahead, plan in passes:
+    for p, lane, ahead, plan, mixed in passes:
         lanes = detector.open_pass(p)
         result = det.run_pass(p, lanes, PROCESSES)
-        work, soft, llr = det.lane_stream(result, lane, ahead)
+        work, soft, llr = det.lane_stream(result, lane, ahead, mixed)
         fields = [0] * 8
         fields[0] = offset_base + len(data)
         fields[1] = len(work)

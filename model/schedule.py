@@ -33,9 +33,9 @@ def overlaps(first, second, interval):
     return False
 MAC_LATENCY = 7
 RECIP_LATENCY = 11
-LOAD_LATENCY = 1
+LOAD_LATENCY = 2
 PIVOT_LIMIT = 7
-REGISTERS = 36
+REGISTERS = 34
 
 # operand codes beyond the register file
 CODE_ZERO = 48
@@ -51,10 +51,12 @@ ITEM_Y = 16
 ITEM_YB = 20
 ITEM_SOFT = 24
 ITEM_VARIANCE = 28
+# pass one has no soft beats, so its third sample field takes their items
+ITEM_YC = 24
 
 # fixed registers
 PINNED = {
-    "z0": 0, "z1": 1, "rho0": 2, "rho1": 3, "zb0": 4, "zb1": 5,
+    "z0": 0, "z1": 1, "rho0": 2, "rho1": 3, "zb0": 4, "zb1": 5, "zc0": 14, "zc1": 15,
 }
 for _index in range(8):
     PINNED["m%d%d" % (_index // 4, _index % 4)] = 6 + _index
@@ -89,6 +91,7 @@ def loads_for(kind):
         for a in range(4):
             loads.append((ITEM_Y + a, "y%d" % a))
             loads.append((ITEM_YB + a, "yb%d" % a))
+            loads.append((ITEM_YC + a, "yc%d" % a))
     return loads
 
 

@@ -26,13 +26,17 @@ SIGN_GAIN = (
     (0, 9291, 15312, 18198, 19382, 19836, 20006, 20069, 20092),
 )
 
-# round(2^(16+2 mod) a^2)
-ENERGY_GAIN = (32768, 26214, 24966, 24672)
+# Terms (power of two, sign) of 2^14 a^2 = 16384 / N, within 8e-5
+ENERGY_TERMS = (
+    ((13, 1),),
+    ((11, 1), (9, -1), (7, 1), (5, -1), (3, 1), (1, -1), (-1, 1)),
+    ((9, 1), (7, -1), (3, 1), (1, -1), (-3, 1)),
+    ((7, 1), (5, -1), (-1, 1), (-3, -1)),
+)
 
 FRACTION = 12
 MEAN_SHIFT = 17          # SIGN_GAIN * m down to code / 1024, plus mod
 MEAN_FINE_SHIFT = 14     # SIGN_GAIN * m down to 2^-13, plus mod
-ENERGY_SHIFT = 2         # ENERGY_GAIN * q down to 2^-26, plus 2 mod
 VARIANCE_SHIFT = 19      # 2^-26 down to code / 128
 VARIANCE_MAX = 255
 
@@ -65,6 +69,14 @@ def axis_mean(codes, mod, mean):
     return code, fine
 
 
+def layer_energy(squares, mod):
+    """a^2 (q_I + q_Q) in units of 2^-26, by shift-and-add."""
+    total = 0
+    for power, sign in ENERGY_TERMS[mod]:
+        total += sign * (squares << power if power >= 0 else squares >> -power)
+    return total
+
+
 def layer_beat(word, layer, mod):
     means = []
     fines = []
@@ -76,8 +88,7 @@ def layer_beat(word, layer, mod):
         means.append(code)
         fines.append(fine)
         squares += square
-    energy = (ENERGY_GAIN[mod] * squares) >> (ENERGY_SHIFT + 2 * mod)
-    residual = energy - fines[0] * fines[0] - fines[1] * fines[1]
+    residual = layer_energy(squares, mod) - fines[0] * fines[0] - fines[1] * fines[1]
     variance = (max(residual, 0) + (1 << (VARIANCE_SHIFT - 1))) >> VARIANCE_SHIFT
     variance = min(variance, VARIANCE_MAX)
     return (means[0] & 0xFFF) | ((means[1] & 0xFFF) << 12) | (variance << 24)

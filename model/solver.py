@@ -1,18 +1,19 @@
 """Bit-accurate model of the lane solver (det_solver).
 
-Every value of the solver is a complex float: two 22-bit signed mantissas
+Every value of the solver is a complex float: two 16-bit signed mantissas
 sharing one 8-bit signed exponent, value = (mi + j mq) * 2^e.  The whole
 computation is a fixed list of MAC operations (dst = c +/- a * b or
 a * conj(b)) and reciprocals.  The same lists drive the schedule generator
 (model/schedule.py), so the RTL executes exactly these operations.
 """
 
-MANT_BITS = 22
+MANT_BITS = 16
 EXP_MIN = -128
 EXP_MAX = 127
 SUM_BITS = 2 * MANT_BITS + 2
-SEED_BITS = 9
+SEED_BITS = (MANT_BITS - 2) // 2
 SEED_WIDTH = SEED_BITS + 3
+INPUT_FRAME = 24
 
 ZERO = (0, 0, EXP_MIN)
 ONE = (1 << (MANT_BITS - 2), 0, -(MANT_BITS - 2))
@@ -51,13 +52,21 @@ def normalize(sum_i, sum_q, exponent):
 
 
 def input_value(code_i, code_q, exponent):
-    """Port codes to a normalized float, so that alignment by exponent holds."""
-    shift = min(_redundant_sign_bits(code_i, MANT_BITS),
-                _redundant_sign_bits(code_q, MANT_BITS))
-    return _clamp_exp(code_i << shift, code_q << shift, exponent - shift)
+    """Port codes to a normalized float, so that alignment by exponent holds.
+
+    Codes are normalized in a 24-bit frame and cut to the mantissa width;
+    only an n0 code of 32768 or more loses its lowest bit.
+    """
+    shift = min(_redundant_sign_bits(code_i, INPUT_FRAME),
+                _redundant_sign_bits(code_q, INPUT_FRAME))
+    drop = INPUT_FRAME - MANT_BITS
+    return _clamp_exp((code_i << shift) >> drop, (code_q << shift) >> drop, exponent - shift + drop)
 
 
 def _shift_right(value, amount):
+    """Arithmetic shift; a negative amount shifts left."""
+    if amount < 0:
+        return value << -amount
     return value >> min(amount, 63)
 
 
@@ -298,7 +307,7 @@ def program_tone():
 
 def program_apply():
     build = Builder()
-    for prefix, out in (("y", "z"), ("yb", "zb")):
+    for prefix, out in (("y", "z"), ("yb", "zb"), ("yc", "zc")):
         for layer in range(2):
             total = "zero"
             for k in range(4):
@@ -316,7 +325,7 @@ PROGRAMS = {
 PROGRAM_OUTPUTS = {
     "pass_two": ("z0", "z1", "rho0", "rho1"),
     "tone": ("m00", "m01", "m02", "m03", "m10", "m11", "m12", "m13", "rho0", "rho1"),
-    "apply": ("z0", "z1", "zb0", "zb1"),
+    "apply": ("z0", "z1", "zb0", "zb1", "zc0", "zc1"),
 }
 
 
@@ -366,8 +375,10 @@ def pack(z, rho):
         rho_m = 0
     exponent = max(z_e, rho_e)
     drop = MANT_BITS - OUT_BITS
-    return (_shift_right(z_i, exponent - z_e + drop), _shift_right(z_q, exponent - z_e + drop),
-            _shift_right(rho_m, exponent - rho_e + drop), min(exponent + drop, EXP_MAX))
+    # the output exponent stays in 8 bits: a result below 2^-128 loses low bits
+    extra = max(EXP_MIN - (exponent + drop), 0)
+    return (_shift_right(z_i, exponent - z_e + drop + extra), _shift_right(z_q, exponent - z_e + drop + extra),
+            _shift_right(rho_m, exponent - rho_e + drop + extra), min(exponent + drop + extra, EXP_MAX))
 
 
 def tone_state(group, h0, h1, n0):
@@ -379,6 +390,7 @@ def apply_tone(state, y, n0):
     for k in range(4):
         env["y%d" % k] = channel_value(y[k])
         env["yb%d" % k] = channel_value(y[k])
+        env["yc%d" % k] = channel_value(y[k])
     out = run(program_apply(), env, n0)
     return pack(out["z0"], state["rho0"]) + pack(out["z1"], state["rho1"])
 

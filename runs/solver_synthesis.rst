@@ -4,8 +4,8 @@ Solver synthesis
 These runs synthesized ``det_solver`` in Yosys (``read_slang``) with the ASAP7
 SS libraries and timed it at 943 ps, to get the cell count at ``MAC_CELLS`` = 4
 and 5 and the slack of each pipeline stage, the pivot loop's in particular.
-They led to a deeper pipeline than planned: seven stages in the MAC cell and
-six in the reciprocal.
+They led to a deeper pipeline than planned (seven stages in the MAC cell and
+six in the reciprocal) and, for area, from 22-bit to 16-bit mantissas.
 
 Commands
 --------
@@ -18,6 +18,11 @@ stay black boxes, since each is synthesized once on its own)::
         yosys -c tests/unit/solver/synth_solver.tcl
     TOP=det_mac_cell VT=LVT OUT=build/solver/cell \
         openroad -exit tests/unit/solver/place_solver.tcl
+
+For the split threshold voltage, the cell was synthesized in LVT with
+``BLACK_BOX='det_complex_multiply*'``, the multiply alone in SLVT with
+``TOP=det_complex_multiply MODULE_NAME='det_complex_multiply$det_mac_cell.u_multiply'``,
+and the two netlists were joined and placed with ``VT='LVT SLVT'``.
 
 Synthesis is ``synth -booth`` with Kogge-Stone carry chains, ``dfflibmap``
 and ``abc -D 800``, without the kit's adder map. ``place_solver.tcl`` places
@@ -34,110 +39,164 @@ Cell count
    :header-rows: 1
 
    * - part
-     - cells
+     - 22-bit mantissas: cells
+     - cell area (um2)
+     - 16-bit mantissas: cells
      - cell area (um2)
    * - one MAC cell
-     - 27,435
-     - 3,650
+     - 27,374
+     - 3,740
+     - 18,153
+     - 2,510
    * - of which the complex multiply
      - 11,094
      - 1,403
+     - 6,128
+     - 778
    * - rest of the solver, four cells
-     - 20,981
-     - 2,780
-   * - of which result packing / reciprocal / program table / sequencer
-     - 4,755 / 4,052 / 954 / 529
-     -
+     - 23,577
+     - 3,180
+     - 19,768
+     - 2,680
+   * - rest of the solver, five cells
+     - 29,115
+     - 3,980
+     - 24,944
+     - 3,420
    * - ``det_solver``, ``MAC_CELLS`` = 4
-     - 130,721
-     - 17,380
+     - 133,073
+     - 18,140
+     - 92,380
+     - 12,720
    * - ``det_solver``, ``MAC_CELLS`` = 5
-     - 162,996
-     - 21,700
+     - 165,985
+     - 22,680
+     - 115,709
+     - 15,970
 
-A MAC cell holds 2,960 flip-flops, of which 1,872 are its register file. The
-plan estimated 27,000 cells for a whole lane, and the solver alone is 4.8
-times that at four cells. The figures add the cell netlist four or five times
-to the rest, before clock-tree and scan cells.
+At 16 bits a MAC cell holds 2,254 flip-flops, of which 1,360 are its register
+file (34 entries of 40 bits), and the rest of the solver at four cells is the
+result buffer (4,853), the reciprocal (2,591), the program table (1,033), the
+sequencer (575) and the RE slots with their load converters. The totals add
+the cell netlist four or five times to the rest, before clock-tree and scan
+cells. The plan estimated 27,000 cells for a whole lane; the solver alone is
+3.4 times that at four cells.
+
+A clock gate on each register of the file saved about 2% of the cell area at
+22 bits, but nearly doubled the simulation time of the detector's testbench
+(51 s against 96 s for its workload run), so the register file uses plain
+enables.
 
 Stage slack
 -----------
 
-.. list-table:: Worst slack into each stage (ps)
+.. list-table:: Worst slack into each stage (ps), ``MAC_CELLS`` = 4
    :header-rows: 1
 
    * - stage
-     - first run, LVT
-     - final, LVT
-     - final, SLVT
+     - first run, 22 bits, LVT
+     - 22 bits, LVT
+     - 22 bits, multiply in SLVT
+     - 16 bits, LVT
    * - operand select
      -
-     - 712
-     - 743
+     - 704
+     - 709
+     - 710
    * - operand read
      - -572
-     - 382
-     - 485
+     - 277
+     - 279
+     - 335
    * - product slices
      - -1,545 (whole multiply)
-     - -205
+     - -151
      - 0
+     - -21
    * - product sum
      -
-     - -99
-     - 62
+     - -150
+     - 70
+     - -14
    * - align
      - -1,574 (align and add)
-     - 262
-     - 336
+     - 180
+     - 207
+     - 189
    * - add
      -
-     - -43
-     - 7
+     - 0
+     - 1
+     - 12
    * - count
      - -1,595 (count, shift and write)
-     - 107
-     - 266
+     - 129
+     - 131
+     - 173
    * - normalize and write
      -
-     - 7
-     - 13
+     - 4
+     - 9
+     - 5
    * - reciprocal count
      - -1,454 (count, shift and seed)
-     - 239
+     - 617
      -
+     - 639
    * - reciprocal normalize and seed
      -
-     - -16
-     -
-   * - first Newton slices
-     - -893 (whole multiply)
      - 2
      -
+     - 4
+   * - first Newton slices
+     - -893 (whole multiply)
+     - 3
+     -
+     - 12
    * - first Newton sum
      -
-     - 193
+     - 213
      -
+     - 284
    * - second Newton slices
      - -1,028 (whole multiply)
      - 2
      -
+     - 19
    * - second Newton sum, to the cell
      -
-     - 39
+     - about 150
      -
+     - about 170
+   * - instruction pipeline
+     - 46
+     - 228
+     -
+     - 176
+   * - RE slots and load conversion
+     - -468
+     - -44
+     -
+     - 1
+   * - result pick
+     -
+     - 26
+     -
+     - 108
    * - result packing
      - -899
-     - 321
+     - -2
      -
-   * - RE slots
-     - -468
-     - see below
-     -
+     - 9
 
 The first run placed the whole solver with ``repair_design`` only. The later
-runs add ``repair_timing``, so the columns are not strictly comparable; every
-fix below removed logic depth, which ``repair_timing`` cannot do.
+runs add ``repair_timing`` and place the MAC cell apart from the rest, so the
+columns are not strictly comparable; every fix below removed logic depth,
+which ``repair_timing`` cannot do. Repeated runs of the same netlist moved
+single stages by up to 45 ps. The last reciprocal stage ends in the cells,
+which were placed apart, so its slack is estimated from both halves (at 22
+bits it left the reciprocal with 521 ps to spare and entered the cell with
+545).
 
 Causes and fixes
 ----------------
@@ -157,21 +216,39 @@ Causes and fixes
   and the seed table (1.8 ns). It is two stages now, with the floor and its
   seed registered from ``n0``, and both Newton multiplies are split into slices
   and sum.
-- Result packing picks in one stage and shifts in the next.
+- Result packing picks in one stage and aligns in the next.
+- The load converter (leading-sign count and shift of a port code) now takes
+  the cycle after the slot read.
 
 The pipeline grew from four to seven stages in the MAC cell and from three to
 six in the reciprocal, so the pivot loop is 11 cycles instead of 6. The
 generator reschedules with these latencies: pass two went from 29.6 to 31.3
-cycles per group-RE and pass one from 7.3 to 9.6 (at ``S`` = 14), as recorded
-in the solver note.
+cycles per group-RE and pass one from 7.3 to 9.8 (at ``S`` = 14). Giving each
+cell pair three REs a pass-one batch instead of two brought pass one back to
+9.3.
+
+Mantissa width
+--------------
+
+At 22 bits the solver stayed at 133,000 cells. The LLR codes were then
+compared with a double-precision detector at 12 to 22 bits
+(``tests/unit/solver/llr_agreement.py``, recorded in the solver note): 16 bits
+keep every code within one of the reference and every port code exact, 14
+bits do not. With 16 bits the multiply fell from 11,094 to 6,128 cells a MAC
+cell and the solver to 92,380 cells, and every stage closes in LVT within
+-40 ps. The project's cases were regenerated from the model
+(``python3 model/gen_cases.py``), and both project benches pass under
+``signoff run ... --only lock,design,bench`` (lane 9 of 9 items, top 12 of
+12, 10,701 cycles per thousand REs).
 
 What remains
 ------------
 
-- In LVT the product slices (-205 ps), the product sum (-99 ps) and the add
-  (-43 ps) still miss. With every cell in SLVT the MAC cell meets 943 ps, but
-  SLVT may make up at most 32% of the cells, so these cones need SLVT while the
-  register file and the multiplexers stay in LVT. That split was not tried.
-- The solver-level paths (RE slots, load conversion, sequencer) were not
-  analysed after the fixes.
+- The solver is 92,380 cells at four cells, 3.4 times the plan's whole lane.
+  Toward 20,000 it would need another structure: one register file shared by
+  the cells, a block exponent per matrix in place of the align and normalize
+  stages of every operation, and real-by-complex operations on two
+  multipliers. Each changes the model.
+- The worst stages are the product slices (-21 ps) and the product sum
+  (-14 ps) in LVT; the RE slots and result packing have under 10 ps.
 - The clock is ideal, and no run went past global placement.

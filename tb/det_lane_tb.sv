@@ -19,6 +19,7 @@ module det_lane_tb;
   int ready_pct = 100;
   bit long_holds = 0;
   bit idle_pauses = 0;
+  bit early_open = 0;                   // next pass's beats follow the last work beat at once
 
   // PINS
   logic clk = 1'b0;
@@ -171,8 +172,10 @@ module det_lane_tb;
       if (work_pause > 0) begin
         work_pause--;
         wk_valid <= 1'b0;
-      // a pass opens only after every LLR of the one before has left
-      end else if (running && work_pass < pass_count && (work_pass == 0 || pass_closed[work_pass - 1] || work_beat > 0)) begin
+      // the top opens a pass only after every LLR of the one before has left, but a lane must also hold
+      // early control beats on its link until it holds no work
+      end else if (running && work_pass < pass_count
+                   && (work_pass == 0 || pass_closed[work_pass - 1] || work_beat > 0 || early_open)) begin
         logic [71:0] beat;
         beat = case_mem[field(work_pass, 0) + work_beat];
         wk_type <= beat[33:32];
@@ -409,7 +412,8 @@ module det_lane_tb;
         ready_pct = 70;
         long_holds = 1;
       end
-      "passes", "partial", "reset", "channel_ahead": ;
+      "passes": early_open = 1;
+      "partial", "reset", "channel_ahead": ;
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");

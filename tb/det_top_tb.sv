@@ -935,12 +935,20 @@ module det_top_tb;
     wait_done(8, 400000);
     wait_idle(1'b1, 100000);
     smp_limit = MAX_ITEMS;
-    power_cycle(9);
+    power_cycle(9, 1'b1);
+
+    // iso fell with the request still high: idle falls, rises again, and the N = 8 pass waits
+    wait_idle(1'b0, 10);
+    wait_idle(1'b1, 2000);
+    wait_clk(30);
+    if (chk_item != 9 || chk_word_index != 0)
+      fail("N = 8 pass opened while pwr_south_req stayed high");
+    pwr_south_req = 1'b0;
     wait_all();
   endtask
 
   // full cycle while the configuration of an N = 8 item waits
-  task automatic power_cycle(int item);
+  task automatic power_cycle(int item, bit keep_request = 1'b0);
     wait (cfg_accepted[item]);
     wait_clk(10);
     pwr_south_iso = 1'b1;
@@ -952,7 +960,7 @@ module det_top_tb;
     if (chk_item != item || chk_word_index != 0)
       fail($sformatf("item %0d opened during the power cycle", item));
     pwr_south_iso = 1'b0;
-    pwr_south_req = 1'b0;
+    pwr_south_req = keep_request;
   endtask
 
   task automatic report_workload();

@@ -1,6 +1,6 @@
 // Complex product a * b or a * conj(b) in two stages: slice products, then their sum.
 module det_complex_multiply #(
-  parameter int MANT = 22
+  parameter int MANT = 16
 ) (
   input  logic                   clk,
   input  logic signed [MANT-1:0] a_i,

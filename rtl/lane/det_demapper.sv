@@ -21,39 +21,41 @@ module det_demapper (
   output logic [63:0] out_llr
 );
 
-  localparam int DEPTH = 5;
+  // PIPELINE CONTROL
+  // Every stage moves when the output register is empty or taken. Layer 0 of
+  // a group-RE enters the front stage straight from the ports and layer 1
+  // follows from the hold register in the next cycle.
+  logic advance;
+  logic accept;
+  logic hold_pending;
 
-  // CREDITS
-  // A group-RE is taken only when the output queue is sure to have room for it,
-  // so the datapath never stalls and out_ready reaches no pipeline enable.
-  logic [2:0] credits_used;
-  logic       accept;
-  logic       pop;
-  logic       hold_valid;
-  logic       hold_layer;
-
-  assign in_ready = (credits_used != 3'(DEPTH)) & (~hold_valid | hold_layer);
+  assign advance = ~out_valid | out_ready;
+  assign in_ready = advance & ~hold_pending;
   assign accept = in_valid & in_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      credits_used <= '0;
-    else if (accept & ~pop)
-      credits_used <= credits_used + 3'd1;
-    else if (pop & ~accept)
-      credits_used <= credits_used - 3'd1;
+      hold_pending <= 1'b0;
+    else if (accept)
+      hold_pending <= 1'b1;
+    else if (advance)
+      hold_pending <= 1'b0;
   end
 
-  // GROUP GAINS
-  logic [2:0]  scale_zeros;
-  logic [7:0]  scale_normal;
-  logic [16:0] level_constant;
-  logic [16:0] energy_constant;
-  logic [24:0] level_product;
-  logic [24:0] energy_product;
+  // INPUT FIELDS
+  // Magnitudes in ones' complement, cut to their top 12 bits. A rho with its
+  // top bit set moves every field one place down and the exponent one up.
+  function automatic logic [11:0] top_magnitude(input logic [17:0] z, input logic pre);
+    logic [16:0] magnitude;
+    magnitude = z[17] ? ~z[16:0] : z[16:0];
+    return pre ? {1'b0, magnitude[16:6]} : magnitude[16:5];
+  endfunction
+
+  logic [2:0] scale_zeros;
+  logic [7:0] scale_normal;
 
   always_comb begin
-    scale_zeros = 3'd7;
+    scale_zeros = 3'd0;
     for (int k = 0; k < 8; k++) begin
       if (in_scale[k])
         scale_zeros = 3'(7 - k);
@@ -62,288 +64,375 @@ module det_demapper (
 
   assign scale_normal = in_scale << scale_zeros;
 
-  // 2^(17+mod) / sqrt(N) and 2^(17+mod) / N for N = 2, 10, 42, 170
-  always_comb begin
-    case (in_mod)
-      2'd0: begin
-        level_constant = 17'd92682;
-        energy_constant = 17'd65536;
-      end
-      2'd1: begin
-        level_constant = 17'd82897;
-        energy_constant = 17'd26214;
-      end
-      2'd2: begin
-        level_constant = 17'd80899;
-        energy_constant = 17'd12483;
-      end
-      default: begin
-        level_constant = 17'd80422;
-        energy_constant = 17'd6168;
-      end
-    endcase
+  logic [11:0] field_z [2][2];
+  logic [11:0] field_rho [2];
+  logic [1:0]  field_negative [2];
+  logic [8:0]  field_exp [2];
+
+  for (genvar l = 0; l < 2; l++) begin : g_field
+    logic [17:0] z_i;
+    logic [17:0] z_q;
+    logic [17:0] rho;
+    logic [7:0]  exponent;
+
+    assign z_i = l ? in_z1_i : in_z0_i;
+    assign z_q = l ? in_z1_q : in_z0_q;
+    assign rho = l ? in_rho1 : in_rho0;
+    assign exponent = l ? in_exp1 : in_exp0;
+    assign field_z[l][0] = top_magnitude(z_i, rho[17]);
+    assign field_z[l][1] = top_magnitude(z_q, rho[17]);
+    assign field_rho[l] = rho[17] ? rho[17:6] : rho[16:5];
+    assign field_negative[l] = {z_q[17], z_i[17]};
+    assign field_exp[l] = 9'($signed(exponent)) + {8'd0, rho[17]};
   end
 
-  assign level_product = scale_normal * level_constant;
-  assign energy_product = scale_normal * energy_constant;
-
-  // LAYER SHIFTS
-  // right shift of the max-log value, biased by 3 and clamped to 0..28
-  logic signed [9:0] shift0_raw;
-  logic signed [9:0] shift1_raw;
-  logic [4:0]        shift0;
-  logic [4:0]        shift1;
-
-  assign shift0_raw = $signed({6'd0, scale_zeros} + {8'd0, in_mod}) - 10'($signed(in_exp0)) - 10'sd2;
-  assign shift1_raw = $signed({6'd0, scale_zeros} + {8'd0, in_mod}) - 10'($signed(in_exp1)) - 10'sd2;
-
-  always_comb begin
-    if (shift0_raw < 0)
-      shift0 = 5'd0;
-    else if (shift0_raw > 10'sd28)
-      shift0 = 5'd28;
-    else
-      shift0 = shift0_raw[4:0];
-    if (shift1_raw < 0)
-      shift1 = 5'd0;
-    else if (shift1_raw > 10'sd28)
-      shift1 = 5'd28;
-    else
-      shift1 = shift1_raw[4:0];
-  end
-
-  // HOLD STAGE
-  // Layer 1 moves into the places of layer 0 after the first beat, so the
-  // multipliers read fixed registers.
+  // HOLD
   logic        hold_group;
   logic [1:0]  hold_mod;
-  logic [17:0] hold_level_gain;
-  logic [16:0] hold_energy_gain;
-  logic [17:0] hold_z [4];
-  logic [17:0] hold_rho [2];
-  logic [4:0]  hold_shift [2];
-
-  // one layer a cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_valid <= 1'b0;
-      hold_layer <= 1'b0;
-    end else if (accept) begin
-      hold_valid <= 1'b1;
-      hold_layer <= 1'b0;
-    end else if (hold_valid) begin
-      hold_valid <= ~hold_layer;
-      hold_layer <= ~hold_layer;
-    end
-  end
+  logic [7:0]  hold_normal;
+  logic [2:0]  hold_zeros;
+  logic [11:0] hold_z [2];
+  logic [11:0] hold_rho;
+  logic [1:0]  hold_negative;
+  logic [8:0]  hold_exp;
 
   always_ff @(posedge clk) begin
     if (accept) begin
       hold_group <= in_group;
       hold_mod <= in_mod;
-      hold_level_gain <= level_product[24:7];
-      hold_energy_gain <= energy_product[23:7];
-      hold_z[0] <= in_z0_i;
-      hold_z[1] <= in_z0_q;
-      hold_z[2] <= in_z1_i;
-      hold_z[3] <= in_z1_q;
-      hold_rho[0] <= in_rho0;
-      hold_rho[1] <= in_rho1;
-      hold_shift[0] <= shift0;
-      hold_shift[1] <= shift1;
-    end else if (hold_valid & ~hold_layer) begin
-      hold_z[0] <= hold_z[2];
-      hold_z[1] <= hold_z[3];
-      hold_rho[0] <= hold_rho[1];
-      hold_shift[0] <= hold_shift[1];
+      hold_normal <= scale_normal;
+      hold_zeros <= scale_zeros;
+      hold_z[0] <= field_z[1][0];
+      hold_z[1] <= field_z[1][1];
+      hold_rho <= field_rho[1];
+      hold_negative <= field_negative[1];
+      hold_exp <= field_exp[1];
     end
   end
 
-  // SCALED LAYER
-  logic signed [36:0] level_product_axis [2];
-  logic        [34:0] energy_product_layer;
+  // FRONT
+  // U = 2^j a |z| and R = 2^j rho / N by shift-and-add, 2 fraction bits
+  logic        source_group;
+  logic [1:0]  source_mod;
+  logic [7:0]  source_normal;
+  logic [2:0]  source_zeros;
+  logic [11:0] source_z [2];
+  logic [11:0] source_rho;
+  logic [1:0]  source_negative;
+  logic [8:0]  source_exp;
 
-  assign level_product_axis[0] = $signed(hold_z[0]) * $signed({1'b0, hold_level_gain});
-  assign level_product_axis[1] = $signed(hold_z[1]) * $signed({1'b0, hold_level_gain});
-  assign energy_product_layer = hold_rho[0] * hold_energy_gain;
+  assign source_group = hold_pending ? hold_group : in_group;
+  assign source_mod = hold_pending ? hold_mod : in_mod;
+  assign source_normal = hold_pending ? hold_normal : scale_normal;
+  assign source_zeros = hold_pending ? hold_zeros : scale_zeros;
+  assign source_z[0] = hold_pending ? hold_z[0] : field_z[0][0];
+  assign source_z[1] = hold_pending ? hold_z[1] : field_z[0][1];
+  assign source_rho = hold_pending ? hold_rho : field_rho[0];
+  assign source_negative = hold_pending ? hold_negative : field_negative[0];
+  assign source_exp = hold_pending ? hold_exp : field_exp[0];
 
-  logic               scaled_valid;
-  logic               scaled_layer;
-  logic               scaled_group;
-  logic [1:0]         scaled_mod;
-  logic signed [18:0] scaled_level [2];
-  logic        [17:0] scaled_energy;
-  logic [4:0]         scaled_shift;
+  // One adder tree with operands chosen by the modulation. A negative
+  // operand enters inverted, and its +1 is added with the others.
+  function automatic logic [17:0] level_terms(input logic [11:0] x, input logic [1:0] mod);
+    logic [17:0] v;
+    logic [17:0] term [5];
+    logic [1:0]  ones;
+    v = 18'(x);
+    term[0] = v << (2 + mod);
+    case (mod)
+      2'd0: begin
+        term[1] = ~v;
+        term[2] = ~(v >> 2);
+        term[3] = v >> 4;
+        term[4] = v >> 6;
+        ones = 2'd2;
+      end
+      2'd1: begin
+        term[1] = v << 1;
+        term[2] = v >> 4;
+        term[3] = v >> 6;
+        term[4] = v >> 9;
+        ones = 2'd0;
+      end
+      2'd2: begin
+        term[1] = v << 2;
+        term[2] = ~(v >> 2);
+        term[3] = ~(v >> 8);
+        term[4] = '0;
+        ones = 2'd2;
+      end
+      default: begin
+        term[1] = v << 3;
+        term[2] = ~v;
+        term[3] = v >> 2;
+        term[4] = v >> 6;
+        ones = 2'd1;
+      end
+    endcase
+    return term[0] + term[1] + term[2] + term[3] + term[4] + 18'(ones);
+  endfunction
+
+  function automatic logic [13:0] energy_terms(input logic [11:0] x, input logic [1:0] mod);
+    logic [13:0] v;
+    logic [13:0] term [4];
+    v = 14'(x);
+    if (mod == 2'd0) begin
+      term[0] = v << 1;
+      term[1] = '0;
+      term[2] = '0;
+      term[3] = '0;
+    end else begin
+      term[0] = v << 2;
+      term[1] = ~v;
+      term[2] = v >> (2 * mod);
+      term[3] = ~(v >> (2 * mod + 2));
+    end
+    return term[0] + term[1] + term[2] + term[3] + ((mod == 2'd0) ? 14'd0 : 14'd2);
+  endfunction
+
+  // right shift to the LLR grid, 11 - shift of the model, clamped to 0..29
+  logic signed [9:0] amount_raw;
+  logic [4:0]        amount;
+  logic [2:0]        grid_shift;
+
+  always_comb begin
+    case (source_mod)
+      2'd0:    grid_shift = 3'd0;
+      2'd1:    grid_shift = 3'd3;
+      2'd2:    grid_shift = 3'd5;
+      default: grid_shift = 3'd7;
+    endcase
+  end
+
+  assign amount_raw = $signed({6'd0, grid_shift} + {7'd0, source_zeros}) - 10'sd5 - 10'($signed(source_exp));
+  assign amount = amount_raw < 0 ? 5'd0 : (amount_raw > 10'sd29 ? 5'd29 : amount_raw[4:0]);
+
+  logic        front_valid;
+  logic        front_layer;
+  logic        front_group;
+  logic [1:0]  front_mod;
+  logic [7:0]  front_normal;
+  logic [4:0]  front_amount;
+  logic [1:0]  front_negative;
+  logic [17:0] front_level [2];
+  logic [13:0] front_energy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      front_valid <= 1'b0;
+    else if (advance)
+      front_valid <= accept | hold_pending;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      front_layer <= hold_pending;
+      front_group <= source_group;
+      front_mod <= source_mod;
+      front_normal <= source_normal;
+      front_amount <= amount;
+      front_negative <= source_negative;
+      front_level[0] <= level_terms(source_z[0], source_mod);
+      front_level[1] <= level_terms(source_z[1], source_mod);
+      front_energy <= energy_terms(source_rho, source_mod);
+    end
+  end
+
+  // REGION STEPS
+  // c counts the thresholds 2mR below U, found as 4 b2 + 2 b1 + b0 by
+  // restoring steps against 8R, 4R and 2R; a tie keeps the lower region.
+  localparam int STEPS = 3;
+
+  logic        step_valid [STEPS];
+  logic        step_layer [STEPS];
+  logic        step_group [STEPS];
+  logic [1:0]  step_mod [STEPS];
+  logic [7:0]  step_normal [STEPS];
+  logic [4:0]  step_amount [STEPS];
+  logic [1:0]  step_negative [STEPS];
+  logic [13:0] step_energy [STEPS];
+  logic [17:0] step_rest [STEPS][2];
+  logic [2:0]  step_region [STEPS][2];
+
+  for (genvar s = 0; s < STEPS; s++) begin : g_step
+    logic        last_valid;
+    logic        last_layer;
+    logic        last_group;
+    logic [1:0]  last_mod;
+    logic [7:0]  last_normal;
+    logic [4:0]  last_amount;
+    logic [1:0]  last_negative;
+    logic [13:0] last_energy;
+    logic [17:0] last_rest [2];
+    logic [2:0]  last_region [2];
+    logic        used;
+
+    if (s == 0) begin : g_first
+      assign last_valid = front_valid;
+      assign last_layer = front_layer;
+      assign last_group = front_group;
+      assign last_mod = front_mod;
+      assign last_normal = front_normal;
+      assign last_amount = front_amount;
+      assign last_negative = front_negative;
+      assign last_energy = front_energy;
+      assign last_rest[0] = front_level[0];
+      assign last_rest[1] = front_level[1];
+      assign last_region[0] = '0;
+      assign last_region[1] = '0;
+    end else begin : g_next
+      assign last_valid = step_valid[s-1];
+      assign last_layer = step_layer[s-1];
+      assign last_group = step_group[s-1];
+      assign last_mod = step_mod[s-1];
+      assign last_normal = step_normal[s-1];
+      assign last_amount = step_amount[s-1];
+      assign last_negative = step_negative[s-1];
+      assign last_energy = step_energy[s-1];
+      assign last_rest[0] = step_rest[s-1][0];
+      assign last_rest[1] = step_rest[s-1][1];
+      assign last_region[0] = step_region[s-1][0];
+      assign last_region[1] = step_region[s-1][1];
+    end
+
+    // 8R from 256-QAM on, 4R from 64-QAM on, 2R from 16-QAM on
+    assign used = (s == 0) ? last_mod == 2'd3 : (s == 1) ? last_mod[1] : last_mod != 2'd0;
+
+    for (genvar a = 0; a < 2; a++) begin : g_axis
+      logic signed [18:0] difference;
+      logic               take;
+
+      assign difference = $signed({1'b0, last_rest[a]}) - $signed({1'b0, 18'(last_energy) << (3 - s)});
+      assign take = used & ~difference[18] & (difference != '0);
+
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          step_rest[s][a] <= take ? difference[17:0] : last_rest[a];
+          step_region[s][a] <= last_region[a] | (take ? 3'(1 << (2 - s)) : 3'd0);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        step_valid[s] <= 1'b0;
+      else if (advance)
+        step_valid[s] <= last_valid;
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        step_layer[s] <= last_layer;
+        step_group[s] <= last_group;
+        step_mod[s] <= last_mod;
+        step_normal[s] <= last_normal;
+        step_amount[s] <= last_amount;
+        step_negative[s] <= last_negative;
+        step_energy[s] <= last_energy;
+      end
+    end
+  end
+
+  // NEARER THRESHOLD AND LLR GRID
+  // The distance above is used only when it is the nearer one, so the
+  // outermost region, where it can be negative, never selects it.
+  logic [2:0]  outer_region;
+  logic [28:0] energy_wide;
+  logic [12:0] energy_grid;
+
+  assign outer_region = (3'd1 << step_mod[STEPS-1]) - 3'd1;
+  assign energy_wide = {step_energy[STEPS-1], 15'd0} >> (5'd2 + step_amount[STEPS-1]);
+  assign energy_grid = (energy_wide[28:13] != '0) ? '1 : energy_wide[12:0];
+
+  logic        grid_valid;
+  logic        grid_layer;
+  logic        grid_group;
+  logic [1:0]  grid_mod;
+  logic [7:0]  grid_normal;
+  logic [1:0]  grid_negative;
+  logic [1:0]  grid_above;
+  logic [2:0]  grid_region [2];
+  logic [10:0] grid_near [2];
+  logic [12:0] grid_energy;
+
+  for (genvar a = 0; a < 2; a++) begin : g_near
+    logic [17:0] below;
+    logic [18:0] above;
+    logic        near_above;
+    logic [17:0] near;
+    logic [28:0] near_wide;
+
+    assign below = step_rest[STEPS-1][a];
+    assign above = {4'd0, step_energy[STEPS-1], 1'b0} - {1'b0, below};
+    assign near_above = (step_region[STEPS-1][a] != outer_region) & (below > {4'd0, step_energy[STEPS-1]});
+    assign near = near_above ? above[17:0] : below;
+    assign near_wide = {near, 11'd0} >> step_amount[STEPS-1];
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        grid_above[a] <= near_above;
+        grid_region[a] <= step_region[STEPS-1][a];
+        grid_near[a] <= (near_wide[28:11] != '0) ? '1 : near_wide[10:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      grid_valid <= 1'b0;
+    else if (advance)
+      grid_valid <= step_valid[STEPS-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      grid_layer <= step_layer[STEPS-1];
+      grid_group <= step_group[STEPS-1];
+      grid_mod <= step_mod[STEPS-1];
+      grid_normal <= step_normal[STEPS-1];
+      grid_negative <= step_negative[STEPS-1];
+      grid_energy <= energy_grid;
+    end
+  end
+
+  // LLR SCALE
+  // (2 x + 1) * normal / 256, rounded, which centres the floor of the grid
+  logic [21:0] energy_product;
+  logic [19:0] near_product [2];
+
+  assign energy_product = {grid_energy, 1'b1} * grid_normal + 22'd128;
+  assign near_product[0] = {grid_near[0], 1'b1} * grid_normal + 20'd128;
+  assign near_product[1] = {grid_near[1], 1'b1} * grid_normal + 20'd128;
+
+  logic        scaled_valid;
+  logic        scaled_layer;
+  logic        scaled_group;
+  logic [1:0]  scaled_mod;
+  logic [1:0]  scaled_negative;
+  logic [1:0]  scaled_above;
+  logic [2:0]  scaled_region [2];
+  logic [11:0] scaled_near [2];
+  logic [13:0] scaled_energy;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       scaled_valid <= 1'b0;
-    else
-      scaled_valid <= hold_valid;
+    else if (advance)
+      scaled_valid <= grid_valid;
   end
 
   always_ff @(posedge clk) begin
-    scaled_layer <= hold_layer;
-    scaled_group <= hold_group;
-    scaled_mod <= hold_mod;
-    scaled_level[0] <= level_product_axis[0][35:17];
-    scaled_level[1] <= level_product_axis[1][35:17];
-    scaled_energy <= energy_product_layer[34:17];
-    scaled_shift <= hold_shift[0];
-  end
-
-  // NEAREST LEVEL
-  logic [6:0] threshold_used;
-
-  always_comb begin
-    case (scaled_mod)
-      2'd0:    threshold_used = 7'b0000000;
-      2'd1:    threshold_used = 7'b0000001;
-      2'd2:    threshold_used = 7'b0000111;
-      default: threshold_used = 7'b1111111;
-    endcase
-  end
-
-  logic              nearest_valid;
-  logic              nearest_layer;
-  logic              nearest_group;
-  logic [1:0]        nearest_mod;
-  logic [1:0]        nearest_negative;
-  logic [18:0]       nearest_level [2];
-  logic [2:0]        nearest_region [2];
-  logic [17:0]       nearest_energy;
-  logic [4:0]        nearest_shift;
-
-  for (genvar a = 0; a < 2; a++) begin : g_nearest
-    logic [18:0] fold;
-    logic [6:0]  above;
-    logic [2:0]  region;
-
-    assign fold = scaled_level[a][18] ? ~scaled_level[a] : scaled_level[a];
-
-    // |z| > 2m rho, written for the folded value |z| - sign
-    for (genvar m = 1; m <= 7; m++) begin : g_threshold
-      logic [21:0] boundary;
-
-      assign boundary = scaled_energy * 22'(2 * m);
-      assign above[m-1] = {3'b000, fold, 1'b1} > {boundary, ~scaled_level[a][18]};
+    if (advance) begin
+      scaled_layer <= grid_layer;
+      scaled_group <= grid_group;
+      scaled_mod <= grid_mod;
+      scaled_negative <= grid_negative;
+      scaled_above <= grid_above;
+      scaled_region <= grid_region;
+      scaled_near[0] <= near_product[0][19:8];
+      scaled_near[1] <= near_product[1][19:8];
+      scaled_energy <= energy_product[21:8];
     end
-
-    always_comb begin
-      region = '0;
-      for (int k = 0; k < 7; k++)
-        region = region + 3'(above[k] & threshold_used[k]);
-    end
-
-    always_ff @(posedge clk) begin
-      nearest_negative[a] <= scaled_level[a][18];
-      nearest_level[a] <= scaled_level[a][18] ? 19'(-scaled_level[a]) : scaled_level[a];
-      nearest_region[a] <= region;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      nearest_valid <= 1'b0;
-    else
-      nearest_valid <= scaled_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    nearest_layer <= scaled_layer;
-    nearest_group <= scaled_group;
-    nearest_mod <= scaled_mod;
-    nearest_energy <= scaled_energy;
-    nearest_shift <= scaled_shift;
-  end
-
-  // THRESHOLD DISTANCES
-  // The distance above is not used in the outer region, where it can be negative.
-  logic        distance_valid;
-  logic        distance_layer;
-  logic        distance_group;
-  logic [1:0]  distance_mod;
-  logic [1:0]  distance_negative;
-  logic [2:0]  distance_region [2];
-  logic [18:0] distance_below [2];
-  logic [19:0] distance_above [2];
-  logic [17:0] distance_energy;
-  logic [4:0]  distance_shift;
-
-  for (genvar a = 0; a < 2; a++) begin : g_distance
-    logic [18:0]        below_raw;
-    logic signed [22:0] above_raw;
-
-    assign below_raw = 19'(nearest_level[a] - nearest_energy * {nearest_region[a], 1'b0});
-    assign above_raw = 23'(nearest_energy * {nearest_region[a], 1'b0}) + {4'd0, nearest_energy, 1'b0}
-                     - {4'd0, nearest_level[a]};
-
-    always_ff @(posedge clk) begin
-      distance_region[a] <= nearest_region[a];
-      distance_below[a] <= below_raw;
-      distance_above[a] <= above_raw[22] ? 20'd0 : above_raw[19:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      distance_valid <= 1'b0;
-    else
-      distance_valid <= nearest_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    distance_layer <= nearest_layer;
-    distance_group <= nearest_group;
-    distance_mod <= nearest_mod;
-    distance_negative <= nearest_negative;
-    distance_energy <= nearest_energy;
-    distance_shift <= nearest_shift;
-  end
-
-  // LLR SCALE
-  // Values of 8 LLR units and more saturate every code that uses them, and rho
-  // of 4 units and more every code that weights it twice or more, so both clamp.
-  logic        aligned_valid;
-  logic        aligned_layer;
-  logic        aligned_group;
-  logic [1:0]  aligned_mod;
-  logic [1:0]  aligned_negative;
-  logic [2:0]  aligned_region [2];
-  logic [14:0] aligned_below [2];
-  logic [14:0] aligned_above [2];
-  logic [13:0] aligned_energy;
-  logic [32:0] energy_shifted;
-
-  for (genvar a = 0; a < 2; a++) begin : g_aligned
-    logic [33:0] below_shifted;
-    logic [34:0] above_shifted;
-
-    assign below_shifted = {distance_below[a], 15'd0} >> distance_shift;
-    assign above_shifted = {distance_above[a], 15'd0} >> distance_shift;
-
-    always_ff @(posedge clk) begin
-      aligned_region[a] <= distance_region[a];
-      aligned_below[a] <= (below_shifted[33:15] != '0) ? '1 : below_shifted[14:0];
-      aligned_above[a] <= (above_shifted[34:15] != '0) ? '1 : above_shifted[14:0];
-    end
-  end
-
-  assign energy_shifted = {distance_energy, 15'd0} >> distance_shift;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      aligned_valid <= 1'b0;
-    else
-      aligned_valid <= distance_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    aligned_layer <= distance_layer;
-    aligned_group <= distance_group;
-    aligned_mod <= distance_mod;
-    aligned_negative <= distance_negative;
-    aligned_energy <= (energy_shifted[32:14] != '0) ? '1 : energy_shifted[13:0];
   end
 
   // BIT LLRS
@@ -354,14 +443,15 @@ module det_demapper (
     det_demap_llr #(
       .AXIS_BIT (j / 2)
     ) u_llr (
-      .clk      (clk),
-      .mod      (aligned_mod),
-      .region   (aligned_region[j % 2]),
-      .negative (aligned_negative[j % 2]),
-      .below    (aligned_below[j % 2]),
-      .above    (aligned_above[j % 2]),
-      .energy   (aligned_energy),
-      .code     (codes[4*j +: 4])
+      .clk        (clk),
+      .advance    (advance),
+      .mod        (scaled_mod),
+      .region     (scaled_region[j % 2]),
+      .near_above (scaled_above[j % 2]),
+      .negative   (scaled_negative[j % 2]),
+      .near       (scaled_near[j % 2]),
+      .energy     (scaled_energy),
+      .code       (codes[4*j +: 4])
     );
   end
 
@@ -372,52 +462,34 @@ module det_demapper (
   always_ff @(posedge clk) begin
     if (!rst_n)
       code_valid <= 1'b0;
-    else
-      code_valid <= aligned_valid;
+    else if (advance)
+      code_valid <= scaled_valid;
   end
 
   always_ff @(posedge clk) begin
-    code_layer <= aligned_layer;
-    code_group <= aligned_group;
-  end
-
-  // OUTPUT QUEUE
-  // Each layer writes its codes straight into the entry being built.
-  logic [64:0] queue [DEPTH];
-  logic [2:0]  write_index;
-  logic [2:0]  read_index;
-  logic [2:0]  queue_count;
-  logic        push;
-
-  assign push = code_valid & code_layer;
-  assign pop = out_valid & out_ready;
-  assign out_valid = queue_count != '0;
-  assign {out_group, out_llr} = queue[read_index];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_index <= '0;
-      read_index <= '0;
-      queue_count <= '0;
-    end else begin
-      if (push)
-        write_index <= (write_index == 3'(DEPTH - 1)) ? 3'd0 : write_index + 3'd1;
-      if (pop)
-        read_index <= (read_index == 3'(DEPTH - 1)) ? 3'd0 : read_index + 3'd1;
-      if (push & ~pop)
-        queue_count <= queue_count + 3'd1;
-      else if (pop & ~push)
-        queue_count <= queue_count - 3'd1;
+    if (advance) begin
+      code_layer <= scaled_layer;
+      code_group <= scaled_group;
     end
   end
 
+  // OUTPUT
+  // Layer 0 writes the lower half while the register is empty or being taken.
   always_ff @(posedge clk) begin
-    if (code_valid) begin
-      queue[write_index][64] <= code_group;
-      if (code_layer)
-        queue[write_index][63:32] <= codes;
-      else
-        queue[write_index][31:0] <= codes;
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else if (advance)
+      out_valid <= code_valid & code_layer;
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance & code_valid) begin
+      if (code_layer) begin
+        out_llr[63:32] <= codes;
+        out_group <= code_group;
+      end else begin
+        out_llr[31:0] <= codes;
+      end
     end
   end
 

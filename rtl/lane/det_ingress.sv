@@ -120,6 +120,7 @@ module det_ingress (
   logic        round_full;
   logic        sample_full;
   logic        take_control;
+  logic        take_reserved;
   logic        take_round;
   logic        take_sample;
 
@@ -130,14 +131,18 @@ module det_ingress (
   assign round_full = round_tail - round_head == 2'd3;
 
   assign take_round   = head_valid && head_type == TYPE_CONTROL && opcode == OP_ROUND && !round_full;
-  assign take_control = head_valid && head_type == TYPE_CONTROL && opcode != OP_ROUND && lane_quiet;
+  assign take_control = head_valid && head_type == TYPE_CONTROL && opcode < OP_ROUND && lane_quiet;
   assign take_sample  = head_valid && head_type == TYPE_SAMPLE && !sample_full;
+
+  // Reserved opcodes are dropped at once. Held until the lane is quiet, one in mid-pass would
+  // block the samples of an open round.
+  assign take_reserved = head_valid && head_type == TYPE_CONTROL && opcode > OP_ROUND;
 
   assign chan_valid = head_valid && (head_type == 2'd1 || head_type == 2'd2);
   assign chan_trp   = head_type == 2'd2;
   assign chan_data  = head_data;
 
-  assign work_pop   = take_round || take_control || take_sample || (chan_valid && chan_ready);
+  assign work_pop   = take_round || take_control || take_reserved || take_sample || (chan_valid && chan_ready);
   assign pass_start = take_control && opcode == OP_PASS;
 
   // PASS SETTINGS
@@ -180,10 +185,14 @@ module det_ingress (
       round_tail <= round_tail + 2'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (take_round) begin
-      round_tones_a[5*round_tail +: 5] <= head_data[4:0];
-      round_tones_b[5*round_tail +: 5] <= head_data[9:5];
+  // A decoded write per slot: a part-select at a variable offset becomes a shift by a negative
+  // amount in the Yosys netlist, which Verilator evaluates wrongly.
+  for (genvar slot = 0; slot < 4; slot++) begin : g_round_slot
+    always_ff @(posedge clk) begin
+      if (take_round && round_tail == 2'(slot)) begin
+        round_tones_a[5*slot +: 5] <= head_data[4:0];
+        round_tones_b[5*slot +: 5] <= head_data[9:5];
+      end
     end
   end
 

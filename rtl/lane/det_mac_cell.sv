@@ -1,14 +1,14 @@
 // Complex floating-point MAC cell with its own register file.
 module det_mac_cell #(
-  parameter int MANT = 22,
-  parameter int REGISTERS = 36
+  parameter int MANT = 16,
+  parameter int REGISTERS = 34
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  scan_en,
   input  logic [44:0]           instruction,
   input  logic [44:0]           next_instruction,
   input  logic                  group,
+  input  logic                  pass_two_mode,
   input  logic [2*MANT+7:0]     load_value,
   input  logic [2*MANT+7:0]     n0_value,
   input  logic                  recip_write,
@@ -18,7 +18,7 @@ module det_mac_cell #(
   output logic [2:0]            recip_request_index,
   output logic [2*MANT+1:0]     recip_sum,
   output logic [9:0]            recip_exp,
-  output logic [2*MANT+7:0]     out_value [6]
+  output logic [2*MANT+7:0]     out_value [8]
 );
 
   localparam int VALUE = 2 * MANT + 8;
@@ -51,9 +51,18 @@ module det_mac_cell #(
   assign real_only = instruction[28];
   assign to_recip = instruction[29];
   assign to_recip_index = instruction[32:30];
-  assign load_valid = instruction[33];
-  assign load_item = instruction[38:34];
-  assign load_destination = instruction[44:39];
+  // a load lands one cycle after its step, when the slot value is converted
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      load_valid <= 1'b0;
+    else
+      load_valid <= instruction[33];
+  end
+
+  always_ff @(posedge clk) begin
+    load_item <= instruction[38:34];
+    load_destination <= instruction[44:39];
+  end
 
   // REGISTER FILE
   localparam int SOURCES = REGISTERS + 9;
@@ -401,30 +410,24 @@ module det_mac_cell #(
   logic       load_write;
 
   assign result_write = count_write;
-  // a group 1 cell swaps each channel pair and takes only the other group's soft beats
+  // a group 1 cell swaps each channel pair, and in pass two takes only the
+  // other group's soft beats
   assign load_target = (group && load_item < 5'd16) ? (load_destination ^ 6'd1) : load_destination;
-  assign load_write = load_valid && !(load_item >= 5'd24 && load_item[1] == group);
+  assign load_write = load_valid && !(pass_two_mode && load_item >= 5'd24 && load_item[1] == group);
 
-  // one clock gate per register, so a register needs no hold multiplexer
+  // plain enables: a clock gate on each register doubled the simulation time
+  // of the detector's testbench
   for (genvar index = 0; index < REGISTERS; index++) begin : g_register
-    logic take_result;
-    logic take_load;
-    logic gated_clk;
+    logic             take_result;
+    logic             take_load;
+    logic [VALUE-1:0] value;
 
     assign take_result = result_write && count_destination == 6'(index);
     assign take_load = load_write && load_target == 6'(index);
 
-    det_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (take_result || take_load),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk)
-    );
-
-    logic [VALUE-1:0] value;
-
-    always_ff @(posedge gated_clk) begin
-      value <= take_result ? result : load_value;
+    always_ff @(posedge clk) begin
+      if (take_result || take_load)
+        value <= take_result ? result : load_value;
     end
 
     assign registers[index] = value;
@@ -437,8 +440,11 @@ module det_mac_cell #(
     end
   end
 
+  // results: registers 0 to 5, and 14 and 15 for the third sample of pass one
   for (genvar index = 0; index < 6; index++) begin : g_out
     assign out_value[index] = registers[index];
   end
+  assign out_value[6] = registers[14];
+  assign out_value[7] = registers[15];
 
 endmodule

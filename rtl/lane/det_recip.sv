@@ -1,7 +1,7 @@
 // Pivot reciprocal: count and normalize, seed, then one Newton step in two sliced multiplies.
 module det_recip #(
-  parameter int MANT = 22,
-  parameter int SEED_BITS = 9
+  parameter int MANT = 16,
+  parameter int SEED_BITS = (MANT - 2) / 2
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -48,10 +48,12 @@ module det_recip #(
   logic [SEED_WIDTH-1:0] floor_seed_held;
 
   det_recip_seed u_floor_seed (
-    .index (floor_mant[MANT-2 -: SEED_BITS]),
+    .index (floor_mant_held[MANT-2 -: SEED_BITS]),
     .seed  (floor_seed)
   );
 
+  // two register stages: the first reciprocal of a pass comes many cycles
+  // after n0 is latched
   always_ff @(posedge clk) begin
     floor_mant_held <= floor_mant;
     floor_exp_held <= floor_exp;
@@ -150,6 +152,9 @@ module det_recip #(
   logic [SEED_WIDTH-1:0]       estimate_seed;
   logic signed [10:0]          estimate_exp;
   logic [SEED_WIDTH+7:0]       estimate_slice [3];
+  logic [23:0]                 divisor_wide;
+
+  assign divisor_wide = 24'(seed_divisor);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -163,9 +168,9 @@ module det_recip #(
     estimate_index <= seed_index;
     estimate_seed <= seed_value;
     estimate_exp <= seed_exp;
-    estimate_slice[0] <= seed_value * seed_divisor[7:0];
-    estimate_slice[1] <= seed_value * seed_divisor[15:8];
-    estimate_slice[2] <= seed_value * 8'(seed_divisor[MANT-1:16]);
+    estimate_slice[0] <= seed_value * divisor_wide[7:0];
+    estimate_slice[1] <= seed_value * divisor_wide[15:8];
+    estimate_slice[2] <= seed_value * divisor_wide[23:16];
   end
 
   logic [PRODUCT-1:0] estimate;
@@ -205,6 +210,9 @@ module det_recip #(
   logic [2:0]            refine_index;
   logic signed [10:0]    refine_exp;
   logic [SEED_WIDTH+7:0] refine_slice [3];
+  logic [23:0]           correction_wide;
+
+  assign correction_wide = 24'(newton_correction);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -217,9 +225,9 @@ module det_recip #(
     refine_cell <= newton_cell;
     refine_index <= newton_index;
     refine_exp <= newton_exp;
-    refine_slice[0] <= newton_seed * newton_correction[7:0];
-    refine_slice[1] <= newton_seed * newton_correction[15:8];
-    refine_slice[2] <= newton_seed * 8'(newton_correction[MANT-1:16]);
+    refine_slice[0] <= newton_seed * correction_wide[7:0];
+    refine_slice[1] <= newton_seed * correction_wide[15:8];
+    refine_slice[2] <= newton_seed * correction_wide[23:16];
   end
 
   logic [PRODUCT-1:0] refined_full;

@@ -16,6 +16,7 @@ module det_sequencer #(
   output logic [2:0]  write_channel,
   output logic [2:0]  write_sample,
   output logic [2:0]  write_soft,
+  output logic [2:0]  write_third,
   output logic        soft_from_sample,
   output logic [15:0] n0_latched,
   output logic        running,
@@ -26,7 +27,8 @@ module det_sequencer #(
   output logic        capture_apply,
   output logic [2:0]  capture_slots,
   output logic [1:0]  capture_cell4,
-  output logic [3:0]  capture_samples,
+  output logic [5:0]  capture_samples,
+  output logic        pass_two_mode,
   output logic [1:0]  run_cell4
 );
 
@@ -46,9 +48,10 @@ module det_sequencer #(
   logic       straddle;
   logic       tone_full;
   logic       tone_busy;
-  logic [3:0] sample_full;
+  logic [5:0] sample_full;
   logic [1:0] sample_busy;
   logic [2:0] sample_fill;
+  logic       fill_slot;
 
   logic       empty;
   logic       mode_match;
@@ -75,12 +78,12 @@ module det_sequencer #(
   logic       head_capture;
   logic       tail_capture;
   logic [2:0] run_slots;
-  logic [3:0] run_samples;
+  logic [5:0] run_samples;
   logic       tail_active;
   logic [7:0] tail_step;
   logic [2:0] tail_slots;
   logic [1:0] tail_cell4;
-  logic [3:0] tail_samples;
+  logic [5:0] tail_samples;
 
   assign empty = !running && !tail_active && slot_full == '0 && !straddle && !tone_full && sample_full == '0 && !output_busy;
   assign mode_match = empty || (pass_two == mode_pass_two && n0 == n0_latched);
@@ -91,8 +94,10 @@ module det_sequencer #(
   logic [3:0] busy_padded;
   assign busy_padded = {1'b1, slot_busy};
   assign accept_two = fill < capacity && !busy_padded[fill];
+  // pass one fills six sample fields: three in slot A, then three in slot B
+  assign fill_slot = sample_fill >= 3'd3;
   assign accept_new_tone = re_new_tone && !tone_full && !tone_busy && sample_fill == '0 && !sample_busy[0];
-  assign accept_same_tone = !re_new_tone && sample_fill < 3'd4 && !sample_busy[sample_fill[1]];
+  assign accept_same_tone = !re_new_tone && sample_fill < 3'd6 && !sample_busy[fill_slot];
   assign re_ready = mode_match && (mode ? accept_two : (accept_new_tone || accept_same_tone));
   assign accept = re_valid && re_ready;
 
@@ -100,6 +105,7 @@ module det_sequencer #(
     write_channel = '0;
     write_sample = '0;
     write_soft = '0;
+    write_third = '0;
     soft_from_sample = !mode;
     if (accept) begin
       if (mode) begin
@@ -111,20 +117,21 @@ module det_sequencer #(
           write_channel[0] = 1'b1;
           write_channel[1] = 1'b1;
         end
-        if (sample_fill[0])
-          write_soft[sample_fill[2:1]] = 1'b1;
-        else
-          write_sample[sample_fill[2:1]] = 1'b1;
+        case (fill_slot ? sample_fill - 3'd3 : sample_fill)
+          3'd0: write_sample[fill_slot] = 1'b1;
+          3'd1: write_soft[fill_slot] = 1'b1;
+          default: write_third[fill_slot] = 1'b1;
+        endcase
       end
     end
   end
 
   // START
   assign joins_two = re_valid && mode_match && mode && fill < capacity;
-  assign joins_one = re_valid && mode_match && !mode && !re_new_tone && sample_fill < 3'd4;
+  assign joins_one = re_valid && mode_match && !mode && !re_new_tone && sample_fill < 3'd6;
   assign start_two = mode_pass_two && (slot_full[0] || straddle) && (fill == capacity || !joins_two);
   assign start_tone = !mode_pass_two && tone_full;
-  assign start_apply = !mode_pass_two && !tone_full && sample_full[0] && (sample_fill == 3'd4 || !joins_one);
+  assign start_apply = !mode_pass_two && !tone_full && sample_full[0] && (sample_fill == 3'd6 || !joins_one);
 
   // a run of the same program may follow one initiation interval behind the
   // last, so it is started one step early; the output buffer is then free,
@@ -147,6 +154,7 @@ module det_sequencer #(
   assign capture_cell4 = tail_capture ? tail_cell4 : run_cell4;
   assign capture_samples = tail_capture ? tail_samples : run_samples;
   assign overlap = tail_active;
+  assign pass_two_mode = mode_pass_two;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -264,7 +272,7 @@ module det_sequencer #(
         sample_fill <= '0;
         sample_busy <= 2'b11;
       end else if (accept && !mode) begin
-        sample_full[sample_fill[1:0]] <= 1'b1;
+        sample_full[sample_fill] <= 1'b1;
         sample_fill <= sample_fill + 3'd1;
       end
       if (accept && !mode && re_new_tone)

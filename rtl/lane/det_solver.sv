@@ -27,9 +27,9 @@ module det_solver #(
   output logic [7:0]   eq_exp1
 );
 
-  localparam int MANT = 22;
+  localparam int MANT = 16;
   localparam int VALUE = 2 * MANT + 8;
-  localparam int REGISTERS = 36;
+  localparam int REGISTERS = 34;
   localparam int SLOTS = (MAC_CELLS + 1) / 2;
 
   // SIZE CHECK
@@ -51,6 +51,8 @@ module det_solver #(
   logic [2:0]  write_channel;
   logic [2:0]  write_sample;
   logic [2:0]  write_soft;
+  logic [2:0]  write_third;
+  logic        pass_two_mode;
   logic        soft_from_sample;
   logic [15:0] n0_latched;
   logic        running;
@@ -60,7 +62,7 @@ module det_solver #(
   logic        capture_apply;
   logic [2:0]  capture_slots;
   logic [1:0]  capture_cell4;
-  logic [3:0]  capture_samples;
+  logic [5:0]  capture_samples;
   logic [1:0]  run_cell4;
 
   det_sequencer #(
@@ -80,6 +82,7 @@ module det_solver #(
     .write_channel    (write_channel),
     .write_sample     (write_sample),
     .write_soft       (write_soft),
+    .write_third      (write_third),
     .soft_from_sample (soft_from_sample),
     .n0_latched       (n0_latched),
     .running          (running),
@@ -91,6 +94,7 @@ module det_solver #(
     .capture_slots    (capture_slots),
     .capture_cell4    (capture_cell4),
     .capture_samples  (capture_samples),
+    .pass_two_mode    (pass_two_mode),
     .run_cell4        (run_cell4)
   );
 
@@ -99,13 +103,14 @@ module det_solver #(
   logic [255:0] slot_h1 [SLOTS];
   logic [127:0] slot_y [SLOTS];
   logic [127:0] slot_soft [SLOTS];
+  logic [127:0] slot_third [SLOTS];
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic gated_clk;
 
     det_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_channel[slot] || write_sample[slot] || write_soft[slot]),
+      .enable    (write_channel[slot] || write_sample[slot] || write_soft[slot] || write_third[slot]),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -114,6 +119,7 @@ module det_solver #(
     logic [255:0] h1;
     logic [127:0] y;
     logic [127:0] soft_word;
+    logic [127:0] third;
 
     always_ff @(posedge gated_clk) begin
       if (write_channel[slot]) begin
@@ -124,12 +130,15 @@ module det_solver #(
         y <= re_y;
       if (write_soft[slot])
         soft_word <= soft_from_sample ? re_y : re_soft;
+      if (write_third[slot])
+        third <= re_y;
     end
 
     assign slot_h0[slot] = h0;
     assign slot_h1[slot] = h1;
     assign slot_y[slot] = y;
     assign slot_soft[slot] = soft_word;
+    assign slot_third[slot] = third;
   end
 
   // PROGRAM
@@ -166,8 +175,9 @@ module det_solver #(
   end
 
   // LOAD ITEMS
-  // the second cell of a slot runs one cycle behind, so it takes the item
-  // read for the first cell one cycle earlier
+  // an item is read from its slot in one cycle and converted in the next; the
+  // second cell of a slot runs one cycle behind, so it takes the value
+  // converted for the first cell one cycle earlier
   logic [VALUE-1:0] load_value [MAC_CELLS];
   logic [VALUE-1:0] slot_value [SLOTS];
   logic [VALUE-1:0] slot_value_late [SLOTS];
@@ -175,6 +185,8 @@ module det_solver #(
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_item
     logic [4:0]             item;
     logic [31:0]            raw;
+    logic [4:0]             held_item;
+    logic [31:0]            held_raw;
     logic [MANT-1:0]        value_i;
     logic [MANT-1:0]        value_q;
     logic signed [7:0]      exponent;
@@ -191,19 +203,29 @@ module det_solver #(
         raw = slot_h1[slot][32*item[2:0] +: 32];
       else if (item < 5'd20)
         raw = slot_y[slot][32*item[1:0] +: 32];
-      else
+      else if (item < 5'd24 || pass_two_mode)
         raw = slot_soft[slot][32*item[1:0] +: 32];
-      if (item >= 5'd28) begin
-        value_i = MANT'(raw[31:24]);
+      else
+        raw = slot_third[slot][32*item[1:0] +: 32];
+    end
+
+    always_ff @(posedge clk) begin
+      held_item <= item;
+      held_raw <= raw;
+    end
+
+    always_comb begin
+      if (held_item >= 5'd28 && pass_two_mode) begin
+        value_i = MANT'(held_raw[31:24]);
         value_q = '0;
         exponent = -8'sd7;
-      end else if (item >= 5'd24) begin
-        value_i = MANT'(signed'(raw[11:0]));
-        value_q = MANT'(signed'(raw[23:12]));
+      end else if (held_item >= 5'd24 && pass_two_mode) begin
+        value_i = MANT'(signed'(held_raw[11:0]));
+        value_q = MANT'(signed'(held_raw[23:12]));
         exponent = -8'sd10;
       end else begin
-        value_i = MANT'(signed'(raw[15:0]));
-        value_q = MANT'(signed'(raw[31:16]));
+        value_i = MANT'(signed'(held_raw[15:0]));
+        value_q = MANT'(signed'(held_raw[31:16]));
         exponent = -8'sd12;
       end
     end
@@ -241,18 +263,22 @@ module det_solver #(
   end
 
   // NOISE CONSTANT
+  // n0 is normalized in a 24-bit frame like every port code, so a code of
+  // 32768 or more loses its lowest bit
   logic [6:0]       n0_run;
+  logic [22:0]      n0_frame;
   logic [VALUE-1:0] n0_value;
 
   det_leading_zeros #(
-    .WIDTH (MANT - 1)
+    .WIDTH (23)
   ) u_n0_run (
-    .value ((MANT-1)'(n0_latched)),
+    .value (23'(n0_latched)),
     .count (n0_run)
   );
 
+  assign n0_frame = 23'(n0_latched) << n0_run;
   assign n0_value = (n0_latched == '0) ? {8'h80, {(2*MANT){1'b0}}}
-                    : {8'(-8'sd14 - 8'(n0_run)), {MANT{1'b0}}, MANT'(n0_latched) << n0_run};
+                    : {8'(-8'sd14 - 8'(n0_run) + 8'(24 - MANT)), {MANT{1'b0}}, 1'b0, n0_frame[22 -: MANT-1]};
 
   // MAC ARRAY
   logic               recip_request [MAC_CELLS];
@@ -263,7 +289,7 @@ module det_solver #(
   logic [2:0]         result_cell;
   logic [2:0]         result_index;
   logic [MANT+7:0]    result_value;
-  logic [VALUE-1:0]   cell_value [MAC_CELLS][6];
+  logic [VALUE-1:0]   cell_value [MAC_CELLS][8];
 
   for (genvar mac = 0; mac < MAC_CELLS; mac++) begin : g_cell
     logic group;
@@ -279,10 +305,10 @@ module det_solver #(
     ) u_cell (
       .clk                 (clk),
       .rst_n               (rst_n),
-      .scan_en             (scan_en),
       .instruction         (instruction[mac]),
       .next_instruction    (next_instruction[mac]),
       .group               (group),
+      .pass_two_mode       (pass_two_mode),
       .load_value          (load_value[mac]),
       .n0_value            (n0_value),
       .recip_write         (result_valid && result_cell == 3'(mac)),

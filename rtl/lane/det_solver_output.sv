@@ -1,7 +1,7 @@
 // Solver results in group-RE order, z and rho on one exponent per layer.
 module det_solver_output #(
   parameter int MAC_CELLS = 4,
-  parameter int MANT = 22
+  parameter int MANT = 16
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -10,8 +10,8 @@ module det_solver_output #(
   input  logic                  apply,
   input  logic [2:0]            run_slots,
   input  logic [1:0]            run_cell4,
-  input  logic [3:0]            run_samples,
-  input  logic [2*MANT+7:0]     cell_value [MAC_CELLS][6],
+  input  logic [5:0]            run_samples,
+  input  logic [2*MANT+7:0]     cell_value [MAC_CELLS][8],
   output logic                  busy,
   output logic                  eq_valid,
   input  logic                  eq_ready,
@@ -28,16 +28,19 @@ module det_solver_output #(
 
   localparam int VALUE = 2 * MANT + 8;
   localparam int DROP = MANT - 18;
+  // a mantissa narrower than the 18-bit output is first widened at the bottom
+  localparam int WIDEN = (DROP < 0) ? -DROP : 0;
+  localparam int FIELD = MANT + WIDEN;
   localparam logic [1:0] CELL4_GROUP0 = 2'd1;
   localparam logic [1:0] CELL4_GROUP1 = 2'd2;
 
   // CAPTURED RESULTS
-  logic [VALUE-1:0] held [MAC_CELLS][6];
+  logic [VALUE-1:0] held [MAC_CELLS][8];
   logic             held_apply;
   logic [2:0]       held_slots;
   logic [1:0]       held_cell4;
-  logic [3:0]       held_samples;
-  logic [2:0]       position;
+  logic [5:0]       held_samples;
+  logic [3:0]       position;
 
   logic gated_clk;
 
@@ -57,39 +60,45 @@ module det_solver_output #(
   end
 
   // POSITION TO CELL
+  // an apply batch holds three REs for each cell pair; position 6 p + 2 s + g
+  // is group g of sample s of pair p
   logic [2:0] source;
-  logic       sub;
+  logic [1:0] sub;
   logic       present;
   logic       last;
   logic       group;
+  logic       pair;
+  logic [2:0] offset;
+
+  assign pair = position >= 4'd6;
+  assign offset = 3'(pair ? position - 4'd6 : position);
 
   always_comb begin
-    source = position;
-    sub = 1'b0;
+    source = position[2:0];
+    sub = 2'd0;
     present = 1'b0;
     last = 1'b0;
     if (held_apply) begin
-      source = {1'b0, position[2], position[0]};
-      sub = position[1];
-      present = held_samples[position[2:1]];
-      last = position == 3'd7;
+      source = {1'b0, pair, offset[0]};
+      sub = 2'(offset[2:1]);
+      present = held_samples[3'(pair ? 3 : 0) + 3'(offset[2:1])];
+      last = position == 4'd11;
     end else if (MAC_CELLS == 5 && held_cell4 == CELL4_GROUP1) begin
-      source = (position == 3'd0) ? 3'd4 : position - 3'd1;
-      present = (position == 3'd0) || held_slots[source[2:1]];
-      last = position == 3'd4;
+      source = (position == 4'd0) ? 3'd4 : 3'(position - 4'd1);
+      present = (position == 4'd0) || held_slots[source[2:1]];
+      last = position == 4'd4;
     end else begin
-      source = position;
-      if (position < 3'd4)
+      source = position[2:0];
+      if (position < 4'd4)
         present = held_slots[position[2:1]];
       else
         present = held_cell4 == CELL4_GROUP0;
-      last = position == 3'(MAC_CELLS - 1);
+      last = position == 4'(MAC_CELLS - 1);
     end
     group = (source == 3'd4) ? (held_cell4 == CELL4_GROUP1) : source[0];
   end
 
   // PACKING
-  // the exponent work is done while picking, the shifts while packing
   function automatic logic [19:0] plan(input logic [VALUE-1:0] z, input logic [VALUE-1:0] rho);
     logic signed [7:0] z_e;
     logic signed [7:0] rho_e;
@@ -100,9 +109,14 @@ module det_solver_output #(
     z_e = z[VALUE-1 -: 8];
     rho_e = rho[VALUE-1 -: 8];
     exponent = (z_e > rho_e) ? 9'(z_e) : 9'(rho_e);
-    z_shift = 9'(exponent - 9'(z_e) + 9'(DROP));
-    rho_shift = 9'(exponent - 9'(rho_e) + 9'(DROP));
     out_exp = exponent + 9'(DROP);
+    // the output exponent stays in 8 bits: a result below 2^-128 loses low bits
+    if (out_exp < -9'sd128) begin
+      exponent = exponent + (-9'sd128 - out_exp);
+      out_exp = -9'sd128;
+    end
+    z_shift = 9'(exponent - 9'(z_e) + 9'(DROP + WIDEN));
+    rho_shift = 9'(exponent - 9'(rho_e) + 9'(DROP + WIDEN));
     if (out_exp > 9'sd127)
       out_exp = 9'sd127;
     return {out_exp[7:0], (rho_shift > 9'd63) ? 6'd63 : rho_shift[5:0], (z_shift > 9'd63) ? 6'd63 : z_shift[5:0]};
@@ -110,15 +124,15 @@ module det_solver_output #(
 
   function automatic logic [61:0] pack(input logic [VALUE-1:0] z, input logic [VALUE-1:0] rho,
                                        input logic [19:0] shifts);
-    logic signed [MANT-1:0] z_i;
-    logic signed [MANT-1:0] z_q;
-    logic signed [MANT-1:0] rho_m;
-    logic signed [MANT-1:0] out_i;
-    logic signed [MANT-1:0] out_q;
-    logic signed [MANT-1:0] out_rho;
-    z_i = z[MANT-1:0];
-    z_q = z[2*MANT-1:MANT];
-    rho_m = rho[MANT-1] ? '0 : rho[MANT-1:0];
+    logic signed [FIELD-1:0] z_i;
+    logic signed [FIELD-1:0] z_q;
+    logic signed [FIELD-1:0] rho_m;
+    logic signed [FIELD-1:0] out_i;
+    logic signed [FIELD-1:0] out_q;
+    logic signed [FIELD-1:0] out_rho;
+    z_i = FIELD'(signed'(z[MANT-1:0])) <<< WIDEN;
+    z_q = FIELD'(signed'(z[2*MANT-1:MANT])) <<< WIDEN;
+    rho_m = rho[MANT-1] ? '0 : FIELD'(signed'(rho[MANT-1:0])) <<< WIDEN;
     out_i = z_i >>> shifts[5:0];
     out_q = z_q >>> shifts[5:0];
     out_rho = rho_m >>> shifts[11:6];
@@ -155,8 +169,8 @@ module det_solver_output #(
       pick_valid <= 1'b0;
   end
 
-  assign select_z0 = sub ? held[source][4] : held[source][0];
-  assign select_z1 = sub ? held[source][5] : held[source][1];
+  assign select_z0 = held[source][(sub == 2'd0) ? 0 : (sub == 2'd1) ? 4 : 6];
+  assign select_z1 = held[source][(sub == 2'd0) ? 1 : (sub == 2'd1) ? 5 : 7];
 
   always_ff @(posedge clk) begin
     if (pick_load) begin
@@ -165,11 +179,11 @@ module det_solver_output #(
       pick_z1 <= select_z1;
       pick_rho0 <= held[source][2];
       pick_rho1 <= held[source][3];
-      pick_plan0 <= plan(select_z0, held[source][2]);
-      pick_plan1 <= plan(select_z1, held[source][3]);
     end
   end
 
+  assign pick_plan0 = plan(pick_z0, pick_rho0);
+  assign pick_plan1 = plan(pick_z1, pick_rho1);
   assign layer0 = pack(pick_z0, pick_rho0, pick_plan0);
   assign layer1 = pack(pick_z1, pick_rho1, pick_plan1);
 
@@ -185,7 +199,7 @@ module det_solver_output #(
       busy <= 1'b1;
       position <= '0;
     end else if (advance) begin
-      position <= position + 3'd1;
+      position <= position + 4'd1;
       if (last)
         busy <= 1'b0;
     end

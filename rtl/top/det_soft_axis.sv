@@ -220,10 +220,26 @@ module det_soft_axis (
   assign mean_rounded = full_mean + 31'(1 << 16);
   assign mean_fine = 14'(full_mean >> 14);
 
+  // The square is summed from its folded partial products, about half those of a multiplier.
+  logic [27:0] square_rows [14];
+
+  always_comb begin
+    for (int i = 0; i < 14; i++) begin
+      square_rows[i] = '0;
+      if (mean_fine[i]) begin
+        square_rows[i][2*i] = 1'b1;
+        for (int k = i + 1; k < 14; k++)
+          square_rows[i][i+k+1] = mean_fine[k];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       negative <= full_negative;
-      mean_square <= 27'(mean_fine * mean_fine);
+      mean_square <= 27'(square_rows[0] + square_rows[1] + square_rows[2] + square_rows[3] + square_rows[4]
+                       + square_rows[5] + square_rows[6] + square_rows[7] + square_rows[8] + square_rows[9]
+                       + square_rows[10] + square_rows[11] + square_rows[12] + square_rows[13]);
       mean <= 11'(mean_rounded >> 17);
     end
   end

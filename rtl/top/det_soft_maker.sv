@@ -95,15 +95,48 @@ module det_soft_maker (
     end
   end
 
-  // one constant multiplier for each modulation
+  // 2^14 a^2 by shift-and-add, within 8e-5, as one adder tree with operands
+  // chosen by the modulation; a negative operand enters inverted plus one
+  logic [35:0] sum_wide;
+  logic [27:0] energy_term [7];
+  logic [2:0]  energy_ones;
+
+  assign sum_wide = {square_sum, 15'd0};
+
   always_comb begin
+    for (int k = 0; k < 7; k++)
+      energy_term[k] = '0;
+    energy_ones = 3'd0;
+    energy_term[0] = 28'(sum_wide >> (2 + 2 * mod_delay[3]));
     case (mod_delay[3])
-      2'd0:    energy_next = 28'({square_sum, 13'd0});
-      2'd1:    energy_next = 28'((37'(square_sum) * 37'd26214) >> 4);
-      2'd2:    energy_next = 28'((37'(square_sum) * 37'd24966) >> 6);
-      default: energy_next = 28'((37'(square_sum) * 37'd24672) >> 8);
+      2'd1: begin
+        energy_term[1] = ~28'(sum_wide >> 6);
+        energy_term[2] = 28'(sum_wide >> 8);
+        energy_term[3] = ~28'(sum_wide >> 10);
+        energy_term[4] = 28'(sum_wide >> 12);
+        energy_term[5] = ~28'(sum_wide >> 14);
+        energy_term[6] = 28'(sum_wide >> 16);
+        energy_ones = 3'd3;
+      end
+      2'd2: begin
+        energy_term[1] = ~28'(sum_wide >> 8);
+        energy_term[2] = 28'(sum_wide >> 12);
+        energy_term[3] = ~28'(sum_wide >> 14);
+        energy_term[4] = 28'(sum_wide >> 18);
+        energy_ones = 3'd2;
+      end
+      2'd3: begin
+        energy_term[1] = ~28'(sum_wide >> 10);
+        energy_term[2] = 28'(sum_wide >> 16);
+        energy_term[3] = ~28'(sum_wide >> 18);
+        energy_ones = 3'd2;
+      end
+      default: ;
     endcase
   end
+
+  assign energy_next = energy_term[0] + energy_term[1] + energy_term[2] + energy_term[3] + energy_term[4]
+                     + energy_term[5] + energy_term[6] + 28'(energy_ones);
 
   always_ff @(posedge clk) begin
     if (advance) begin

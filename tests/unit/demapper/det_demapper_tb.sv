@@ -120,9 +120,10 @@ module det_demapper_tb;
   // output side: random ready with long stalls
   int stall_left = 0;
 
-  // the output is held off before a reset, so that the reset meets a full pipeline
+  // The output is held off before and during a reset, so that the reset meets
+  // a full pipeline and a stalled consumer.
   always @(negedge clk) begin
-    if (reset_at != 0 && cycles + 30 >= reset_at && cycles < reset_at) begin
+    if (reset_at != 0 && cycles + 30 >= reset_at && cycles < reset_at + 3) begin
       out_ready = 1'b0;
     end else if (stall_mode == 0) begin
       out_ready = 1'b1;

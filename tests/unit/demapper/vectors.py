@@ -52,20 +52,23 @@ def typical_layer(rng, mod, scale):
 
 
 def boundary_layer(rng, mod, scale):
-    """z placed at or next to a decision threshold of the scaled values."""
-    level_gain, energy_gain, _ = demapper.layer_gains(mod, scale)
-    rho = rng.randrange(1, 1 << 16)
-    energy = (rho * energy_gain) >> demapper.PRODUCT_SHIFT
+    """z placed so that U lands at or next to a decision threshold 2mR."""
+    rho = rng.randrange(1 << 12, 1 << 17)
+    drop = 17 - demapper.KEEP
+    energy = demapper.term_sum(rho >> drop, demapper.ENERGY_TERMS[mod])
     z = []
     for _ in range(2):
-        target = energy * rng.randrange(0, 16) * rng.choice((-1, 1))
-        guess = (target << demapper.PRODUCT_SHIFT) // level_gain if level_gain else 0
-        best = guess
-        for step in range(-3, 4):
-            candidate = clip(guess + step, -(1 << 17), (1 << 17) - 1)
-            if (candidate * level_gain) >> demapper.PRODUCT_SHIFT == target:
-                best = candidate
-        z.append(clip(best + rng.choice((0, 0, 0, -1, 1)), -(1 << 17), (1 << 17) - 1))
+        target = 2 * rng.randrange(0, 8) * energy + rng.choice((0, 0, -1, 1, -2, 2))
+        low, high = 0, (1 << demapper.KEEP) - 1
+        while low < high:
+            middle = (low + high) // 2
+            if demapper.term_sum(middle, demapper.LEVEL_TERMS[mod]) < target:
+                low = middle + 1
+            else:
+                high = middle
+        magnitude = (low << drop) | rng.randrange(1 << drop)
+        magnitude = min(magnitude, (1 << 17) - 1)
+        z.append(~magnitude if rng.randrange(2) else magnitude)
     return (z[0], z[1], rho, useful_exponent(rng, rho, scale) + rng.randrange(-2, 3))
 
 

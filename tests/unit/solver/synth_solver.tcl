@@ -31,9 +31,17 @@ read_slang {*}$parameters --top $top --keep-hierarchy \
   $root/rtl/lane/det_solver_output.sv \
   $root/rtl/lane/det_solver.sv
 
-# the MAC cells are synthesized alone, once, and stay black boxes here
+# the MAC cells are synthesized alone, once, and stay black boxes here;
+# BLACK_BOX names other modules to leave out, for a netlist in another Vt
+set black_boxes {}
 if {$top eq "det_solver"} {
-  yosys blackbox {det_mac_cell*}
+  lappend black_boxes {det_mac_cell*}
+}
+if {[info exists ::env(BLACK_BOX)]} {
+  lappend black_boxes $::env(BLACK_BOX)
+}
+foreach pattern $black_boxes {
+  yosys blackbox $pattern
 }
 hierarchy -top $top
 synth -top $top -booth -run :fine
@@ -60,9 +68,12 @@ set tie_tag [dict get {LVT L RVT R SLVT SL} [lindex $vt 0]]
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tie_tag H -locell TIELOx1_ASAP7_75t_$tie_tag L
 opt_clean -purge
 tee -o $out/stat.txt stat {*}$liberty_args -top $top
+if {[info exists ::env(MODULE_NAME)]} {
+  yosys rename $top $::env(MODULE_NAME)
+}
 write_verilog -noattr $out/$top.v
-if {$top eq "det_solver"} {
-  # empty MAC cells, so that the netlist links for timing of the rest
+if {[llength $black_boxes] > 0} {
+  # empty black boxes, so that the netlist links for timing of the rest
   write_verilog -noattr -blackboxes $out/black_boxes.v
   set handle [open $out/$top.v a]
   puts $handle [read [open $out/black_boxes.v]]
