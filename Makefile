@@ -12,12 +12,11 @@ all: signoff
 
 # TEST CASES
 cases:
-	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_cases.py
 
-cases-check:
-	rm -rf build/cases-check
-	$(PYTHON) model/gen_cases.py --out build/cases-check
-	diff -r -q tests/cases build/cases-check
+# The committed cases must be exactly what the model writes
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
 
 # FUNCTION
 bench:

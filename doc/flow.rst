@@ -1,0 +1,261 @@
+Lane implementation flow
+========================
+
+The lane (``det_lane``) is hardened once and placed eight times by the top. We build it with
+OpenROAD-flow-scripts on the ASAP7 platform, with our own settings in ``flow/det_lane/config.mk`` and our
+own hook scripts for the pins, the macros, the keep-outs, the power grid, scan and the clock tree. Scripts
+shared with the top are in ``flow/common``. Every stage is a make target of ``flow/flow.mk``, run from the
+project's root, and writes under ``build/det_lane``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - stage
+     - database
+   * - ``lane-synth``
+     - synthesis at SS
+     - ``1_synth.odb``, netlist ``1_2_yosys.v``
+   * - ``lane-floorplan``
+     - outline, pins, macros, keep-outs, taps, power grid, scan flops
+     - ``2_floorplan.odb``
+   * - ``lane-place``
+     - global placement, scan stitching, repair, legalization
+     - ``3_place.odb``
+   * - ``lane-cts``
+     - clock tree, then setup and hold repair
+     - ``4_cts.odb``
+   * - ``lane-route``
+     - global and detailed routing
+     - ``5_route.odb``
+   * - ``lane-final``
+     - fill, extraction, GDS
+     - ``6_final.odb``, ``6_final.gds``
+   * - ``lane-abstract``
+     - LEF and one Liberty view a corner for the top
+     - ``build/det_lane/abstract``
+
+Threads are pinned (``LANE_CPUS``, six by default), so that a run repeats exactly. The databases of the
+default run are in ``build/det_lane/results/asap7/det_lane/base``, and ``LANE_VARIANT`` names another.
+
+Constraints
+-----------
+
+Each mode has its own SDC in ``constraints``, in ps and fF as the ASAP7 libraries are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - lane
+     - top
+     - held by case analysis
+   * - ``func``
+     - ``det_lane_func.sdc``
+     - ``det_top_func.sdc``
+     - ``scan_en`` = 0
+   * - ``south_off``
+     - ``det_lane_func.sdc``
+     - ``det_top_south_off.sdc``
+     - ``scan_en`` = 0, ``pwr_south_iso`` = 1
+   * - ``shift``
+     - ``det_lane_shift.sdc``
+     - ``det_top_shift.sdc``
+     - ``scan_en`` = 1
+
+A lane keeps its functional constraints with the south row off, since a north lane runs and a south lane
+is unpowered. Both levels take 3% of the period as setup uncertainty (300 ps in the shift mode) and 8 ps for
+hold, with 5% derates early and late. The fakeram macros have a typical view only, so their cell delays are
+derated by 10%.
+
+Port delays count from the registers' mean clock arrival (``at_mean_arrival``), so the flow reads the SDC
+again once the tree is built. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF, 10 fF on
+the decoder outputs. The budgets outside the block are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside
+   * - every lane port
+     - ``clk``
+     - 60% (566 ps), so 40% is left inside the lane
+   * - ``fe_*``
+     - ``clk_fe``
+     - 45% (458 ps)
+   * - ``dec_*``
+     - ``clk``
+     - 65% (613 ps)
+   * - ``pwr_*``
+     - ``clk``
+     - 50% (472 ps)
+   * - ``scan_*`` in the shift mode
+     - shift clock
+     - 50% (5 ns); the lane keeps its 60%
+
+At the top, the two reset pins and the crossings between ``clk_fe`` and ``clk`` are bounded by
+``set_max_delay -ignore_clock_latency`` of one ``clk`` period, with ``set_false_path -hold``. These cover
+the inputs of every two-flop synchronizer (Gray pointers, status bits and resets) and the paths from the
+front-end FIFO entries to their head registers. No clock group or whole-clock false path is used.
+
+The flow itself reads ``det_lane_flow.sdc`` and ``det_top.sdc``, which are the functional constraints with
+``scan_en`` left free. Shift paths between neighbouring flops then get hold repair like any other path. The
+lane's flow constraints also give the scan enable tree the whole period, since the enable settles over many
+shift cycles.
+
+Floorplan
+---------
+
+The outline follows from the first synthesis of the full lane. We count the standard cells as they will
+stand after scan insertion and placement repair, add the macros, and size the core for 52% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um²)
+   * - standard cells at synthesis (184,466 cells, 16,221 flops)
+     - 21,619
+   * - scan flops in place of flops (16,221 x 0.073)
+     - +1,183
+   * - taps and end caps
+     - +176
+   * - placement repair, about 10% of the logic
+     - +2,200
+   * - macros (2 x 33.25 x 46.8, 4 x 16.72 x 42.0)
+     - 5,921
+   * - total
+     - 31,100
+   * - core at 52%
+     - 59,800
+
+We keep the lane tall, as the plan has it, because the LLR RAM column alone is 168 um high and needs a strip
+below it for the output registers. The core is 170.64 x 343.44 um (58,604 um²) inside a 1.08 um margin,
+so the die is 172.8 x 345.6 um. The width is 100 times 1.728 um, a common multiple of the site (0.054 um)
+and of the M5 and M7 pitches, and the height is 40 times 8.64 um, a common multiple of the row (0.27 um)
+and of the M4 and M6 pitches, so that mirrored copies stay on track at the top.
+
+Note that the plan estimated 27,000 cells for a lane. The first synthesis gives about seven times as many,
+so the lane, and with it the top's die, is about three times the planned area.
+
+Macros and keep-outs (``macros.tcl``, ``keepouts.tcl``):
+
+- The two ``fakeram7_64x256`` channel RAMs are stacked against the west edge, turned MY so that their pins
+  face east into the logic, and centred on the lane's height, next to the covariance builder that reads them.
+- The four ``fakeram_256x64`` LLR RAMs are stacked against the east edge, unturned (pins west), from 21.6 um
+  above the south edge. The strip below them holds the LLR output registers next to their pins.
+- No pin edge faces another macro or the lane's side, and every macro is flush with the core, so no channel
+  is left in which logic could be trapped.
+- Each macro has a 2.16 um (x) by 1.08 um (y) halo. The tap step cuts the rows there, and a hard placement
+  blockage over the same ring keeps global placement out too.
+- Each fakeram input needs about 50 ps of hold at every corner. A soft blockage over a 6 um strip beside
+  each pin edge keeps global placement out, so that hold repair finds free sites next to the pins. A
+  partial (density) blockage does not serve here, because the detailed placer treats it as hard.
+
+Pins (``pins.tcl``) are all on the south edge, which faces the spine, on M5 tracks. The work and soft-symbol
+links, ``scan_in``, ``scan_en``, ``rst_n`` and ``clk`` are west of the centre, with ``clk`` nearest to it.
+The LLR link (``llr_ready`` included), ``idle`` and ``scan_out`` are east of it. The order is fixed by name
+and bit, so a port added to the lane without a place stops the floorplan.
+
+The power grid (``pdn.tcl``) has M1 and M2 rails along the rows, M5 and M6 straps on a 5.4 um pitch, and
+the M6 straps as the lane's supply pins, which the top reaches from its M7 straps. The fakeram supply bars
+on M4 are tied to the M5 straps that cross them. Signals route on M2 to M6.
+
+Synthesis
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - reason
+   * - ``CORNER``
+     - ``WC``
+     - the clock is met at SS (0.63 V, 100 C)
+   * - ``ASAP7_USE_VT``
+     - ``LVT RVT SLVT``
+     - LVT first, so flops and clock buffers are LVT; SLVT only where ABC needs it
+   * - ``ADDER_MAP_FILE``, ``SYNTH_ARGS``
+     - empty, ``-noabc``
+     - the stock adder cells and Yosys' own ABC pass give slow multipliers at this clock
+   * - ``ABC_AREA``
+     - 0
+     - the delay script
+   * - ``DONT_USE_CELLS``
+     - platform list and ``DFFHQx4``
+     - ``DFFHQx4`` has no scan twin; the platform overwrites the list, so make passes it
+   * - ``SYNTH_MEMORY_MAX_BITS``
+     - 65536
+     - the reciprocal seed and the MAC schedule are constant tables, inferred as ROMs
+   * - ``REMOVE_ABC_BUFFERS``
+     - 1
+     - the floorplan removes ABC's buffers instead of sizing gates without placement
+
+``det_clock_gate`` is read for synthesis from ``flow/common/det_clock_gate.v``, which instantiates
+``ICGx1_ASAP7_75t_R`` with ``SE`` on ``scan_en``. The list of RTL files comes from the design's own
+description (``designs/det_lane.json``), with that file in place of the wrapper.
+
+Scan
+----
+
+After the floorplan, ``flow/common/scan_swap.tcl`` rebuilds every ``DFFHQN`` and ``DFFLQN`` flop as the
+``SDFH`` or ``SDFL`` flop of the same drive and Vt, with ``SE`` on ``scan_en``. The kit's scan flops have
+``QN`` only, as the flops that synthesis maps to, so every chain inverts at each stage. After global
+placement, ``flow/common/scan_stitch.tcl`` stitches by location: the scan flops of each clock are cut into
+bands by height, one a chain, and each band is walked in 5 um columns from west to east, alternately up and
+down. Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``, and the tie cell that held ``scan_out[k]``
+low in the RTL is removed. ``SCAN_CHAINS`` pairs clocks with chain counts (``clk 4`` for the lane), and
+``SCAN_EXCLUDE`` keeps instances out of the chains, for example synchronizer stages at the top.
+
+Placement
+---------
+
+Global placement is timing driven and routability driven. Buffers that it keeps, and every later insertion,
+are joined to the supply nets at once. After ``repair_design``, setup is repaired on the globally placed
+netlist at both corners (``place_repair.tcl``), and the detailed placer then legalizes it. Repair is bounded
+to 3,000 iterations (``PLACE_REPAIR_ITERATIONS``, about 7 minutes at this size), so that a netlist that
+misses by more than sizing and buffering can recover stops with its paths reported. Each placed database
+gets a summary in ``reports/.../3_place_summary.rpt``: worst slack and TNS, the worst endpoint at each
+corner, the cell count and area, and the Vt shares. The stock metrics are skipped, since they take minutes a
+stage at this size.
+
+Clock tree
+----------
+
+Before the tree is built, the clock wires are estimated on M5 instead of the platform's 51 ohm/um, and the
+fakeram clock pins are taken off the clock net, because the tree builder would give them a tree of their
+own, clocked well before the registers. Once the tree is built, each macro clock pin joins the ungated
+leaf net whose driver is nearest to it, among the nets that clock flops directly. The tree builder puts the
+188 clock gates on a tree of their own, so a net that drives only clock gates is not taken.
+
+``SKIP_CTS_REPAIR_TIMING`` is set, and ``post_cts.tcl`` sets ``::clock_tree_built``, reads the SDC again
+(port budgets now count from the mean arrival), and repairs setup and then hold, at SS and FF together.
+The hold margin is 10 ps, since hold inside a lane reads 4 to 6 ps worse in flat timing than alone. Setup
+repair is bounded by ``CTS_REPAIR_ITERATIONS``, and 0 leaves it out, for a netlist whose misses are in the
+RTL. Note that an iteration after the tree costs far more than one at placement.
+
+Lane views
+----------
+
+``lane-abstract`` writes ``det_lane.lef``, ``det_lane_slow.lib`` and ``det_lane_fast.lib`` from the latest
+database (final, clock tree or placed, in that order). Each corner is written in a session of its own, and
+from the functional SDC without port drivers (``::timing_views``), because ``write_timing_model`` would
+count the driver into every arc. Views from a database before routing are estimates.
+
+Checks in CI
+------------
+
+``lane-ci-place`` runs the lane through global placement (variant ``ci``) and reads each mode's SDC on the
+placed database (``flow/det_lane/ci_checks.tcl``). It fails on a warning while an SDC is read (a name that
+matches nothing), on an unconstrained endpoint or unclocked register in the functional mode, on a macro
+outside the core, loose or overlapping, on a supply pin off its net, or on a grid that is not connected.
+A missing or unfinished log fails too. Endpoints are not judged in the shift mode there, because OpenSTA
+passes no clock edge through a clock gate whose test enable is held at 1; ``lane-ci-early`` runs the
+sign-off tool's early checks on the same database in every mode.
+
+``lane-ci-check`` runs ``scripts/check_lane_floorplan.tcl`` on that database with the flow settings. It holds
+the lane to 52% utilization within 3 points, the macro orientations, edges and pin sides, the halos and
+hold buffer strips, the pin sides, M2 to M6 for signals and M6 for supply pins, and four scan chains, each
+from ``scan_in[k]`` to ``scan_out[k]``, that cover every scan flop.

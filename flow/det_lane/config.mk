@@ -1,0 +1,79 @@
+export DESIGN_NAME = det_lane
+export DESIGN_NICKNAME = det_lane
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LANE_FLOW := $(PROJECT_ROOT)/flow/det_lane
+COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+KIT := $(FLOW_HOME)/platforms/asap7
+
+# SOURCES
+LANE_DESIGN ?= designs/det_lane.json
+export VERILOG_FILES := $(shell python3 $(COMMON_FLOW)/rtl_files.py $(LANE_DESIGN) $(PROJECT_ROOT))
+ifeq ($(strip $(VERILOG_FILES)),)
+  $(error no RTL files from $(LANE_DESIGN))
+endif
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/det_lane_flow.sdc
+export LANE_FUNC_SDC = $(PROJECT_ROOT)/constraints/det_lane_func.sdc
+
+# MACROS
+export ADDITIONAL_LEFS = $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(KIT)/lib/NLDM/fakeram7_64x256.lib $(KIT)/lib/NLDM/fakeram_256x64.lib
+
+# CORNERS
+# Synthesis maps at SS, and every later step times and repairs at SS and FF together
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# LVT comes first, so flops and clock buffers are LVT. The stock adder map and yosys' own ABC pass give
+# slow multipliers at this clock, so adders are left to the delay-driven ABC script.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 943
+# The reciprocal seed and the MAC schedule are constant tables, inferred as ROMs and mapped to logic
+export SYNTH_MEMORY_MAX_BITS = 65536
+export SYNTH_HIERARCHICAL ?= 0
+
+# FLOORPLAN
+# The outline is derived in the flow notes from the synthesized area, for 52% utilization with the macros
+export DIE_AREA = 0 0 172.8 345.6
+export CORE_AREA = 1.08 1.08 171.72 344.52
+export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(LANE_FLOW)/keepouts.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+# Buffers from synthesis are removed at the floorplan rather than sized without placement
+export REMOVE_ABC_BUFFERS = 1
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS = clk 4
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/post_global_place.tcl
+export POST_RESIZE_TCL = $(COMMON_FLOW)/place_repair.tcl
+export PLACE_REPAIR_ITERATIONS = 3000
+export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/post_detail_place.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export CTS_REPAIR_ITERATIONS = 3000
+export REPAIR_SDC = $(SDC_FILE)
+
+# REPORTS
+# The stock metrics take minutes a stage at this size, and each stage writes its own summary instead
+export SKIP_REPORT_METRICS = 1

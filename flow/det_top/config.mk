@@ -1,0 +1,90 @@
+export DESIGN_NAME = det_top
+export DESIGN_NICKNAME = det_top
+export PLATFORM = asap7
+
+export TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+export COMMON_FLOW := $(PROJECT_DIR)/flow/common
+
+# SOURCES
+# The lane's RTL is among the design's files, but here the lane is a hardened block read from its views
+TOP_DESIGN ?= designs/det_top.json
+export VERILOG_FILES ?= $(filter-out $(PROJECT_DIR)/rtl/lane/%,$(shell python3 $(COMMON_FLOW)/rtl_files.py $(TOP_DESIGN) $(PROJECT_DIR)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/det_top.sdc
+export TOP_FUNC_SDC ?= $(PROJECT_DIR)/constraints/det_top_func.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# LANE ABSTRACT
+# Views of the hardened lane, one Liberty file a corner, each written in a session of its own.
+LANE_VIEWS ?= $(PROJECT_DIR)/build/det_lane/abstract
+export LANE_LEF ?= $(LANE_VIEWS)/det_lane.lef
+LANE_LIB_SLOW ?= $(LANE_VIEWS)/det_lane_slow.lib
+LANE_LIB_FAST ?= $(LANE_VIEWS)/det_lane_fast.lib
+export ADDITIONAL_LEFS = $(LANE_LEF)
+export ADDITIONAL_LIBS = $(LANE_LIB_SLOW)
+
+# LIBRARIES AND CORNERS
+# LVT comes first, so flops and clock buffers are LVT, as in the lanes. The top uses no SLVT.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_LIB_FAST)
+
+# SYNTHESIS
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+# Timing is repaired from placement on, so the netlist enters the floorplan as synthesis left it
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# The die follows from the lane outline: a west column for the front-end interface, four lanes a row
+# with their channels, an east column for the decoder interface, and the two lane rows around the spine.
+export SIDE_COLUMN = 20
+export LANE_CHANNEL = 10
+export SPINE_HEIGHT = 32.4
+export DIE_EDGE = 4.05
+export CORE_MARGIN = 1.08
+LANE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(LANE_LEF) 2>/dev/null)
+DIE_SIZE := $(shell echo $(LANE_SIZE) | awk '{ printf "%.3f %.3f", 2 * $(SIDE_COLUMN) + 4 * $$1 + 3 * $(LANE_CHANNEL), 2 * $(DIE_EDGE) + 2 * $$2 + $(SPINE_HEIGHT) }')
+export DIE_AREA = 0 0 $(DIE_SIZE)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo $(DIE_SIZE) | awk '{ printf "%.3f %.3f", $$1 - $(CORE_MARGIN), $$2 - $(CORE_MARGIN) }')
+
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/lanes.tcl
+export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_DIR)/keepouts.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# POWER GRID
+# Bumps of each rail on a 50 um pitch, the VSS array offset from the supply arrays by half a pitch.
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export BUMP_PITCH = 50
+export BUMP_PAD = 16
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export SCAN_CHAINS = clk 3 clk_fe 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/legalize.tcl
+# The placement improver ignores the clamp strip, so it is left out
+export ENABLE_DPO = 0
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export CTS_BUF_DISTANCE = 60
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/spine_congestion.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
+
+export SKIP_REPORT_METRICS = 1

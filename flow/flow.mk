@@ -1,0 +1,115 @@
+# LANE FLOW
+# OpenROAD-flow-scripts runs from the project's root. Threads are pinned, so that a run repeats exactly.
+LANE_CPUS ?= 9-14
+LANE_THREADS ?= 6
+LANE_VARIANT ?= base
+LANE_WORK := $(CURDIR)/build/det_lane
+LANE_RESULTS = $(LANE_WORK)/results/asap7/det_lane/$(LANE_VARIANT)
+LANE_LOGS = $(LANE_WORK)/logs/asap7/det_lane/$(LANE_VARIANT)
+# The platform's list is replaced on the command line only. DFFHQx4 has no scan twin.
+LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+lane_orfs = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/det_lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=$(1) \
+	NUM_CORES=$(LANE_THREADS) DONT_USE_CELLS='$(LANE_DONT_USE)'
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract
+
+lane-synth:
+	$(call lane_orfs,$(LANE_VARIANT)) synth
+
+lane-floorplan:
+	$(call lane_orfs,$(LANE_VARIANT)) floorplan
+
+lane-place:
+	$(call lane_orfs,$(LANE_VARIANT)) place
+
+lane-cts:
+	$(call lane_orfs,$(LANE_VARIANT)) cts
+
+lane-route:
+	$(call lane_orfs,$(LANE_VARIANT)) route
+
+lane-final:
+	$(call lane_orfs,$(LANE_VARIANT)) finish
+
+# LANE VIEWS
+# LEF and one Liberty file a corner for the top, from the latest database unless LANE_VIEW_STAGE says
+LANE_VIEWS := $(LANE_WORK)/abstract
+LANE_VIEW_STAGE ?= $(firstword $(foreach stage,6_final 4_cts 3_place,$(if $(wildcard $(LANE_RESULTS)/$(stage).odb),$(stage))))
+
+lane-abstract:
+	@test -n "$(LANE_VIEW_STAGE)" || { echo "lane-abstract: no placed lane in $(LANE_RESULTS)"; exit 1; }
+	for corner in slow fast; do \
+	  $(call lane_orfs,$(LANE_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/det_lane/abstract.tcl CORNERS=$$corner \
+	    VIEW_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb VIEW_SPEF=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).spef \
+	    VIEW_TREE_BUILT=$(if $(filter 3_place,$(LANE_VIEW_STAGE)),0,1) VIEW_DIR=$(LANE_VIEWS) \
+	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
+	@echo "lane views from $(LANE_VIEW_STAGE) in $(LANE_VIEWS)"
+
+# LANE CHECKS IN CI
+# The lane runs through global placement, then each mode's constraints are read on the placed database
+LANE_CI_RESULTS := $(LANE_WORK)/results/asap7/det_lane/ci
+LANE_CI_LOGS := $(LANE_WORK)/logs/asap7/det_lane/ci
+LANE_CI_ODB := $(LANE_CI_RESULTS)/3_3_place_gp.odb
+
+.PHONY: lane-ci-place lane-ci-check lane-ci-early
+
+lane-ci-place:
+	$(call lane_orfs,ci) $(LANE_CI_ODB)
+	for mode in func:1 shift:0; do \
+	  $(call lane_orfs,ci) run RUN_SCRIPT=$(CURDIR)/flow/det_lane/ci_checks.tcl RUN_LOG_NAME_STEM=ci_$${mode%:*} \
+	    CHECK_ODB=$(LANE_CI_ODB) CHECK_SDC=$(CURDIR)/constraints/det_lane_$${mode%:*}.sdc \
+	    CHECK_ENDPOINTS=$${mode#*:} > /dev/null || exit 1; \
+	done
+	python3 flow/common/ci_verdict.py $(LANE_CI_LOGS)/ci_func.log $(LANE_CI_LOGS)/ci_shift.log
+
+lane-ci-check:
+	LANE_ODB=$(LANE_CI_ODB) LANE_CONFIG=flow/det_lane/config.mk \
+	  openroad -no_init -no_splash -exit scripts/check_lane_floorplan.tcl
+
+lane-ci-early:
+	signoff run signoff/det_lane.toml --early $(LANE_CI_ODB) -j $(LANE_THREADS)
+
+# TOP FLOW
+# The top's settings and hooks are its own (flow/det_top). It reads the lane views that lane-abstract writes.
+TOP_CPUS ?= 5-8
+TOP_THREADS ?= 4
+TOP_VARIANT ?= base
+TOP_WORK := $(CURDIR)/build/det_top
+top_orfs = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/det_top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
+	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(LANE_DONT_USE)' TOP_FUNC_SDC=$(CURDIR)/constraints/det_top_func.sdc
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-ci-early
+
+top-synth:
+	$(call top_orfs,$(TOP_VARIANT)) synth
+
+top-floorplan:
+	$(call top_orfs,$(TOP_VARIANT)) floorplan
+
+top-place:
+	$(call top_orfs,$(TOP_VARIANT)) place
+
+top-cts:
+	$(call top_orfs,$(TOP_VARIANT)) cts
+
+top-route:
+	$(call top_orfs,$(TOP_VARIANT)) route
+
+top-final: lane-abstract
+	$(call top_orfs,$(TOP_VARIANT)) finish
+
+top-ci-early:
+	$(call top_orfs,ci) synth
+	signoff run signoff/det_top.toml --early $(TOP_WORK)/results/asap7/det_top/ci/1_2_yosys.v
+
+# PICTURES
+# The GUI leaves out cells that are drawn smaller than a pixel, so the picture is drawn large and reduced
+.PHONY: lane-picture
+
+lane-picture:
+	PICTURE_ODB=$(LANE_RESULTS)/3_place.odb PICTURE_PNG=$(LANE_WORK)/det_lane_place_large.png PICTURE_WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/common/picture.tcl
+	convert $(LANE_WORK)/det_lane_place_large.png -resize 300x -colors 16 runs/det_lane_place.png

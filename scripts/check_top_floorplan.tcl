@@ -1,0 +1,216 @@
+# Usage: openroad -exit -no_init scripts/check_top_floorplan.tcl, with DB set to a placed det_top database
+read_db $::env(DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set failures 0
+
+# LIMITS
+set channel_max 12.0    ;# the specification's channel between lanes
+set spine_min 24.0      ;# from the wire count across the spine's middle, in the top flow notes
+set clamp_reach 4.0     ;# clamp strip above the south lanes' pins
+
+proc fail {text} {
+  upvar failures failures
+  puts "FAIL $text"
+  incr failures
+}
+
+# Driver of a net, looking back through buffers and inverters
+proc root_driver {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+proc um {value} {
+  return [format %.3f [expr {$value / 1000.0}]]
+}
+
+# LANE ROWS
+set missing 0
+for {set l 0} {$l < 8} {incr l} {
+  set inst [$block findInst u_lane$l]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "det_lane"} {
+    fail "u_lane$l is not a det_lane instance"
+    incr missing
+    continue
+  }
+  set lane($l) $inst
+  set box($l) [$inst getBBox]
+  set expected [expr {$l < 4 ? "R0" : "MX"}]
+  if {[$inst getOrient] ne $expected} {
+    fail "u_lane$l is [$inst getOrient], not $expected"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "u_lane$l is [$inst getPlacementStatus], not fixed"
+  }
+}
+if {$missing > 0} {
+  puts "FLOORPLAN CHECK FAILED ($failures)"
+  exit 1
+}
+
+for {set l 0} {$l < 4} {incr l} {
+  set north $box($l)
+  set south $box([expr {$l + 4}])
+  if {[$north xMin] != [$south xMin]} {
+    fail "u_lane$l and u_lane[expr {$l + 4}] are not stacked ([um [$north xMin]] and [um [$south xMin]])"
+  }
+  if {[$north yMin] != [$box(0) yMin] || [$south yMin] != [$box(4) yMin]} {
+    fail "u_lane$l or u_lane[expr {$l + 4}] is out of its row"
+  }
+  if {$l > 0} {
+    foreach row {0 4} {
+      set channel [expr {([$box([expr {$row + $l}]) xMin] - [$box([expr {$row + $l - 1}]) xMax]) / double($dbu)}]
+      if {$channel <= 0 || $channel > $channel_max} {
+        fail "channel west of u_lane[expr {$row + $l}] is [format %.3f $channel] um"
+      }
+    }
+  }
+}
+set spine_y0 [$box(4) yMax]
+set spine_y1 [$box(0) yMin]
+set spine [expr {($spine_y1 - $spine_y0) / double($dbu)}]
+if {$spine < $spine_min} {
+  fail "spine is [format %.3f $spine] um, below $spine_min um"
+}
+
+# LANE PINS FACE THE SPINE
+for {set l 0} {$l < 8} {incr l} {
+  set edge [expr {$l < 4 ? [$box($l) yMin] : [$box($l) yMax]}]
+  foreach iterm [$lane($l) getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "SIGNAL" && $type ne "CLOCK"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin yMin] > $edge + $dbu || [$pin yMax] < $edge - $dbu} {
+      fail "u_lane$l/[[$iterm getMTerm] getName] is not on the edge facing the spine"
+    }
+  }
+}
+
+# PORT SIDES
+set west_x [$die xMin]
+set east_x [$die xMax]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[regexp {^(fe_|pwr_|clk$|clk_fe$|rst_n$|rst_fe_n$|scan_en$|scan_in)} $name]} {
+    set side west
+    set x $west_x
+  } elseif {[regexp {^(dec_|scan_out)} $name]} {
+    set side east
+    set x $east_x
+  } else {
+    fail "port $name has no planned side"
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    fail "port $name is not placed"
+    continue
+  }
+  foreach bpin $pins {
+    set pin [$bpin getBBox]
+    if {[$pin xMin] != $x && [$pin xMax] != $x} {
+      fail "port $name is not on the $side edge"
+    }
+  }
+}
+
+# NO TOP CELL IN A LANE ROW
+set band_x0 [$box(0) xMin]
+set band_x1 [$box(3) xMax]
+set stray 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  if {[$cell xMax] > $band_x0 && [$cell xMin] < $band_x1 && ([$cell yMin] < $spine_y0 || [$cell yMax] > $spine_y1)} {
+    if {$stray < 10} {
+      fail "[$inst getName] lies in a lane row at ([um [$cell xMin]], [um [$cell yMin]])"
+    }
+    incr stray
+  }
+}
+if {$stray >= 10} {
+  fail "$stray cells in all lie in the lane rows"
+}
+
+# CLAMPS NEXT TO THE SOUTH LANES
+# Each output of a south lane drives one two-input gate in the spine above the lane, whose other input
+# comes from the clamp enable's register, through buffers and inverters only
+set clamps 0
+set enables [dict create]
+for {set l 4} {$l < 8} {incr l} {
+  foreach iterm [$lane($l) getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] ne $lane($l)} {
+        lappend loads [$load getInst]
+      }
+    }
+    set name u_lane$l/[[$iterm getMTerm] getName]
+    if {[llength $loads] != 1 || [llength [[$iterm getNet] getBTerms]] != 0} {
+      fail "$name drives [llength $loads] cells, not one clamp"
+      continue
+    }
+    set clamp [lindex $loads 0]
+    set inputs {}
+    foreach pin [$clamp getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne [$iterm getNet]} {
+        lappend inputs [[$pin getNet] getName]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      fail "$name drives [[$clamp getMaster] getName] [$clamp getName], not a two-input clamp gate"
+      continue
+    }
+    foreach pin [$clamp getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne [$iterm getNet]} {
+        dict incr enables [root_driver [$pin getNet]]
+      }
+    }
+    set cell [$clamp getBBox]
+    if {[$cell yMin] < $spine_y0 || [$cell yMax] > $spine_y0 + round($clamp_reach * $dbu)
+        || [$cell xMax] < [$box($l) xMin] || [$cell xMin] > [$box($l) xMax]} {
+      fail "clamp of $name is at ([um [$cell xMin]], [um [$cell yMin]]), away from its lane's pins"
+    }
+    incr clamps
+  }
+}
+
+if {[dict size $enables] > 1} {
+  fail "clamps are enabled from [dict size $enables] drivers: [dict keys $enables]"
+}
+
+puts "lanes 8, spine [format %.3f $spine] um, clamps $clamps"
+if {$failures > 0} {
+  puts "FLOORPLAN CHECK FAILED ($failures)"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"

@@ -1,0 +1,36 @@
+#!/bin/sh
+source=$1
+work=$2
+shift 2
+fail() {
+  echo "CHECK power-cycle FAIL $source: $*"
+  exit 1
+}
+mkdir -p "$work"
+rm -f "$work/sim" "$work/sim.log"
+python3 scripts/own/power_cycle_case.py "$work" || fail "no case from the model"
+if [ "$source" = rtl ]; then
+  python3 scripts/own/elaborate.py det_top "$work/det_top.v" || fail "elaboration failed"
+  python3 scripts/own/power_hooks.py rtl "$work/hooks.svh" "$work/det_top.v" "$work/det_top.v" > "$work/hooks.log" || \
+    fail "$(tail -1 "$work/hooks.log")"
+  set -- "$work/det_top.v"
+else
+  [ $# -eq 2 ] || fail "the top's and the lane's netlists are needed"
+  for netlist in "$@"; do
+    [ -s "$netlist" ] || fail "no netlist $netlist"
+  done
+  python3 scripts/own/power_hooks.py netlist "$work/hooks.svh" "$1" "$2" > "$work/hooks.log" || \
+    fail "$(tail -1 "$work/hooks.log")"
+  python3 scripts/own/cell_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$work/cells.v" || fail "no cell models"
+  set -- "$work/cells.v" tb/macros/fakeram7_64x256.sv tb/macros/fakeram_256x64.sv "$@"
+fi
+iverilog -g2012 -o "$work/sim" -I "$work" -s power_cycle_tb "$@" tests/own/power_cycle_tb.sv > "$work/build.log" 2>&1 || \
+  fail "Icarus build failed, see $work/build.log"
+(cd "$work" && timeout ${POWER_TIMEOUT:-14400} vvp -n sim > sim.log 2>&1)
+grep "^POWER" "$work/sim.log" | grep -v -E "^POWER (PASS|FAIL)" | head -20
+result=$(grep -E "^POWER (PASS|FAIL)" "$work/sim.log")
+case "$result" in
+  "POWER PASS"*) echo "CHECK power-cycle PASS $source: ${result#POWER PASS }"; exit 0 ;;
+  "POWER FAIL"*) fail "${result#POWER FAIL } failures, see $work/sim.log" ;;
+  *) fail "the simulation did not finish, see $work/sim.log" ;;
+esac
