@@ -53,8 +53,10 @@ Every data port is a valid/ready link. A word moves in a cycle in which both
 valid and ready are high at the rising edge of the link's clock. A source must
 hold valid and the word stable until the word is taken, except where
 `Decoder restart`_ says otherwise. Ready may rise and fall in any cycle and
-never depends combinationally on valid. Every input of ``det_top`` is captured
-by a flop at the pin, and every output leaves a flop.
+never depends combinationally on valid. Every data input of ``det_top``
+(``fe_*`` and ``dec_*``) is captured by a flop at its pin, and every output
+leaves a flop. The power-controller inputs pass one gate level before their
+flops, so that ``pwr_south_idle`` can follow ``pwr_south_iso`` by one cycle.
 
 .. list-table:: Top-level ports
    :header-rows: 1
@@ -250,12 +252,19 @@ configuration and latched for the slot, so the ``lanes8`` bit of a pass-two
 configuration is ignored. After a reset N is four until a pass-one
 configuration sets it.
 
+A pass is open from the cycle in which its configuration word is taken until
+its last LLR word has left the decoder port. The front end sends every sample
+word of a pass before the next configuration word. A configuration word that
+arrives earlier waits at the head of the sample FIFO, so the open pass never
+completes and only a reset recovers.
+
 A configuration word with ``tones`` that is zero, not a multiple of 12 or over
 3,276, or with ``symbols`` of zero or over 14, is discarded. Sample words that
 arrive while no pass is open, or beyond the pass's ``tones`` × ``symbols``, are
-discarded. Channel words wait in their FIFO until a pass opens.
-``dec_apriori_ready`` is low while no pass two is open and after the pass's
-``2 × tones × symbols`` a-priori words have been taken.
+discarded. Channel words wait in their FIFO until a pass opens and are never
+discarded. ``dec_apriori_ready`` is low until a pass-two configuration has been
+decoded and after the pass's ``2 × tones × symbols`` a-priori words have been
+taken, so a-priori words are never discarded.
 
 A pass-one configuration with ``lanes8`` = 1 waits in the sample FIFO,
 without stopping channel traffic already routed, while any of these holds:
@@ -367,7 +376,9 @@ Lane ports
 ----------
 
 A lane (``det_lane``) has one clock, ``clk``, and a synchronous reset
-``rst_n`` driven by the top. All its outputs leave flops.
+``rst_n`` driven by the top. All its outputs leave flops. While ``rst_n`` is
+low, from the second rising edge on, ``wk_ready``, ``sf_ready`` and
+``llr_valid`` are low.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +426,8 @@ A lane (``det_lane``) has one clock, ``clk``, and a synchronous reset
    * - ``idle``
      - 1
      - out
-     - the lane holds no work: no round open and the LLR buffers empty
+     - the lane holds no work: no round open and the LLR buffers empty;
+       rises within 16 cycles after the last LLR word has left
    * - ``scan_en``
      - 1
      - in

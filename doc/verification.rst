@@ -24,8 +24,10 @@ The model is built in layers, each with integer codes in and out.
   that one lane sees on its work, soft-symbol and LLR links.
 - ``model/gen_cases.py`` defines every run of both benches and writes its
   expected results to ``tests/cases/``. It is deterministic and takes about
-  three minutes (``python3 model/gen_cases.py``, or name single runs such as
-  ``workload`` or ``lane_reset``).
+  four minutes on three processes (``python3 model/gen_cases.py``, or name
+  single runs such as ``workload`` or ``lane_reset``). Before writing, it
+  checks its orders against the last round of a 3,276-tone pass as the
+  specification works it through (section Partial last round).
 
 Pass one of the RTL factors R once per tone and reuses it for the S symbols,
 while the model solves every RE from scratch. The solver's fixed-point rules
@@ -62,7 +64,7 @@ A stream of up to 20,000 words is stored word by word. Longer streams
 folded over the chunk's words in decoder order, so a failure is located to its
 chunk. ``dec_llr_last`` is checked on every word in both cases, from the chunk
 sizes that the bench derives from the configuration. The case files total
-about 0.9 MB.
+about 1.1 MB.
 
 Top-level testbench
 -------------------
@@ -115,9 +117,10 @@ period as 1,017/943 of it, with an offset that drifts through every phase.
    * - ``resets``
      - Eight resets of passes of 72 tones, ``rst_n`` and ``rst_fe_n`` alone in
        turn, in pass one and pass two, with valid held on every input link, at
-       phases of ``clk_fe`` against ``clk`` spread over 1 ns. The next configuration and channel
-       word are offered in the first ``clk_fe`` cycle after the pin rises.
-       A pass two with ``lanes8`` set follows one reset, so N must be four.
+       phases of ``clk_fe`` against ``clk`` spread over 1 ns. The next
+       configuration and channel word are offered in the first ``clk_fe``
+       cycle after the pin rises. A pass two with ``lanes8`` set follows one
+       reset, so N must be four.
      - words before the reset match the model's prefix; every later pass
        matches in full
      - R4, R14
@@ -171,9 +174,9 @@ Every run also applies these checks in every cycle after the power-on reset:
 The decoder's side of the restart handshake answers ``dec_restart`` after
 zero to four cycles, or up to 40 in ``resets`` so that the detector must wait
 for the acknowledge after its reset ends, and drops any a-priori word that it
-holds. A-priori words
-of a pass two are offered once its configuration has been taken and every LLR
-of the pass before has arrived, as a real decoder would.
+holds. A-priori words of a pass two are offered once its configuration has
+been taken and every LLR of the pass before has arrived, as a real decoder
+would.
 
 Lane testbench
 --------------
@@ -240,7 +243,7 @@ every link when it does.
 
 Every run passes on the RTL at the time of writing. The times below are wall
 seconds of a Verilator build on a shared machine with a load average of about
-nine, so they are upper bounds.
+eleven, so they are upper bounds.
 
 .. list-table:: Runs on the RTL
    :header-rows: 1
@@ -252,58 +255,59 @@ nine, so they are upper bounds.
      - result
    * - top
      - ``workload``
-     - 461,988
-     - 67.6
-     - pass, ``cycles_per_kre`` 10,061
+     - 491,344
+     - 51.5
+     - pass, ``cycles_per_kre`` 10,701
    * - top
      - ``partial``
-     - 376,001
-     - 57.8
+     - 409,438
+     - 42.2
      - pass
    * - top
      - ``modulations``
-     - 21,447
-     - 3.2
+     - 39,333
+     - 3.5
      - pass
    * - top
      - ``backpressure``
-     - 20,086
-     - 3.0
+     - 22,682
+     - 2.7
      - pass
    * - top
      - ``resets``
-     - 51,584
-     - 7.2
+     - 57,461
+     - 6.3
      - pass
    * - top
      - ``power``
-     - 61,403
-     - 8.7
+     - 75,318
+     - 7.9
      - pass
    * - top
      - ``channel_ahead``
-     - 48,796
-     - 7.3
+     - 54,609
+     - 5.1
      - pass
    * - top
      - ``config``
-     - 28,788
-     - 4.4
+     - 31,207
+     - 2.9
      - pass
    * - lane
      - all six runs
-     - 147,200
-     - 0.8
+     - 204,854
+     - 1.4
      - pass
 
-The workload spends 113,290 cycles in pass one (2,470 per 1,000 REs, against
-the port's bound of 2,000) and 348,156 in pass two (7,591 per 1,000 REs), and
-the decoder port is busy 40% of the time over both passes.
+The workload spends 122,256 cycles in pass one (2,666 per 1,000 REs, against
+the port's bound of 2,000) and 368,546 in pass two (8,036 per 1,000 REs), and
+the decoder port is busy 37% of the time over both passes. The margin to the
+limit of 11,556 is 7%.
 
-The top-level runs take about 160 seconds together, four times the budget of
+The top-level runs take about 120 seconds together, three times the budget of
 40 seconds for all runs of a level. The workload alone, at the full carrier,
 takes more than the budget. ``partial`` at S = 2 instead of 12 would save
-about 50 seconds.
+about 35 seconds.
 
 What is not covered
 -------------------
