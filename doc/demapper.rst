@@ -66,7 +66,7 @@ U and R
 ``U = sum of s * floor(|z| * 2^(p+2))`` and
 ``R = sum of s * floor(rho * 2^(p+2))`` over the terms ``(p, s)`` below, so
 both carry 2 fraction bits on a grid of ``2^(exp - j - 2)`` after the cut. The
-pairs keep the ratio ``U / R``, which places the thresholds, within 8e-5; their
+pairs keep the ratio ``U / R``, which places the thresholds, within 8e-5. Their
 common error only scales the LLRs, by at most 0.4%.
 
 .. list-table:: Constellation terms
@@ -97,7 +97,7 @@ Region
 ~~~~~~
 
 The region *c* counts the thresholds ``2mR`` (m = 1 .. ``2^mod - 1``) that
-``U`` exceeds; ``U`` equal to a threshold takes the lower region. It is found
+``U`` exceeds, and ``U`` equal to a threshold takes the lower region. It is found
 by three restoring steps against ``8R`` (256-QAM only), ``4R`` (64-QAM and up)
 and ``2R`` (16-QAM and up). Each step subtracts when the rest is strictly
 larger. The final rest is the distance below, ``t_b = U - 2cR``. Outside the
@@ -187,14 +187,14 @@ normalized, as the solver delivers them.
    * - solver-like, ``R`` in LLR units from 2^-4 to 2^4
      - 0.543
    * - solver-like, ``R`` from 2^4 to 2^6
-     - 0.715
+     - 0.747
    * - random fields, exponent -30 to -11
-     - 0.588
+     - 0.626
 
 Beyond half a code of rounding, the error grows with ``R`` in LLR units,
 because the thresholds of the outer regions lie up to ``15R`` from zero and
-``U`` keeps 12 significant bits. Keeping 11 bits costs 0.565 and 1.047 on the
-first two sets, 7 and 9 fraction bits in the LLR grid cost 0.594. At ``R`` of
+``U`` keeps 12 significant bits. Keeping 11 bits gives 0.604 and 1.047 on the
+first two sets, and 7 and 9 fraction bits in the LLR grid give 0.619. At ``R`` of
 16 LLR units and more every bit with ``|d|`` of 2 or more is saturated anyway.
 
 Pipeline
@@ -218,8 +218,8 @@ Pipeline
    * - bits
      - per bit ``V`` (``det_demap_llr``, first stage)
    * - output
-     - ``|d| V``, rounding, saturation and sign into the output register;
-       layer 0's half waits there for layer 1's
+     - ``|d| V``, rounding, saturation and sign into the output register,
+       where layer 0's half waits for layer 1's
 
 Every stage holds one carry-propagate adder, counting a multiply or an adder
 tree as one.
@@ -228,15 +228,20 @@ Verification
 ------------
 
 ``tests/unit/demapper`` compares the RTL with the model in Verilator
-(``make`` there). The vectors mix layers of random constellation points with
-noise, with the exponent set so that the scaled ``rho`` is between 0.5 and 30
-LLR units; layers with ``U`` placed at and next to decision thresholds; fully
-random fields; and edge values (``rho`` = 0, full-scale ``z``, exponents
--128 and 127, scale codes 0, 1 and 255). The bench runs them with the output
-always ready, with random input gaps and output stalls of up to 200 cycles,
-and twice with a reset in mid-traffic. The output is held off for 30 cycles
-before each reset and during it, so that the reset meets a full pipeline and a
-stalled consumer, and a word is offered in the first cycle after it.
+(``make`` there). The vectors mix four kinds of layers:
+
+- random constellation points with noise, with the exponent set so that the
+  scaled ``rho`` is between 0.5 and 30 LLR units
+- layers with ``U`` placed at and next to decision thresholds
+- fully random fields
+- edge values (``rho`` = 0, full-scale ``z``, exponents -128 and 127, scale
+  codes 0, 1 and 255)
+
+The bench runs them with the output always ready, with random input gaps and
+output stalls of up to 200 cycles, and twice with a reset in mid-traffic. The
+output is held off for 30 cycles before each reset and during it, so that the
+reset meets a full pipeline and a stalled consumer, and a word is offered in
+the first cycle after it.
 
 .. list-table:: Unit results
    :header-rows: 1
@@ -277,4 +282,29 @@ for ABC at 943 ps) on the ASAP7 SS libraries and timed with OpenSTA at 943 ps
 with 3% setup uncertainty, ideal clocks and no wires. These are estimates
 before placement, not sign-off figures.
 
-SYNTHESIS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - cell sets
+     - cells
+     - area (um2)
+     - flip-flops
+     - worst setup slack
+   * - RVT and LVT
+     - 11,224
+     - 1,312
+     - 675
+     - -42 ps
+   * - RVT, LVT and SLVT (28% SLVT)
+     - 11,223
+     - 1,311
+     - 675
+     - +94 ps
+
+The eight bit units take about 4,000 of the cells: each holds a sum of up to
+19 bits with a multiply of ``R'`` by its weight, and a multiply of up to
+4 x 13 bits by its step. Of the rest, the three scale multiplies, the three
+adder trees of the front stage and the flops with their enables are the
+largest parts. With RVT and LVT only, the front stage (from the hold select
+through the adder tree) and the first stage of the bit units are the worst
+paths.

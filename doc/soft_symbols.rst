@@ -121,10 +121,10 @@ certain at the outer level it is about 2.6, and the code is 255.
 
 Against the exact moments of the 4-bit LLRs, the model deviates by at most
 0.584 of a code in the mean and 0.560 in the variance over 20,000 random words
-(``python3 model/soft_symbols.py``). The mean needs its 12-bit ``t`` and the
-full ``G m`` product: the mean code has 10 fraction bits, and a 256-QAM mean
-is ``a t0 m`` with ``m`` up to 15. Taking ``f`` with 12 fraction bits instead
-of 13 costs 0.605 in the variance.
+(``python3 model/soft_symbols.py``). The mean keeps its 12-bit ``t`` and the
+full ``G m`` product, because the mean code has 10 fraction bits and a 256-QAM
+mean is ``a t0 m`` with ``m`` up to 15. With ``f`` at 12 fraction bits instead
+of 13 the variance deviates by up to 0.605.
 
 Pipeline
 --------
@@ -211,21 +211,23 @@ placement.
      - flip-flops
      - worst setup slack
    * - RVT and LVT
-     - 14,384
-     - 1,691
+     - 12,664
+     - 1,484
      - 646
-     - -135 ps
-   * - RVT, LVT and SLVT (31% SLVT)
-     - 14,382
-     - 1,695
+     - -164 ps
+   * - RVT, LVT and SLVT (25% SLVT)
+     - 12,665
+     - 1,486
      - 646
-     - +38 ps
-   * - the same with Kogge-Stone adders
-     - 14,738
-     - 1,730
+     - +8 ps
+   * - all three, ABC's area script as in the top's flow (31% SLVT)
+     - 11,924
+     - 1,391
      - 646
-     - +54 ps
+     - +115 ps
 
-The multipliers dominate: for each of the two axes, ``t p_2`` (13 x 15),
-``G m`` (15 x 16) and ``f^2`` (14 x 14). With RVT and LVT only, ``G m`` and
-the energy term are the worst paths.
+Each axis takes about 5,400 cells: ``t p_2`` (13 x 15), ``G m`` (15 x 16),
+the square of ``f`` and the 256-entry table. The mean's 10 fraction bits need
+these widths. With ``t`` and ``m`` at 10 fraction bits the mean deviates by up
+to 0.77 of an LSB, and at 8 bits by 2.3. With RVT and LVT only, ``G m`` is the
+worst path.

@@ -190,7 +190,8 @@ module det_demapper (
     return term[0] + term[1] + term[2] + term[3] + ((mod == 2'd0) ? 14'd0 : 14'd2);
   endfunction
 
-  // right shift to the LLR grid, 11 - shift of the model, clamped to 0..29
+  // Right shift of the distance into LLR units with 8 fraction bits. Beyond
+  // 0..29 every distance saturates or vanishes, so the amount is clamped.
   logic signed [9:0] amount_raw;
   logic [4:0]        amount;
   logic [2:0]        grid_shift;
