@@ -486,6 +486,11 @@ lane, in the lane's RE order: group 0 layer 0, group 0 layer 1, group 1 layer
 signed, value = code / 1024, and ``[31:24]`` residual variance, unsigned,
 value = code / 128, saturated at 255.
 
+**Rate.** With its links always ready, a lane takes at most 72 cycles per RE
+in pass two (36 per group-RE, the specification's 144 operations on four MAC
+cells) and at most 20 cycles per RE in pass one at S = 14, averaged over a
+round of full units after its first tone.
+
 **LLR link.** A lane sends the words of each unit in the unit's decoder order
 (symbol-major, group 0 then group 1), unit A before unit B of a round, with
 ``llr_last`` on the last word of each unit.

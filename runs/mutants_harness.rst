@@ -60,9 +60,10 @@ itself then hung in the first of them::
 ``det_ingress`` took every control beat other than a round beat only while
 the lane was quiet. A reserved opcode in mid-pass therefore waited for the
 open round to finish, and the samples of that round were queued behind it.
-The interface note (Lane ports) states that a lane discards opcodes 4 to 15.
-Those beats are now popped at once, and only the pass, scales and noise beats
-wait for the lane to be quiet.
+*Neiva-DET interface* (Lane ports) states that a lane discards opcodes 4 to
+15, and the dispatch table of *Neiva-DET lane* agrees. Those beats are now
+popped at once, and only the pass, scales and noise beats wait for the lane to
+be quiet.
 
 Result
 ------
@@ -81,55 +82,92 @@ Result
      - six pass
    * - mutants, all modules
      - not drawn
-     - 23 of 30 caught, 4 proved equivalent (at least 26 needed)
+     - 25 of 30 caught, 1 proved equivalent (at least 26 needed)
    * - mutants, control logic
      - not drawn
-     - 15 of 20 caught (at least 14 needed)
+     - 17 of 20 caught, 1 set aside (at least 14 needed)
 
 ``signoff run signoff/det_lane.toml --only lock,design,bench,mutants`` now
-passes lock, design and bench and fails mutants on the first draw. The solver
-files were being changed during this run, so the draw and its survivors will
-move.
+passes lock, design and bench and fails mutants by one mutant. The figures are
+from the second of two runs. The solver and demapper files changed between
+them, which moved the draw: the first run caught 23 of 30 and 15 of 20.
 
 Survivors
 ---------
 
-Three survivors are in the lane shell, and none of them can be seen at the
-ports:
+We repeated each survivor with all six runs and compared the cycle counts
+with those of the unmutated lane (``passes`` 52,141 cycles).
 
-- ``pass_start`` with its opcode compare broken never fires. Every round
-  pointer is equal to the others whenever a pass can open, because a pass
-  opens only on a quiet lane, so clearing them at the pass start changes
-  nothing.
-- ``idle`` of the RE feeder stuck at 1. The feeder is busy only while
-  ``round_tail`` and ``round_head`` differ, and ``lane_quiet`` already tests
-  that.
-- The reset of the pass settings in ``det_ingress`` removed. Every pass sends
-  its settings before any round beat.
+.. list-table::
+   :header-rows: 1
 
-Each is logic that serves no function, so the answer is to remove it rather
-than to add a test.
+   * - mutant
+     - effect in the six runs
+     - what would catch it
+   * - ``pass_start`` never fires (opcode compare in ``det_ingress``)
+     - none
+     - nothing at the ports (see below)
+   * - ``idle`` of the RE feeder stuck at 1
+     - none
+     - nothing at the ports (see below)
+   * - interval of program 0 forced to zero (``det_schedule``)
+     - every word right, ``passes`` 57,741 cycles
+     - a bound on the cycles of each run
+   * - bit 0 of the correction term in ``det_complex_multiply``
+     - none
+     - operands that put a product on a rounding step
+   * - ``read_valid`` of MAC cell 2 stuck at 1
+     - none
+     - to be decided in the solver
+   * - reset of ``load_valid`` in MAC cell 0 lost
+     - none
+     - to be decided in the solver
+   * - ``output_busy`` ignored at the capture (``det_sequencer``)
+     - none
+     - to be decided in the solver
+   * - ``mode`` inverted in ``joins_two`` (``det_sequencer``)
+     - none
+     - to be decided in the solver
 
-Nine survivors are in the solver and the demapper. We repeated each with all
-six runs and compared the cycle counts:
+The two survivors in the lane shell are logic that serves no function. Every
+round pointer equals the others whenever a pass can open, because a pass opens
+only on a quiet lane, so clearing them at the pass start changes nothing. The
+feeder is busy only while ``round_tail`` and ``round_head`` differ, which
+``lane_quiet`` already tests. The answer to both is to remove the logic, not
+to add a test. The first run also left the reset of the pass settings in
+``det_ingress`` as a survivor, since every pass sends its settings before any
+round beat.
 
-- The initiation interval of program 0 forced to zero (``det_schedule``)
-  stops runs from overlapping. Every word is still right, but ``passes``
-  takes 57,733 cycles instead of 52,133. The lane testbench times nothing, so
-  a bound on the cycles of each run would catch it.
-- A low bit of the correction term in ``det_complex_multiply`` and of the
-  distance sum in ``det_demap_llr`` changes a product or a sum in its lowest
-  bits, which the 4-bit LLRs rarely show. Catching these needs operands that
-  put a result on a rounding step.
-- The other six (``read_valid`` of one MAC cell, ``align_valid`` in the
-  reciprocal add, ``output_busy`` at the capture, ``mode`` in ``joins_two``,
-  the reset of ``program_select``, ``eq_ready`` in the output load) changed
-  neither a word nor a cycle count. Each is either a state that the lane's
-  traffic never reaches or redundant logic, which the solver's own analysis
-  has to decide.
+The lane testbench checks every LLR word but times nothing, so a mutant that
+only slows the lane survives. The 4-bit LLRs also hide most changes in the low
+bits of the arithmetic. The last four rows changed neither a word nor a cycle
+count. Each is either a state that the lane's traffic never reaches or
+redundant logic.
+
+Top
+---
+
+``signoff run signoff/det_top.toml --only mutants`` ran with both fixes in. The
+eight top runs passed on the Yosys view with no mutant on, and the benches
+caught every mutant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - failed a run
+     - hung
+     - caught
+   * - all modules
+     - 21
+     - 9
+     - 30 of 30
+   * - control logic
+     - 10
+     - 10
+     - 20 of 20
 
 Not checked
 -----------
 
-The ``det_top`` mutant run is recorded separately. Coverage, gate-level
-simulation and equivalence were not run here.
+Coverage, gate-level simulation and equivalence were not run here.

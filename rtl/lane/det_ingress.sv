@@ -185,8 +185,8 @@ module det_ingress (
       round_tail <= round_tail + 2'd1;
   end
 
-  // A decoded write per slot: a part-select at a variable offset becomes a shift by a negative
-  // amount in the Yosys netlist, which Verilator evaluates wrongly.
+  // Each slot is written through its own decode, because a part-select at a variable offset
+  // becomes a negative shift in the Yosys netlist, which Verilator evaluates wrongly.
   for (genvar slot = 0; slot < 4; slot++) begin : g_round_slot
     always_ff @(posedge clk) begin
       if (take_round && round_tail == 2'(slot)) begin
