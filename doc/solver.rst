@@ -24,8 +24,8 @@ The ports are those of the internal contracts. For integration:
 - In pass one the first RE of each tone must carry ``re_new_tone``.
 - Results follow their RE by one batch: in pass two about 160 cycles after the
   batch is complete, in pass one about 50 after an apply batch starts.
-- ``scan_en`` reaches only the clock gates of the RE slots and of the result
-  buffer.
+- ``scan_en`` reaches only the clock gates of the RE slots (one for each
+  field of a slot) and of the result buffer.
 
 Organization
 ------------
@@ -43,6 +43,15 @@ registers. A program step issues at most one MAC operation and one load per
 cell. Loads move a word of the RE's slot into the register file. A group 1
 cell swaps the halves of each channel pair while loading, and in pass two
 takes only the other group's soft beats, so that both groups run one program.
+
+The generator also writes, next to the program table, which sources each
+operand port reads in any program and which registers loads and results
+write. The cells mask their operand selects and write enables with these
+constants, so synthesis drops every multiplexer input that no program uses.
+Of the 43 sources (34 registers, six reciprocal registers, zero, one and
+``n0``), port a reads 34, port b 27 and port c 29. Nine registers take only
+loads and nine only results. A program change that needs another source
+changes the masks with it.
 
 .. list-table:: Programs at four cells
    :header-rows: 1
@@ -136,15 +145,16 @@ conjugated, and optionally keeps only the real part. It takes seven stages:
      - three operands through one-hot multiplexers from the register file, the
        reciprocal registers and the constants zero, one and ``n0``; the
        selects were decoded in the previous cycle
-   * - product slices
-     - each b component cut into two unsigned 7-bit slices and a signed 2-bit
-       top slice; twelve slice products of at most four partial-product rows
-       each. A negated term takes the inverted operand, and the operand once
-       more in the sum (-x = ~x + 1). The exponent sum and the alignment shift
-       are worked out alongside
+   * - partial products
+     - the multiply registers ``a`` and the radix-4 Booth digits of ``b`` at
+       the end of the read; each component then has 16 digit rows, two rows
+       holding the +1 of the negated rows and one constant row that replaces
+       the sign extension of every row, reduced to three rows by five levels
+       of carry-save adders. Conjugation only changes the signs of the ``b``
+       imaginary digits. The exponent sum and the alignment shift are worked
+       out alongside
    * - product sum
-     - seven terms a component through four levels of carry-save adders and one
-       carry-propagate adder
+     - one more carry-save level and the carry-propagate adder
    * - align
      - ``c`` is placed 16 bits up in a 34-bit frame; the operand with the
        smaller exponent is shifted right by the exponent difference (saturated
@@ -200,13 +210,43 @@ Pivot loop
 ----------
 
 A pivot operation ``d_k = R_kk - r_(k-1) Q_kk`` issues, and the next
-operation on ``r_k`` can issue 11 cycles later: operand read, product slices,
-product sum, align, add, then the six reciprocal stages. Trailing updates are
-written as ``R_ij - r_k (R_ik conj R_jk)``, with the product in parentheses
-formed before ``r_k`` is known, so every update costs one operation after its
-reciprocal. In the pass-two program the pivots issue at steps 30, 46, 58 and
-73. Each waits for its ``Q`` product (update, then square, 14 steps), not for
-the reciprocal. The unit testbench measures at most 17 cycles between
+operation on ``r_k`` can issue 11 cycles later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 1
+     - operand read of the pivot operation
+   * - 2
+     - partial products
+   * - 3
+     - product sum
+   * - 4
+     - align
+   * - 5
+     - add, the real sum goes to the reciprocal
+   * - 6
+     - reciprocal count
+   * - 7
+     - reciprocal normalize and seed
+   * - 8
+     - first Newton slices
+   * - 9
+     - first Newton sum
+   * - 10
+     - second Newton slices
+   * - 11
+     - second Newton sum, written to the reciprocal register
+
+The next operation reads the register in the following cycle.
+
+Trailing updates are written as ``R_ij - r_k (R_ik conj R_jk)``, with the
+product in parentheses formed before ``r_k`` is known, so every update costs
+one operation after its reciprocal. In the pass-two program the pivots issue
+at steps 30, 46, 58 and 73. Each waits for its ``Q`` product (update, then
+square, 14 steps), not for the reciprocal. The unit testbench measures at most 17 cycles between
 consecutive pivot requests of one cell, in the tone program.
 
 This is longer than the 7 cycles that the plan allows. The rule came from four

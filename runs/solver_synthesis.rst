@@ -241,14 +241,199 @@ cell and the solver to 92,380 cells, and every stage closes in LVT within
 ``signoff run ... --only lock,design,bench`` (lane 9 of 9 items, top 12 of
 12, 10,701 cycles per thousand REs).
 
+Area pass
+---------
+
+We went back to the cell count with the number format and the programs left
+as they were, so the model and every result bit stayed the same. The netlists
+showed three causes:
+
+- The complex multiply formed twelve slice products, each with its own
+  carry-propagate adder and register, and then summed them. It now registers
+  ``a`` and the radix-4 Booth digits of ``b`` with the operand read, reduces
+  the 19 rows of each component to three in carry-save form and adds once.
+  Conjugation became a sign of the ``b_q`` digits.
+- Every operand port reached all 43 sources and every register took both
+  loads and results, although the programs use far fewer. The generator now
+  writes these sets beside the program table, and the cells mask their
+  selects and write enables with them.
+- The RE slots had one clock gate a slot, so each of their 1,792 bits carried
+  a hold multiplexer, because the fields are written at different times. Each
+  field now has its own clock gate.
+
+The masks only act when the cells and the program table are synthesized
+together, as the lane flow does, so the totals below come from a flat run::
+
+    TOP=det_solver MAC_CELLS=4 FLAT=1 VT=LVT OUT=build/solver/flat \
+        yosys -c tests/unit/solver/synth_solver.tcl
+
+.. list-table:: Cells before and after, 16-bit mantissas, LVT
+   :header-rows: 1
+
+   * - part
+     - before
+     - after
+   * - one MAC cell alone, masks open
+     - 18,153
+     - 16,836
+   * - of which the complex multiply
+     - 6,128
+     - 4,757
+   * - rest of the solver, four cells, cells as black boxes
+     - 19,768
+     - 16,225
+   * - ``det_solver`` flat, ``MAC_CELLS`` = 4
+     - 91,040
+     - 77,471
+   * - ``det_solver`` flat, ``MAC_CELLS`` = 5
+     - 113,387
+     - 95,968
+
+In the order applied at four cells, the multiply saved about 5,500 cells,
+the operand masks 4,240, the write masks 445 and the slot clock gates 3,567.
+The flat count of the old design is 1,340 cells below the sum of its parts
+(92,380), which is logic that flattening shares. The unit testbench passed on every step, at four and
+five cells and up to 3,000 REs, and both project benches pass with the
+regenerated cases (lane 9 of 9 items, top 12 of 12).
+
+.. list-table:: Worst slack after placement and repair (ps), ``MAC_CELLS`` = 4
+   :header-rows: 1
+
+   * - stage
+     - before
+     - after
+   * - operand select
+     - 710
+     - 735
+   * - operand read
+     - 335
+     - 387
+   * - product slices, now partial products
+     - -21
+     - 32
+   * - product sum
+     - -14
+     - 94
+   * - align
+     - 189
+     - 294
+   * - add
+     - 12
+     - 1
+   * - count
+     - 173
+     - 153
+   * - normalize and write
+     - 5
+     - 2
+   * - reciprocal count
+     - 639
+     - 636
+   * - reciprocal normalize and seed
+     - 4
+     - 3
+   * - first Newton slices
+     - 12
+     - 13
+   * - first Newton sum
+     - 284
+     - 295
+   * - second Newton slices
+     - 19
+     - 19
+   * - instruction pipeline
+     - 176
+     - 208
+   * - RE slots and load conversion
+     - 1
+     - 336
+   * - result pick
+     - 108
+     - 191
+   * - result packing
+     - 9
+     - -32
+
+Result packing did not change, and its -32 ps is within the spread of
+repeated placements noted above. Every stage of the MAC cell met timing.
+
+Two other changes were tried and dropped:
+
+- Shifting only the operand with the smaller exponent in the align stage and
+  adding in the order larger, smaller saved 290 cells a cell, but the add
+  stage ended at -24 ps. With the carry in moved below the operands, so that
+  one two-operand adder remains, it met timing and saved nothing.
+- The four real products in one stage with plain multiplies, which
+  simulates fastest, missed by 108 ps.
+
+The bit-level carry-save tree costs simulation time. The workload run of the
+detector testbench took 54.6 s of CPU against 36.3 s before, of which the
+masks and slot gates account for 3 s, and the whole top-level bench check went
+from 69 s to about 105 s. The lane bench check went from 12 s to 13 s. The
+sliced multiply can be put back on its own if simulation time matters more
+than about 5,500 cells. Byte slices with plain multiplies simulate as fast as
+the old slices but save nothing (6,084 cells a multiply).
+
+We also tried 15-bit mantissas with ``tests/unit/solver/llr_agreement.py``.
+On the workload's statistics they keep every LLR code within one (1.76%
+differ), but at an ``n0`` code of 16 some codes differ by three, where 16 bits
+differ by two at most, so the width stays. Below the workload's noise the
+16-bit solver itself leaves the one-code bound:
+
+.. list-table:: LLR codes against double precision, 16-bit mantissas, 600 REs, both TRPs at 0 dB
+   :header-rows: 1
+
+   * - ``n0`` code
+     - differing
+     - by two or more
+     - largest difference
+   * - 164
+     - 0.54%
+     - 0
+     - 1
+   * - 16
+     - 1.40%
+     - 0.005%
+     - 2
+   * - 4
+     - 1.45%
+     - 0.22%
+     - 3
+   * - 1
+     - 2.13%
+     - 1.71%
+     - 14
+
 What remains
 ------------
 
-- The solver is 92,380 cells at four cells, 3.4 times the plan's whole lane.
-  Toward 20,000 it would need another structure: one register file shared by
-  the cells, a block exponent per matrix in place of the align and normalize
-  stages of every operation, and real-by-complex operations on two
-  multipliers. Each changes the model.
-- The worst stages are the product slices (-21 ps) and the product sum
-  (-14 ps) in LVT; the RE slots and result packing have under 10 ps.
+- The solver is 77,471 cells flat at four cells against a target of 40,000.
+  With the demapper (about 4,000) and the shell (about 5,000) a lane stays
+  above the sign-off bar of 81,000 synthesized cells. A register of the file costs 218 cells a
+  cell with the masks open (34 against 17 registers: 16,855 and 13,154
+  cells), so at four cells the register files take about 25,000 cells, the
+  multiplies 19,000, the align, add and normalize stages with the operand
+  selects and pipeline registers about 17,000, and the rest 16,000.
+- These three all scale with the cell count, so 40,000 needs both fewer cells
+  and cheaper ones. Pass two needs 116 operations a group-RE, which at 36
+  cycles keeps four cells. Forming the 4 x 4 layer-domain Gram matrix and
+  ``H^H y`` once for both groups, and each group's whitened 2 x 2 system
+  from its Schur complement, takes about 80 operations a group-RE (56 a RE
+  shared by both groups and 54 for each group, counted from a step list that
+  is not yet a program), which three cells carry. A
+  block exponent per matrix, with the reciprocal as the only normalizing unit,
+  would remove most of the align and normalize stages and the exponent bits of
+  the register file. Together these come to 46,000 to 50,000 cells. Two
+  cells, which need at most 72 operations a group-RE, would give about
+  35,000. Each step changes the model and needs a new accuracy run.
+- 20,000 cells is not within reach of programmable MAC cells with 16-bit
+  complex multipliers at this operation rate: the multipliers and register
+  files of two such cells alone come to about 20,000 cells.
+- The pivot loop is still 11 cycles and pass one 9.3 cycles a group-RE at
+  ``S`` = 14. Seven cycles need a separate real pivot path (``|num|^2 r``,
+  subtract with the shift, and a three-stage reciprocal), and eight cycles in
+  pass one need the tone program to stop repeating the factorization on the
+  second cell pair, or to overlap the previous tone's apply runs.
+- Result packing reached -32 ps on the last placement; every other stage of
+  the solver has at least 1 ps.
 - The clock is ideal, and no run went past global placement.

@@ -1,4 +1,4 @@
-// Complex product a * b or a * conj(b) in two stages: slice products, then their sum.
+// Complex product a * b or a * conj(b) in three stages: Booth digits, carry-save rows, final sum.
 module det_complex_multiply #(
   parameter int MANT = 16
 ) (
@@ -6,60 +6,93 @@ module det_complex_multiply #(
   input  logic signed [MANT-1:0] a_i,
   input  logic signed [MANT-1:0] a_q,
   input  logic signed [MANT-1:0] b_i,
-  input  logic signed [MANT-1:0] b_q_real_term,
-  input  logic signed [MANT-1:0] b_q_imag_term,
+  input  logic signed [MANT-1:0] b_q,
   input  logic                   conj,
   output logic signed [2*MANT:0] product_i,
   output logic signed [2*MANT:0] product_q
 );
 
   localparam int PRODUCT = 2 * MANT + 1;
-  localparam int LOW = 7;
-  localparam int TOP = MANT - 2 * LOW;
+  localparam int DIGITS = MANT / 2;
+  localparam int ROW = MANT + 1;
+  localparam int ROWS = 2 * DIGITS + 3;
 
-  // -x is ~x + 1: a negated b_q term arrives inverted, and a is added once
-  // more in the sum
+  // BOOTH DIGITS
+  // radix-4 digits of b: one and two select the multiple of a, negate its
+  // sign; a b_q digit carries one sign for the real and one for the imaginary
+  // part, so that conj costs nothing after this stage
+  typedef struct packed {
+    logic one;
+    logic two;
+    logic negate;
+  } digit_t;
 
-  // SLICE PRODUCTS
-  // each b operand is cut into two unsigned 7-bit slices and a signed top
-  // slice, so that no multiplier has more than four partial-product rows
-  function automatic logic signed [MANT+LOW:0] slice_low(input logic signed [MANT-1:0] a,
-                                                         input logic [LOW-1:0] slice);
-    return a * $signed({1'b0, slice});
+  function automatic digit_t encode(input logic [MANT-1:0] b, input int index);
+    logic high;
+    logic middle;
+    logic low;
+    digit_t digit;
+    high = b[2*index+1];
+    middle = b[2*index];
+    low = (index == 0) ? 1'b0 : b[2*index-1];
+    digit.one = middle ^ low;
+    digit.two = (high && !middle && !low) || (!high && middle && low);
+    digit.negate = high;
+    return digit;
   endfunction
 
-  function automatic logic signed [MANT+TOP-1:0] slice_top(input logic signed [MANT-1:0] a,
-                                                           input logic signed [TOP-1:0] slice);
-    return a * slice;
-  endfunction
-
-  logic signed [MANT+LOW:0]   real_low [2][2];
-  logic signed [MANT+TOP-1:0] real_top [2];
-  logic signed [MANT+LOW:0]   imag_low [2][2];
-  logic signed [MANT+TOP-1:0] imag_top [2];
-  logic signed [MANT-1:0]     real_correction;
-  logic signed [MANT-1:0]     imag_correction;
+  logic signed [MANT-1:0] held_a_i;
+  logic signed [MANT-1:0] held_a_q;
+  digit_t                 digit_i [DIGITS];
+  digit_t                 digit_q [DIGITS];
+  logic                   flip_q_real;
+  logic                   flip_q_imag;
 
   always_ff @(posedge clk) begin
-    real_low[0][0] <= slice_low(a_i, b_i[LOW-1:0]);
-    real_low[0][1] <= slice_low(a_i, b_i[2*LOW-1:LOW]);
-    real_top[0] <= slice_top(a_i, b_i[MANT-1:2*LOW]);
-    real_low[1][0] <= slice_low(a_q, b_q_real_term[LOW-1:0]);
-    real_low[1][1] <= slice_low(a_q, b_q_real_term[2*LOW-1:LOW]);
-    real_top[1] <= slice_top(a_q, b_q_real_term[MANT-1:2*LOW]);
-    imag_low[0][0] <= slice_low(a_i, b_q_imag_term[LOW-1:0]);
-    imag_low[0][1] <= slice_low(a_i, b_q_imag_term[2*LOW-1:LOW]);
-    imag_top[0] <= slice_top(a_i, b_q_imag_term[MANT-1:2*LOW]);
-    imag_low[1][0] <= slice_low(a_q, b_i[LOW-1:0]);
-    imag_low[1][1] <= slice_low(a_q, b_i[2*LOW-1:LOW]);
-    imag_top[1] <= slice_top(a_q, b_i[MANT-1:2*LOW]);
-    real_correction <= conj ? '0 : a_q;
-    imag_correction <= conj ? a_i : '0;
+    held_a_i <= a_i;
+    held_a_q <= a_q;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      digit_i[digit] <= encode(b_i, digit);
+      digit_q[digit] <= encode(b_q, digit);
+    end
+    // the real part takes -a_q b_q, or +a_q b_q when b is conjugated
+    flip_q_real <= !conj;
+    flip_q_imag <= conj;
   end
 
-  // SUM
-  // the seven terms go through carry-save adders by hand, so that only the
-  // last addition has a carry chain
+  // PARTIAL PRODUCTS
+  // a row is digit * a in ROW bits; a negated row is inverted here and gets
+  // its +1 in a correction row. The row's sign bit is inverted and the
+  // constant row takes away 2^(ROW-1) for each row, so no row is sign-extended
+  function automatic logic [PRODUCT-1:0] row(input logic signed [MANT-1:0] a, input digit_t digit,
+                                             input logic flip, input int index);
+    logic [ROW-1:0] multiple;
+    logic           negate;
+    negate = digit.negate ^ flip;
+    multiple = digit.one ? ROW'(a) : (digit.two ? ROW'(a) << 1 : '0);
+    if (negate)
+      multiple = ~multiple;
+    multiple[ROW-1] = ~multiple[ROW-1];
+    return PRODUCT'(multiple) << (2 * index);
+  endfunction
+
+  function automatic logic [PRODUCT-1:0] correction(input digit_t digits [DIGITS], input logic flip);
+    logic [PRODUCT-1:0] value;
+    value = '0;
+    for (int position = 0; position < DIGITS; position++)
+      value[2*position] = digits[position].negate ^ flip;
+    return value;
+  endfunction
+
+  function automatic logic [PRODUCT-1:0] offset();
+    logic [PRODUCT-1:0] value;
+    value = '0;
+    for (int position = 0; position < 2 * DIGITS; position++)
+      value = value - (PRODUCT'(1) << (ROW - 1 + 2 * (position % DIGITS)));
+    return value;
+  endfunction
+
+  // CARRY-SAVE REDUCTION
   function automatic logic [2*PRODUCT-1:0] compress(input logic [PRODUCT-1:0] x,
                                                    input logic [PRODUCT-1:0] y,
                                                    input logic [PRODUCT-1:0] z);
@@ -68,46 +101,63 @@ module det_complex_multiply #(
     return {carry << 1, x ^ y ^ z};
   endfunction
 
-  function automatic logic [PRODUCT-1:0] total(input logic [PRODUCT-1:0] terms [7]);
-    logic [PRODUCT-1:0] first_sum;
-    logic [PRODUCT-1:0] first_carry;
-    logic [PRODUCT-1:0] second_sum;
-    logic [PRODUCT-1:0] second_carry;
-    logic [PRODUCT-1:0] third_sum;
-    logic [PRODUCT-1:0] third_carry;
-    logic [PRODUCT-1:0] fourth_sum;
-    logic [PRODUCT-1:0] fourth_carry;
-    logic [PRODUCT-1:0] last_sum;
-    logic [PRODUCT-1:0] last_carry;
-    {first_carry, first_sum} = compress(terms[0], terms[1], terms[2]);
-    {second_carry, second_sum} = compress(terms[3], terms[4], terms[5]);
-    {third_carry, third_sum} = compress(first_sum, first_carry, second_sum);
-    {fourth_carry, fourth_sum} = compress(third_sum, third_carry, second_carry);
-    {last_carry, last_sum} = compress(fourth_sum, fourth_carry, terms[6]);
-    return last_sum + last_carry;
+  // 19 rows to 3 in five levels of 3:2 counters
+  function automatic logic [3*PRODUCT-1:0] reduce(input logic [PRODUCT-1:0] rows [ROWS]);
+    logic [PRODUCT-1:0] first [13];
+    logic [PRODUCT-1:0] second [9];
+    logic [PRODUCT-1:0] third [6];
+    logic [PRODUCT-1:0] fourth [4];
+    logic [PRODUCT-1:0] fifth [3];
+    for (int index = 0; index < 6; index++)
+      {first[2*index+1], first[2*index]} = compress(rows[3*index], rows[3*index+1], rows[3*index+2]);
+    first[12] = rows[18];
+    for (int index = 0; index < 4; index++)
+      {second[2*index+1], second[2*index]} = compress(first[3*index], first[3*index+1], first[3*index+2]);
+    second[8] = first[12];
+    for (int index = 0; index < 3; index++)
+      {third[2*index+1], third[2*index]} = compress(second[3*index], second[3*index+1], second[3*index+2]);
+    for (int index = 0; index < 2; index++)
+      {fourth[2*index+1], fourth[2*index]} = compress(third[3*index], third[3*index+1], third[3*index+2]);
+    {fifth[1], fifth[0]} = compress(fourth[0], fourth[1], fourth[2]);
+    fifth[2] = fourth[3];
+    return {fifth[2], fifth[1], fifth[0]};
   endfunction
 
-  logic [PRODUCT-1:0] real_terms [7];
-  logic [PRODUCT-1:0] imag_terms [7];
+  logic [PRODUCT-1:0] real_rows [ROWS];
+  logic [PRODUCT-1:0] imag_rows [ROWS];
 
-  assign real_terms[0] = PRODUCT'(real_low[0][0]);
-  assign real_terms[1] = PRODUCT'(real_low[1][0]);
-  assign real_terms[2] = PRODUCT'(real_low[0][1]) <<< LOW;
-  assign real_terms[3] = PRODUCT'(real_low[1][1]) <<< LOW;
-  assign real_terms[4] = PRODUCT'(real_top[0]) <<< (2 * LOW);
-  assign real_terms[5] = PRODUCT'(real_top[1]) <<< (2 * LOW);
-  assign real_terms[6] = PRODUCT'(real_correction);
-  assign imag_terms[0] = PRODUCT'(imag_low[0][0]);
-  assign imag_terms[1] = PRODUCT'(imag_low[1][0]);
-  assign imag_terms[2] = PRODUCT'(imag_low[0][1]) <<< LOW;
-  assign imag_terms[3] = PRODUCT'(imag_low[1][1]) <<< LOW;
-  assign imag_terms[4] = PRODUCT'(imag_top[0]) <<< (2 * LOW);
-  assign imag_terms[5] = PRODUCT'(imag_top[1]) <<< (2 * LOW);
-  assign imag_terms[6] = PRODUCT'(imag_correction);
+  for (genvar index = 0; index < DIGITS; index++) begin : g_row
+    assign real_rows[index] = row(held_a_i, digit_i[index], 1'b0, index);
+    assign real_rows[DIGITS + index] = row(held_a_q, digit_q[index], flip_q_real, index);
+    assign imag_rows[index] = row(held_a_i, digit_q[index], flip_q_imag, index);
+    assign imag_rows[DIGITS + index] = row(held_a_q, digit_i[index], 1'b0, index);
+  end
+
+  assign real_rows[2*DIGITS] = correction(digit_i, 1'b0);
+  assign real_rows[2*DIGITS+1] = correction(digit_q, flip_q_real);
+  assign real_rows[2*DIGITS+2] = offset();
+  assign imag_rows[2*DIGITS] = correction(digit_q, flip_q_imag);
+  assign imag_rows[2*DIGITS+1] = correction(digit_i, 1'b0);
+  assign imag_rows[2*DIGITS+2] = offset();
+
+  logic [PRODUCT-1:0] real_partial [3];
+  logic [PRODUCT-1:0] imag_partial [3];
 
   always_ff @(posedge clk) begin
-    product_i <= total(real_terms);
-    product_q <= total(imag_terms);
+    {real_partial[2], real_partial[1], real_partial[0]} <= reduce(real_rows);
+    {imag_partial[2], imag_partial[1], imag_partial[0]} <= reduce(imag_rows);
+  end
+
+  // FINAL SUM
+  logic [2*PRODUCT-1:0] real_pair;
+  logic [2*PRODUCT-1:0] imag_pair;
+
+  assign real_pair = compress(real_partial[0], real_partial[1], real_partial[2]);
+  assign imag_pair = compress(imag_partial[0], imag_partial[1], imag_partial[2]);
+
+  always_ff @(posedge clk) begin
+    product_i <= real_pair[PRODUCT-1:0] + real_pair[2*PRODUCT-1:PRODUCT];
+    product_q <= imag_pair[PRODUCT-1:0] + imag_pair[2*PRODUCT-1:PRODUCT];
   end
 
 endmodule

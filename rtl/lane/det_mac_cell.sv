@@ -7,6 +7,11 @@ module det_mac_cell #(
   input  logic                  rst_n,
   input  logic [44:0]           instruction,
   input  logic [44:0]           next_instruction,
+  input  logic [REGISTERS+8:0]  sources_a,
+  input  logic [REGISTERS+8:0]  sources_b,
+  input  logic [REGISTERS+8:0]  sources_c,
+  input  logic [REGISTERS-1:0]  load_targets,
+  input  logic [REGISTERS-1:0]  result_targets,
   input  logic                  group,
   input  logic                  pass_two_mode,
   input  logic [2*MANT+7:0]     load_value,
@@ -103,10 +108,12 @@ module det_mac_cell #(
   logic [SOURCES-1:0] select_b;
   logic [SOURCES-1:0] select_c;
 
+  // a source that the program never reads on a port is masked out, so its
+  // select flop is constant and synthesis drops that multiplexer input
   always_ff @(posedge clk) begin
-    select_a <= decode(next_instruction[6:1]);
-    select_b <= decode(next_instruction[12:7]);
-    select_c <= decode(next_instruction[18:13]);
+    select_a <= decode(next_instruction[6:1]) & sources_a;
+    select_b <= decode(next_instruction[12:7]) & sources_b;
+    select_c <= decode(next_instruction[18:13]) & sources_c;
   end
 
   function automatic logic [VALUE-1:0] operand(input logic [SOURCES-1:0] select);
@@ -127,14 +134,11 @@ module det_mac_cell #(
   assign operand_c = operand(select_c);
 
   logic                   read_valid;
-  logic [VALUE-1:0]       read_a;
-  logic [VALUE-1:0]       read_b;
-  logic [MANT-1:0]        read_b_q_real_term;
-  logic [MANT-1:0]        read_b_q_imag_term;
+  logic signed [7:0]      read_a_exp;
+  logic signed [7:0]      read_b_exp;
   logic [VALUE-1:0]       read_c;
   logic [5:0]             read_destination;
   logic                   read_write;
-  logic                   read_conj;
   logic                   read_subtract;
   logic                   read_real;
   logic                   read_recip;
@@ -148,14 +152,11 @@ module det_mac_cell #(
   end
 
   always_ff @(posedge clk) begin
-    read_a <= operand_a;
-    read_b <= operand_b;
-    read_b_q_real_term <= conj ? operand_b[2*MANT-1:MANT] : ~operand_b[2*MANT-1:MANT];
-    read_b_q_imag_term <= conj ? ~operand_b[2*MANT-1:MANT] : operand_b[2*MANT-1:MANT];
+    read_a_exp <= operand_a[VALUE-1 -: 8];
+    read_b_exp <= operand_b[VALUE-1 -: 8];
     read_c <= operand_c;
     read_destination <= destination;
     read_write <= write;
-    read_conj <= conj;
     read_subtract <= subtract;
     read_real <= real_only;
     read_recip <= to_recip;
@@ -169,21 +170,21 @@ module det_mac_cell #(
   logic signed [9:0]         accumulator_exp;
   logic signed [10:0]        exp_difference;
 
+  // the multiply registers its operands with the read stage
   det_complex_multiply #(
     .MANT (MANT)
   ) u_multiply (
     .clk       (clk),
-    .a_i       (read_a[MANT-1:0]),
-    .a_q       (read_a[2*MANT-1:MANT]),
-    .b_i             (read_b[MANT-1:0]),
-    .b_q_real_term   (read_b_q_real_term),
-    .b_q_imag_term   (read_b_q_imag_term),
-    .conj            (read_conj),
+    .a_i       (operand_a[MANT-1:0]),
+    .a_q       (operand_a[2*MANT-1:MANT]),
+    .b_i       (operand_b[MANT-1:0]),
+    .b_q       (operand_b[2*MANT-1:MANT]),
+    .conj      (conj),
     .product_i (multiply_i),
     .product_q (multiply_q)
   );
 
-  assign product_exp = 10'(signed'(read_a[VALUE-1 -: 8])) + 10'(signed'(read_b[VALUE-1 -: 8]));
+  assign product_exp = 10'(read_a_exp) + 10'(read_b_exp);
   assign accumulator_exp = 10'(signed'(read_c[VALUE-1 -: 8])) - 10'(MANT);
   assign exp_difference = 11'(product_exp) - 11'(accumulator_exp);
 
@@ -416,14 +417,15 @@ module det_mac_cell #(
   assign load_write = load_valid && !(pass_two_mode && load_item >= 5'd24 && load_item[1] == group);
 
   // plain enables: a clock gate on each register doubled the simulation time
-  // of the detector's testbench
+  // of the detector's testbench. A register that the program never writes
+  // from one side has a constant enable there, which drops its write multiplexer
   for (genvar index = 0; index < REGISTERS; index++) begin : g_register
     logic             take_result;
     logic             take_load;
     logic [VALUE-1:0] value;
 
-    assign take_result = result_write && count_destination == 6'(index);
-    assign take_load = load_write && load_target == 6'(index);
+    assign take_result = result_targets[index] && result_write && count_destination == 6'(index);
+    assign take_load = load_targets[index] && load_write && load_target == 6'(index);
 
     always_ff @(posedge clk) begin
       if (take_result || take_load)

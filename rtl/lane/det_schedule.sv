@@ -8,11 +8,24 @@ module det_schedule #(
   output logic [44:0] word,
   output logic [7:0]  last_step,
   output logic [7:0]  load_last,
-  output logic [7:0]  interval
+  output logic [7:0]  interval,
+  output logic [42:0] sources_a,
+  output logic [42:0] sources_b,
+  output logic [42:0] sources_c,
+  output logic [33:0] load_targets,
+  output logic [33:0] result_targets
 );
 
   generate
     if (MAC_CELLS == 4) begin : g_cells4
+
+      // sources that each operand port ever reads
+      assign sources_a = 43'h2ff5557ffff;
+      assign sources_b = 43'h20055ffdbff;
+      assign sources_c = 43'h500aaf7ffff;
+      // registers that loads and results ever write
+      assign load_targets = 34'h2ffffba23;
+      assign result_targets = 34'h100ffffff;
 
       always_comb begin
         last_step = 8'd0;
@@ -331,6 +344,14 @@ module det_schedule #(
 
     end
     else if (MAC_CELLS == 5) begin : g_cells5
+
+      // sources that each operand port ever reads
+      assign sources_a = 43'h2ff5557ffff;
+      assign sources_b = 43'h20055ffdbff;
+      assign sources_c = 43'h500aaf7ffff;
+      // registers that loads and results ever write
+      assign load_targets = 34'h2ffffba23;
+      assign result_targets = 34'h100ffffff;
 
       always_comb begin
         last_step = 8'd0;

@@ -105,14 +105,39 @@ module det_solver #(
   logic [127:0] slot_soft [SLOTS];
   logic [127:0] slot_third [SLOTS];
 
+  // one clock gate per field, so that no slot bit needs a hold multiplexer
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic gated_clk;
+    logic channel_clk;
+    logic sample_clk;
+    logic soft_clk;
+    logic third_clk;
 
-    det_clock_gate u_gate (
+    det_clock_gate u_channel_gate (
       .clk       (clk),
-      .enable    (write_channel[slot] || write_sample[slot] || write_soft[slot] || write_third[slot]),
+      .enable    (write_channel[slot]),
       .scan_en   (scan_en),
-      .gated_clk (gated_clk)
+      .gated_clk (channel_clk)
+    );
+
+    det_clock_gate u_sample_gate (
+      .clk       (clk),
+      .enable    (write_sample[slot]),
+      .scan_en   (scan_en),
+      .gated_clk (sample_clk)
+    );
+
+    det_clock_gate u_soft_gate (
+      .clk       (clk),
+      .enable    (write_soft[slot]),
+      .scan_en   (scan_en),
+      .gated_clk (soft_clk)
+    );
+
+    det_clock_gate u_third_gate (
+      .clk       (clk),
+      .enable    (write_third[slot]),
+      .scan_en   (scan_en),
+      .gated_clk (third_clk)
     );
 
     logic [255:0] h0;
@@ -121,17 +146,21 @@ module det_solver #(
     logic [127:0] soft_word;
     logic [127:0] third;
 
-    always_ff @(posedge gated_clk) begin
-      if (write_channel[slot]) begin
-        h0 <= re_h0;
-        h1 <= re_h1;
-      end
-      if (write_sample[slot])
-        y <= re_y;
-      if (write_soft[slot])
-        soft_word <= soft_from_sample ? re_y : re_soft;
-      if (write_third[slot])
-        third <= re_y;
+    always_ff @(posedge channel_clk) begin
+      h0 <= re_h0;
+      h1 <= re_h1;
+    end
+
+    always_ff @(posedge sample_clk) begin
+      y <= re_y;
+    end
+
+    always_ff @(posedge soft_clk) begin
+      soft_word <= soft_from_sample ? re_y : re_soft;
+    end
+
+    always_ff @(posedge third_clk) begin
+      third <= re_y;
     end
 
     assign slot_h0[slot] = h0;
@@ -144,6 +173,11 @@ module det_solver #(
   // PROGRAM
   logic [44:0] word;
   logic [44:0] instruction [MAC_CELLS];
+  logic [REGISTERS+8:0] sources_a;
+  logic [REGISTERS+8:0] sources_b;
+  logic [REGISTERS+8:0] sources_c;
+  logic [REGISTERS-1:0] load_targets;
+  logic [REGISTERS-1:0] result_targets;
 
   det_schedule #(
     .MAC_CELLS (MAC_CELLS)
@@ -154,7 +188,12 @@ module det_solver #(
     .word           (word),
     .last_step      (last_step),
     .load_last      (load_last),
-    .interval       (interval)
+    .interval       (interval),
+    .sources_a      (sources_a),
+    .sources_b      (sources_b),
+    .sources_c      (sources_c),
+    .load_targets   (load_targets),
+    .result_targets (result_targets)
   );
 
   logic [44:0] next_instruction [MAC_CELLS];
@@ -307,6 +346,11 @@ module det_solver #(
       .rst_n               (rst_n),
       .instruction         (instruction[mac]),
       .next_instruction    (next_instruction[mac]),
+      .sources_a           (sources_a),
+      .sources_b           (sources_b),
+      .sources_c           (sources_c),
+      .load_targets        (load_targets),
+      .result_targets      (result_targets),
       .group               (group),
       .pass_two_mode       (pass_two_mode),
       .load_value          (load_value[mac]),

@@ -36,8 +36,8 @@ write_db $out/placed.odb
 
 set stages {
   select          {*select_a*_reg *select_b*_reg *select_c*_reg}
-  operand_read    {*read_a*_reg *read_b*_reg *read_c*_reg}
-  product_slices  {*real_low*_reg *real_top*_reg *imag_low*_reg *imag_top*_reg}
+  operand_read    {*read_a_exp*_reg *read_b_exp*_reg *read_c*_reg *held_a*_reg *digit_*_reg *flip_q*_reg}
+  product_rows    {*real_partial*_reg *imag_partial*_reg}
   product_sum     {*product_i*_reg *product_q*_reg}
   align           {*align_acc*_reg *align_add*_reg}
   add             {*add_i*_reg *add_q*_reg}

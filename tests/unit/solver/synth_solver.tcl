@@ -32,9 +32,13 @@ read_slang {*}$parameters --top $top --keep-hierarchy \
   $root/rtl/lane/det_solver.sv
 
 # the MAC cells are synthesized alone, once, and stay black boxes here;
-# BLACK_BOX names other modules to leave out, for a netlist in another Vt
+# BLACK_BOX names other modules to leave out, for a netlist in another Vt.
+# FLAT keeps the cells and flattens, as the lane flow does: the operand and
+# write masks of the cells are constants of the program table, and only a
+# flat netlist drops the multiplexer inputs that they tie off
+set flat [expr {[info exists ::env(FLAT)] && $::env(FLAT)}]
 set black_boxes {}
-if {$top eq "det_solver"} {
+if {$top eq "det_solver" && !$flat} {
   lappend black_boxes {det_mac_cell*}
 }
 if {[info exists ::env(BLACK_BOX)]} {
@@ -44,7 +48,11 @@ foreach pattern $black_boxes {
   yosys blackbox $pattern
 }
 hierarchy -top $top
-synth -top $top -booth -run :fine
+if {$flat} {
+  synth -top $top -flatten -booth -run :fine
+} else {
+  synth -top $top -booth -run :fine
+}
 opt -fast -full
 memory_map
 opt -full
