@@ -376,8 +376,8 @@ Lane ports
 ----------
 
 A lane (``det_lane``) has one clock, ``clk``, and a synchronous reset
-``rst_n`` driven by the top. All its outputs leave flops. While ``rst_n`` is
-low, from the second rising edge on, ``wk_ready``, ``sf_ready`` and
+``rst_n`` driven by the top, which may be low for as little as one cycle.
+All its outputs leave flops. While ``rst_n`` is low, from the second rising edge on, ``wk_ready``, ``sf_ready`` and
 ``llr_valid`` are low.
 
 .. list-table::
@@ -488,8 +488,9 @@ value = code / 128, saturated at 255.
 
 **Rate.** With its links always ready, a lane takes at most 72 cycles per RE
 in pass two (36 per group-RE, the specification's 144 operations on four MAC
-cells) and at most 20 cycles per RE in pass one at S = 14, averaged over a
-round of full units after its first tone.
+cells) and at most 20 cycles per RE in pass one at S = 14. The rate is
+measured on the work link over a round of two full units, from the first
+sample beat of the round's second tone to the round's last sample beat.
 
 **LLR link.** A lane sends the words of each unit in the unit's decoder order
 (symbol-major, group 0 then group 1), unit A before unit B of a round, with

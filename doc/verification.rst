@@ -24,7 +24,7 @@ The model is built in layers, each with integer codes in and out.
   that one lane sees on its work, soft-symbol and LLR links.
 - ``model/gen_cases.py`` defines every run of both benches and writes its
   expected results to ``tests/cases/``. It is deterministic and takes about
-  four minutes on three processes (``python3 model/gen_cases.py``, or name
+  five minutes on three processes (``python3 model/gen_cases.py``, or name
   single runs such as ``workload`` or ``lane_reset``). Before writing, it
   checks its orders against the last round of a 3,276-tone pass as the
   specification works it through (section Partial last round).
@@ -51,6 +51,16 @@ compared with the model word for word.
 - A-priori LLRs are consistent Gaussian LLRs of the true bits (mean mu and
   variance 2 mu nats), saturated to -8 to +7. Nibbles beyond the modulation
   order carry random filler, which the detector must ignore.
+- Some lane passes draw every channel and sample code instead as a small
+  integer (0 to 7) times a power of two (64 to 4,096), with either sign. The
+  products of such operands have few significant bits, so many sums land
+  exactly on a truncation step and an error of one unit in a product's last
+  bit changes the truncated sum. It reaches an LLR code only rarely. These
+  passes are not meant to be decoded, and the top bench never uses them.
+- Lane work streams can carry control beats of the reserved opcodes, taking
+  4 to 15 in turn, after the pass beat, after the last beat and at scattered
+  points in between, including between the beats of one channel or sample
+  word, as the interface allows.
 
 The model prints the bit error rate of the hard decisions of each pass as a
 sanity figure. On the workload (256-QAM, N0 = 49/16384, a-priori mean 4 nats)
@@ -196,43 +206,67 @@ left the lane, as at the top.
      - what it covers
      - pass criterion
    * - ``passes``
-     - Lane 1 of a 384-tone slot at N = 4, three full rounds, S = 4, pass one
+     - Lane 1 of a 384-tone slot at N = 4, three full rounds, S = 14, pass one
        and pass two, then lane 1 of the three arithmetic corners of the top's
-       ``modulations`` run. The beats of every pass follow the last work beat
-       of the pass before at once, so the lane must hold them on its link
-       until it holds no work.
-     - every word and ``llr_last``
+       ``modulations`` run, then three 96-tone slots whose symbols,
+       modulations, scales and N0 all differ from the slot before. The beats
+       of every pass follow the last work beat of the pass before at once, so
+       the lane must hold them on its link until it holds no work, and a pass
+       beat that is not taken in time changes the results. Reserved beats are
+       scattered through the first slot and the last three.
+     - every word and ``llr_last``, the rate bound
    * - ``partial``
      - A 12-tone slot (unit A of 12 tones, unit B empty) at S = 1 and at
        S = 14, and a 72-tone slot (unit B of 8 tones) at S = 3, both passes.
-     - every word and ``llr_last``
+       Then two 96-tone slots of grid operands at S = 6 and S = 5, with N0
+       codes of 1,024 and 16,384.
+     - every word and ``llr_last``, the rate bound
    * - ``backpressure``
      - Lane 0 of a 264-tone slot at N = 8, S = 3, with random gaps on both
        input links, random ``llr_ready`` and held stalls of 600 and 1,000
-       cycles.
+       cycles. The LLR link also stalls for 9,000 to 9,600 cycles from each
+       pass beat, so that both halves of the reorder buffer fill while the
+       lane's third unit is in the solver, and the stall ends at a random
+       phase. Reserved beats are scattered through the work stream.
      - every word and ``llr_last``
    * - ``reset``
-     - ``rst_n`` in mid-pass with valid held on both links: after 40 LLR
-       words of a pass one, after 200 work beats of a pass two, and after 100
-       LLR words of a pass two. The next pass's first beat is offered in the
-       first cycle after reset.
+     - ``rst_n`` in mid-pass with valid held on both links: for four cycles
+       after 40 LLR words of a pass one, for one cycle after 10 LLR words of a
+       pass two, for eight cycles after 100 LLR words of a pass two, and for
+       one cycle after 700 work beats of a pass one, while its first REs are
+       in the solver. The next pass's first beat is offered in the first
+       cycle after reset.
      - words before each reset match the prefix, later passes match in full,
-       no link moves from the second edge of reset
+       no link moves from the second edge of reset, the rate bound
    * - ``channel_ahead``
      - Lane 2 of a 384-tone slot with the channel of round *r* + 1 sent before
        the samples of round *r*, the most that two banks allow. Then a slot
        whose round *r* + 1 channel beats are interleaved beat by beat with
        round *r*'s sample beats, with a control beat of a reserved opcode
        after the pass beats and after every round's samples.
-     - every word and ``llr_last``
+     - every word and ``llr_last``, the rate bound
    * - ``idle``
-     - A short slot with pauses of 100 cycles after each round beat and
-       random stalls on the LLR link.
+     - A short slot with pauses of 100 cycles after each round beat, random
+       stalls on the LLR link and scattered reserved beats.
      - the idle checks below
 
 In every run ``idle`` must be low while a round is open (from its round beat
 until its last LLR word has left), high within 16 cycles after the last word
 of every open round has left, and high at the end.
+
+The rate bound of *Neiva-DET interface* (section Lane ports) is checked in
+the runs whose links are always ready. It is measured on the work link over
+every round of two full units, from the first sample beat of the round's
+second tone to its last sample beat, so that the lane's sample queue is full
+at both ends. The cycles are divided by the REs of the 31 tones in between,
+and must not exceed 72 per RE in pass two and 20 per RE in pass one at
+S = 14. The bench prints each measurement, and ``passes`` fails if it has not
+measured a round of each pass. On the RTL at the time of writing a round takes
+62.2 cycles per RE in pass two at S = 14 (59 to 62 at S = 2 to 6) and 18.5 in
+pass one at S = 14. A build with the pass-two limit lowered to 61 fails
+``passes`` with this message::
+
+   lane too slow: 62.2 cycles per RE in pass 2 with every link ready, above the limit of 61
 
 Watchdogs and run time
 ----------------------
@@ -270,7 +304,7 @@ eleven, so they are upper bounds.
      - pass
    * - top
      - ``backpressure``
-     - 22,682
+     - 21,819
      - 2.7
      - pass
    * - top
@@ -295,8 +329,8 @@ eleven, so they are upper bounds.
      - pass
    * - lane
      - all six runs
-     - 204,854
-     - 1.4
+     - 368,306
+     - 5.7
      - pass
 
 The workload spends 122,256 cycles in pass one (2,666 per 1,000 REs, against
@@ -309,9 +343,43 @@ The top-level runs take about 120 seconds together, three times the budget of
 takes more than the budget. ``partial`` at S = 2 instead of 12 would save
 about 35 seconds.
 
+Mutants
+-------
+
+The lane's mutant check draws 30 mutants over all modules and 20 more in
+control logic. The lane runs catch 27 of the first 30 (26 are required) and
+18 of the 20 (14 are required). The rate bound catches a program whose
+initiation interval is lost (76.2 cycles per RE in pass two at S = 14), and
+the stalls from each pass beat catch a solver that captures a result while
+its output buffer is still full. A copy of the complex multiplier whose
+lowest correction bit is inverted in every partial-product sum changes 8
+words in ``passes``, 5 in ``channel_ahead`` and 2 in the grid passes of
+``partial``, so a product's last bit is seen but not often. Five mutants
+survive. We believe that none of them can change the ports under the
+interface's rules, but this is not proved:
+
+- ``opcode == OP_PASS`` with bit 2 inverted (``det_ingress``). A pass beat
+  is taken only while the lane holds no work, so this only stops the round
+  pointers from returning to zero at a pass beat. They are all equal by then
+  and keep counting together.
+- The RE feeder's ``idle`` stuck at 1 (``det_re_feeder``). The lane is quiet
+  only when no round is open either, and the feeder is busy only while a
+  round is open.
+- ``read_valid`` stuck at 1 in MAC cell 2 (``det_mac_cell``). An empty
+  program step also carries no write and no reciprocal request.
+- The reset of ``load_valid`` lost in MAC cell 0 (``det_mac_cell``). After a
+  one-cycle reset the cell can take one stray load into its register file,
+  which the next program writes before it reads.
+- ``mode`` inverted in ``joins_two`` (``det_sequencer``). A pass-two batch
+  then starts without waiting for an RE that is being offered. This costs
+  cycles only when the solver waits for input, which the rate bound, taken
+  with every link ready, does not cover.
+
 What is not covered
 -------------------
 
+- The lane's rate is bounded only with every link ready. A lane that runs
+  slower when its input arrives in gaps is not caught.
 - The cycles that a lane waits for a reorder buffer (R1) and the work sent to
   lanes 4 to 7 while ``pwr_south_idle`` is high (R11) are not visible at the
   ports. The throughput figure and the port occupancy stand in for the first.

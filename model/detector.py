@@ -74,7 +74,7 @@ class Pass:
     """One pass as the front end and the decoder see it."""
 
     def __init__(self, tones, symbols, second, lanes8, mod, scale, n0, seed,
-                 channel_db=(0.0, -3.0), noise=None, reliability=2.0):
+                 channel_db=(0.0, -3.0), noise=None, reliability=2.0, grid=False):
         self.tones = tones
         self.symbols = symbols
         self.second = second
@@ -91,6 +91,8 @@ class Pass:
         # consistent Gaussian a-priori LLR: mean mu, variance 2 mu, in nats
         self.mu = int(round(reliability))
         self.amp_mu = amplitude(math.sqrt(2 * reliability))
+        # channel and sample codes on a coarse grid instead of the channel model
+        self.grid = grid
 
     def config_word(self):
         word = self.tones & 0xFFF
@@ -116,8 +118,17 @@ def config_valid(word):
 
 # STIMULUS
 
+def grid_code(word):
+    """A small integer times a power of two, so that products have few significant bits."""
+    magnitude = (word & 7) << (6 + (word >> 3) % 7)
+    return -magnitude if (word >> 8) & 1 else magnitude
+
+
 def channel(p, tone, trp):
     """Eight (I, Q) codes in element order k (antenna k // 2, layer k % 2)."""
+    if p.grid:
+        return [(grid_code(draw(p.seed, KIND_CHANNEL, tone, trp, 2 * k)),
+                 grid_code(draw(p.seed, KIND_CHANNEL, tone, trp, 2 * k + 1))) for k in range(8)]
     elements = []
     for k in range(8):
         i = scaled(gauss(draw(p.seed, KIND_CHANNEL, tone, trp, 2 * k)), p.amp[trp])
@@ -153,6 +164,9 @@ def symbol(bits8, mod):
 
 def samples(p, tone, symbol_index):
     """Four (I, Q) sample codes: H0 x0 + H1 x1 + noise."""
+    if p.grid:
+        return [(grid_code(draw(p.seed, KIND_NOISE, tone, symbol_index, 2 * a)),
+                 grid_code(draw(p.seed, KIND_NOISE, tone, symbol_index, 2 * a + 1))) for a in range(4)]
     bits = true_bits(p, tone, symbol_index)
     h = (channel(p, tone, 0), channel(p, tone, 1))
     x = [[symbol((bits >> (16 * g + 8 * l)) & 0xFF, p.mod[g]) for l in range(2)] for g in range(2)]
@@ -417,9 +431,21 @@ def control_beats(p):
 
 
 def reserved_beat(p, index):
-    """A control beat with a reserved opcode (4 to 15), which a lane discards."""
+    """A control beat with a reserved opcode, 4 to 15 in turn, which a lane discards."""
     value = mix64(p.seed * 1000 + index)
-    return (0, ((4 + value % 12) << 28) | (value >> 8) & 0xFFFFFFF)
+    return (0, ((4 + index % 12) << 28) | (value >> 8) & 0xFFFFFFF)
+
+
+def scatter_reserved(work, p, spacing):
+    """Reserved beats after the pass beat, at the end, and about every spacing beats between."""
+    out = []
+    count = 0
+    for k, beat in enumerate(work):
+        out.append(beat)
+        if k == 0 or k == len(work) - 1 or mix64(p.seed * 7919 + k) % spacing == 0:
+            out.append(reserved_beat(p, count))
+            count += 1
+    return out
 
 
 def interleave(first, second):
@@ -431,13 +457,14 @@ def interleave(first, second):
     return out
 
 
-def lane_stream(result, lane, ahead=False, mixed=False):
+def lane_stream(result, lane, ahead=False, mixed=False, reserved=0):
     """Work beats, soft beats and expected (word, last) of one lane for one pass.
 
     The channel of a round goes just ahead of its samples, or with ahead set
     one round earlier, which is the most that the lane's two banks allow. With
     mixed set, the beats of round r + 1's channel are interleaved with round
-    r's sample beats instead, and reserved control beats are inserted.
+    r's sample beats instead, and reserved control beats are inserted. A
+    nonzero reserved adds reserved beats about every that many beats.
     """
     p = result.p
     lanes = result.lanes
@@ -478,7 +505,7 @@ def lane_stream(result, lane, ahead=False, mixed=False):
             following = channel_part[r + 1] if r + 1 < len(channel_part) else []
             work.extend(interleave(sample_part[r], following))
             work.append(reserved_beat(p, r + 1))
-        return work, soft, llr
+        return (scatter_reserved(work, p, reserved) if reserved else work), soft, llr
     lead = 2 if ahead else 1
     for r in range(min(lead, len(channel_part))):
         work.extend(channel_part[r])
@@ -486,4 +513,6 @@ def lane_stream(result, lane, ahead=False, mixed=False):
         work.extend(sample_part[r])
         if r + lead < len(channel_part):
             work.extend(channel_part[r + lead])
+    if reserved:
+        work = scatter_reserved(work, p, reserved)
     return work, soft, llr

@@ -183,34 +183,43 @@ def write_top(name, items, report):
 def lane_runs():
     runs = {}
 
-    def pair(tones, symbols, lanes8, mod, seed):
-        return [det.Pass(tones, symbols, False, lanes8, mod, (16, 16), 49, seed),
-                det.Pass(tones, symbols, True, lanes8, mod, (16, 16), 49, seed)]
+    def pair(tones, symbols, lanes8, mod, seed, scale=(16, 16), n0=49, **options):
+        return [det.Pass(tones, symbols, second, lanes8, mod, scale, n0, seed, **options) for second in (False, True)]
 
-    def lane(passes, index, ahead=False, plans=(0, 0), mixed=False):
-        return [(p, index, ahead, plan, mixed) for p, plan in zip(passes, plans)]
+    def lane(passes, index, ahead=False, plans=(0, 0), mixed=False, reserved=0):
+        return [(p, index, ahead, plan, mixed, reserved) for p, plan in zip(passes, plans)]
 
-    runs["passes"] = lane(pair(384, 4, False, (3, 2), 201), 1)
+    # three full rounds at S = 14 for the rate bound, then slots whose every setting differs from the one before
+    runs["passes"] = lane(pair(384, 14, False, (3, 2), 201), 1, reserved=97)
     corners = [((18.0, 12.0), 0, 0.0), ((-200.0, 0.0), 49, None), ((-200.0, -200.0), 0, 0.0)]
     for n, (channel_db, n0, noise) in enumerate(corners):
         passes = [det.Pass(24, 1, second, False, (3, 1), (16, 16), n0, 211 + n, channel_db=channel_db, noise=noise)
                   for second in (False, True)]
         runs["passes"] += lane(passes, 1)
+    settings = [(3, (0, 3), (200, 7), 300), (5, (2, 1), (9, 120), 40000), (2, (1, 0), (31, 64), 4)]
+    for n, (symbols, mod, scale, n0) in enumerate(settings):
+        runs["passes"] += lane(pair(96, symbols, False, mod, 220 + n, scale, n0), 1, reserved=23)
+
+    # operands on a coarse grid put many products exactly on a rounding step
     runs["partial"] = (lane(pair(12, 1, False, (3, 3), 202), 0)
                        + lane(pair(12, 14, False, (1, 2), 203), 0)
-                       + lane(pair(72, 3, False, (2, 0), 204), 0))
-    runs["backpressure"] = lane(pair(264, 3, True, (3, 3), 205), 0)
-    runs["reset"] = (lane(pair(192, 2, False, (3, 1), 206), 3, plans=(lane_reset(40, 0, 3), lane_reset(0, 200, 0)))
+                       + lane(pair(72, 3, False, (2, 0), 204), 0)
+                       + lane(pair(96, 6, False, (3, 1), 230, (16, 40), 1024, grid=True), 0)
+                       + lane(pair(96, 5, False, (2, 3), 231, (64, 3), 16384, grid=True), 0))
+    runs["backpressure"] = lane(pair(264, 3, True, (3, 3), 205), 0, reserved=61)
+    runs["reset"] = (lane(pair(192, 2, False, (3, 1), 206), 3, plans=(lane_reset(40, 0, 3), lane_reset(10, 0, 0)))
                      + lane(pair(192, 2, False, (2, 2), 207), 3, plans=(0, lane_reset(100, 0, 7)))
-                     + lane(pair(192, 2, False, (0, 3), 208), 3))
+                     + lane(pair(192, 2, False, (0, 3), 208), 3, plans=(lane_reset(0, 700, 0), 0))
+                     + lane(pair(192, 2, False, (1, 2), 209), 3))
     runs["channel_ahead"] = (lane(pair(384, 2, False, (3, 3), 209), 2, ahead=True)
                              + lane(pair(384, 2, False, (2, 3), 212), 2, mixed=True))
-    runs["idle"] = lane(pair(48, 2, False, (1, 1), 210), 0)
+    runs["idle"] = lane(pair(48, 2, False, (1, 1), 210), 0, reserved=31)
     return runs
 
 
-def lane_reset(words, beats, hold):
-    return words | (beats << 16) | (hold << 28)
+def lane_reset(words, beats, extra):
+    """rst_n falls after so many LLR words and work beats of the pass, and stays low 1 + extra cycles."""
+    return words | (beats << 16) | (extra << 28)
 
 
 def write_lane(name, passes, report):
@@ -219,10 +228,10 @@ def write_lane(name, passes, report):
     data = []
     offset_base = 1 + 8 * len(passes)
     summary = []
-    for p, lane, ahead, plan, mixed in passes:
+    for p, lane, ahead, plan, mixed, reserved in passes:
         lanes = detector.open_pass(p)
         result = det.run_pass(p, lanes, PROCESSES)
-        work, soft, llr = det.lane_stream(result, lane, ahead, mixed)
+        work, soft, llr = det.lane_stream(result, lane, ahead, mixed, reserved)
         fields = [0] * 8
         fields[0] = offset_base + len(data)
         fields[1] = len(work)

@@ -35,3 +35,12 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan, so the RTL ties the chain outputs low"
+
+# LANE BOUNDARY
+# Every lane input is captured, and every output launched, within 40% of the period, so 60% lies outside
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -20,6 +20,40 @@ sdc = ["constraints/det_top_south_off.sdc"]
 name = "shift"
 sdc = ["constraints/det_top_shift.sdc"]
 
+# PORTS
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["dec_apriori_ready", "dec_llr_valid", "dec_llr_data*", "dec_llr_last", "dec_restart"]
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# In shift mode the functional ports keep their shares of the shift clock's period
+[[timing.port]]
+name = ["fe_*"]
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = ["dec_*"]
+modes = ["shift"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+
+[[timing.port]]
+name = ["pwr_*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 # LANE PARTITION
 [[macro]]
 name = "det_lane"

@@ -18,8 +18,10 @@ module det_lane_tb;
   int soft_gap_pct = 0;
   int ready_pct = 100;
   bit long_holds = 0;
+  bit fill_stalls = 0;                  // LLR stalls from each pass beat, long enough to fill the reorder buffers
   bit idle_pauses = 0;
   bit early_open = 0;                   // next pass's beats follow the last work beat at once
+  bit rate_check = 0;                   // links always ready, so the rate bound applies
 
   // PINS
   logic clk = 1'b0;
@@ -130,6 +132,7 @@ module det_lane_tb;
   int rounds_open = 0;                  // round beats taken whose words have not all left
   int round_words [$];                  // LLR words owed by each open round
   int symbols_now = 1;
+  bit pass_two_now = 0;
   int quiet = 0;                        // cycles with no open round
 
   // WORK LINK
@@ -137,12 +140,15 @@ module det_lane_tb;
   int work_beat = 0;
   bit work_hold = 0;
   int work_pause = 0;
+  bit fill_request = 0;
 
   task automatic work_taken();
     logic [71:0] beat = case_mem[field(work_pass, 0) + work_beat];
     if (!restart && beat[33:32] == 2'd0) begin
-      if (beat[31:28] == 4'd0)
+      if (beat[31:28] == 4'd0) begin
         control_taken[work_pass] = 1;
+        fill_request = fill_stalls;
+      end
       if (beat[31:28] == 4'd3 && idle_pauses)
         work_pause = 100;
     end
@@ -265,6 +271,59 @@ module det_lane_tb;
       check_word++;
   endfunction
 
+  // RATE CHECK
+  // The bound holds over a round of two full units, timed from the first sample beat of its second
+  // tone to its last sample beat, so that the lane's sample queue is full at both ends.
+  localparam int PASS_ONE_LIMIT = 20;   // cycles per RE at S = 14
+  localparam int PASS_TWO_LIMIT = 72;
+
+  typedef struct {
+    int  symbols;
+    bit  pass_two;
+    int  tones;
+  } rate_round_t;
+
+  rate_round_t rate_rounds [$];         // rounds taken whose samples have not all been taken
+  int rate_beats = 0;
+  longint rate_start = 0;
+  int rate_measured [2] = '{0, 0};      // rounds held to the bound, by pass
+
+  function automatic void rate_open(int tones_a, int tones_b);
+    rate_round_t entry;
+    entry.symbols = symbols_now;
+    entry.pass_two = pass_two_now;
+    entry.tones = tones_a + tones_b;
+    rate_rounds.push_back(entry);
+  endfunction
+
+  function automatic void rate_sample();
+    rate_round_t entry;
+    int limit;
+    real per_re;
+    if (rate_rounds.size() == 0) begin
+      fail("sample beat taken with no round open");
+      return;
+    end
+    entry = rate_rounds[0];
+    if (rate_beats == 4 * entry.symbols)
+      rate_start = cycle;
+    rate_beats++;
+    if (rate_beats < 4 * entry.symbols * entry.tones)
+      return;
+    if (rate_check && entry.tones == 32 && (entry.pass_two || entry.symbols == 14)) begin
+      limit = entry.pass_two ? PASS_TWO_LIMIT : PASS_ONE_LIMIT;
+      per_re = real'(cycle - rate_start) / real'(31 * entry.symbols);
+      $display("rate: pass %0d at S = %0d, %0.1f cycles per RE over a full round, limit %0d",
+               entry.pass_two ? 2 : 1, entry.symbols, per_re, limit);
+      if (per_re > real'(limit))
+        fail($sformatf("lane too slow: %0.1f cycles per RE in pass %0d with every link ready, above the limit of %0d",
+                       per_re, entry.pass_two ? 2 : 1, limit));
+      rate_measured[int'(entry.pass_two)]++;
+    end
+    void'(rate_rounds.pop_front());
+    rate_beats = 0;
+  endfunction
+
   // one block tracks open rounds and checks idle, so that the order of events in a cycle is fixed
   bit [1:0] open_history = '0;          // a round open after each of the last two edges
 
@@ -277,13 +336,18 @@ module det_lane_tb;
         fail("idle low sixteen cycles after the last word left");
     end
     if (running && rst_n && wk_valid && wk_ready === 1'b1 && wk_type == 2'd0) begin
-      if (wk_data[31:28] == 4'd0)
+      if (wk_data[31:28] == 4'd0) begin
         symbols_now = int'(wk_data[3:0]);
+        pass_two_now = wk_data[4];
+      end
       if (wk_data[31:28] == 4'd3) begin
         round_words.push_back(2 * symbols_now * (int'(wk_data[4:0]) + int'(wk_data[9:5])));
         rounds_open++;
+        rate_open(int'(wk_data[4:0]), int'(wk_data[9:5]));
       end
     end
+    if (running && rst_n && wk_valid && wk_ready === 1'b1 && wk_type == 2'd3)
+      rate_sample();
     if (running && rst_n && rst_seen) begin
       if ($isunknown({wk_ready, sf_ready, llr_valid, idle}))
         fail("unknown value on a control output");
@@ -298,6 +362,8 @@ module det_lane_tb;
     if (!rst_n) begin
       round_words.delete();
       rounds_open = 0;
+      rate_rounds.delete();
+      rate_beats = 0;
     end
     open_history = {open_history[0], rounds_open > 0};
     quiet = rounds_open > 0 || !rst_n ? 0 : quiet + 1;
@@ -307,6 +373,11 @@ module det_lane_tb;
         fail("a link is ready or valid in reset");
     if (hold_left > 0) begin
       hold_left--;
+      llr_ready <= 1'b0;
+    end else if (fill_request) begin
+      // both reorder halves fill, the solver's result waits, and the stall ends at a random phase
+      fill_request = 0;
+      hold_left = 9000 + int'(bench_rand() % 600);
       llr_ready <= 1'b0;
     end else if (long_holds && chance(1) && chance(3)) begin
       hold_left = 1000;
@@ -367,7 +438,7 @@ module det_lane_tb;
         restart_pass = k + 1;
         restart = 1;
         soft_restart = 1;
-        wait_clk(2 + hold);
+        wait_clk(1 + hold);
         check_pass = k + 1;
         check_word = 0;
         for (int n = k + 1; n < MAX_PASSES; n++)
@@ -406,14 +477,18 @@ module det_lane_tb;
         soft_gap_pct = 30;
         ready_pct = 50;
         long_holds = 1;
+        fill_stalls = 1;
       end
       "idle": begin
         idle_pauses = 1;
         ready_pct = 70;
         long_holds = 1;
       end
-      "passes": early_open = 1;
-      "partial", "reset", "channel_ahead": ;
+      "passes": begin
+        early_open = 1;
+        rate_check = 1;
+      end
+      "partial", "reset", "channel_ahead": rate_check = 1;
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -439,6 +514,9 @@ module det_lane_tb;
       fail("llr_valid high after the last expected word");
     if (idle !== 1'b1)
       fail("idle low at the end");
+    // the rounds of full units that this run holds to the rate bound
+    if (test_name == "passes" && (rate_measured[0] == 0 || rate_measured[1] == 0))
+      fail("rate not measured: no full round at S = 14 in pass one, or none in pass two");
     for (int k = 0; k < pass_count; k++)
       if (pass_errors[k] > 0)
         $display("pass %0d: %0d of %0d words differ", k, pass_errors[k], field(k, 5));
