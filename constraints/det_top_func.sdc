@@ -2,7 +2,7 @@
 create_clock -name clk -period 943 [get_ports clk]
 create_clock -name clk_fe -period 1017 [get_ports clk_fe]
 set_clock_uncertainty -setup 28.3 [get_clocks clk]
-set_clock_uncertainty -setup 30.5 [get_clocks clk_fe]
+set_clock_uncertainty -setup 30.6 [get_clocks clk_fe]
 set_clock_uncertainty -hold 8 [get_clocks {clk clk_fe}]
 
 # TEST CONTROL

@@ -32,7 +32,7 @@ project's root, and writes under ``build/det_lane``.
      - fill, extraction, GDS
      - ``6_final.odb``, ``6_final.gds``
    * - ``lane-abstract``
-     - LEF and one Liberty view a corner for the top
+     - LEF and one Liberty view a corner (SS, FF, TT) for the top
      - ``build/det_lane/abstract``
 
 Threads are pinned (``LANE_CPUS``, six by default), so that a run repeats exactly. The databases of the
@@ -90,9 +90,12 @@ the decoder outputs. The budgets outside the block are:
    * - ``pwr_*``
      - ``clk``
      - 50% (472 ps)
-   * - ``scan_*`` in the shift mode
-     - shift clock
-     - 50% (5 ns); the lane keeps its 60%
+   * - ``scan_*``
+     - the chain's clock (chain 3 on ``clk_fe``)
+     - 50% (the lane keeps its 60%)
+
+In the shift mode both clock ports carry 10 ns shift clocks, and every port keeps its percentage of that
+period.
 
 At the top, the two reset pins and the crossings between ``clk_fe`` and ``clk`` are bounded by
 ``set_max_delay -ignore_clock_latency`` of one ``clk`` period, with ``set_false_path -hold``. These cover
@@ -107,37 +110,43 @@ shift cycles.
 Floorplan
 ---------
 
-The outline follows from the first synthesis of the full lane. We count the standard cells as they will
-stand after scan insertion and placement repair, add the macros, and size the core for 52% utilization.
+The outline follows from the synthesized lane. We count the standard cells as they will stand after scan
+insertion and placement, add the taps and the macros, and size the core for 52% utilization. The RTL
+changed in size while the flow was brought up (184,466, then 180,632, then 133,226, then 107,259 cells at
+synthesis), so the outline is one line of the settings (``DIE_AREA``, ``CORE_AREA``) and is derived again
+whenever the lane's area moves by more than a few percent. The figures below are for the RTL of 08:05 UTC
+(the solver's area pass); the scan and repair factors are the ones measured on run 3.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um²)
-   * - standard cells at synthesis (184,466 cells, 16,221 flops)
-     - 21,619
-   * - scan flops in place of flops (16,221 x 0.073)
-     - +1,183
+   * - standard cells at synthesis (107,259 cells, 16,504 flops)
+     - 14,123
+   * - at the floorplan, after the scan swap (+3.1%)
+     - 14,561
    * - taps and end caps
-     - +176
-   * - placement repair, about 10% of the logic
-     - +2,200
+     - +140
+   * - buffers and resizing of timing-driven placement and repair (11%, measured on run 3)
+     - +1,602
    * - macros (2 x 33.25 x 46.8, 4 x 16.72 x 42.0)
      - 5,921
-   * - total
-     - 31,100
+   * - total, as placed
+     - 22,224
    * - core at 52%
-     - 59,800
+     - 42,738
 
-We keep the lane tall, as the plan has it, because the LLR RAM column alone is 168 um high and needs a strip
-below it for the output registers. The core is 170.64 x 343.44 um (58,604 um²) inside a 1.08 um margin,
-so the die is 172.8 x 345.6 um. The width is 100 times 1.728 um, a common multiple of the site (0.054 um)
-and of the M5 and M7 pitches, and the height is 40 times 8.64 um, a common multiple of the row (0.27 um)
-and of the M4 and M6 pitches, so that mirrored copies stay on track at the top.
+We keep the lane tall, as the Floorplan section of the specification has it, because the LLR RAM column
+alone is 168 um high and needs a strip below it for the output registers. The core is 162.0 x 265.68 um
+(43,040 um²) inside a 1.08 um margin, so the die is 164.16 x 267.84 um and the lane should place at about
+51.6%. The width is 95 times 1.728 um, a common multiple of the site (0.054 um) and of the M5 and M7
+pitches, and the height is 31 times 8.64 um, a common multiple of the row (0.27 um) and of the M4 and M6
+pitches, so that mirrored copies stay on track at the top.
 
-Note that the plan estimated 27,000 cells for a lane. The first synthesis gives about seven times as many,
-so the lane, and with it the top's die, is about three times the planned area.
+Note that the specification's Floorplan section estimated 27,000 cells for a lane, in 110 x 180 um.
+Synthesis gives about four times as many cells, so the lane, and with it the top's die, is about 2.2 times
+that area.
 
 Macros and keep-outs (``macros.tcl``, ``keepouts.tcl``):
 
@@ -176,7 +185,7 @@ Synthesis
      - the clock is met at SS (0.63 V, 100 C)
    * - ``ASAP7_USE_VT``
      - ``LVT RVT SLVT``
-     - LVT first, so flops and clock buffers are LVT; SLVT only where ABC needs it
+     - LVT first, so flops and clock buffers are LVT, and SLVT only where ABC needs it
    * - ``ADDER_MAP_FILE``, ``SYNTH_ARGS``
      - empty, ``-noabc``
      - the stock adder cells and Yosys' own ABC pass give slow multipliers at this clock
@@ -185,7 +194,7 @@ Synthesis
      - the delay script
    * - ``DONT_USE_CELLS``
      - platform list and ``DFFHQx4``
-     - ``DFFHQx4`` has no scan twin; the platform overwrites the list, so make passes it
+     - ``DFFHQx4`` has no scan twin, and make passes the list because the platform overwrites it
    * - ``SYNTH_MEMORY_MAX_BITS``
      - 65536
      - the reciprocal seed and the MAC schedule are constant tables, inferred as ROMs
@@ -226,9 +235,9 @@ Clock tree
 
 Before the tree is built, the clock wires are estimated on M5 instead of the platform's 51 ohm/um, and the
 fakeram clock pins are taken off the clock net, because the tree builder would give them a tree of their
-own, clocked well before the registers. Once the tree is built, each macro clock pin joins the ungated
-leaf net whose driver is nearest to it, among the nets that clock flops directly. The tree builder puts the
-188 clock gates on a tree of their own, so a net that drives only clock gates is not taken.
+own, clocked well before the registers. Once the tree is built, each macro clock pin joins the ungated leaf
+net whose driver is nearest to it, among the nets that clock flops directly. The tree builder puts the
+clock gates on a tree of their own, so a net that drives only clock gates is not taken.
 
 ``SKIP_CTS_REPAIR_TIMING`` is set, and ``post_cts.tcl`` sets ``::clock_tree_built``, reads the SDC again
 (port budgets now count from the mean arrival), and repairs setup and then hold, at SS and FF together.
@@ -236,13 +245,18 @@ The hold margin is 10 ps, since hold inside a lane reads 4 to 6 ps worse in flat
 repair is bounded by ``CTS_REPAIR_ITERATIONS``, and 0 leaves it out, for a netlist whose misses are in the
 RTL. Note that an iteration after the tree costs far more than one at placement.
 
+Note that the gated and the free flops are not balanced yet. The flops behind clock gates are clocked about
+260 ps before the free ones, and hold repair pays for that with buffers.
+
 Lane views
 ----------
 
-``lane-abstract`` writes ``det_lane.lef``, ``det_lane_slow.lib`` and ``det_lane_fast.lib`` from the latest
-database (final, clock tree or placed, in that order). Each corner is written in a session of its own, and
+``lane-abstract`` writes ``det_lane.lef`` and ``det_lane_slow.lib``, ``det_lane_fast.lib`` and
+``det_lane_typical.lib`` (the typical view serves the top's power runs) from the latest database (final, clock tree or
+placed, in that order). Each corner is written in a session of its own, and
 from the functional SDC without port drivers (``::timing_views``), because ``write_timing_model`` would
-count the driver into every arc. Views from a database before routing are estimates.
+count the driver into every arc. Views from a database before routing are estimates, and views from the
+placed database have an ideal clock.
 
 Checks in CI
 ------------
@@ -252,8 +266,12 @@ placed database (``flow/det_lane/ci_checks.tcl``). It fails on a warning while a
 matches nothing), on an unconstrained endpoint or unclocked register in the functional mode, on a macro
 outside the core, loose or overlapping, on a supply pin off its net, or on a grid that is not connected.
 A missing or unfinished log fails too. Endpoints are not judged in the shift mode there, because OpenSTA
-passes no clock edge through a clock gate whose test enable is held at 1; ``lane-ci-early`` runs the
+passes no clock edge through a clock gate whose test enable is held at 1. ``lane-ci-early`` runs the
 sign-off tool's early checks on the same database in every mode.
+
+At the present size the placement target takes about 35 minutes from a clean checkout (synthesis 8,
+global placement 17, the checks 4) and the early run 8 minutes on three cores, which is more than CI's
+aim of 20 minutes for everything.
 
 ``lane-ci-check`` runs ``scripts/check_lane_floorplan.tcl`` on that database with the flow settings. It holds
 the lane to 52% utilization within 3 points, the macro orientations, edges and pin sides, the halos and

@@ -109,9 +109,13 @@ alone and leave M2 to the cells' own wiring:
 - At 70% use, a micron of spine carries 24.8 nets.
 
 The nets that cross the spine's middle are counted after global route by
-``spine_congestion.tcl``. The plan's estimate of about 590 nets needs 23.8 um,
-and the 32.4 um spine leaves room for about 800. The count from the actual
-RTL is in the run record below.
+``spine_congestion.tcl``. The plan's estimate of about 590 nets needs 23.8 um.
+The RTL has 391 in the latest run (*Top placement and global route*), because
+the LLR merge is one 66-bit chain from column to column and the soft-symbol
+data is one bus for all lanes, which needs 15.8 um. We keep the planned 32.4 um: it leaves room for
+about 800 nets, and the spine also holds most of the top's cells, which fill
+16.5% of the columns and spine before timing repair. The floorplan check holds
+the spine to at least 24 um, the height that the plan's wire count needs.
 
 Pins
 ----
@@ -188,13 +192,19 @@ Clamps
 ------
 
 Each output of a south lane must drive exactly one two-input gate, its clamp,
-whose other input is the clamp enable. After global placement the clamps of
-each south lane are put in a group whose region is the 3.24 um strip of the
-spine above that lane, and the legalizer moves them into it. The strip is
-made only then, because global placement mishandles such a small region
-(negative utilization, divergence). The flow stops if a south lane output
-drives anything other than one cell. Detailed placement improvement is left
-out, because it moves clamps out of their strip.
+whose other input is the clamp enable. A clamp written as logic does not
+survive flat synthesis, which merges it into the gates around it, so the
+clamp wrapper must instantiate the kit's gate.
+
+After global placement the clamps of each south lane are put in a group whose
+region is the 3.24 um strip of the spine above that lane, each clamp is moved
+next to its lane pin, and the legalizer finds it a site in the strip. The strip
+is made only then, because global placement mishandles such a small region
+(negative utilization, divergence). Timing-driven placement may already have
+buffered the wire to a clamp that it had pulled away, and such buffers are
+taken out, since they would float with the lane. The flow stops if a south lane
+output then drives anything other than one cell. Detailed placement
+improvement is left out, because it moves clamps out of their strip.
 
 Clock tree
 ----------
@@ -223,12 +233,16 @@ lanes in their rows and orientations, each north lane above its south lane,
 channels of at most 12 um, a spine of at least 24 um, every lane pin on the
 edge that faces the spine, every port on its planned edge, no top cell in a
 lane row, and one two-input clamp for each south lane output in the strip
-above its lane, all clamps enabled by at most two nets (the enable and its
-inverse). It prints ``FLOORPLAN CHECK PASSED`` or each failure, and exits with
+above its lane, whose enables all come from one driver through buffers and
+inverters only. It also traces the top's scan chains 0 to 3 from
+``scan_in`` to ``scan_out`` through the SI pins, and each lane's four chains
+from their ports to the lane and back, through the clamps for the south row.
+It prints ``FLOORPLAN CHECK PASSED`` or each failure, and exits with
 1 on a failure::
 
     DB=build/det_top/results/asap7/det_top/base/3_place.odb \
       openroad -exit -no_init scripts/check_top_floorplan.tcl
 
 ``flow/det_top/clock_slack.tcl`` reports the worst and total negative setup
-slack of each clock at each corner on a placed or globally routed database.
+and hold slack of each clock at each corner on a placed or globally routed
+database, for the run records.

@@ -6,7 +6,7 @@ their channel in two banks, hands its solver one resource element (RE) at a
 time and returns the LLRs of each unit in decoder order on the LLR link. This
 note describes the lane's own control: the queues, the banks of the channel
 store, the halves of the LLR reorder, ``idle``, and why the lane cannot
-deadlock. The arithmetic is described in *Neiva-DET solver* and
+deadlock. The arithmetic is described in *Lane solver* and
 *Neiva-DET demapper*, and the ports in *Neiva-DET interface*.
 
 .. list-table:: Lane modules

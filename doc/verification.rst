@@ -17,7 +17,7 @@ The model is built in layers, each with integer codes in and out.
 - ``model/solver.py``, ``model/demapper.py`` and ``model/soft_symbols.py``
   model one lane's arithmetic for one RE: the whitened MMSE solve of both
   groups, the max-log LLR word, and the soft symbols made from an a-priori
-  word. They define the fixed-point rules (*Neiva-DET solver*).
+  word. They define the fixed-point rules (*Lane solver*).
 - ``model/detector.py`` models the detector at its ports on top of them:
   configuration decode and the latched lane count, the channel, detector and
   decoder orders with partial rounds and chunks, both passes, and the streams

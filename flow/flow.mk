@@ -5,7 +5,6 @@ LANE_THREADS ?= 6
 LANE_VARIANT ?= base
 LANE_WORK := $(CURDIR)/build/det_lane
 LANE_RESULTS = $(LANE_WORK)/results/asap7/det_lane/$(LANE_VARIANT)
-LANE_LOGS = $(LANE_WORK)/logs/asap7/det_lane/$(LANE_VARIANT)
 # The platform's list is replaced on the command line only. DFFHQx4 has no scan twin.
 LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 lane_orfs = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -33,16 +32,18 @@ lane-final:
 	$(call lane_orfs,$(LANE_VARIANT)) finish
 
 # LANE VIEWS
-# LEF and one Liberty file a corner for the top, from the latest database unless LANE_VIEW_STAGE says
+# LEF and one Liberty file a corner for the top, from the latest database unless LANE_VIEW_STAGE says.
+# With several corners in one session every view would get the slow clock-to-output, so each corner is
+# written in a session of its own.
 LANE_VIEWS := $(LANE_WORK)/abstract
-LANE_VIEW_STAGE ?= $(firstword $(foreach stage,6_final 4_cts 3_place,$(if $(wildcard $(LANE_RESULTS)/$(stage).odb),$(stage))))
+LANE_VIEW_STAGE ?= $(firstword $(foreach stage,6_final 4_cts 3_place 3_3_place_gp,$(if $(wildcard $(LANE_RESULTS)/$(stage).odb),$(stage))))
 
 lane-abstract:
 	@test -n "$(LANE_VIEW_STAGE)" || { echo "lane-abstract: no placed lane in $(LANE_RESULTS)"; exit 1; }
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(call lane_orfs,$(LANE_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/det_lane/abstract.tcl CORNERS=$$corner \
 	    VIEW_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb VIEW_SPEF=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).spef \
-	    VIEW_TREE_BUILT=$(if $(filter 3_place,$(LANE_VIEW_STAGE)),0,1) VIEW_DIR=$(LANE_VIEWS) \
+	    VIEW_TREE_BUILT=$(if $(filter 3_place 3_3_place_gp,$(LANE_VIEW_STAGE)),0,1) VIEW_DIR=$(LANE_VIEWS) \
 	    RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 	@echo "lane views from $(LANE_VIEW_STAGE) in $(LANE_VIEWS)"
@@ -101,9 +102,11 @@ top-route:
 top-final: lane-abstract
 	$(call top_orfs,$(TOP_VARIANT)) finish
 
+# In CI the top reads lane views written from the lane's own CI placement
 top-ci-early:
+	$(MAKE) --no-print-directory lane-abstract LANE_VARIANT=ci
 	$(call top_orfs,ci) synth
-	signoff run signoff/det_top.toml --early $(TOP_WORK)/results/asap7/det_top/ci/1_2_yosys.v
+	signoff run signoff/det_top.toml --early $(TOP_WORK)/results/asap7/det_top/ci/1_2_yosys.v -j $(TOP_THREADS)
 
 # PICTURES
 # The GUI leaves out cells that are drawn smaller than a pixel, so the picture is drawn large and reduced

@@ -7,20 +7,21 @@ outline, to test the lane's flow and to see how far the RTL is from its clock. E
 only, so the figures that rest on a macro arc are estimates.
 
 Run 1 used the RTL of 05:03 UTC, frozen as a netlist so that later RTL edits would not restart it. Run 2 is
-the RTL of 05:55 UTC, synthesized only.
+the RTL of 05:55 UTC, synthesized and globally placed in the CI target. Run 3 is the RTL of 06:40 UTC, taken
+through the CI target and then through placement.
 
 Run 1: synthesis sets the outline
 ---------------------------------
 
-The first synthesis gave a lane about seven times the plan's estimate::
+The first synthesis gave a lane about seven times the estimate of the specification's Floorplan section::
 
     Chip area for module '\det_lane': 27540.401340
       of which used for sequential elements: 4730.043600 (17.17%)
 
 That is 184,466 cells (16,221 flops) and 21,619 um² of standard cells beside 5,921 um² of macros, against
-27,000 cells planned. At 110 x 180 um the lane would have been 141% full. We derived a new outline of
+the 27,000 cells estimated. At 110 x 180 um the lane would have been 141% full. We derived a new outline of
 172.8 x 345.6 um for 52% (the derivation is in the flow notes), kept the lane tall so that the macro columns
-and the pin edge stay as planned, and placed the LLR RAMs from 21.6 um above the south edge, since a 345 um
+and the pin edge stay as specified, and placed the LLR RAMs from 21.6 um above the south edge, since a 345 um
 lane leaves room below them for the output registers.
 
 Run 1: partial blockages break legalization
@@ -117,7 +118,101 @@ products, and the partial product sum, the final adder and the accumulate add th
 Placement adds wire to all of these, so the lane cannot reach the goal of -47 ps until the multiply and the
 demapper's level arithmetic are split into more stages.
 
+Run 2: the CI target
+--------------------
+
+``make lane-ci-place`` took run 2 through global placement (48 minutes, while another run shared the six
+cores) and passed its checks in both modes::
+
+    PASS .../ci_func.log: check_setup: no unconstrained endpoint, unclocked register, loop or missing port delay
+    PASS .../ci_shift.log: VSS grid connected
+    LANE PLACEMENT CHECKS PASSED
+
+``make lane-ci-check`` then failed, as it should, on the outline of run 1::
+
+    FAIL utilization 57.3% (target 52% +- 3)
+
+Run 2 has a third more flops than run 1, and timing-driven global placement kept 15% more cell area in
+buffers. The outline was to be derived again, and before that the RTL changed once more.
+
+Run 3: outline for the current RTL
+----------------------------------
+
+The RTL of 06:40 UTC is a quarter smaller (133,226 cells, 17,216 flops) and misses by 100 ps at synthesis
+instead of 304 ps. The outline is now 164.16 x 319.68 um (derivation in the flow notes). The CI target
+passed in 28 minutes (synthesis reused), the floorplan check passed at 49.2%, and the sign-off tool's early
+run passed ``lock``, ``placement``, ``exceptions`` and ``constrained`` in all three modes::
+
+    PASS  exceptions   3 of 3 items passed, 479 s
+    PASS  constrained  26 of 26 items passed, 480 s
+    FAIL  sdc          17 of 29 items passed, 480 s
+            fail input_delay/func: llr_ready, rst_n, scan_in[0] and 71 more: no [[timing.port]] gives input_ns (the SDC has [0, 0.5658] ns as written at SS)
+
+The ``sdc`` items fail only because the lane's sign-off configuration has no ``[[timing.port]]`` entry yet
+(budget, driver and load of the lane boundary).
+
+Placement repair took the worst path from -246 ps to -123 ps in 3,000 iterations (14 minutes)::
+
+       0* | ... | -245.721 |  -137602.7 |  -606964.2 |   5189 | u_solver.g_cell\[2\].u_cell.g_register\[1\].value\[29\]$_DFFE_PP_/D
+    final | ... | -122.902 |   -93361.9 |  -239807.3 |   4861 | u_solver.g_cell\[0\].u_cell.u_multiply.real_low\[1\]\[46\]$_DFF_P_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 1, placed
+     - run 3, placed
+   * - setup WNS (SS)
+     - -665.7 ps
+     - -131.9 ps
+   * - setup TNS (SS)
+     - -6,553 ns
+     - -241 ns
+   * - hold WNS (FF, before the clock tree)
+     - -11.6 ps
+     - -11.3 ps
+   * - cells (without taps)
+     - 208,022
+     - 143,908
+   * - standard cell area
+     - 25,142 um²
+     - 19,274 um²
+   * - utilization
+     - 53.3% (172.8 x 345.6 um)
+     - 49.3% (164.16 x 319.68 um)
+   * - SLVT share
+     - 11.3%
+     - 11.1%
+   * - scan chains
+     - 4 x 4,055
+     - 4 x 4,304
+
+The goal of -47 ps is missed by 85 ps. The worst endpoints after synthesis of run 3 are still the MAC cells'
+complex multiply (``u_multiply.real_low``, ``imag_low``, ``product_i``, ``product_q``, about -100 ps) and
+accumulate (``add_q``), the demapper's level arithmetic (``front_level``, ``scaled_near``, ``grid_near``,
+``g_bit[*].u_llr.inner``, about -78 ps), the solver output (``u_output.eq_z0_i`` to ``eq_z1_q``) and the
+MAC register file write (``g_register[*].value``, 116 endpoints at -63 ps). These need another stage or a
+shorter one in the RTL. The placed lane is 2.7 points under 52%. A die height of 302.4 um would give 52.1%,
+but we keep 319.68 um until the RTL stops changing in size.
+
+Run 3: global route of the placed lane
+--------------------------------------
+
+A global route of the placed lane (M2 to M6, the platform's 0.25 layer adjustment) needed extra iterations
+to remove its first overflow and then ended with none, also at the macro pin edges::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1173355        385003           32.81%             0 /  0 /  0
+    M3             1607047        810160           50.41%             0 /  0 /  0
+    M4             1231865        211692           17.18%             0 /  0 /  0
+    M5             1251065        355706           28.43%             0 /  0 /  0
+    M6              851757         25338            2.97%             0 /  0 /  0
+    Total          6115089       1787899           29.24%             0 /  0 /  0
+
+It took 7 minutes for 144,752 nets and 1,293 mm of wire. The clock net was routed as a signal there, since
+the tree was not built.
+
 Not run
 -------
 
-Run 2 was not placed in this record. Routing, and timing with extracted parasitics, were not run.
+Run 2 was not placed. The clock tree of run 3, routing, and timing with extracted parasitics were not run.

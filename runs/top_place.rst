@@ -3,14 +3,17 @@ Top placement and global route
 
 These runs took ``det_top`` through floorplan, power grid, placement, clock
 tree and global route, to test the top's flow and to show whether the spine
-carries its wires (design review R5). The lane was not yet placed, so the top
-read stand-in lane views: a LEF of 110.16 x 180.36 um with the lane's ports on
-its south edge in the lane's pin order and its supply pins on M6, and Liberty
-views with a 300 ps setup and 280 ps clock-to-output on every port and a
-250 ps clock tree path. Every figure below rests on those views and is an
-estimate. The stand-in is not part of the repository.
+carries its wires (design review R5). The lane had no views yet, so the top
+read stand-ins. Runs 1 and 2 used a box LEF of 110.16 x 180.36 um with the
+lane's ports on its south edge and its supply pins on M6. Runs 3 and 4 used the LEF
+that the lane's own abstract script writes from the lane's first global
+placement (110.592 x 181.44 um, the real pins), with the same stand-in Liberty
+views in every run: a 300 ps setup and 280 ps clock-to-output on every port
+and a 250 ps clock tree path. Every figure below rests on those views and is
+an estimate. The stand-ins are not part of the repository.
 
-The top's RTL was the version of 05:40 UTC. In runs 2 and 3 its
+The top's RTL was taken as it landed, from about 05:40 to 07:05 UTC. In runs 2
+to 4 its
 ``det_clamp`` was replaced by a version that instantiates the kit's AND2 and
 OR2 gates, for the reason given under run 1.
 
@@ -31,7 +34,7 @@ idle AND tree, so most lane outputs reach a gate that is not a clamp and that
 has other inputs besides the enable. When the south row is off, such a gate
 sees a floating input. The fix belongs in the RTL: the wrapper must
 instantiate the kit's gate (AND2 with the inverted enable, OR2 for ``idle``),
-as ``det_clock_gate`` does for the ICG. Runs 2 and 3 used such a wrapper.
+as ``det_clock_gate`` does for the ICG. Runs 2 to 4 used such a wrapper.
 
 Run 2: exceptions emptied by the scan swap
 ------------------------------------------
@@ -63,6 +66,12 @@ out to get the congestion figures sooner. An earlier run also showed that the
 legalizer cannot place a repair buffer dropped over a lane row (DPL-0036 on a
 wire repeater 90 um from the spine), which ``legalize.tcl`` settles.
 
+Run 3, with both fixes and the lane's real outline and pins, passed the
+floorplan check::
+
+    lanes 8, spine 32.400 um, clamps 292
+    FLOORPLAN CHECK PASSED
+
 .. list-table::
    :header-rows: 1
 
@@ -71,7 +80,7 @@ wire repeater 90 um from the spine), which ``legalize.tcl`` settles.
      - after
    * - clamps that are a two-input gate in their strip
      - 12 of 292
-     - 290 of 292 (run 2), 292 (run 3)
+     - 290 of 292 (run 2), 292 (runs 3 and 4)
    * - exceptions read back after the scan swap
      - stops (STA-0560)
      - 8 of 8
@@ -79,7 +88,7 @@ wire repeater 90 um from the spine), which ``legalize.tcl`` settles.
      - stops (DPL-0036)
      - all
 
-Figures of run 2
+Figures of run 3
 ----------------
 
 .. list-table::
@@ -88,60 +97,82 @@ Figures of run 2
    * - figure
      - value
    * - die
-     - 510.6 x 401.1 um (stand-in lane)
+     - 512.4 x 403.4 um
    * - cells after synthesis
-     - 32,081
+     - 31,139
    * - placed cells (no taps)
-     - 34,652, of which 7,342 flops and clock gates
+     - 33,971, of which 6,817 flops and clock gates
    * - placed cell area
-     - 5,120 um2, 17.9% of the top's rows (columns and spine)
+     - 4,894 um2, 17.1% of the top's rows (columns and spine)
    * - scan chains
-     - 1,765 flops on each of chains 0 to 2 (``clk``), 1,963 on chain 3
+     - 1,764 flops on each of chains 0 to 2 (``clk``), 1,445 on chain 3
        (``clk_fe``)
    * - global route overflow
      - 0 on every layer
    * - nets across the spine's middle
-     - 337 (M2 158, M4 154, M6 25)
+     - 371 (M2 156, M4 196, M6 19)
 
-Global route had no overflow anywhere. At the spine's middle the router used
-158 of 839 M2 tracks, 154 of 675 M4 tracks and 25 of 506 M6 tracks. The plan
-counted about 590 nets there. The RTL has fewer, because the LLR merge is a
-chain of one 66-bit link from column to column and the soft-symbol data is one
-bus for all lanes. At 24.8 nets a micron (``doc/flow_top.rst``) the 337 nets
-need 13.6 um, so the 32.4 um spine has wide margin for wires, and it is held by
-the cells rather than the wires.
+Global route had no overflow anywhere (run 2 alike, with 337 nets across the
+middle). At the spine's middle the router used 156 of 839 M2 tracks, 196 of
+675 M4 tracks and 19 of 506 M6 tracks::
 
-.. list-table:: Setup slack by clock, placement parasitics (3_place)
+    M2             1433449        170803           11.92%             0 /  0 /  0
+    M4             1331546        156070           11.72%             0 /  0 /  0
+    M6              869206         38478            4.43%             0 /  0 /  0
+    Total          7469867        541133            7.24%             0 /  0 /  0
+
+The plan counted about 590 nets there. The RTL has fewer, because the LLR
+merge is a chain of one 66-bit link from column to column and the soft-symbol
+data is one bus for all lanes. At 24.8 nets a micron (*Top implementation
+flow*) the 371 nets need 15.0 um, so the 32.4 um spine has wide margin for
+wires. The congestion map is hottest in the west half of the spine, where the front-end FIFO heads, the distributor and the
+start of the work links sit: M2 there is close to full under the dense cells,
+and M4 carries the links in streaks. M5 to M7 are nearly empty.
+
+.. list-table:: Setup slack by clock (run 3)
    :header-rows: 1
 
    * - corner
      - clock
-     - WNS (ps)
-     - TNS (ps)
-     - failing endpoints
+     - placed WNS (ps)
+     - placed TNS (ps)
+     - failing
+     - global route WNS (ps)
+     - global route TNS (ps)
    * - slow
      - ``clk``
-     - -1,264
-     - -3,640,314
-     - 6,153
+     - -1,194
+     - -2,571,817
+     - 6,104
+     - -1,297
+     - -3,181,921
    * - slow
      - ``clk_fe``
-     - -992
-     - -1,838,784
-     - 1,974
+     - -981
+     - -1,324,771
+     - 1,452
+     - -1,556
+     - -1,982,917
    * - fast
      - ``clk``
-     - -484
-     - -911,025
-     - 4,523
+     - -411
+     - -434,996
+     - 3,284
+     - -455
+     - -680,582
    * - fast
      - ``clk_fe``
-     - -786
-     - -1,487,355
-     - 1,973
+     - -801
+     - -1,075,609
+     - 1,451
+     - -1,148
+     - -1,514,007
 
-The setup figures are far from closure and come from two causes outside the
-floorplan:
+The placed figures are with ideal clocks, the global-route figures with the
+built tree and no repair after it. Hold at global route, before any hold
+repair, is -111 ps at SS and -100 ps at FF on ``clk`` (870 and 1,626
+endpoints) and -24 and -27 ps on ``clk_fe``. They are far from closure, from two causes
+outside the floorplan:
 
 - ``clk``: the soft-symbol maker's axis arithmetic (``det_soft_axis``) is one
   stage of about 2,040 ps at SS, a chain of about 20 adder cells from
@@ -149,14 +180,83 @@ floorplan:
 - ``clk_fe``: the flow's constraints free ``scan_en``, which is an input on
   ``clk``, so its path to the scan enable of every ``clk_fe`` flop is timed
   between the two asynchronous clocks at their closest edges (2 ps apart).
-  Each of the 1,974 ``clk_fe`` endpoints fails that way. The flow's
-  constraints need a bound of their own for ``scan_en`` into ``clk_fe``.
+  Every ``clk_fe`` endpoint fails that way. The flow's constraints need a
+  bound of their own for ``scan_en`` into ``clk_fe``.
 
-After the clock tree, the lanes' clock pins are reached at 454 to 479 ps at
-SS, and the top's ``clk`` flops at 454 to 830 ps, 747 ps on average, so the
+After the clock tree, the lanes' clock pins are reached at 472 to 523 ps at
+SS, and the top's ``clk`` flops at 469 to 819 ps, 747 ps on average, so the
 lane pins lead by about the stand-in's 250 ps clock tree path, as intended. The
-spread of 376 ps among the top's own flops comes from the gated branches, and
+spread of 350 ps among the top's own flops comes from the gated branches and
 is the next work on the tree.
+
+A first static drop estimate was made on the run 3 grid with 50 mW assumed for
+each lane and no top cells (PSM with its default sources): 3.65% on VDD,
+3.43% on VDD_SW and 4.50% on VSS, against the top's 1.9%. Halving the M7
+pitch to 5.4 um lowered VDD to 3.19% and VSS to 3.82%, so ``pdn.tcl`` now uses
+that pitch. The lane is one current sink in this model and its power is a
+guess, so the figures only rank the options. The drop at sign-off, with the
+lanes' own power and the bumps as pad-sized sources, has not been run.
+
+Run 4: the final scripts
+------------------------
+
+Run 4 repeated run 3 with the scripts as they now stand (M7 straps every
+5.4 um among them) and the RTL of about 07:05 UTC. It passed the floorplan check and global route had no overflow.
+``runs/det_top_place.png`` is its congestion map over the placed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after synthesis
+     - 29,877
+   * - placed cells (no taps)
+     - 32,214, of which 6,817 flops and clock gates
+   * - placed cell area
+     - 4,745 um2, 16.5% of the top's rows
+   * - nets across the spine's middle
+     - 391 (M2 178, M4 165, M6 48)
+   * - global route overflow
+     - 0 on every layer
+
+.. list-table:: Slack by clock (run 4)
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - placed setup WNS / TNS (ps)
+     - global route setup WNS / TNS (ps)
+     - global route hold WNS / TNS (ps)
+   * - slow
+     - ``clk``
+     - -1,396 / -3,595,425
+     - -1,488 / -4,324,102
+     - -135 / -31,063
+   * - slow
+     - ``clk_fe``
+     - -982 / -1,371,058
+     - -1,579 / -2,057,844
+     - -25 / -4,729
+   * - fast
+     - ``clk``
+     - -522 / -912,657
+     - -529 / -1,238,750
+     - -119 / -45,612
+   * - fast
+     - ``clk_fe``
+     - -787 / -1,104,520
+     - -1,157 / -1,551,649
+     - -39 / -11,589
+
+The floorplan check was also run on databases spoiled on purpose, and failed
+on each: a south lane turned R0 and a north lane moved 4 um east (orientation,
+row, stacking and a 14 um channel), and one SI pin and one lane scan input cut
+in run 4's placement::
+
+    FAIL top chain 0 breaks after 1557 flops
+    FAIL scan_in[30] does not reach u_lane6/scan_in[2]
+    FLOORPLAN CHECK FAILED (2)
 
 Not run or not checked
 ----------------------
@@ -164,6 +264,6 @@ Not run or not checked
 - Timing repair after the clock tree and after global route, detailed route,
   and everything after it.
 - The real lane abstract, which the lane flow had not yet written.
-- IR drop: the grid passed ``check_power_grid`` on all three nets (every shape
-  connected), but no drop analysis was run.
+- Sign-off IR drop. The grid passed ``check_power_grid`` on all three nets
+  (every shape connected); the estimate above is all that ran.
 - ``signoff run --early`` on the placed top.

@@ -1,6 +1,4 @@
-# Holds a placed lane and its flow settings to the floorplan and scan targets.
-# Environment: LANE_ODB (the placed database) and LANE_CONFIG (the flow settings).
-
+# TARGETS
 set utilization_target 52.0
 set utilization_tolerance 3.0
 set chain_count 4
@@ -20,7 +18,7 @@ proc um {value} {
   return [expr {$value / 1000.0}]
 }
 
-# SETTINGS
+# DATABASE AND SETTINGS
 foreach name {LANE_ODB LANE_CONFIG} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "FAIL $name is not set or names no file"

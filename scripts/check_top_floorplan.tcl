@@ -1,4 +1,4 @@
-# Usage: openroad -exit -no_init scripts/check_top_floorplan.tcl, with DB set to a placed det_top database
+# PLACED DATABASE (DB)
 read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,6 +37,30 @@ proc root_driver {net} {
       }
     }
   }
+}
+
+# Loads of a net, looking forward through buffers, as instance/pin or port names
+proc loads_through_buffers {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend loads {*}[loads_through_buffers [$pin getNet]]
+        }
+      }
+    } else {
+      lappend loads [list $inst [[$iterm getMTerm] getName]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend loads [list port [$bterm getName]]
+  }
+  return $loads
 }
 
 proc um {value} {
@@ -208,7 +232,65 @@ if {[dict size $enables] > 1} {
   fail "clamps are enabled from [dict size $enables] drivers: [dict keys $enables]"
 }
 
-puts "lanes 8, spine [format %.3f $spine] um, clamps $clamps"
+# SCAN CHAINS
+# The top's chains 0 to 3 run from scan_in to scan_out through the SI pins of its scan flops, and each
+# lane's four chains reach their own ports, through the clamps for the south lanes
+for {set chain 0} {$chain < 4} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops 0
+  set done 0
+  while {!$done && $flops <= 100000} {
+    set next NULL
+    foreach load [loads_through_buffers $net] {
+      lassign $load inst pin
+      if {$inst eq "port" && $pin eq "scan_out\[$chain\]"} {
+        set done 1
+      } elseif {$inst ne "port" && $pin eq "SI"} {
+        set next $inst
+      }
+    }
+    if {$done || $next eq "NULL"} {
+      break
+    }
+    incr flops
+    set net NULL
+    foreach pin [$next getITerms] {
+      if {[$pin isOutputSignal]} {
+        set net [$pin getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  if {!$done} {
+    fail "top chain $chain breaks after $flops flops"
+  }
+  set chain_length($chain) $flops
+}
+for {set l 0} {$l < 8} {incr l} {
+  for {set i 0} {$i < 4} {incr i} {
+    set port [expr {4 + 4 * $l + $i}]
+    set in_loads [loads_through_buffers [[$block findBTerm "scan_in\[$port\]"] getNet]]
+    if {[lsearch -exact $in_loads [list $lane($l) "scan_in\[$i\]"]] < 0} {
+      fail "scan_in\[$port\] does not reach u_lane$l/scan_in\[$i\]"
+    }
+    set out_loads [loads_through_buffers [[$lane($l) findITerm "scan_out\[$i\]"] getNet]]
+    if {$l >= 4 && [llength $out_loads] == 1 && [lindex $out_loads 0 0] ne "port"} {
+      set clamp [lindex $out_loads 0 0]
+      foreach pin [$clamp getITerms] {
+        if {[$pin isOutputSignal]} {
+          set out_loads [loads_through_buffers [$pin getNet]]
+        }
+      }
+    }
+    if {[lsearch -exact $out_loads [list port "scan_out\[$port\]"]] < 0} {
+      fail "u_lane$l/scan_out\[$i\] does not reach scan_out\[$port\]"
+    }
+  }
+}
+
+puts "lanes 8, spine [format %.3f $spine] um, clamps $clamps, top chains [lmap chain {0 1 2 3} {expr {[info exists chain_length($chain)] ? $chain_length($chain) : 0}}] flops"
 if {$failures > 0} {
   puts "FLOORPLAN CHECK FAILED ($failures)"
   exit 1

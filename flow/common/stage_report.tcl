@@ -1,5 +1,4 @@
-# Summary of a placed or routed stage: worst slack and TNS, the worst endpoints at each corner, the cell
-# count, the cell area and the Vt shares. Environment: REPORTS_DIR and STAGE_NAME.
+# SLACK
 set path $::env(REPORTS_DIR)/$::env(STAGE_NAME)_summary.rpt
 report_worst_slack -max -digits 1 > $path
 report_tns -max -digits 1 >> $path
@@ -8,6 +7,7 @@ foreach corner $::env(CORNERS) {
   report_checks -path_delay min_max -scenes $corner -format end -digits 1 >> $path
 }
 
+# CELLS AND VT SHARES
 set block [ord::get_db_block]
 set cells 0
 set area 0.0

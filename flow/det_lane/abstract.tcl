@@ -1,9 +1,9 @@
-# Timing view of the lane at one corner, and its abstract LEF. With several corners in one session every
-# view would get the slow clock-to-output, so each corner is written in a session of its own.
+# DATABASE
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_ODB)
 
+# CONSTRAINTS
 # The views leave out the port drivers, which write_timing_model would count into every arc
 set ::timing_views 1
 set ::clock_tree_built $::env(VIEW_TREE_BUILT)
@@ -20,6 +20,7 @@ if {$::clock_tree_built} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# VIEWS
 file mkdir $::env(VIEW_DIR)
 write_timing_model $::env(VIEW_DIR)/det_lane_$::env(CORNERS).lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/det_lane.lef

@@ -1,5 +1,4 @@
-# Checks of a globally placed lane in one mode. Every result is a CHECK line, and the SDC is read between
-# two markers, so that a warning there (a name that matches nothing) fails the mode too.
+# DATABASE
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
@@ -9,6 +8,7 @@ proc verdict {ok text} {
 }
 
 # CONSTRAINTS
+# The SDC is read between two markers, so that any warning there (a name that matches nothing) fails
 puts "CHECK SDC BEGIN $::env(CHECK_SDC)"
 read_sdc $::env(CHECK_SDC)
 puts "CHECK SDC END"

@@ -27,6 +27,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner serves only the lane views, for the top's power and IR runs
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 # LVT comes first, so flops and clock buffers are LVT. The stock adder map and yosys' own ABC pass give
@@ -42,8 +44,8 @@ export SYNTH_HIERARCHICAL ?= 0
 
 # FLOORPLAN
 # The outline is derived in the flow notes from the synthesized area, for 52% utilization with the macros
-export DIE_AREA = 0 0 172.8 345.6
-export CORE_AREA = 1.08 1.08 171.72 344.52
+export DIE_AREA = 0 0 164.16 267.84
+export CORE_AREA = 1.08 1.08 163.08 266.76
 export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl

@@ -33,7 +33,7 @@ foreach inst [concat $channel_rams $llr_rams] {
 # HOLD BUFFER ROOM
 # Every fakeram input needs about 50 ps of hold, a few buffers each. A soft blockage keeps global placement
 # out of a strip beside each pin edge, so that hold repair finds free sites next to the pins. A partial
-# blockage would not serve: the detailed placer treats it as hard, and fails the taps inside it.
+# blockage would not serve, because the detailed placer treats it as hard and fails the taps inside it.
 set strip 6.0
 foreach inst $channel_rams {
   set box [$inst getBBox]

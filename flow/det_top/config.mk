@@ -47,6 +47,9 @@ export SPINE_HEIGHT = 32.4
 export DIE_EDGE = 4.05
 export CORE_MARGIN = 1.08
 LANE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(LANE_LEF) 2>/dev/null)
+ifeq ($(strip $(LANE_SIZE)),)
+  $(error no lane outline in $(LANE_LEF); the lane views come from make lane-abstract)
+endif
 DIE_SIZE := $(shell echo $(LANE_SIZE) | awk '{ printf "%.3f %.3f", 2 * $(SIDE_COLUMN) + 4 * $$1 + 3 * $(LANE_CHANNEL), 2 * $(DIE_EDGE) + 2 * $$2 + $(SPINE_HEIGHT) }')
 export DIE_AREA = 0 0 $(DIE_SIZE)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo $(DIE_SIZE) | awk '{ printf "%.3f %.3f", $$1 - $(CORE_MARGIN), $$2 - $(CORE_MARGIN) }')

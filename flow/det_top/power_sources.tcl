@@ -1,7 +1,7 @@
 # SUPPLY SOURCES FOR SIGN-OFF
 # Writes one [power] sources table from the bump pins of a top database: each pad-sized pin on its M9
 # strap becomes a row of feed points 2 um apart along the strap, so that the drop is read as from a pad
-# and not from a single point. Usage: openroad -exit -no_init power_sources.tcl, with DB and OUT set.
+# and not from a single point. DB names the database and OUT the table.
 read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

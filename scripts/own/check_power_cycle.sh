@@ -10,7 +10,12 @@ mkdir -p "$work"
 rm -f "$work/sim" "$work/sim.log"
 python3 scripts/own/power_cycle_case.py "$work" || fail "no case from the model"
 if [ "$source" = rtl ]; then
-  python3 scripts/own/elaborate.py det_top "$work/det_top.v" || fail "elaboration failed"
+  # an elaboration may be given instead of the one made here
+  if [ $# -eq 1 ]; then
+    cp "$1" "$work/det_top.v" || fail "no elaboration $1"
+  else
+    python3 scripts/own/elaborate.py det_top "$work/det_top.v" || fail "elaboration failed"
+  fi
   python3 scripts/own/power_hooks.py rtl "$work/hooks.svh" "$work/det_top.v" "$work/det_top.v" > "$work/hooks.log" || \
     fail "$(tail -1 "$work/hooks.log")"
   set -- "$work/det_top.v"

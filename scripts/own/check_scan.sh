@@ -20,7 +20,7 @@ python3 scripts/own/cell_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" 
 bench=tests/own/scan_lane_tb.sv
 [ "$level" = det_top ] && bench=tests/own/scan_top_tb.sv
 # The shift runs for seconds only, so the C++ is compiled without optimization
-timeout ${SCAN_BUILD_TIMEOUT:-5400} verilator --binary --timing -j 2 -O1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
+timeout ${SCAN_BUILD_TIMEOUT:-5400} verilator --binary --timing -j ${SCAN_JOBS:-2} -O1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
   -Wno-fatal -Wno-lint -Wno-style \
   -Wno-SPECIFYIGN --top-module "$(basename $bench .sv)" -Mdir "$work/obj" -I"$work" "$work/cells.v" \
   tb/macros/fakeram7_64x256.sv tb/macros/fakeram_256x64.sv "$@" tests/own/scan_checker.sv $bench \

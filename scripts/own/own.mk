@@ -1,6 +1,5 @@
-# PROJECT CHECKS
-# Each target prints one line "CHECK name PASS|FAIL figure" and fails on a miss or when it cannot judge.
-# Inputs default to the flow's final results and may be pointed elsewhere on the command line.
+# PROJECT CHECK INPUTS
+# The flow's final results, unless pointed elsewhere on the command line
 OWN := build/own
 OWN_LANE_RESULTS ?= build/det_lane/results/asap7/det_lane/base
 OWN_TOP_RESULTS ?= build/det_top/results/asap7/det_top/base
@@ -13,6 +12,7 @@ OWN_LANE_SPEF ?= build/signoff/det_lane/parasitics/%s.spef
 OWN_TOP_SPEF ?= build/signoff/det_top/parasitics/%s.spef
 OWN_ODB_TOOL = openroad -no_init -no_splash -exit
 
+# PROJECT CHECKS
 .PHONY: check-own check-lane-util check-channels check-slvt check-scan check-scan-lane check-scan-top \
 	check-reset-x check-power-cycle check-power-cycle-rtl check-flat-timing
 
@@ -21,14 +21,14 @@ check-own: check-lane-util check-channels check-slvt check-scan check-reset-x ch
 # OpenROAD's own messages go to the log, the check's lines to the terminal
 check-lane-util:
 	@mkdir -p $(OWN)
-	LANE_ODB=$(OWN_LANE_ODB) timeout 1800 $(OWN_ODB_TOOL) scripts/own/check_lane_util.tcl > $(OWN)/lane_util.log 2>&1; \
+	@LANE_ODB=$(OWN_LANE_ODB) timeout 1800 $(OWN_ODB_TOOL) scripts/own/check_lane_util.tcl > $(OWN)/lane_util.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(OWN)/lane_util.log; \
 	  grep -q '^CHECK lane-util' $(OWN)/lane_util.log || echo "CHECK lane-util FAIL OpenROAD stopped (exit $$status)"; \
 	  exit $$status
 
 check-channels:
 	@mkdir -p $(OWN)
-	TOP_ODB=$(OWN_TOP_ODB) timeout 1800 $(OWN_ODB_TOOL) scripts/own/check_channels.tcl > $(OWN)/channels.log 2>&1; \
+	@TOP_ODB=$(OWN_TOP_ODB) timeout 1800 $(OWN_ODB_TOOL) scripts/own/check_channels.tcl > $(OWN)/channels.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(OWN)/channels.log; \
 	  grep -q '^CHECK channels' $(OWN)/channels.log || echo "CHECK channels FAIL OpenROAD stopped (exit $$status)"; \
 	  exit $$status

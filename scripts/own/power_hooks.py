@@ -16,6 +16,7 @@ def fail(message):
 
 
 def escaped(name):
+    name = name[1:] if name.startswith("\\") else name
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
 
 
@@ -40,7 +41,8 @@ def rtl_registers(text):
 def rtl_flops(text):
     """Targets of non-blocking assignments, which Yosys writes for flip-flops only."""
     names = set()
-    for match in re.finditer(r"^\s*(?:if \(.*?\)\s*)?(\\\S+|\w+)\s*(?:\[[^\]]*\]\s*)*<=", text, re.M):
+    index = r"\[(?:\\\S+\s|[^\]\\])*\]"
+    for match in re.finditer(rf"^\s*(?:if \(.*?\)\s*)?(\\\S+|\w+)\s*(?:{index}\s*)*<=", text, re.M):
         names.add(match.group(1).lstrip("\\"))
     return names
 
@@ -56,8 +58,11 @@ def main():
         lane = module_text(text, "det_lane")
         top = module_text(text, "det_top")
         registers = rtl_registers(lane)
-        memories = [(name, depth) for name, depth in registers if depth]
-        plain = [name for name, depth in registers if not depth]
+        # Written registers and memories only. A combinational register released from a force would keep its
+        # unknown until an input moves, and Yosys writes constant tables as memories that are never written.
+        flops = rtl_flops(lane)
+        memories = [(name, depth) for name, depth in registers if depth and name in flops]
+        plain = [name for name, depth in registers if not depth and name in flops]
         top_memories = {name for name, depth in rtl_registers(top) if depth}
         state = [f"dut.{escaped(name)}" for name in sorted(rtl_flops(top) - top_memories)]
         for instance in SOUTH:
@@ -103,6 +108,10 @@ def main():
         handle.write(f"localparam int STATE_BITS = $bits({{{', '.join(state)}}});\n")
         handle.write(f"wire [STATE_BITS-1:0] top_state = {{{', '.join(state)}}};\n")
         handle.write(f"localparam int STATE_REGISTERS = {len(state)};\n")
+        handle.write("function automatic string state_name(input int position);\n  int base = STATE_BITS;\n")
+        for name in state:
+            handle.write(f"  base -= $bits({name});\n  if (position >= base) return \"{name.replace(chr(92), chr(92) * 2)}\";\n")
+        handle.write("  return \"?\";\nendfunction\n")
         handle.write("task automatic power_down();\n" + "".join(f"  {line}\n" for line in down) + "endtask\n")
         handle.write("task automatic power_up();\n" + "".join(f"  {line}\n" for line in up) + "endtask\n")
     print(f"power hooks: {len(state)} top registers, {len(down)} power-down and {len(up)} power-up statements")

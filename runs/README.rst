@@ -1,0 +1,87 @@
+Runs
+====
+
+Each row is one run that decided something. Times are at SS (0.63 V, 100 C)
+with 5% OCV and 3% setup uncertainty unless the record says otherwise, and hold
+is at FF. Every figure that rests on the fakeram typical view or on stand-in
+lane views is an estimate, as its record says. Blank cells were not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 12 9 9 9 8 6 23
+
+   * - run (record)
+     - level
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells, area
+   * - lane run 1 (*Lane synthesis and placement*)
+     - lane
+     - placed
+     - -665.7
+     - -6,553
+     - -11.6 (before the tree)
+     - 89 (placer estimate)
+     - not run
+     - 208,022 cells, 25,142 um²
+   * - lane run 3 (*Lane synthesis and placement*)
+     - lane
+     - placed
+     - -131.9
+     - -241
+     - -11.3 (before the tree)
+     -
+     - not run
+     - 143,908 cells, 19,274 um²
+   * - lane tree (*Lane clock tree*)
+     - lane
+     - clock tree
+     - -741.8 (not repaired)
+     -
+     - -37.8
+     -
+     - not run
+     - 227,633 cells, 27,187 um²
+   * - top run 3 (*Top placement and global route*)
+     - top
+     - global route
+     - -1,297 (``clk``)
+     - -3,182
+     - -111
+     - 0
+     - not run
+     - 33,971 cells, 4,894 um²
+   * - solver area pass (*Solver synthesis*)
+     - solver
+     - global placement
+     - -32 (result packing)
+     -
+     -
+     -
+     - not run
+     - 77,471 cells
+   * - demapper area cut (*Demapper and soft-symbol maker area*)
+     - units
+     - synthesis
+     - +94 and +8
+     -
+     -
+     -
+     - not run
+     - 11,223 and 12,665 cells
+   * - lane mutants (*Lane mutants: the bench on the Yosys view*)
+     - lane
+     - function
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30 caught, 18 of 20 in control
+
+The pictures are ``det_lane_place.png`` (the placed lane) and
+``det_top_place.png`` (the placed top on stand-in lane views).

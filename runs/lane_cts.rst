@@ -1,0 +1,156 @@
+Lane clock tree
+===============
+
+Run 1 built the clock tree on the placed lane of run 1 (RTL of 05:03 UTC, see the placement record) to test
+the tree hooks and hold repair at full size, and run 3 did the same on the RTL of 06:40 UTC. Setup was not
+repaired after the tree in either (``CTS_REPAIR_ITERATIONS=0``). Run 1 misses by about 700 ps in the RTL,
+and an earlier attempt on it spent 20 minutes on 200 iterations without moving the worst path. Figures rest
+on estimated parasitics and on the fakeram typical view, so they are estimates.
+
+Run 1: what worked
+------------------
+
+The six fakeram clock pins were taken off the clock net before the tree and hung on register leaf nets
+after it, each next to its macro::
+
+    [INFO FLW-0902] Clock tree: 6 macro clock pins taken off the tree.
+    [INFO FLW-0903] Clock tree: u_channel_store.g_trp\[1\].u_sram.u_ram clocked from clknet_leaf_29_clk_regs, 2.635 um away.
+    [INFO FLW-0903] Clock tree: u_llr_reorder.g_group\[1\].g_half\[1\].u_sram.u_ram clocked from clknet_leaf_115_clk_regs, 4.293 um away.
+
+In a first try one channel RAM was hung on a net that drove only clock gates. The choice is now limited to
+nets that clock flops directly.
+
+Hold repair cleared the fakeram data inputs, which had started at -69 ps (``wd_in`` of a channel RAM, with
+the 10 ps margin), but it needed many buffers and left a few scan paths::
+
+    [INFO RSZ-0046] Found 9611 endpoints with hold violations.
+        final |       0 |   17138 |            0 |    +3.9% | -38.126 | -4275.883 | u_solver.g_cell[0].u_cell.recips[2][0]$_DFFE_PP_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the tree and hold repair
+   * - setup WNS (SS)
+     - -741.8 ps (not repaired)
+   * - hold WNS (FF, 10 ps margin included in the repair)
+     - -37.8 ps
+   * - hold buffers
+     - 17,138
+   * - cells, standard cell area
+     - 227,633, 27,187 um²
+   * - Vt shares
+     - RVT 62.7%, LVT 26.8%, SLVT 10.5%
+   * - run time
+     - 29 minutes, of which hold repair 24
+
+Run 1: gated and free branches are not balanced
+-----------------------------------------------
+
+The tree builder puts the 188 clock gates on a tree of their own, as it does for macros, and then balances
+the register tree against it::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 188 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 4224 sinks.
+
+The clock gates drive between 35 and 1,041 flops each, so the latency behind them differs by gate, and no
+single delay at the root of the register tree matches all of them. Latencies at the flops (SS, platform
+clock wire estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree option
+     - earliest flop
+     - latest flop
+     - spread
+   * - default
+     - 202 ps (behind ``g_slot[0]`` gate)
+     - 466 ps (free branch)
+     - 264 ps
+   * - ``-balance_levels``
+     - 202 ps
+     - 466 ps
+     - 264 ps
+   * - ``-no_insertion_delay``
+     - 188 ps (behind a small gate)
+     - 564 ps (behind ``u_output`` gate)
+     - 376 ps
+
+The spread is what the hold buffers pay for, and it breaks the clock skew target at sign-off.
+
+We then tried, on the placed lane of run 3 (RTL of 06:40 UTC, 44 clock gates), to clone every gate with
+more than 64 flops by location before the tree, so that all gated branches are small and alike. That did
+not help:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 3, tree only
+     - clock gates
+     - earliest flop
+     - latest flop
+     - spread
+   * - default
+     - 44
+     - 199 ps
+     - 460 ps
+     - 261 ps
+   * - gates cloned to at most 64 flops
+     - 101
+     - 200 ps
+     - 483 ps
+     - 283 ps
+
+In both, the clock pins of the gates are reached at about 170 ps and the free flops at about 400 ps, so the
+register tree is delayed by more than the gated branches need. The splitting script was not kept. The next
+attempt is to take the clock gates off the net before the tree, as the macros are, build the register
+tree, hang each gate on the register leaf net nearest to it and then build the gated trees with
+``clock_tree_synthesis -clk_nets``, so that gated flops come one gate and one small tree after the free ones.
+
+Run 3: tree on the current RTL
+------------------------------
+
+The same hooks on the placed lane of run 3 (RTL of 06:40 UTC, 44 clock gates), again without setup repair
+after the tree. Every macro now hangs on a register leaf net, and hold repair finished within its margin in
+3 minutes::
+
+    [INFO RSZ-0046] Found 5191 endpoints with hold violations.
+        final |       0 |   10660 |            0 |    +3.0% |  10.000 |   0.000 | u_solver.u_output.held_cell4[0]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 10660 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 3, placed
+     - run 3, after the tree and hold repair
+   * - setup WNS (SS)
+     - -131.9 ps
+     - -290.2 ps (not repaired)
+   * - setup TNS (SS)
+     - -241 ns
+     - -477 ns
+   * - hold WNS (FF)
+     - -11.3 ps
+     - +9.7 ps
+   * - cells, standard cell area
+     - 143,908, 19,274 um²
+     - 156,650, 20,693 um²
+   * - SLVT share
+     - 11.1%
+     - 10.4%
+
+The worst setup path after the tree is the enable of a clock gate, which is clocked early::
+
+    u_solver.g_slot[0].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)  996.9 1287.1 -290.2 (VIOLATED)
+
+So the unbalanced gated branches cost setup on every clock gate enable as well as hold buffers, and setup
+is 158 ps worse than at placement. Balancing the gates against the free flops comes before any setup repair
+after the tree.
+
+Not run
+-------
+
+Setup repair after the tree, routing and extraction were not run on either netlist.
