@@ -24,6 +24,7 @@ bench:
 	$(SIGNOFF) run signoff/det_top.toml --only lock,design,bench --out build/signoff/bench-top
 
 include flow/flow.mk
+include scripts/own/own.mk
 
 # SIGN-OFF
 signoff: signoff-lane signoff-top

@@ -40,8 +40,9 @@ the clock of the side concerned, and ends within three cycles after the pin
 rises. A reset pin must stay low for at least three cycles of ``clk_fe``, with
 both clocks running.
 
-Port ready signals are low while either side of the FIFO behind the port is in
-reset. Words accepted on a front-end port between a reset pin falling and that
+Every valid, ready, last and status output is at a known level from the third
+cycle of either reset on. Port ready signals are low while either side of the
+FIFO behind the port is in reset. Words accepted on a front-end port between a reset pin falling and that
 port's ready falling (at most three ``clk_fe`` cycles) are discarded. The front
 end must then start again with a configuration word. The decoder side is
 restarted by the handshake described under `Decoder restart`_.
@@ -156,7 +157,9 @@ flops, so that ``pwr_south_idle`` can follow ``pwr_south_iso`` by one cycle.
      - in, out
      - shift clocks
      - chains 0 to 3 are the top's (chain 3 on ``clk_fe``), chains
-       4 + 4 *l* to 7 + 4 *l* are lane *l*'s
+       4 + 4 *l* to 7 + 4 *l* are lane *l*'s; each chain's length, and
+       whether it inverts (the kit's scan flops have only QN), come from
+       the netlist
 
 Word formats
 ------------
@@ -330,8 +333,11 @@ Power controller
 ----------------
 
 Lanes 4 to 7 are on VDD_SW. Their outputs reach the top through clamps that
-``pwr_south_iso`` enables: a clamped lane shows ``wk_ready``, ``sf_ready`` and
-``llr_valid`` low, ``llr_data`` and ``llr_last`` zero, and ``idle`` high.
+``pwr_south_iso`` enables: a clamped lane shows ``wk_ready``, ``sf_ready``,
+``llr_valid`` and ``scan_out`` low, ``llr_data`` and ``llr_last`` zero, and
+``idle`` high. In the shift mode ``pwr_south_iso`` must be low and
+``pwr_south_rst_n`` high, because chains 20 to 35 pass the clamps of lanes 4
+to 7.
 
 .. list-table:: Power-down sequence
    :header-rows: 1

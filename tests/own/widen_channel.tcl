@@ -1,4 +1,3 @@
-# Moves the east lanes of the north row 3 um further east, so that one channel is about 13 um wide.
 read_db $::env(TOP_ODB)
 set block [ord::get_db_block]
 foreach name {u_lane2 u_lane3} {

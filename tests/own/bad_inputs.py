@@ -1,0 +1,36 @@
+#!/usr/bin/env python3
+import re
+import sys
+
+
+def replace(text, pattern, replacement, kind):
+    result, count = re.subn(pattern, replacement, text, flags=re.M)
+    if count == 0:
+        sys.exit(f"bad_inputs: nothing to change for {kind}")
+    return result
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit("usage: bad_inputs.py slvt|scan|reset|clamp INPUT OUTPUT")
+    kind, source, output = sys.argv[1:4]
+    text = open(source).read()
+    if kind == "slvt":
+        text = replace(text, r"_ASAP7_75t_R\b", "_ASAP7_75t_SL", kind)
+    elif kind == "scan":
+        text = replace(text, r"(ICGx\d\w*_ASAP7_75t_\w+\s+\S+\s*\((?:[^;]*?))\.SE\([^)]*\)", r"\1.SE(1'b0)", kind)
+    elif kind == "reset":
+        text = replace(text, r"^(\s*)idle <= (\S+);", r"\1idle <= rst_n ? \2 : idle;", kind)
+    elif kind == "clamp":
+        # every clamp of lane 4: the gates with the inverted enable, and the one that holds idle high
+        text = replace(text, r"^(\s*assign \S+\s+= \\g_south\[4\]\.u_south_clamp\.\S+(?: \[\d+\])? )\s*&\s*\w+;",
+                       r"\1;", kind)
+        text = replace(text, r"^(\s*assign \\g_south\[4\]\.u_south_clamp\.idle_clamped\s+= \S+ )\s*\|\s*\\u_power_ctrl\.iso ;",
+                       r"\1;", kind)
+    else:
+        sys.exit(f"bad_inputs: unknown kind {kind}")
+    open(output, "w").write(text)
+
+
+if __name__ == "__main__":
+    main()
