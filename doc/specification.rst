@@ -464,10 +464,13 @@ group-RE (4 x 7 = 28 of the 36 cycles with four cells).
   so a new pivot needs only one MAC operation after its reciprocal: operand
   read, multiply, and the subtract with the exponent shift folded into it.
 
-The loop is therefore 6 cycles, one under the limit, and *Lane solver* (section
-Pivot loop) gives it stage by stage. It is fixed by the generated schedule, so
-no input changes it. The per-stage slack at SS comes from the solver's
-synthesis run.
+The loop is therefore planned at 6 cycles, one under the limit. The solver as
+built does not meet it: its pivot passes through a whole MAC cell and the
+shared reciprocal, so the next operation on a new pivot issues 11 cycles
+after the last (*Lane solver*, section Pivot loop). The loop does not set the
+initiation interval, which the operation count does, but the 7-cycle limit
+is open until the pivot gets a path of its own. The per-stage slack at SS
+comes from the solver's synthesis run.
 
 Choosing MAC_CELLS
 ~~~~~~~~~~~~~~~~~~
@@ -854,31 +857,31 @@ Targets
      - status
    * - clock ``clk``, SS, 5% OCV
      - 943 ps, setup and hold met in every mode
-     - planned
+     - not met
    * - clock ``clk_fe``
      - 1,017 ps
-     - planned
+     - not met
    * - throughput at 3,276 tones, S = 14, N = 8
      - 11,556 cycles per 1,000 REs
-     - 10,450 derived, measurement planned
+     - met (10,701 measured)
    * - SLVT share of cells
      - at most 32%
-     - planned
+     - met in the lane
    * - lane utilization
      - 52%
-     - planned
+     - outline derived again
    * - channels between lanes
      - at most 12 um
-     - 10 um planned
+     - met (10 um)
    * - static IR drop at 1.25 times pass-two power
      - 3% a rail (lane 0.5%, top 1.9% at pass-two power)
-     - planned
+     - not run
    * - power cycle on the final netlists, four-state
      - no unknown at a top flop or output, later results match the model
-     - planned
+     - passes on the RTL, not run on netlists
    * - pivot loop
      - at most 7 cycles
-     - 6 in the generated schedule
+     - not met (11 in the RTL)
 
-The measured figures are kept in the run table and the README once the runs
-have been made.
+The measured figures, with the run and commit of each, are in the README and
+the run table.
