@@ -249,6 +249,15 @@ Run 4 repeated run 3 with the scripts as they now stand (M7 straps every
      - -1,157 / -1,551,649
      - -39 / -11,589
 
+Run 4 was then given to the detailed router, still without timing repair, to
+see whether the spine and the grid route. It had not finished when this record
+was written. The violations fell from 10,846 after the first pass to 1,334
+after the second and 956 after the third, every one on M1 to M5 under the dense
+cells in the spine (spacing, end-of-line and shorts on M2 and M3 mostly). None
+was on M6 to M9 or on the vias of the grid (V6 to V8), so the grid's cut pitches
+hold so far. The wire length was 306 mm, 88 mm of it on M2, 88 on M3 and 91 on
+M4.
+
 The floorplan check was also run on databases spoiled on purpose, and failed
 on each: a south lane turned R0 and a north lane moved 4 um east (orientation,
 row, stacking and a 14 um channel), and one SI pin and one lane scan input cut
@@ -261,8 +270,8 @@ in run 4's placement::
 Not run or not checked
 ----------------------
 
-- Timing repair after the clock tree and after global route, detailed route,
-  and everything after it.
+- Timing repair after the clock tree and after global route; a finished
+  detailed route, and everything after it.
 - The real lane abstract, which the lane flow had not yet written.
 - Sign-off IR drop. The grid passed ``check_power_grid`` on all three nets
   (every shape connected); the estimate above is all that ran.

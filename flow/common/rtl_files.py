@@ -3,7 +3,10 @@ import json
 import os
 import sys
 
-SYNTHESIS_VIEWS = {"rtl/common/det_clock_gate.sv": "flow/common/det_clock_gate.v"}
+SYNTHESIS_VIEWS = {
+    "rtl/common/det_clock_gate.sv": "flow/common/det_clock_gate.v",
+    "rtl/common/det_clamp.sv": "flow/common/det_clamp.v",
+}
 
 
 def main():
