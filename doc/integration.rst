@@ -241,4 +241,22 @@ either level.
 Not signed off yet
 ------------------
 
-This section lists what is still open at hand-off.
+The block is not signed off, and no hand-off view has been written from a
+routed database yet. What stands open:
+
+- Both levels have been taken through placement only (the top through global
+  route, on stand-in lane views). Routing, GDS, extraction, the lane abstract
+  from a routed lane, and every sign-off check beyond the function checks and
+  the early constraint checks are still to run.
+- The lane synthesizes to about four times the specification's 27,000 cells,
+  so its outline is 164.16 x 267.84 um instead of 110 x 180 um. The top's die
+  is derived from the lane's LEF and grows with it once the top is run on the
+  real lane views.
+- Neither level meets 943 ps yet, and the pivot loop of the solver is 11 cycles
+  against the limit of 7.
+- On the top's scan chains the south row's clamp enable flop changes while the
+  chains shift, and chain 3 ends on a synchronizer's first stage. Both must be
+  kept out of the chains before any pattern is delivered.
+- Static IR drop and the four-state power cycle on netlists have not been run.
+
+The README's table gives each figure with the run that measured it.

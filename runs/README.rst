@@ -46,6 +46,24 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      -
      - not run
      - 227,633 cells, 27,187 um²
+   * - lane run 3 tree (*Lane clock tree*)
+     - lane
+     - clock tree
+     - -290.2 (not repaired)
+     - -477
+     - +9.7
+     -
+     - not run
+     - 20,693 um² (10,660 hold buffers)
+   * - top run 4 (*Top placement and global route*)
+     - top
+     - global route
+     - -1,488 (``clk``)
+     - -4,324
+     - -135
+     - 0
+     - 956 after three detailed-route passes (stopped)
+     - 32,214 cells, 4,745 um²
    * - top run 3 (*Top placement and global route*)
      - top
      - global route
