@@ -37,6 +37,15 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      -
      - not run
      - 143,908 cells, 19,274 um²
+   * - lane run 4 (*Lane synthesis and placement*)
+     - lane
+     - placed
+     - -7.9
+     - -0.125
+     - -9.4 (before the tree)
+     -
+     - not run
+     - 105,106 cells, 15,303 um²
    * - lane tree (*Lane clock tree*)
      - lane
      - clock tree

@@ -164,3 +164,123 @@ script the demapper is 10,407 cells (+145 ps with SLVT).
 The figures are from single-unit synthesis without placement or wires. The
 units were not run through the flow, and coverage, mutants and gate-level
 simulation of ``signoff`` were not run.
+
+Soft-symbol maker pipeline
+--------------------------
+
+The top's flow placed a stage of about 2,040 ps at SS in ``det_soft_axis``,
+an adder chain of about 20 cells from ``last_gain`` to ``full_mean``, which
+is the ``G m`` product and its final carry in one stage. At the top's
+floorplan repair, ``middle_product`` (the ``t (2^14 - p_2)`` multiply-add) and
+``full_mean`` were the worst endpoints. We did not reproduce a stage that long
+with the unit alone, but with LVT and RVT only, as the top uses, three of
+its six stages kept less than 30 ps and the output stage 60 ps, too little
+for the wires of placement.
+
+Every multiply is now split over the bytes of one operand, with the partial
+products registered and summed in the next stage:
+
+- ``G m`` (15 x 16) becomes two 15 x 8 products in a new ``split`` stage.
+- The 256-entry table holds ``2^14 - p_2`` instead of ``p_2``, so ``p_3`` is a
+  plain 13 x 15 product, formed as two partial products in a new ``partial``
+  stage.
+- The folded square of ``f`` and the energy adder tree are each summed in two
+  halves and closed in a new ``square`` stage.
+
+The arithmetic is unchanged and the unit bench still matches the model on all
+282,144 words of each run. A word now leaves 11 cycles after it is taken
+(8 before), still one word every two cycles, and the maker has 409 more
+flip-flops.
+
+The unit was synthesized as the top's flow maps it, with Yosys
+``read_slang``, ``synth -flatten`` with the flow's Kogge-Stone carry map,
+and ``abc -D 943`` with the flow's area script, a ``BUFx2`` driver and a
+3.898 fF load, on the SS libraries named below. OpenSTA timed it at 943 ps
+with a 5% late derate and 28.3 ps setup uncertainty, ideal clocks and no
+wires. The slack is that of the worst endpoint of each stage.
+
+.. list-table:: Worst setup slack per stage (ps), before
+   :header-rows: 1
+
+   * - stage
+     - LVT, RVT and SLVT
+     - LVT and RVT
+   * - first
+     - +216
+     - +105
+   * - middle (``t (2^14 - p_2)``)
+     - +175
+     - +23
+   * - last
+     - +251
+     - +114
+   * - full (``G m``)
+     - +182
+     - +16
+   * - rounding (``f^2``, energy)
+     - +177
+     - +2
+   * - output
+     - +208
+     - +60
+
+.. list-table:: Worst setup slack per stage (ps), after
+   :header-rows: 1
+
+   * - stage
+     - LVT, RVT and SLVT
+     - LVT and RVT
+   * - first
+     - +322
+     - +197
+   * - partial
+     - +294
+     - +160
+   * - middle
+     - +316
+     - +216
+   * - last
+     - +318
+     - +225
+   * - split
+     - +301
+     - +166
+   * - full
+     - +326
+     - +214
+   * - rounding
+     - +286
+     - +154
+   * - square
+     - +301
+     - +184
+   * - output
+     - +299
+     - +169
+
+.. list-table:: Totals (cells / area in um2 / flip-flops)
+   :header-rows: 1
+
+   * - cell sets
+     - before
+     - after
+   * - LVT, RVT and SLVT
+     - 13,351 / 1,518 / 646
+     - 13,581 / 1,586 / 1,055
+   * - LVT and RVT
+     - 14,029 / 1,553 / 646
+     - 13,797 / 1,596 / 1,055
+
+Without the carry map the adders ripple. With SLVT every stage then keeps at
+least +133 ps (+93 ps before), but with LVT and RVT only the partial products
+of ``t (2^14 - p_2)`` end at -31 ps (-86 ps before, in the rounding stage).
+From the OpenSTA logs of the runs with the carry map::
+
+    before, LVT RVT SLVT   worst slack max 174.67
+    before, LVT RVT        worst slack max 1.81
+    after,  LVT RVT SLVT   worst slack max 286.20
+    after,  LVT RVT        worst slack max 153.60
+
+The new pipeline was not run through the top's flow, so the 2,040 ps stage is
+not yet shown to be gone after placement. The bench, design and mutant checks
+of the top were run on it (see the repository's run records for the figures).

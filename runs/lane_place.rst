@@ -212,6 +212,57 @@ to remove its first overflow and then ended with none, also at the macro pin edg
 It took 7 minutes for 144,752 nets and 1,293 mm of wire. The clock net was routed as a signal there, since
 the tree was not built.
 
+Run 4: the solver's area pass meets the placed goal
+----------------------------------------------------
+
+Run 4 (``LANE_VARIANT=s1``) took the RTL of commit ``ca21ef4``, after the solver's area pass, through
+synthesis and placement in the outline derived again for it (164.16 x 267.84 um, *Lane implementation
+flow*). Synthesis gave 107,259 cells and 19,903 um² with the macros. The MAC cells' stages, which had
+carried the worst paths of runs 1 to 3, now close, and placement repair ended with no failing endpoint
+before detailed placement::
+
+    final |  1 |  37 |  10 |  2 |  6 |  +0.0% |  0.059 |  0.0 |  0.0 |  0 | u_solver.g_cell\[1\].u_cell.u_multiply.product_q\[32\]$_DFF_P_/D
+
+After legalization the report reads::
+
+    worst slack max -7.9
+    tns max -125.2
+    worst slack min -9.4
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 3, placed
+     - run 4, placed
+   * - setup WNS (SS)
+     - -131.9 ps
+     - -7.9 ps (goal -47 ps)
+   * - setup TNS (SS)
+     - -241 ns
+     - -0.125 ns
+   * - hold WNS (before the tree)
+     - -11.3 ps
+     - -9.4 ps (``fakeram7_64x256`` ``wd_in``)
+   * - cells (without taps)
+     - 143,908
+     - 105,106
+   * - standard cell area
+     - 19,274 um²
+     - 15,303 um²
+   * - utilization
+     - 49.3%
+     - 49.6% (floorplan check passes)
+   * - SLVT share
+     - 11.1%
+     - 8.4%
+   * - scan chains
+     - 4 x 4,304
+     - 4 x 4,126
+
+The outline was sized for 11% of repair buffers, as run 3 needed; run 4 met timing with almost none, so
+it placed 2 points under 52%, inside the check's tolerance. ``runs/det_lane_place.png`` is this run.
+
 Not run
 -------
 

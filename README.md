@@ -23,14 +23,15 @@ Figures name the run and commit that made them; runs are recorded in `runs/`.
 |---|---|---|---|
 | throughput at most 11,556 cycles per 1,000 REs | 10,701 | top bench, workload run, `a0721f7` | met |
 | every bench run passes (lane 6, top 8) | all pass | `signoff --only bench`, `a0721f7` | met |
-| mutants: 26 of 30 and 14 of 20 caught | lane 27 and 18, top 30 and 20 | `signoff --only mutants`, `a0721f7` | met |
+| mutants: 26 of 30 and 14 of 20 caught | lane 27 and 18 (`a0721f7`); top 24 and 17 | `signoff --only mutants`, `a0721f7` | met for the lane, not for the top (pending) |
 | constraints and taps (`--early`) on both levels | pass | lane on a placed database, top on its synthesized netlist, `a0721f7` | met |
-| main clock 943 ps at SS with OCV, lane placed | WNS -131.9 ps | lane run 3, RTL of `da3237d` | not met |
+| lane placed WNS at SS with OCV within 5% of 943 ps (-47 ps) | -7.9 ps, TNS -0.125 ns | lane run 4, `ca21ef4` | met at placement |
+| main clock 943 ps after the tree and routing, both levels | not run past placement | | open |
 | main and front-end clocks at the top | WNS -1,488 ps (`clk`), -1,579 ps (`clk_fe`) at global route | top run 4, stand-in lane views of the planned 110 x 181 um outline | not met |
 | lane cells about 27,000 (sign-off bar 81,000) | 107,259 at synthesis | lane synthesis, `32c5382` | not met |
 | top cells about 15,000 (sign-off bar 45,000) | 29,877 at synthesis | top run 4 | within the bar, twice the estimate |
-| lane utilization 52% | 49.3% (outline since derived again for 51.6%) | lane run 3 | not met |
-| SLVT at most 32% of cells | 11.1% (lane) | lane run 3 | met for the lane |
+| lane utilization 52% | 49.6% | lane run 4 | within the check's 3 points |
+| SLVT at most 32% of cells | 8.4% (lane) | lane run 4 | met for the lane |
 | channels between lanes at most 12 um | 10 um | top run 4 floorplan | met |
 | spine carries its wires | 0 overflow, 391 nets across its middle | top run 4, stand-in lane views | met (estimate) |
 | static IR drop: lane 0.5%, top 1.9% | not run | | open |
