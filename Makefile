@@ -6,7 +6,7 @@ JOBS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all cases cases-check bench ci signoff signoff-lane signoff-top early clean
+.PHONY: all cases cases-check bench test signoff signoff-lane signoff-top clean
 
 all: signoff
 
@@ -22,6 +22,13 @@ cases-check: cases
 bench:
 	$(SIGNOFF) run signoff/det_lane.toml --only lock,design,bench --out build/signoff/bench-lane
 	$(SIGNOFF) run signoff/det_top.toml --only lock,design,bench --out build/signoff/bench-top
+
+# The test command: benches and mutants of both levels
+MUTANT_JOBS ?= 12
+
+test:
+	$(SIGNOFF) run signoff/det_lane.toml --only lock,design,bench,mutants -j $(MUTANT_JOBS) --out build/signoff/test-lane
+	$(SIGNOFF) run signoff/det_top.toml --only lock,design,bench,mutants -j $(MUTANT_JOBS) --out build/signoff/test-top
 
 include flow/flow.mk
 include scripts/own/own.mk

@@ -38,6 +38,25 @@ Figures name the run and commit that made them; runs are recorded in `runs/`.
 | four-state power cycle on the final netlists | not run on netlists | | open |
 | sign-off of both levels in all three modes | not run past the checks above | | open |
 
+## Open items
+
+- The lane is about four times the specification's cell estimate (107,259
+  against 27,000, over the sign-off bar of 81,000), mostly in the solver's
+  four programmable MAC cells. Its outline is 164.16 x 267.84 um instead of
+  110 x 180 um, so the top's die grows once it reads the real lane views.
+- The solver's pivot loop is 11 cycles against the limit of 7, and pass one
+  takes 9.3 cycles per group-RE in a lane against the decoder port's 8; the
+  throughput limit is met all the same.
+- The top misses 943 ps by about 1.5 ns at global route, mostly in the
+  soft-symbol maker's axis arithmetic. Its scan chains need the south row's
+  clamp enable and a synchronizer's first stage kept out.
+- The top's mutants are 24 of 30 caught (26 needed); `signoff/pending` says why.
+- The top bench's runs take about 160 s against the 40 s that `signoff`
+  advises, because the workload run is the full 3,276-tone slot.
+- Not run yet: clock tree with repair, routing, GDS, extraction, IR drop,
+  flat timing, the power cycle on netlists, and the full `signoff run` of
+  either level.
+
 ## Using the repository
 
 The project needs these installed tools: the `signoff` command (the project's
@@ -47,7 +66,8 @@ KLayout and Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `make bench` | the test command: `signoff run --only lock,design,bench` on both levels |
+| `make test` | the test command: `signoff run --only lock,design,bench,mutants` on both levels |
+| `make bench` | the same without mutants, in about five minutes |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make lane-place`, `make top-place` | each level's flow through placement (`flow/flow.mk`) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each |
