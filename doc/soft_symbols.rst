@@ -44,8 +44,8 @@ Interface
 
 All stages move together when the output is empty or taken, so ``in_ready``
 follows ``out_ready`` in the same cycle (through two gates) and is low in the
-second cycle of every word. A word leaves eight cycles after the cycle in which
-it was taken, in order. A reset empties the pipeline. Bits beyond the
+second cycle of every word. A word leaves eleven cycles after the cycle in
+which it was taken, in order. A reset empties the pipeline. Bits beyond the
 modulation order are ignored.
 
 Arithmetic
@@ -137,22 +137,35 @@ Pipeline
    * - hold
      - a-priori word and modulation, for two cycles
    * - first
-     - ``t`` of the inner bits, ``m_1``, ``q_1``, and ``p_2`` from a 256-entry
-       table over the two inner codes, built at elaboration from the ``t``
-       table
+     - ``t`` of the inner bits, ``m_1``, ``q_1``, and ``m_2 = 2^14 - p_2``
+       from a 256-entry table over the two inner codes, built at elaboration
+       from the ``t`` table
+   * - partial
+     - ``t (2^14 - p_2)`` as two partial products, one for each byte of
+       ``2^14 - p_2``, and ``q_2``
    * - middle
-     - ``p_3`` as ``t (2^14 - p_2)`` in one multiply-add, ``m_2``, ``q_2``
+     - ``p_3`` as the sum of the two partial products
    * - last
      - ``m_3``, ``q_3``, selection by modulation
+   * - split
+     - ``G m`` as two partial products, one for each byte of ``m``, and
+       ``q_I + q_Q``
    * - full
-     - ``F = G m`` shifted by ``mod``, and ``q_I + q_Q``
+     - ``F`` as their sum, shifted by ``mod``
    * - rounding
-     - mean rounding, ``f^2`` for each axis from the folded partial products
-       of a square, and the energy term as one adder tree whose shifted
-       operands are chosen by ``mod``
+     - mean rounding, the folded partial products of ``f^2`` for each axis
+       summed in two halves, and the energy term as two adder trees whose
+       shifted operands are chosen by ``mod``
+   * - square
+     - ``f^2`` and the energy term, each as the sum of its two halves
    * - output
      - residual, variance clamp, mean sign; layer 0's beat waits here for
        layer 1's
+
+Every multiply is split over the bytes of one operand, and every wide adder
+tree is closed one stage after its partial sums, so no stage holds a
+multiplier together with its final carry chain. The table holds
+``2^14 - p_2`` rather than ``p_2``, which makes ``p_3`` a plain product.
 
 Verification
 ------------
@@ -191,16 +204,18 @@ pipeline and a stalled consumer.
      - 4.10
 
 The bench was seen to fail on an altered ``t`` table entry (4,074
-mismatches) and on the output valid left out of the reset (caught at the end
-of the reset).
+mismatches), on the output valid left out of the reset (caught at the end
+of the reset) and on a high byte of ``2^14 - p_2`` taken as signed (67,182
+mismatches in the run with the output always ready).
 
 Synthesis
 ---------
 
-Synthesized alone with Yosys (flattened, the flow's speed script for ABC at
-943 ps) on the ASAP7 SS libraries and timed with OpenSTA at 943 ps with 3%
-setup uncertainty, ideal clocks and no wires. These are estimates before
-placement.
+Synthesized alone as the top's flow maps it: Yosys with ``read_slang``,
+``synth -flatten`` with the flow's Kogge-Stone carry map, and ABC's area
+script at 943 ps on the ASAP7 SS libraries. OpenSTA timed the netlist at
+943 ps with a 5% late derate, 28.3 ps setup uncertainty, ideal clocks and no
+wires. These are estimates before placement.
 
 .. list-table::
    :header-rows: 1
@@ -210,24 +225,30 @@ placement.
      - area (um2)
      - flip-flops
      - worst setup slack
-   * - RVT and LVT
-     - 12,664
-     - 1,484
-     - 646
-     - -164 ps
-   * - RVT, LVT and SLVT (25% SLVT)
-     - 12,665
-     - 1,486
-     - 646
-     - +8 ps
-   * - all three, ABC's area script as in the top's flow (31% SLVT)
-     - 11,924
-     - 1,391
-     - 646
-     - +115 ps
+   * - LVT, RVT and SLVT
+     - 13,581
+     - 1,586
+     - 1,055
+     - +286 ps
+   * - LVT and RVT
+     - 13,797
+     - 1,596
+     - 1,055
+     - +154 ps
+   * - LVT, RVT and SLVT, no carry map
+     - 12,577
+     - 1,502
+     - 1,055
+     - +133 ps
+   * - LVT and RVT, no carry map
+     - 12,610
+     - 1,501
+     - 1,055
+     - -31 ps
 
-Each axis takes about 5,400 cells: ``t p_2`` (13 x 15), ``G m`` (15 x 16),
-the square of ``f`` and the 256-entry table. The mean's 10 fraction bits need
-these widths. With ``t`` and ``m`` at 10 fraction bits the mean deviates by up
-to 0.77 of an LSB, and at 8 bits by 2.3. With RVT and LVT only, ``G m`` is the
-worst path.
+Most of the cells are in the two axes: ``t (2^14 - p_2)`` (13 x 15), ``G m``
+(15 x 16), the square of ``f`` and the 256-entry table. The mean's 10 fraction
+bits need these widths. With ``t`` and ``m`` at 10 fraction bits the mean
+deviates by up to 0.77 of an LSB, and at 8 bits by 2.3. Without the carry map
+the adders ripple, and with RVT and LVT only the partial products of
+``t (2^14 - p_2)`` are then the worst path.

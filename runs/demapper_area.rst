@@ -282,5 +282,8 @@ From the OpenSTA logs of the runs with the carry map::
     after,  LVT RVT        worst slack max 153.60
 
 The new pipeline was not run through the top's flow, so the 2,040 ps stage is
-not yet shown to be gone after placement. The bench, design and mutant checks
-of the top were run on it (see the repository's run records for the figures).
+not yet shown to be gone after placement. The top's design and bench checks
+pass on it (bench 12 of 12, 10,701 cycles per kRE). Its mutant check catches
+24 of 30 drawn over all modules and 17 of 20 in control logic, short of 26,
+exactly as on the previous RTL. Every survivor lies outside the soft-symbol
+maker, and the maker's own mutants in the draw were caught.

@@ -4,8 +4,8 @@ module det_soft_axis (
   input  logic        advance,
   input  logic [1:0]  mod,          // of the word in the input register
   input  logic [15:0] codes,        // LLR code of axis bit i at [4i +: 4]
-  output logic [19:0] square,       // E[A^2] of the amplitude, 12 fraction bits, three stages on
-  output logic        negative,     // five stages on, with the two below
+  output logic [19:0] square,       // E[A^2] of the amplitude, 12 fraction bits, four stages on
+  output logic        negative,     // eight stages on, with the two below
   output logic [10:0] mean,         // |E[x]|, code / 1024
   output logic [26:0] mean_square   // E[x]^2, 26 fraction bits
 );
@@ -84,14 +84,14 @@ module det_soft_axis (
     endcase
   endfunction
 
-  // t2 (2 - t1) for LLR codes {outer, inner}, 12 fraction bits and rounded down
-  function automatic logic signed [14:0] second_entry(input int index);
+  // 2^14 - t2 (2 - t1) for LLR codes {outer, inner}, the product with 12 fraction bits and rounded down
+  function automatic logic [14:0] second_entry(input int index);
     logic signed [26:0] product;
     product = 27'(tanh_half(4'(index / 16))) * (27'sd8192 - 27'(tanh_half(4'(index % 16))));
-    return product[26:12];
+    return 15'(16'sd16384 - 16'(product[26:12]));
   endfunction
 
-  logic signed [14:0] second_table [256];
+  logic [14:0] second_table [256];
 
   for (genvar n = 0; n < 256; n++) begin : g_second
     assign second_table[n] = second_entry(n);
@@ -115,7 +115,7 @@ module det_soft_axis (
   assign tanh_first = tanh_half(code_first);
 
   logic [1:0]         first_mod;
-  logic signed [14:0] first_product;
+  logic [14:0]        first_rest;
   logic signed [12:0] first_tanh_third;
   logic [14:0]        first_gain;
   logic               first_negative;
@@ -125,7 +125,7 @@ module det_soft_axis (
   always_ff @(posedge clk) begin
     if (advance) begin
       first_mod <= mod;
-      first_product <= second_table[{code_second, code_first}];
+      first_rest <= second_table[{code_second, code_first}];
       first_tanh_third <= tanh_half(codes[7:4]);
       first_gain <= sign_gain(mod, codes[3:0]);
       first_negative <= codes[3];
@@ -140,13 +140,43 @@ module det_soft_axis (
   end
 
   // SECOND STEP
-  logic signed [29:0] third_product;
-  logic        [14:0] second_mean;
-  logic        [17:0] second_square;
+  // t3 (2^14 - p2) as two partial products over the halves of the rest
+  logic [17:0]        second_square;
+  logic signed [8:0]  rest_low;
+  logic signed [7:0]  rest_high;
 
-  assign third_product = (30'(first_tanh_third) <<< 14) - first_tanh_third * first_product;
-  assign second_mean = 15'(17'sd16384 - 17'(first_product));
-  assign second_square = 18'(first_square + 20'd65536 - (20'(first_product) <<< 3));
+  assign second_square = 18'(first_square + (20'(first_rest) <<< 3) - 20'd65536);
+  assign rest_low = {1'b0, first_rest[7:0]};
+  assign rest_high = {1'b0, first_rest[14:8]};
+
+  logic [1:0]         partial_mod;
+  logic signed [21:0] partial_low;
+  logic signed [20:0] partial_high;
+  logic [14:0]        partial_gain;
+  logic               partial_negative;
+  logic [15:0]        partial_mean;
+  logic [19:0]        partial_square;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      partial_mod <= first_mod;
+      partial_low <= first_tanh_third * rest_low;
+      partial_high <= first_tanh_third * rest_high;
+      partial_gain <= first_gain;
+      partial_negative <= first_negative;
+      if (first_mod[1]) begin
+        partial_mean <= {1'b0, first_rest};
+        partial_square <= {2'b00, second_square};
+      end else begin
+        partial_mean <= first_mean;
+        partial_square <= first_square;
+      end
+    end
+  end
+
+  logic signed [27:0] third_product;
+
+  assign third_product = (28'(partial_high) <<< 8) + 28'(partial_low);
 
   logic [1:0]         middle_mod;
   logic signed [15:0] middle_product;
@@ -157,17 +187,12 @@ module det_soft_axis (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      middle_mod <= first_mod;
+      middle_mod <= partial_mod;
       middle_product <= third_product[27:12];
-      middle_gain <= first_gain;
-      middle_negative <= first_negative;
-      if (first_mod[1]) begin
-        middle_mean <= {1'b0, second_mean};
-        middle_square <= {2'b00, second_square};
-      end else begin
-        middle_mean <= first_mean;
-        middle_square <= first_square;
-      end
+      middle_gain <= partial_gain;
+      middle_negative <= partial_negative;
+      middle_mean <= partial_mean;
+      middle_square <= partial_square;
     end
   end
 
@@ -199,17 +224,32 @@ module det_soft_axis (
   end
 
   // MEAN
+  // G m as two partial products over the halves of m
+  logic [1:0]  split_mod;
+  logic        split_negative;
+  logic [22:0] split_low;
+  logic [22:0] split_high;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      split_mod <= last_mod;
+      split_negative <= last_negative;
+      split_low <= last_gain * last_mean[7:0];
+      split_high <= last_gain * last_mean[15:8];
+    end
+  end
+
   // brought to 27 fraction bits here, so the rounding below needs no shift by mod
   logic [30:0] full_product;
   logic        full_negative;
   logic [30:0] full_mean;
 
-  assign full_product = last_gain * last_mean;
+  assign full_product = (31'(split_high) << 8) + 31'(split_low);
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      full_negative <= last_negative;
-      full_mean <= full_product >> last_mod;
+      full_negative <= split_negative;
+      full_mean <= full_product >> split_mod;
     end
   end
 
@@ -234,13 +274,27 @@ module det_soft_axis (
     end
   end
 
+  logic        round_negative;
+  logic [10:0] round_mean;
+  logic [26:0] square_low;
+  logic [26:0] square_high;
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      negative <= full_negative;
-      mean_square <= 27'(square_rows[0] + square_rows[1] + square_rows[2] + square_rows[3] + square_rows[4]
-                       + square_rows[5] + square_rows[6] + square_rows[7] + square_rows[8] + square_rows[9]
-                       + square_rows[10] + square_rows[11] + square_rows[12] + square_rows[13]);
-      mean <= 11'(mean_rounded >> 17);
+      round_negative <= full_negative;
+      round_mean <= 11'(mean_rounded >> 17);
+      square_low <= 27'(square_rows[0] + square_rows[1] + square_rows[2] + square_rows[3] + square_rows[4]
+                      + square_rows[5] + square_rows[6]);
+      square_high <= 27'(square_rows[7] + square_rows[8] + square_rows[9] + square_rows[10] + square_rows[11]
+                       + square_rows[12] + square_rows[13]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      negative <= round_negative;
+      mean <= round_mean;
+      mean_square <= square_low + square_high;
     end
   end
 

@@ -19,8 +19,8 @@ module det_soft_maker (
   logic       hold_valid;
   logic       hold_layer;
   logic       accept;
-  logic [4:0] stage_valid;
-  logic [4:0] stage_layer;
+  logic [7:0] stage_valid;
+  logic [7:0] stage_layer;
 
   assign advance = ~out_valid | out_ready;
   assign in_ready = advance & (~hold_valid | hold_layer);
@@ -34,13 +34,13 @@ module det_soft_maker (
     end else if (advance) begin
       hold_valid <= accept | (hold_valid & ~hold_layer);
       hold_layer <= hold_valid & ~hold_layer;
-      stage_valid <= {stage_valid[3:0], hold_valid};
+      stage_valid <= {stage_valid[6:0], hold_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance)
-      stage_layer <= {stage_layer[3:0], hold_layer};
+      stage_layer <= {stage_layer[6:0], hold_layer};
   end
 
   // INPUT
@@ -82,15 +82,14 @@ module det_soft_maker (
 
   // LAYER ENERGY
   // a^2 (q_I + q_Q) in units of 2^-26, with 2^(16+2 mod) a^2 as the constant
-  logic [1:0]  mod_delay [4];
+  logic [1:0]  mod_delay [6];
   logic [20:0] square_sum;
-  logic [27:0] energy;
-  logic [27:0] energy_next;
+  logic [20:0] square_late;
 
   always_ff @(posedge clk) begin
     if (advance) begin
       mod_delay[0] <= word_mod;
-      for (int k = 1; k < 4; k++)
+      for (int k = 1; k < 6; k++)
         mod_delay[k] <= mod_delay[k-1];
     end
   end
@@ -101,14 +100,14 @@ module det_soft_maker (
   logic [27:0] energy_term [7];
   logic [2:0]  energy_ones;
 
-  assign sum_wide = {square_sum, 15'd0};
+  assign sum_wide = {square_late, 15'd0};
 
   always_comb begin
     for (int k = 0; k < 7; k++)
       energy_term[k] = '0;
     energy_ones = 3'd0;
-    energy_term[0] = 28'(sum_wide >> (2 + 2 * mod_delay[3]));
-    case (mod_delay[3])
+    energy_term[0] = 28'(sum_wide >> (2 + 2 * mod_delay[5]));
+    case (mod_delay[5])
       2'd1: begin
         energy_term[1] = ~28'(sum_wide >> 6);
         energy_term[2] = 28'(sum_wide >> 8);
@@ -135,13 +134,18 @@ module det_soft_maker (
     endcase
   end
 
-  assign energy_next = energy_term[0] + energy_term[1] + energy_term[2] + energy_term[3] + energy_term[4]
-                     + energy_term[5] + energy_term[6] + 28'(energy_ones);
+  // two partial sums, added a stage later
+  logic [27:0] energy_low;
+  logic [27:0] energy_high;
+  logic [27:0] energy;
 
   always_ff @(posedge clk) begin
     if (advance) begin
       square_sum <= {1'b0, square[0]} + {1'b0, square[1]};
-      energy <= energy_next;
+      square_late <= square_sum;
+      energy_low <= energy_term[0] + energy_term[1] + energy_term[2] + energy_term[3];
+      energy_high <= energy_term[4] + energy_term[5] + energy_term[6] + 28'(energy_ones);
+      energy <= energy_low + energy_high;
     end
   end
 
@@ -165,12 +169,12 @@ module det_soft_maker (
     if (!rst_n)
       out_valid <= 1'b0;
     else if (advance)
-      out_valid <= stage_valid[4] & stage_layer[4];
+      out_valid <= stage_valid[7] & stage_layer[7];
   end
 
   always_ff @(posedge clk) begin
-    if (advance & stage_valid[4]) begin
-      if (stage_layer[4])
+    if (advance & stage_valid[7]) begin
+      if (stage_layer[7])
         out_layer1 <= beat;
       else
         out_layer0 <= beat;
