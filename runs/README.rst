@@ -64,6 +64,15 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      -
      - not run
      - 20,693 um² (10,660 hold buffers)
+   * - top run 5 (*Top placement and global route*)
+     - top
+     - placed, lane's own views
+     - -1,426.8 (``clk``), -256.6 (``clk_fe``)
+     - -3,125
+     -
+     -
+     - not run
+     - 31,802 cells at synthesis, die 726.64 x 576.18 um
    * - top run 4 (*Top placement and global route*)
      - top
      - global route

@@ -267,12 +267,46 @@ in run 4's placement::
     FAIL scan_in[30] does not reach u_lane6/scan_in[2]
     FLOORPLAN CHECK FAILED (2)
 
+Run 5: the lane's own views
+---------------------------
+
+Run 5 (``TOP_VARIANT=real``) read views written by ``make lane-abstract`` from
+lane run 4's placed database (*Lane synthesis and placement*): a LEF of the
+real outline, 164.16 x 267.84 um, and Liberty views whose clock path is that of
+an unbuilt tree, so every figure across the lane boundary is an estimate. The
+die follows from the LEF and came out at 726.64 x 576.18 um::
+
+    [INFO IFP-0100] Die BBox:  (  0.000  0.000 ) ( 726.640 576.180 ) um
+
+The floorplan check passed (eight lanes, 32.4 um spine, 292 clamps, top chains
+of 1,900, 1,900, 1,901 and 1,445 flops). Placed setup slack, ideal clocks::
+
+    slack slow  setup clk     WNS  -1426.8 ps  TNS -3124713.0 ps  failing 7203
+    slack slow  setup clk_fe  WNS   -256.6 ps  TNS     -256.6 ps  failing 1
+    slack fast  setup clk     WNS   -397.3 ps  TNS  -600654.1 ps  failing 4416
+
+The bound on ``scan_en`` into ``clk_fe`` (in the flow's constraints) took the
+``clk_fe`` miss from -982 ps to a single endpoint, a scan output fed by a
+synchronizer's first stage, which the scan exclusions still have to remove.
+The ``clk`` miss is one path family, the soft-symbol maker's axis arithmetic::
+
+    Startpoint: u_soft_router.u_soft_maker.g_axis[0].u_axis.last_gain[1]$_DFFE_PP_
+    Endpoint: u_soft_router.u_soft_maker.g_axis[0].u_axis.split_high[21]$_DFFE_PP_
+                  2310.5   data arrival time
+                  -1426.8   slack (VIOLATED)
+
+Alone, the same RTL keeps at least +154 ps in every stage (*Demapper and
+soft-symbol maker area*). The difference is the top's synthesis settings: the
+stock adder map and ABC's area script turn the adders into ripple chains. The
+top now synthesizes as the lane does (no adder map, the delay-driven ABC
+script at 943 ps).
+
 Not run or not checked
 ----------------------
 
 - Timing repair after the clock tree and after global route; a finished
   detailed route, and everything after it.
-- The real lane abstract, which the lane flow had not yet written.
+- A top run on lane views from a routed lane.
 - Sign-off IR drop. The grid passed ``check_power_grid`` on all three nets
   (every shape connected); the estimate above is all that ran.
 - ``signoff run --early`` on the placed top.
