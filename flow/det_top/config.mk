@@ -33,8 +33,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_LIB_FAST)
 
 # SYNTHESIS
+# The stock adder map and the area script made the soft-symbol maker's adders ripple chains (a 2,310 ps
+# stage after placement), so adders are left to the delay-driven ABC script, as in the lanes.
 export SYNTH_HIERARCHICAL = 0
-export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 943
 # Timing is repaired from placement on, so the netlist enters the floorplan as synthesis left it
 export REMOVE_ABC_BUFFERS = 1
 
