@@ -64,6 +64,15 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      -
      - not run
      - 20,693 um² (10,660 hold buffers)
+   * - top run 6 (*Top placement and global route*)
+     - top
+     - placed, lane's own views
+     - -1,579.5 (``clk``, from ``scan_en`` and iso fanout)
+     - -3,241
+     -
+     -
+     - not run
+     - 34,213 cells at synthesis
    * - top run 5 (*Top placement and global route*)
      - top
      - placed, lane's own views

@@ -301,6 +301,26 @@ stock adder map and ABC's area script turn the adders into ripple chains. The
 top now synthesizes as the lane does (no adder map, the delay-driven ABC
 script at 943 ps).
 
+Run 6: the lane's synthesis settings
+------------------------------------
+
+Run 6 (``TOP_VARIANT=real2``) repeated run 5 with the top synthesized as the
+lane is (34,213 cells). The soft-symbol maker's adders no longer appear among
+the worst paths, and the floorplan check passes again. The worst setup paths,
+placed, now all start at test controls whose fanout placement has not yet
+buffered: ``scan_en``, which the flow's constraints leave free, into every scan
+enable, and ``u_power_ctrl.iso`` through the south lanes' scan-output clamps::
+
+    slack slow  setup clk     WNS  -1579.5 ps  TNS -3241405.1 ps  failing 7410
+    slack slow  setup clk_fe  WNS   -266.6 ps  TNS     -266.6 ps  failing 1
+
+    u_chan_fifo.capture_data[199]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)  959.38 1612.26 -652.88 (VIOLATED)
+    u_lane7/scan_in[3] (det_lane)         696.10 1571.98 -875.88 (VIOLATED)
+
+The functional modes hold ``scan_en`` by case analysis, so these paths are the
+shift and flow view only; they need a buffered ``scan_en`` tree and the clamp
+enable kept out of the scan chains, which is the next work at the top.
+
 Not run or not checked
 ----------------------
 

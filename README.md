@@ -27,9 +27,9 @@ Figures name the run and commit that made them; runs are recorded in `runs/`.
 | constraints and taps (`--early`) on both levels | pass | lane on a placed database, top on its synthesized netlist, `a0721f7` | met |
 | lane placed WNS at SS with OCV within 5% of 943 ps (-47 ps) | -7.9 ps, TNS -0.125 ns | lane run 4, `ca21ef4` | met at placement |
 | main clock 943 ps after the tree and routing, both levels | not run past placement | | open |
-| main and front-end clocks at the top, placed | WNS -1,426.8 ps (`clk`), -256.6 ps (`clk_fe`) | top run 5 on the placed lane's views, die 726.64 x 576.18 um | not met |
+| main and front-end clocks at the top, placed | WNS -1,579.5 ps (`clk`, from unbuffered `scan_en` and iso fanout), -266.6 ps (`clk_fe`) | top run 6 on the placed lane's views, die 726.64 x 576.18 um | not met |
 | lane cells about 27,000 (sign-off bar 81,000) | 107,259 at synthesis | lane synthesis, `32c5382` | not met |
-| top cells about 15,000 (sign-off bar 45,000) | 31,802 at synthesis | top run 5 | within the bar, twice the estimate |
+| top cells about 15,000 (sign-off bar 45,000) | 34,213 at synthesis | top run 6 | within the bar, twice the estimate |
 | lane utilization 52% | 49.6% | lane run 4 | within the check's 3 points |
 | SLVT at most 32% of cells | 8.4% (lane) | lane run 4 | met for the lane |
 | channels between lanes at most 12 um | 10 um | top run 4 floorplan | met |
@@ -47,9 +47,9 @@ Figures name the run and commit that made them; runs are recorded in `runs/`.
 - The solver's pivot loop is 11 cycles against the limit of 7, and pass one
   takes 9.3 cycles per group-RE in a lane against the decoder port's 8; the
   throughput limit is met all the same.
-- The placed top misses 943 ps by 1.4 ns, in the soft-symbol maker's axis
-  arithmetic, which the top's synthesis settings made ripple adders; they
-  now follow the lane's. Its scan chains need the south row's
+- The placed top misses 943 ps by 1.6 ns on paths from `scan_en` and the
+  clamp enable, whose fanout placement has not buffered; the soft-symbol
+  maker's ripple adders were cured by synthesizing the top as the lane is. Its scan chains need the south row's
   clamp enable and a synchronizer's first stage kept out.
 - The top's mutants are 24 of 30 caught (26 needed); `signoff/pending` says why.
 - The top bench's runs take about 160 s against the 40 s that `signoff`
