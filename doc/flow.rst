@@ -245,8 +245,13 @@ The hold margin is 10 ps, since hold inside a lane reads 4 to 6 ps worse in flat
 repair is bounded by ``CTS_REPAIR_ITERATIONS``, and 0 leaves it out, for a netlist whose misses are in the
 RTL. Note that an iteration after the tree costs far more than one at placement.
 
-Note that the gated and the free flops are not balanced yet. The flops behind clock gates are clocked about
-260 ps before the free ones, and hold repair pays for that with buffers.
+The tree builder puts the clock gates on a tree of their own, clocked well before the register tree, so
+the flops behind a gate would be clocked about 260 ps before the free ones. ``balance_gates.tcl`` mends
+that before any repair. For each gate it takes the latency from the gate's clock pin to its flops, and
+moves the gate to the net of the register tree near it (within 60 um, at most four gates a net) whose
+driver's arrival, plus about 0.5 ps per um of wire and the gate's own latency, comes closest to the free
+flops' mean arrival. The gates' own tree is then left without loads and is removed. The figures of the
+trial runs are in *Lane clock tree*.
 
 Lane views
 ----------

@@ -64,6 +64,15 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      -
      - not run
      - 20,693 um² (10,660 hold buffers)
+   * - lane run 4 tree (*Lane clock tree*)
+     - lane
+     - clock tree, repaired
+     - -37.5
+     - -1.35
+     - +8.9
+     -
+     - not run
+     - 118,394 cells, 16,758 um² (4,943 hold buffers)
    * - top run 6 (*Top placement and global route*)
      - top
      - placed, lane's own views

@@ -150,7 +150,118 @@ So the unbalanced gated branches cost setup on every clock gate enable as well a
 is 158 ps worse than at placement. Balancing the gates against the free flops comes before any setup repair
 after the tree.
 
+Run 4 trees: the gated branches moved onto the register tree
+------------------------------------------------------------
+
+These trials took the placed lane of run 4 (RTL of commit ``28a3a5a``, 50 clock gates, 11,785 free flops)
+through the stock tree builder and then through our own hooks, and were timed with the repair SDC but
+without any repair. They ran as one-off sessions (``make ... run`` with a trial script that sources the
+flow's hooks), so that each took about 10 minutes instead of a whole clock-tree stage.
+
+The tree builder again put the gates on a tree of their own::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 50 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 11785 sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change after the tree
+     - free flops (SS)
+     - gated flops (SS)
+     - setup WNS, TNS
+     - hold WNS
+   * - 1
+     - each gate moved to a register-tree net near it with the right arrival
+     - 438.0 ps mean
+     - 431.5 ps mean, all flops 372.7 to 508.0 ps
+     - -193.5 ps, -34.5 ns
+     - -111.8 ps
+   * - 2
+     - as 3, with ``insert_buffer``
+     - stopped: ``[ERROR EST-0104] inconsistent parasitics state``
+     -
+     -
+     -
+   * - 3
+     - gates over 64 flops split by location (49 copies), then moved, then delay buffers added one at a
+       time while timing without parasitics (196)
+     - 428.7 ps, 398.9 to 467.0 ps
+     - 470.1 ps, 397.3 to 529.2 ps
+     - -253.9 ps, -50.9 ns
+     - -107.6 ps
+   * - 4
+     - as 3, the delay buffers set in rounds with parasitics estimated again after each (296 kept)
+     - 427.3 ps, 394.4 to 462.1 ps
+     - 495.6 ps, 416.7 to 560.0 ps
+     - -235.4 ps, -53.6 ns
+     - -124.3 ps
+
+Trial 1 balanced the means and kept the flow simplest, so the flow keeps it (``balance_gates.tcl``).
+The delay buffers of trials 3 and 4 overshot: buffers stacked on one spot before legalization read faster
+than they are, and the gated flops ended 40 to 70 ps late. Splitting the large gates did not help either:
+the worst enable, now with 16 gates to drive, ended 71 ps worse (-294.8 ps).
+
+In every trial the worst setup paths end on clock gate enables, which must settle before the gate's own
+clock, about one gate latency (100 to 210 ps) plus the ICG's setup time (87 ps at SS) ahead of the flops::
+
+    u_solver.g_slot[1].u_channel_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1062.31 1286.11 -223.79 (VIOLATED)
+    u_solver.u_output.u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1045.13 1179.09 -133.96 (VIOLATED)
+    u_llr_reorder.g_entry[3].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1167.32 1277.92 -110.60 (VIOLATED)
+
+The enables there come through seven to ten levels of logic from the sequencer (``pass_two_mode``), so the
+cure is in the RTL: each gate's enable taken straight from a flop, computed a cycle earlier. The largest
+hold misses are the remaining spread of the free tree itself, worst at the south-west corner beside the
+channel RAMs (mean arrival 550 ps there, against 460 to 480 ps over most of the lane).
+
+Run 4 tree: the flow with balanced gates
+-----------------------------------------
+
+The clock-tree stage of run 4 (``LANE_VARIANT=base``, the same placed lane) then ran with
+``balance_gates.tcl`` in ``post_cts.tcl``. There the hook runs after the stage's own legalization, and the
+balance came out better than in trial 1::
+
+    [INFO FLW-0913] Gated branches: 50 gates moved, 30 buffers removed; free flops 417.4 ps mean,
+        403.9 to 433.6 ps, gated flops 397.1 ps mean, 333.3 to 458.4 ps.
+
+Setup repair stopped at its bound of 3,000 iterations with one clock gate enable left, and hold repair
+finished within its 10 ps margin with half the buffers of run 3::
+
+    final |  13 | 1268 |  202 |  25 |  91 | +0.1% | -37.450 | -145.9 | -1141.0 | 207 | u_llr_reorder.g_entry\[3\].u_gate.u_icg/ENA
+    [INFO RSZ-0032] Inserted 4943 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 4, placed
+     - run 4, after the tree and repair
+   * - setup WNS (SS)
+     - -7.9 ps
+     - -37.5 ps (``u_llr_reorder.g_entry[3]`` gate enable; goal -47 ps)
+   * - setup TNS (SS)
+     - -0.125 ns
+     - -1.35 ns
+   * - hold WNS
+     - -9.4 ps (before the tree)
+     - +8.9 ps
+   * - cells, standard cell area (without taps and macros)
+     - 105,106, 15,303 um²
+     - 118,394, 16,758 um²
+   * - hold buffers
+     -
+     - 4,943
+   * - Vt shares
+     - RVT 68.4%, LVT 23.2%, SLVT 8.4%
+     - RVT 69.8%, LVT 21.7%, SLVT 8.4%
+   * - run time (six threads)
+     -
+     - 31 minutes
+
+The figures rest on placement parasitics and on the fakeram typical view, so they are estimates.
+
 Not run
 -------
 
-Setup repair after the tree, routing and extraction were not run on either netlist.
+Runs 1 and 3 were not repaired for setup after the tree, and were not routed.

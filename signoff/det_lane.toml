@@ -1,5 +1,6 @@
 include = "signoff/det_lane.limits.toml"
 design = "designs/det_lane.json"
+patience = 4
 
 [files]
 synth = "build/det_lane/results/asap7/det_lane/base/1_2_yosys.v"

@@ -76,6 +76,11 @@ export HOLD_SLACK_MARGIN = 10
 export CTS_REPAIR_ITERATIONS = 3000
 export REPAIR_SDC = $(SDC_FILE)
 
+# ROUTING
+# Repair at global route ran over 15 minutes without moving the worst path, a clock gate enable whose cure
+# is in the RTL, so the routed lane is repaired afterwards on extracted parasitics instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # REPORTS
 # The stock metrics take minutes a stage at this size, and each stage writes its own summary instead
 export SKIP_REPORT_METRICS = 1
