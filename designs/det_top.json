@@ -82,6 +82,7 @@
       "+test=workload",
       "+test=partial",
       "+test=modulations",
+      "+test=arithmetic",
       "+test=backpressure",
       "+test=resets",
       "+test=power",

@@ -47,7 +47,9 @@ compared with the model word for word.
 - Symbols follow the Gray mapping of 3GPP TS 38.211 section 5.1 with unit
   average power, from random bits.
 - Samples are H0 x0 + H1 x1 plus Gaussian noise of the configured N0, rounded
-  and saturated to the 16-bit port codes.
+  and saturated to the 16-bit port codes. Some passes add noise of another
+  power, so that the configured N0 can be set apart from the channel (an N0
+  code of zero, or one that puts the noise floor in another binade).
 - A-priori LLRs are consistent Gaussian LLRs of the true bits (mean mu and
   variance 2 mu nats), saturated to -8 to +7. Nibbles beyond the modulation
   order carry random filler, which the detector must ignore.
@@ -70,11 +72,11 @@ Expected results
 ~~~~~~~~~~~~~~~~
 
 A stream of up to 20,000 words is stored word by word. Longer streams
-(``workload`` and ``partial``) are stored as one 64-bit signature per chunk,
+(the passes of ``workload``) are stored as one 64-bit signature per chunk,
 folded over the chunk's words in decoder order, so a failure is located to its
 chunk. ``dec_llr_last`` is checked on every word in both cases, from the chunk
 sizes that the bench derives from the configuration. The case files total
-about 1.1 MB.
+about 2.2 MB.
 
 Top-level testbench
 -------------------
@@ -106,7 +108,7 @@ period as 1,017/943 of it, with an offset that drifts through every phase.
    * - ``partial``
      - 1,596 tones (133 PRBs), S = 12, N = 4, both passes: a last round with
        unit A only and a 12-tone chunk. The 3,276-tone short round at N = 8 is
-       in ``workload``.
+       in ``workload``, at S = 14.
      - every chunk's signature and every ``dec_llr_last``
      - R2
    * - ``modulations``
@@ -118,10 +120,31 @@ period as 1,017/943 of it, with an offset that drifts through every phase.
        from TRP 0, and no channel and no noise at all.
      - every word
      -
+   * - ``arithmetic``
+     - Four N = 8 slots of 132 tones, so that every lane computes, at S = 6,
+       2, 1 and 7 (pass-one batches of six REs, of fewer, and of six and
+       one). In the first slot (256-QAM, N0 = 200), the third (QPSK and
+       16-QAM) and the last pass, most LLR codes stay below 7 in magnitude,
+       where an error in the last bit of a pivot reciprocal changes codes,
+       and the other passes have high SINR. The N0 codes (0, 9, 200, 2,049, 5,000 and
+       40,001) put the noise floor of the reciprocal at bit lengths 1, 4, 8,
+       12, 13 and 16. N0 = 0 puts the last two pivots of pass one at the
+       floor, since R then has rank two. A pass two with saturated a-priori
+       LLRs on QPSK and 16-QAM leaves almost no residual variance, so with
+       the odd code 40,001, which loses its last bit in the MAC array, most
+       pivots fall below the floor.
+     - every word
+     -
    * - ``backpressure``
-     - 264 tones, S = 2, N = 8, both passes, with random gaps on the three
-       input links, random ``dec_llr_ready`` and held stalls of 400 cycles on
-       every source and of 1,000 cycles on the decoder.
+     - A pass one of 516 tones, S = 6, N = 8, then a slot of 264 tones, S = 2,
+       N = 8, both passes, with random gaps on the three input links, random
+       ``dec_llr_ready`` (60%) and held stalls of 400 cycles on every source
+       and of 1,000 cycles on the decoder. The decoder also stops for 10,000
+       to 11,000 cycles from the moment that the first pass may open, which
+       fills the reorder buffers of every lane and stops every lane's
+       demapper with pass-one results inside, and each lane stops again at
+       its later units because the lanes make more words than the decoder
+       takes. The pass two stops the decoder for 6,000 to 7,000 cycles.
      - every word
      - R1
    * - ``resets``
@@ -141,10 +164,14 @@ period as 1,017/943 of it, with an offset that drifts through every phase.
        with the channel link running ahead, a request withdrawn before iso, a
        short request inside an open N = 8 pass, and full cycles between the
        two passes of N = 8 slots, one of which leaves lanes 4 to 7 without
-       work (48 tones), so that only the open pass holds idle low. The last
-       cycle lowers iso with the request still high, so idle must fall, rise
-       again, and keep the N = 8 pass waiting until the request falls.
-     - every word, and the power-controller checks below
+       work (48 tones), so that only the open pass holds idle low. The first
+       of these pass-two configurations has ``lanes8`` clear, which must not
+       let it open early. The last cycle lowers iso with the request still
+       high, so idle must fall, rise again, and keep the N = 8 pass waiting
+       until the request falls.
+     - every word, the power-controller checks below, and
+       ``dec_apriori_ready`` low while a pass-two configuration waits through
+       the cycle
      - R3, R11, R12
    * - ``channel_ahead``
      - A slot of 300 tones at N = 8 whose whole channel is taken before its
@@ -275,9 +302,12 @@ Each run fails when no word moves on any link for 200,000 cycles (100,000 in
 the lane bench) or when it passes its cycle limit, and prints the progress of
 every link when it does.
 
-Every run passes on the RTL at the time of writing. The times below are wall
-seconds of a Verilator build on a shared machine with a load average of about
-eleven, so they are upper bounds.
+Every run passes on the RTL at the time of writing. The top's times below are
+the processor seconds of each run in ``signoff run signoff/det_top.toml --only
+lock,design,bench`` on a shared machine with a load average of 10 to 14, so
+they are upper bounds. The ``partial`` run was timed alone on one core at a
+load average of ten, where the workload took 138 s. The lane's time is wall
+seconds at a load average of about eleven.
 
 .. list-table:: Runs on the RTL
    :header-rows: 1
@@ -290,42 +320,47 @@ eleven, so they are upper bounds.
    * - top
      - ``workload``
      - 491,344
-     - 51.5
+     - 129.9
      - pass, ``cycles_per_kre`` 10,701
    * - top
      - ``partial``
      - 409,438
-     - 42.2
+     - 108.9
      - pass
    * - top
      - ``modulations``
      - 39,333
-     - 3.5
+     - 10.1
+     - pass
+   * - top
+     - ``arithmetic``
+     - 56,568
+     - 14.6
      - pass
    * - top
      - ``backpressure``
-     - 21,819
-     - 2.7
+     - 47,966
+     - 13.2
      - pass
    * - top
      - ``resets``
      - 57,461
-     - 6.3
+     - 15.3
      - pass
    * - top
      - ``power``
      - 75,318
-     - 7.9
+     - 19.8
      - pass
    * - top
      - ``channel_ahead``
      - 54,609
-     - 5.1
+     - 14.5
      - pass
    * - top
      - ``config``
      - 31,207
-     - 2.9
+     - 7.8
      - pass
    * - lane
      - all six runs
@@ -338,13 +373,44 @@ the port's bound of 2,000) and 368,546 in pass two (8,036 per 1,000 REs), and
 the decoder port is busy 37% of the time over both passes. The margin to the
 limit of 11,556 is 7%.
 
-The top-level runs take about 120 seconds together, three times the budget of
-40 seconds for all runs of a level. The workload alone, at the full carrier,
-takes more than the budget. ``partial`` at S = 2 instead of 12 would save
-about 35 seconds.
+The top-level runs take 1,263,000 cycles together, 361 s in all in the
+sign-off run. The workload alone, at the full carrier, takes more than the
+budget of 40 seconds for all runs of a level, and ``partial``, which keeps the
+133-PRB carrier at S = 12 as the design review asks, costs nearly as much
+again.
 
 Mutants
 -------
+
+The top's mutant check draws over the whole detector, each lane as its own
+copy, so a mutant in a lane's arithmetic sits in one lane only. With
+``signoff run signoff/det_top.toml --only lock,design,bench,mutants`` on the
+RTL at the time of writing, the top runs catch 29 of the 30 mutants over all
+modules (26 are required) and 19 of the 20 in control logic (14 are
+required). Three runs were added or changed for classes of mutant that had
+survived:
+
+- ``arithmetic`` catches a bit of the noise floor's length stuck in lane 7's
+  reciprocal and an inverted seed index of lane 3's noise floor. Before, no
+  lane beyond lane 1 saw an N0 code whose floor has a length other than 6 or
+  10, and none saw a pivot below the floor.
+- The held decoder of ``backpressure`` catches a lane's reorder buffer that
+  takes a word while full (lane 3), and demapper registers that change while
+  the demapper is stopped (lanes 0 and 5). The latter show only when a stop
+  begins with pass-one results in the demapper, and one of them only with a
+  stop of odd length, so each stop of a lane catches it about half the time.
+- ``power`` catches a pass-two configuration that is judged by its own
+  ``lanes8`` bit instead of the slot's N, through the a-priori ready that it
+  raises during the power cycle.
+
+Two mutants survive, and neither can change the ports:
+
+- The reset value of bit 1 of ``pass_load`` stuck at 1 (``det_soft_router``).
+  After a reset the a-priori word count is loaded with the count of the last
+  pass, but ``dec_apriori_ready`` also needs an open pass two, and the start
+  of every pass clears the count before it is loaded again.
+- ``launch_two`` stuck at 1 where it sets ``run_cell4`` (``det_sequencer``).
+  ``run_cell4`` steers only a fifth MAC cell, and the lanes have four.
 
 The lane's mutant check draws 30 mutants over all modules and 20 more in
 control logic. The lane runs catch 27 of the first 30 (26 are required) and
@@ -375,6 +441,20 @@ interface's rules, but this is not proved:
   cycles only when the solver waits for input, which the rate bound, taken
   with every link ready, does not cover.
 
+Coverage
+--------
+
+``signoff run signoff/det_top.toml --only lock,design,coverage`` counts 99.2%
+of the lines (2,043 of 2,060) and 99.0% of the branches (1,098 of 1,109) of
+the RTL under all top runs, against 90% each, with no exclusion. What is not
+reached is the exponent overflow in a MAC cell, the reciprocal and the solver
+output, which no input of 16-bit codes can drive, the straddle of a fifth MAC
+cell in the sequencer, the reserved opcodes of the ingress (the top never
+sends them, the lane bench does) and the default program of the table, a
+negative residual variance in the soft-symbol maker, the demapper's shift for
+a rho with its top bit set, and the RE feeder's wait for a free unit
+descriptor.
+
 What is not covered
 -------------------
 
@@ -390,6 +470,9 @@ What is not covered
   have undefined LLRs and are not run.
 - The data outputs while their valid is low are not checked, since the
   specification leaves them free.
+- A fault that shows only while a lane's demapper is stopped is met at about
+  two stops for each lane, all in ``backpressure``, so one that depends on the
+  length of the stop can still be missed.
 - A port's ready is checked low from the third edge after a reset pin falls
   until the pin rises. In the few cycles after the pin rises, before both
   sides of its FIFO are out of reset, it is not checked.

@@ -27,11 +27,12 @@ PROCESSES = 3
 # TOP CASES
 
 class Item:
-    def __init__(self, kind, p, stray=0, reset=None):
+    def __init__(self, kind, p, stray=0, reset=None, hold=0):
         self.kind = kind
         self.p = p
         self.stray = stray
         self.reset = reset
+        self.hold = hold
 
 
 def slot(tones, symbols, lanes8, mod, scale, n0, seed, **options):
@@ -67,7 +68,29 @@ def top_runs():
         items += slot(24, 1, n % 2 == 0, (3, 1), scale, n0, 115 + n, channel_db=channel_db, noise=noise)
     runs["modulations"] = items
 
-    runs["backpressure"] = slot(264, 2, True, (3, 2), (16, 12), 49, 103)
+    # The decoder stalls from the configuration until every lane's reorder buffer is full, and later
+    # takes fewer words than the lanes make, so every lane waits again at its later units. At S = 6 a
+    # lane's demapper is full of pass-one results when it stops.
+    held = Item(ITEM_PASS, det.Pass(516, 6, False, True, (3, 2), (16, 12), 49, 104), hold=10000)
+    items = slot(264, 2, True, (3, 2), (16, 12), 49, 103)
+    items[1].hold = 6000
+    runs["backpressure"] = [held] + items
+
+    # every lane, pass-one batches of one to seven REs, noise floors of many lengths,
+    # and many LLRs below the saturated code
+    items = []
+    settings = [
+        (6, (3, 3), ((16, 16), (16, 16)), (200, 200), None, 2.0),
+        (2, (3, 2), ((2, 3), (3, 2)), (0, 0), 1e-4, 2.0),
+        (1, (1, 0), ((16, 16), (48, 32)), (5000, 40001), 5000 / 16384, 50.0),
+        (7, (2, 3), ((24, 9), (96, 160)), (9, 2049), 1e-3, 1.0),
+    ]
+    for n, (symbols, mod, scales, n0s, noise, reliability) in enumerate(settings):
+        for second in (False, True):
+            p = det.Pass(132, symbols, second, True, mod, scales[second], n0s[second], 170 + n,
+                         noise=noise, reliability=reliability)
+            items.append(Item(ITEM_PASS, p))
+    runs["arithmetic"] = items
 
     items = []
     plan = [
@@ -95,7 +118,10 @@ def top_runs():
     items += slot(264, 2, False, (3, 3), (16, 16), 49, 140)
     items += slot(132, 2, True, (2, 3), (16, 16), 49, 141)
     items += slot(132, 1, False, (1, 2), (16, 16), 49, 142)
-    items += slot(264, 1, True, (3, 0), (16, 16), 49, 143)
+    # pass two of an N = 8 slot with lanes8 clear still waits for the power cycle
+    first, second = slot(264, 1, True, (3, 0), (16, 16), 49, 143)
+    second.p.lanes8 = False
+    items += [first, second]
     # N = 8 with no work for lanes 4 to 7
     items += slot(48, 2, True, (2, 1), (16, 16), 49, 144)
     runs["power"] = items
@@ -169,6 +195,7 @@ def write_top(name, items, report):
             if item.reset:
                 fields[13] = item.reset
                 detector.reset()
+            fields[14] = item.hold
         descriptors += fields
     path = os.path.join(CASES, "top_%s.hex" % name)
     with open(path, "w") as f:

@@ -947,20 +947,44 @@ module det_top_tb;
     wait_all();
   endtask
 
+  // A waiting pass-two configuration has not opened its pass, so the a-priori port stays closed.
+  task automatic wait_closed(int item, int count);
+    repeat (count) begin
+      @(posedge clk);
+      if (item_second(item) && dec_apriori_ready === 1'b1)
+        fail($sformatf("dec_apriori_ready high while the configuration of item %0d must wait", item));
+    end
+    #0.05;
+  endtask
+
   // full cycle while the configuration of an N = 8 item waits
   task automatic power_cycle(int item, bit keep_request = 1'b0);
     wait (cfg_accepted[item]);
-    wait_clk(10);
+    wait_closed(item, 10);
     pwr_south_iso = 1'b1;
-    wait_clk(5);
+    wait_closed(item, 5);
     pwr_south_rst_n = 1'b0;
-    wait_clk(20);
+    wait_closed(item, 20);
     pwr_south_rst_n = 1'b1;
-    wait_clk(5);
+    wait_closed(item, 5);
     if (chk_item != item || chk_word_index != 0)
       fail($sformatf("item %0d opened during the power cycle", item));
     pwr_south_iso = 1'b0;
     pwr_south_req = keep_request;
+  endtask
+
+  // the decoder stops from the cycle in which a held pass may open, so that every lane's reorder buffer fills
+  task automatic hold_decoder();
+    int previous = -1;
+    for (int k = 0; k < item_count; k++)
+      if (item_kind(k) == ITEM_PASS) begin
+        if (field(k, 14) != 0) begin
+          wait (cfg_accepted[k] && (previous < 0 || llr_complete[previous]));
+          hold_left = int'(field(k, 14)) + int'(bench_rand() % 1000);
+          $display("item %0d: decoder held for %0d cycles from cycle %0d", k, hold_left, cycle);
+        end
+        previous = k;
+      end
   endtask
 
   task automatic report_workload();
@@ -1009,7 +1033,7 @@ module det_top_tb;
         long_holds = 1;
       end
       "resets": slow_ack = 1;
-      "channel_ahead", "power", "modulations", "config": ;
+      "channel_ahead", "power", "modulations", "config", "arithmetic": ;
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -1032,6 +1056,12 @@ module det_top_tb;
         wait_done(1, cycle_limit);
         ahead_whole = 0;
         ahead_stall = 1;
+        wait_all();
+      end
+      "backpressure": begin
+        fork
+          hold_decoder();
+        join_none
         wait_all();
       end
       default: wait_all();
