@@ -21,6 +21,27 @@ proc macros_of {block master_name expected} {
   return [lmap pair [lsort -index 0 $found] {lindex $pair 1}]
 }
 
+# The fakeram pins are 24 to 36 nm tall on M4, so a pin holds a routing track only where the macro's
+# origin puts its centre on the M4 track grid. The router finds no access to pins between tracks.
+proc on_m4_tracks {block inst y dbu} {
+  set layer [[[ord::get_db] getTech] findLayer M4]
+  set tracks [$block findTrackGrid $layer]
+  lassign [lrange [$tracks getGridY] 0 1] first second
+  set pitch [expr {$second - $first}]
+  set pin_centre ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [[lindex [$mterm getMPins] 0] getBBox]
+    set pin_centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+  set origin [expr {round($y * $dbu)}]
+  set offset [expr {($first - $origin - $pin_centre) % $pitch}]
+  return [expr {($origin + $offset) / double($dbu)}]
+}
+
 proc size_of {inst dbu} {
   set master [$inst getMaster]
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
@@ -33,6 +54,7 @@ set channel_rams [macros_of $block fakeram7_64x256 2]
 lassign [size_of [lindex $channel_rams 0] $dbu] channel_width channel_height
 set y [expr {$core_bottom + ($core_top - $core_bottom - 2 * $channel_height) / 2}]
 set y [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
+set y [on_m4_tracks $block [lindex $channel_rams 0] $y $dbu]
 foreach inst $channel_rams {
   place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY -exact
   set y [expr {$y + $channel_height}]
@@ -45,7 +67,7 @@ set llr_rams [macros_of $block fakeram_256x64 4]
 lassign [size_of [lindex $llr_rams 0] $dbu] llr_width llr_height
 set output_strip 21.6
 set x [expr {$core_right - $llr_width}]
-set y [expr {$core_bottom + $output_strip}]
+set y [on_m4_tracks $block [lindex $llr_rams 0] [expr {$core_bottom + $output_strip}] $dbu]
 foreach inst $llr_rams {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   set y [expr {$y + $llr_height}]
