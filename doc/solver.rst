@@ -24,8 +24,9 @@ The ports are those of the internal contracts. For integration:
 - In pass one the first RE of each tone must carry ``re_new_tone``.
 - Results follow their RE by one batch: in pass two about 160 cycles after the
   batch is complete, in pass one about 50 after an apply batch starts.
-- ``scan_en`` reaches only the clock gates of the RE slots (one for each
-  field of a slot) and of the result buffer.
+- ``scan_en`` reaches only clock gates: one for each field of an RE slot,
+  one for each register and reciprocal register of a cell, and those of the
+  result buffer and its pick and pack stages.
 
 Organization
 ------------
@@ -39,10 +40,12 @@ of one tone. The one-cycle stagger lets the cells share one reciprocal unit,
 since the schedule spaces reciprocal requests by at least ``MAC_CELLS`` steps.
 
 Each cell has its own register file of 34 complex values and six reciprocal
-registers. A program step issues at most one MAC operation and one load per
-cell. Loads move a word of the RE's slot into the register file. A group 1
-cell swaps the halves of each channel pair while loading, and in pass two
-takes only the other group's soft beats, so that both groups run one program.
+registers. Every register and reciprocal register has its own clock gate, so
+no bit carries a hold multiplexer. A program step issues at most one MAC
+operation and one load per cell. Loads move a word of the RE's slot into the
+register file. A group 1 cell swaps the halves of each channel pair while
+loading, and in pass two takes only the other group's soft beats, so that
+both groups run one program.
 
 The generator also writes, next to the program table, which sources each
 operand port reads in any program and which registers loads and results
@@ -52,6 +55,11 @@ Of the 43 sources (34 registers, six reciprocal registers, zero, one and
 ``n0``), port a reads 34, port b 27 and port c 29. Nine registers take only
 loads and nine only results. A program change that needs another source
 changes the masks with it.
+
+The cells keep no control pipeline of their own. The solver holds one chain
+of program words a cycle apart, and cell k reads its operands with word k, so
+its stage s works on word k + s. The operand codes are decoded once, and the
+one-hot selects pass from cell to cell a cycle apart.
 
 .. list-table:: Programs at four cells
    :header-rows: 1
@@ -440,5 +448,6 @@ tone, both passes, soft symbols with variance 0 to 2) and runs the testbench
 ``eq_ready`` low 60% of the time, and with both. Every output word is compared
 with the model, and the script fails when a run does not end in a pass. It
 takes the cell count, the number of REs and a seed, for example
-``tests/unit/solver/run.sh 5 3000 7``. The generated tables are written again
-before each build.
+``tests/unit/solver/run.sh 5 3000 7``, and builds in ``build/solver/unit_N``
+unless ``SOLVER_WORK`` names another folder. The generated tables are written
+again before each build.

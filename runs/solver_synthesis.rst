@@ -84,8 +84,8 @@ cells. The plan estimated 27,000 cells for a whole lane; the solver alone is
 
 A clock gate on each register of the file saved about 2% of the cell area at
 22 bits, but nearly doubled the simulation time of the detector's testbench
-(51 s against 96 s for its workload run), so the register file uses plain
-enables.
+(51 s against 96 s for its workload run), so the register file used plain
+enables until the second area pass below.
 
 Stage slack
 -----------
@@ -404,14 +404,152 @@ differ by two at most, so the width stays. Below the workload's noise the
      - 1.71%
      - 14
 
+Second area pass
+----------------
+
+The lane still synthesized to 107,259 cells in its flow, against the sign-off
+bar of 81,000. We went through the solver again with the number format, the
+programs and the schedule left as they were, so the model, the cases and every
+result bit stayed the same.
+
+The counts of this pass come from the flow's own mapping. ABC's delay script
+over three Vt sets gives about 14% more cells than the unit mapping above, and
+it prices a hold multiplexer at about two cells a bit where the unit mapping
+shows less than one, so the two rank changes differently.
+``synth_solver.tcl`` has a second mode for this, ``MAP=flow``, which maps any
+lane module as the lane flow does::
+
+    TOP=det_lane MAP=flow OUT=build/h_area/lane \
+        yosys -c tests/unit/solver/synth_solver.tcl
+
+It reads 106,610 cells for the RTL before this pass and 96,209 after it,
+within 0.6% of the flow. The changes, in the order applied:
+
+- Each register of a cell's file has its own clock gate (``det_clock_gate``,
+  34 a cell) instead of an enable, which had put a hold multiplexer on every
+  bit. A register written by only one side then needs no multiplexer at all.
+- The six reciprocal registers of each cell and the pick and pack stages of
+  the result path have clock gates too.
+- The cells no longer pipeline their own control. The solver keeps one chain
+  of program words and cell k's stage s reads word k + s. The operand codes
+  are decoded once and the one-hot selects pass from cell to cell.
+- Three plain copies are stored inverted: the result buffer, the channel
+  fields of the RE slots and the middle stage of ``c`` on its way to the
+  alignment. The kit's flops have only an inverted output, so a copy from
+  flop to flop costs an inverter a bit unless it flips the polarity.
+
+.. list-table:: ``det_lane`` in the flow's mapping (``MAP=flow``)
+   :header-rows: 1
+
+   * - step
+     - cells
+     - change
+   * - before
+     - 106,610
+     -
+   * - clock gate on each register
+     - 100,793
+     - -5,817
+   * - reciprocal registers, pick and pack stages gated
+     - 98,449
+     - -2,344
+   * - one control chain and select chain for all cells
+     - 98,100
+     - -349
+   * - inverted copies
+     - 96,209
+     - -1,891
+
+The lane flow itself (``make lane-synth LANE_VARIANT=h_area LANE_CPUS=4
+LANE_THREADS=1``) reports::
+
+    before  Chip area for module '\det_lane': 19902.959940   107259 cells
+    after   Chip area for module '\det_lane': 18838.751160    96077 cells
+
+.. list-table:: Lane synthesis in its flow
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - cells
+     - 107,259
+     - 96,077
+   * - area with the macros (um2)
+     - 19,903
+     - 18,839
+   * - flip-flops
+     - 16,504
+     - 16,221
+   * - clock gates
+     - 50
+     - 212
+   * - buffers and inverters
+     - 17,642
+     - 13,985
+
+In the unit mapping the flat solver went from 77,471 to 72,838 cells
+(``TOP=det_solver MAC_CELLS=4 FLAT=1 VT=LVT``), which shows how much less that
+mapping charges for the hold multiplexers.
+
+The earlier objection to the register clock gates was simulation time. With
+the Verilator now installed, the lane bench's runs took 5.6 s of CPU against
+4.4 s, and the detector's workload run 118.5 s against 87.8 s. The unit
+testbench passed at four and five cells, the lane bench 9 of 9 items and the
+top bench 13 of 13 at 10,701 cycles per thousand REs, all under ``signoff
+run ... --only lock,design,bench`` with ``--out build/h_area/bl`` and
+``build/h_area/bt``. The reset check of the project's own scripts passes on
+the RTL of both levels (``check_reset_x.sh``, 629 and 1,831 samples), and so
+does the power cycle on the RTL (``check_power_cycle.sh rtl``, 1,584 LLR words,
+none wrong, no unknown). Icarus took 106 minutes for it, and 24 minutes for
+the first 5,000 cycles against 20 before this pass. The lane's mutants
+(``--only lock,design,bench,mutants -j 2``) catch 28 of 30 over all modules
+and 18 of 20 in control logic, against 27 and 18 before.
+
+Tried and dropped, each against the kept set in an earlier form of the same
+mapping (without the flow's latch map and buffer insertion):
+
+- Storing the register files, the sample fields of the slots and the channel
+  store's beats inverted as well gave 44 more cells, and the beats alone 843
+  more. ABC moves the inverters elsewhere. A change of this size moves the
+  count by up to 1,000 cells either way, which is the noise of this mapping,
+  so the step figures above are good to about that.
+- A register allocation that keeps each operand port's sources apart, tried
+  outside the repository on the generator's schedule, cut the sources of a
+  cell from 90 to 67 with the same intervals and bit-exact results, yet gave
+  1,033 more cells.
+- ABC's area script instead of the delay script gave 7,441 more cells.
+
+Not run: placement and timing of the new netlist. The 162 new clock gates
+join the lane's tree, the write data of a register no longer passes a hold
+multiplexer, and the enables reach the gates from flops through a decode.
+
 What remains
 ------------
 
-- The solver is 77,471 cells flat at four cells against a target of 40,000.
-  With the demapper (about 4,000) and the shell (about 5,000) a lane stays
-  above the sign-off bar of 81,000 synthesized cells. A register of the file costs 218 cells a
-  cell with the masks open (34 against 17 registers: 16,855 and 13,154
-  cells), so at four cells the register files take about 25,000 cells, the
+- The lane synthesizes to 96,077 cells in its flow, 15,077 over the sign-off
+  bar of 81,000. The demapper alone maps to about 11,800 cells in the flow's
+  mapping, not the 4,000 planned. A trial that drops the alignment shifts and
+  the normalizing counts and shifts of the four cells, and with them the
+  arithmetic, took about 9,100 cells off the lane.
+- Two changes outside the solver's files would take off about 5,000 more,
+  which does not reach the bar. The demapper's pipeline has about 500 flops
+  with hold multiplexers, which clock gates would remove (about 1,000 cells),
+  but the unit needs a ``scan_en`` port, and its unit testbench the clock-gate
+  wrapper. The carry-save trees of the multiplies and the demapper hold about
+  2,800 full adders of three cells each; a full-adder wrapper with a synthesis
+  view on the kit's ``FAx1``, as the clock gate has, could save up to 4,000
+  cells, if the partial-product stage still closes with a slower adder cell.
+- Reaching the bar with margin needs a change of arithmetic. A block
+  exponent per matrix, with the reciprocal as the only normalizing unit,
+  removes most of the alignment and normalization (about 9,100 cells by the
+  trial above) and the exponent bits of the register files (about 1,100 flops
+  with their multiplexers, some 3,000 cells), about 12,000 cells at four
+  cells. With the two changes above the lane would come to about 79,000
+  cells. It changes the model and the cases and needs a new accuracy run.
+- Before this pass a register of the file cost 218 cells a cell with the masks
+  open (34 against 17 registers: 16,855 and 13,154 cells in the unit
+  mapping), so at four cells the register files took about 25,000 cells, the
   multiplies 19,000, the align, add and normalize stages with the operand
   selects and pipeline registers about 17,000, and the rest 16,000.
 - These three all scale with the cell count, so 40,000 needs both fewer cells

@@ -140,15 +140,18 @@ module det_solver #(
       .gated_clk (third_clk)
     );
 
-    logic [255:0] h0;
-    logic [255:0] h1;
+    logic [255:0] h0_inverted;
+    logic [255:0] h1_inverted;
     logic [127:0] y;
     logic [127:0] soft_word;
     logic [127:0] third;
 
+    // The channel is held inverted. The kit's flops have only an inverted
+    // output, so the channel store's registers then drive these flops
+    // without an inverter a bit
     always_ff @(posedge channel_clk) begin
-      h0 <= re_h0;
-      h1 <= re_h1;
+      h0_inverted <= ~re_h0;
+      h1_inverted <= ~re_h1;
     end
 
     always_ff @(posedge sample_clk) begin
@@ -163,19 +166,26 @@ module det_solver #(
       third <= re_y;
     end
 
-    assign slot_h0[slot] = h0;
-    assign slot_h1[slot] = h1;
+    assign slot_h0[slot] = ~h0_inverted;
+    assign slot_h1[slot] = ~h1_inverted;
     assign slot_y[slot] = y;
     assign slot_soft[slot] = soft_word;
     assign slot_third[slot] = third;
   end
 
   // PROGRAM
-  logic [44:0] word;
-  logic [44:0] instruction [MAC_CELLS];
-  logic [REGISTERS+8:0] sources_a;
-  logic [REGISTERS+8:0] sources_b;
-  logic [REGISTERS+8:0] sources_c;
+  // instruction[j] holds the program word j + 1 cycles after the table gave
+  // it. Cell k reads its operands with instruction[k], so stage s of cell k
+  // works on instruction[k + s], and the cells share one chain of words
+  localparam int DEPTH = MAC_CELLS + 6;
+  localparam int SOURCES = REGISTERS + 9;
+
+  logic [44:0]          word;
+  logic [44:0]          next_word;
+  logic [44:0]          instruction [DEPTH];
+  logic [SOURCES-1:0]   sources_a;
+  logic [SOURCES-1:0]   sources_b;
+  logic [SOURCES-1:0]   sources_c;
   logic [REGISTERS-1:0] load_targets;
   logic [REGISTERS-1:0] result_targets;
 
@@ -196,20 +206,57 @@ module det_solver #(
     .result_targets (result_targets)
   );
 
-  logic [44:0] next_instruction [MAC_CELLS];
-
-  assign next_instruction[0] = running ? word : '0;
-  for (genvar mac = 1; mac < MAC_CELLS; mac++) begin : g_next
-    assign next_instruction[mac] = instruction[mac-1];
-  end
+  assign next_word = running ? word : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int mac = 0; mac < MAC_CELLS; mac++)
-        instruction[mac] <= '0;
+      for (int index = 0; index < DEPTH; index++)
+        instruction[index] <= '0;
     end else begin
-      for (int mac = 0; mac < MAC_CELLS; mac++)
-        instruction[mac] <= next_instruction[mac];
+      instruction[0] <= next_word;
+      for (int index = 1; index < DEPTH; index++)
+        instruction[index] <= instruction[index-1];
+    end
+  end
+
+  // OPERAND SELECTS
+  localparam logic [5:0] CODE_ONE = 6'd49;
+  localparam logic [5:0] CODE_N0 = 6'd50;
+  localparam logic [5:0] CODE_RECIP = 6'd56;
+
+  function automatic logic [SOURCES-1:0] decode(input logic [5:0] code);
+    logic [SOURCES-1:0] select;
+    select = '0;
+    if (code < 6'(REGISTERS))
+      select[code] = 1'b1;
+    else if (code >= CODE_RECIP && code < CODE_RECIP + 6'd6)
+      select[REGISTERS + 32'(code - CODE_RECIP)] = 1'b1;
+    else if (code == CODE_ONE)
+      select[REGISTERS + 7] = 1'b1;
+    else if (code == CODE_N0)
+      select[REGISTERS + 8] = 1'b1;
+    else
+      select[REGISTERS + 6] = 1'b1;
+    return select;
+  endfunction
+
+  // operand codes are decoded one cycle early into one-hot selects, so that
+  // the wide read multiplexers see no decoder, and each cell takes the
+  // selects of the cell before it a cycle later. A source that the program
+  // never reads on a port is masked out, so its select flops are constant
+  // and synthesis drops that multiplexer input
+  logic [SOURCES-1:0] select_a [MAC_CELLS];
+  logic [SOURCES-1:0] select_b [MAC_CELLS];
+  logic [SOURCES-1:0] select_c [MAC_CELLS];
+
+  always_ff @(posedge clk) begin
+    select_a[0] <= decode(next_word[6:1]) & sources_a;
+    select_b[0] <= decode(next_word[12:7]) & sources_b;
+    select_c[0] <= decode(next_word[18:13]) & sources_c;
+    for (int mac = 1; mac < MAC_CELLS; mac++) begin
+      select_a[mac] <= select_a[mac-1];
+      select_b[mac] <= select_b[mac-1];
+      select_c[mac] <= select_c[mac-1];
     end
   end
 
@@ -338,31 +385,39 @@ module det_solver #(
       assign group = 1'(mac % 2);
     end
 
+    // the sum of a reciprocal operation leaves the add stage, stage 5
+    assign recip_request[mac] = instruction[mac+5][0] && instruction[mac+5][29];
+    assign recip_request_index[mac] = instruction[mac+5][32:30];
+
     det_mac_cell #(
       .MANT      (MANT),
       .REGISTERS (REGISTERS)
     ) u_cell (
-      .clk                 (clk),
-      .rst_n               (rst_n),
-      .instruction         (instruction[mac]),
-      .next_instruction    (next_instruction[mac]),
-      .sources_a           (sources_a),
-      .sources_b           (sources_b),
-      .sources_c           (sources_c),
-      .load_targets        (load_targets),
-      .result_targets      (result_targets),
-      .group               (group),
-      .pass_two_mode       (pass_two_mode),
-      .load_value          (load_value[mac]),
-      .n0_value            (n0_value),
-      .recip_write         (result_valid && result_cell == 3'(mac)),
-      .recip_index         (result_index),
-      .recip_value         (result_value),
-      .recip_request       (recip_request[mac]),
-      .recip_request_index (recip_request_index[mac]),
-      .recip_sum           (recip_sum[mac]),
-      .recip_exp           (recip_exp[mac]),
-      .out_value           (cell_value[mac])
+      .clk                (clk),
+      .scan_en            (scan_en),
+      .select_a           (select_a[mac]),
+      .select_b           (select_b[mac]),
+      .select_c           (select_c[mac]),
+      .conj               (instruction[mac][26]),
+      .add_subtract       (instruction[mac+4][27]),
+      .add_real           (instruction[mac+4][28]),
+      .result_write       (instruction[mac+6][0] && instruction[mac+6][25]),
+      .result_destination (instruction[mac+6][24:19]),
+      .load_valid         (instruction[mac+1][33]),
+      .load_item          (instruction[mac+1][38:34]),
+      .load_destination   (instruction[mac+1][44:39]),
+      .load_targets       (load_targets),
+      .result_targets     (result_targets),
+      .group              (group),
+      .pass_two_mode      (pass_two_mode),
+      .load_value         (load_value[mac]),
+      .n0_value           (n0_value),
+      .recip_write        (result_valid && result_cell == 3'(mac)),
+      .recip_index        (result_index),
+      .recip_value        (result_value),
+      .recip_sum          (recip_sum[mac]),
+      .recip_exp          (recip_exp[mac]),
+      .out_value          (cell_value[mac])
     );
   end
 

@@ -35,7 +35,9 @@ module det_solver_output #(
   localparam logic [1:0] CELL4_GROUP1 = 2'd2;
 
   // CAPTURED RESULTS
-  logic [VALUE-1:0] held [MAC_CELLS][8];
+  // The results are held inverted. The kit's flops have only an inverted
+  // output, so this takes them from the register files without an inverter
+  logic [VALUE-1:0] held_inverted [MAC_CELLS][8];
   logic             held_apply;
   logic [2:0]       held_slots;
   logic [1:0]       held_cell4;
@@ -52,7 +54,10 @@ module det_solver_output #(
   );
 
   always_ff @(posedge gated_clk) begin
-    held <= cell_value;
+    for (int mac = 0; mac < MAC_CELLS; mac++) begin
+      for (int index = 0; index < 8; index++)
+        held_inverted[mac][index] <= ~cell_value[mac][index];
+    end
     held_apply <= apply;
     held_slots <= run_slots;
     held_cell4 <= run_cell4;
@@ -169,17 +174,24 @@ module det_solver_output #(
       pick_valid <= 1'b0;
   end
 
-  assign select_z0 = held[source][(sub == 2'd0) ? 0 : (sub == 2'd1) ? 4 : 6];
-  assign select_z1 = held[source][(sub == 2'd0) ? 1 : (sub == 2'd1) ? 5 : 7];
+  assign select_z0 = ~held_inverted[source][(sub == 2'd0) ? 0 : (sub == 2'd1) ? 4 : 6];
+  assign select_z1 = ~held_inverted[source][(sub == 2'd0) ? 1 : (sub == 2'd1) ? 5 : 7];
 
-  always_ff @(posedge clk) begin
-    if (pick_load) begin
-      pick_group <= group;
-      pick_z0 <= select_z0;
-      pick_z1 <= select_z1;
-      pick_rho0 <= held[source][2];
-      pick_rho1 <= held[source][3];
-    end
+  logic pick_clk;
+
+  det_clock_gate u_pick_gate (
+    .clk       (clk),
+    .enable    (pick_load),
+    .scan_en   (scan_en),
+    .gated_clk (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_group <= group;
+    pick_z0 <= select_z0;
+    pick_z1 <= select_z1;
+    pick_rho0 <= ~held_inverted[source][2];
+    pick_rho1 <= ~held_inverted[source][3];
   end
 
   assign pick_plan0 = plan(pick_z0, pick_rho0);
@@ -214,12 +226,19 @@ module det_solver_output #(
       eq_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (pack_load) begin
-      eq_group <= pick_group;
-      {eq_exp0, eq_rho0, eq_z0_q, eq_z0_i} <= layer0;
-      {eq_exp1, eq_rho1, eq_z1_q, eq_z1_i} <= layer1;
-    end
+  logic pack_clk;
+
+  det_clock_gate u_pack_gate (
+    .clk       (clk),
+    .enable    (pack_load),
+    .scan_en   (scan_en),
+    .gated_clk (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
+    eq_group <= pick_group;
+    {eq_exp0, eq_rho0, eq_z0_q, eq_z0_i} <= layer0;
+    {eq_exp1, eq_rho1, eq_z1_q, eq_z1_i} <= layer1;
   end
 
 endmodule

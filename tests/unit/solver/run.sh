@@ -1,11 +1,11 @@
 #!/bin/sh
-# Builds and runs the det_solver unit testbench: run.sh [MAC_CELLS] [RE count] [seed]
+# Builds and runs the det_solver unit testbench: run.sh [MAC_CELLS] [RE count] [seed]; SOLVER_WORK names the build folder
 set -e
 cells=${1:-4}
 count=${2:-1500}
 seed=${3:-1}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-work=$root/build/solver/unit_$cells
+work=${SOLVER_WORK:-$root/build/solver/unit_$cells}
 mkdir -p "$work"
 python3 "$root/model/schedule.py" >/dev/null
 python3 "$root/tests/unit/solver/gen_vectors.py" "$work/vectors" "$seed" "$count"
