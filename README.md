@@ -22,13 +22,14 @@ Figures name the run and commit that made them; runs are recorded in `runs/`.
 | target (specification) | measured | run, commit | status |
 |---|---|---|---|
 | throughput at most 11,556 cycles per 1,000 REs | 10,701 | top bench, workload run, `a0721f7` | met |
-| every bench run passes (lane 6, top 8) | all pass | `signoff --only bench`, `a0721f7` | met |
-| mutants: 26 of 30 and 14 of 20 caught | lane 27 and 18 (`a0721f7`); top 24 and 17 | `signoff --only mutants`, `a0721f7` | met for the lane, not for the top (pending) |
+| every bench run passes (lane 6, top 9) | all pass | `signoff --only bench`, `815f8a6` | met |
+| mutants: 26 of 30 and 14 of 20 caught | lane 27 and 18 (`a0721f7`); top 29 and 19 (`815f8a6`, with the 133-PRB run at S = 2) | `signoff --only mutants` | met |
 | constraints and taps (`--early`) on both levels | pass | lane on a placed database, top on its synthesized netlist, `a0721f7` | met |
 | lane placed WNS at SS with OCV within 5% of 943 ps (-47 ps) | -7.9 ps, TNS -0.125 ns | lane run 4, `ca21ef4` | met at placement |
-| main clock 943 ps after the tree and routing, both levels | not run past placement | | open |
+| lane main clock after the tree, SS with OCV | WNS -37.5 ps, TNS -1.35 ns, hold +8.9 ps (4,943 hold buffers) | lane run 4 tree, `ac10f76` (RTL of `28a3a5a`) | within 5% after the tree; not yet routed |
+| main clock 943 ps after routing, both levels | not run past the tree | | open |
 | main and front-end clocks at the top, placed | WNS -1,579.5 ps (`clk`, from unbuffered `scan_en` and iso fanout), -266.6 ps (`clk_fe`) | top run 6 on the placed lane's views, die 726.64 x 576.18 um | not met |
-| lane cells about 27,000 (sign-off bar 81,000) | 107,259 at synthesis | lane synthesis, `32c5382` | not met |
+| lane cells about 27,000 (sign-off bar 81,000) | 96,077 at synthesis | lane synthesis (variant `h_area`), `95ac30c` | not met |
 | top cells about 15,000 (sign-off bar 45,000) | 34,213 at synthesis | top run 6 | within the bar, twice the estimate |
 | lane utilization 52% | 49.6% | lane run 4 | within the check's 3 points |
 | SLVT at most 32% of cells | 8.4% (lane) | lane run 4 | met for the lane |
@@ -40,9 +41,11 @@ Figures name the run and commit that made them; runs are recorded in `runs/`.
 
 ## Open items
 
-- The lane is about four times the specification's cell estimate (107,259
+- The lane is about 3.6 times the specification's cell estimate (96,077
   against 27,000, over the sign-off bar of 81,000), mostly in the solver's
-  four programmable MAC cells. Its outline is 164.16 x 267.84 um instead of
+  four programmable MAC cells; *Solver synthesis* estimates what a block
+  exponent per matrix would save. The placed, clock-tree and routing runs
+  below are of the RTL before the second area pass (107,259 cells). Its outline is 164.16 x 267.84 um instead of
   110 x 180 um, and the top's die is 726.64 x 576.18 um instead of 510 x 400.
 - The solver's pivot loop is 11 cycles against the limit of 7, and pass one
   takes 9.3 cycles per group-RE in a lane against the decoder port's 8; the
@@ -51,12 +54,14 @@ Figures name the run and commit that made them; runs are recorded in `runs/`.
   clamp enable, whose fanout placement has not buffered; the soft-symbol
   maker's ripple adders were cured by synthesizing the top as the lane is. Its scan chains need the south row's
   clamp enable and a synchronizer's first stage kept out.
-- The top's mutants are 24 of 30 caught (26 needed); `signoff/pending` says why.
-- The top bench's runs take about 160 s against the 40 s that `signoff`
-  advises, because the workload run is the full 3,276-tone slot.
-- Not run yet: clock tree with repair, routing, GDS, extraction, IR drop,
-  flat timing, the power cycle on netlists, and the full `signoff run` of
-  either level.
+- The top bench's runs take about 360 s against the 40 s that `signoff`
+  advises, because the workload run is the full 3,276-tone slot and the
+  133-PRB partial run keeps S = 12.
+- The lane's clock gates are balanced against the free flops by our own hook
+  (*Lane clock tree*), but their enables come through seven to ten levels of
+  logic, and a gate enable is the lane's worst path after the tree.
+- Not run yet: routing to GDS with extraction, IR drop, flat timing, the
+  power cycle on netlists, and the full `signoff run` of either level.
 
 ## Using the repository
 
