@@ -53,7 +53,10 @@
       "+test=backpressure",
       "+test=reset",
       "+test=channel_ahead",
-      "+test=idle"
+      "+test=idle",
+      "+test=arithmetic",
+      "+test=stops",
+      "+test=trickle"
     ]
   },
   "spec": "doc/specification.rst",

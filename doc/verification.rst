@@ -259,10 +259,12 @@ left the lane, as at the top.
    * - ``reset``
      - ``rst_n`` in mid-pass with valid held on both links: for four cycles
        after 40 LLR words of a pass one, for one cycle after 10 LLR words of a
-       pass two, for eight cycles after 100 LLR words of a pass two, and for
-       one cycle after 700 work beats of a pass one, while its first REs are
-       in the solver. The next pass's first beat is offered in the first
-       cycle after reset.
+       pass two, for eight cycles after 100 LLR words of a pass two, for one
+       cycle after 700 work beats of a pass one, while its first REs are in
+       the solver, and for one cycle inside a channel word of TRP 0 (pass
+       one) and of TRP 1 (pass two), after 42 and 49 work beats. The next
+       pass's first beat is offered in the first cycle after reset, and a
+       last slot runs in full.
      - words before each reset match the prefix, later passes match in full,
        no link moves from the second edge of reset, the rate bound
    * - ``channel_ahead``
@@ -276,10 +278,37 @@ left the lane, as at the top.
      - A short slot with pauses of 100 cycles after each round beat, random
        stalls on the LLR link and scattered reserved beats.
      - the idle checks below
+   * - ``arithmetic``
+     - Lane 0 of eight 24-tone slots at N = 4, both passes, whose scales and
+       N0 keep most LLRs inside the code range: 256-QAM at a scale of 1/16
+       with N0 codes of 0 to 16, every modulation on each group, scale codes
+       of every bit length (1 to 130), N0 codes up to 40,001 whose floors have
+       nine lengths, a-priori means of 0 to 50 nats and S = 1 to 7, so that
+       pass-one batches of one to six REs occur. Pivots fall below the floor
+       in two slots: one with an N0 code of 0, and one with both channels
+       18 dB above unit power, no added noise and N0 codes of 183 and 365.
+     - every word and ``llr_last``
+   * - ``stops``
+     - Lane 1 of two 768-tone pass twos at S = 1 and a 384-tone pass one at
+       S = 6 (N = 4, 12 and 6 units). The LLR link is held after each unit for
+       one to one and a half times what the lane takes to make a unit (1,300
+       and 3,300 cycles), and for twice that from each pass beat, so that
+       both reorder halves are full and the demapper stops at the start of 24
+       of the 30 units, for stops of random length. The scales put about half
+       of the LLRs inside the code range and the rest far beyond it.
+     - every word and ``llr_last``
+   * - ``trickle``
+     - Lane 0 of two 96-tone slots at S = 3 and S = 2, both passes, with a
+       random pause of 0 to 150 cycles after every sample word and every soft
+       word. The solver is then short of input, so it starts pass-two batches
+       of one RE (about 50 of them while the run before is still going) and
+       pass-one batches of fewer than six REs, at every phase of the run before.
+     - every word and ``llr_last``
 
 In every run ``idle`` must be low while a round is open (from its round beat
 until its last LLR word has left), high within 16 cycles after the last word
-of every open round has left, and high at the end.
+of every open round has left, high after every edge in reset, and high at the
+end.
 
 The rate bound of *Neiva-DET interface* (section Lane ports) is checked in
 the runs whose links are always ready. It is measured on the work link over
@@ -306,8 +335,8 @@ Every run passes on the RTL at the time of writing. The top's times below are
 the processor seconds of each run in ``signoff run signoff/det_top.toml --only
 lock,design,bench`` on a shared machine with a load average of 10 to 14, so
 they are upper bounds. The ``partial`` run was timed alone on one core at a
-load average of ten, where the workload took 138 s. The lane's time is wall
-seconds at a load average of about eleven.
+load average of ten, where the workload took 138 s. The lane's time is the sum
+of the runs' wall seconds in the sign-off run, at a load average of about 17.
 
 .. list-table:: Runs on the RTL
    :header-rows: 1
@@ -363,9 +392,9 @@ seconds at a load average of about eleven.
      - 7.8
      - pass
    * - lane
-     - all six runs
-     - 368,306
-     - 5.7
+     - all nine runs
+     - 537,329
+     - 10.1
      - pass
 
 The workload spends 122,256 cycles in pass one (2,666 per 1,000 REs, against
@@ -413,16 +442,67 @@ Two mutants survive, and neither can change the ports:
   ``run_cell4`` steers only a fifth MAC cell, and the lanes have four.
 
 The lane's mutant check draws 30 mutants over all modules and 20 more in
-control logic. The lane runs catch 27 of the first 30 (26 are required) and
-18 of the 20 (14 are required). The rate bound catches a program whose
-initiation interval is lost (76.2 cycles per RE in pass two at S = 14), and
-the stalls from each pass beat catch a solver that captures a result while
-its output buffer is still full. A copy of the complex multiplier whose
-lowest correction bit is inverted in every partial-product sum changes 8
-words in ``passes``, 5 in ``channel_ahead`` and 2 in the grid passes of
-``partial``, so a product's last bit is seen but not often. Five mutants
-survive. We believe that none of them can change the ports under the
-interface's rules, but this is not proved:
+control logic. With ``signoff run signoff/det_lane.toml --only
+lock,design,bench,mutants`` on the RTL at the time of writing, the lane runs
+catch 28 of the first 30 (26 are required) and 18 of the 20 (14 are
+required). The rate bound catches a program whose initiation interval is
+lost (76.2 cycles per RE in pass two at S = 14), and the stalls from each pass
+beat catch a solver that captures a result while its output buffer is still
+full. A copy of the complex multiplier whose lowest correction bit is
+inverted in every partial-product sum changes 8 words in ``passes``, 5 in
+``channel_ahead`` and 2 in the grid passes of ``partial``, so a product's
+last bit is seen but not often.
+
+Three runs were added. The first two answer mutants of a second draw
+(``--seed 2``) that the first six runs could not see:
+
+- ``arithmetic`` catches bit 7 of the N0 code stuck at 0 where the
+  reciprocal forms the floor's mantissa (11 words differ). Before, no lane
+  pass had an N0 code with that bit set and a pivot below the floor, and
+  most LLRs were saturated, which hides small errors.
+- ``stops`` catches the saturation flag of one bit's LLR that is loaded
+  while the demapper is stopped (9 words differ in its three passes). It
+  stops the demapper 24 times, where the first six runs stop it once, in
+  ``backpressure``. The flag shows only when the two layers in the last
+  stages differ in it, so the scales put about half of the LLRs far beyond
+  the code range.
+- ``trickle`` starves the solver, which no other run does. It was written
+  for the batch rule of the last survivor below, and has not caught it.
+
+Each new run alone catches 40 to 45 of the 50 mutants of either draw. With
+all nine runs the second draw gives 30 of 30 and 19 of 20. Its survivor is
+the reset value of the solver's chain of program words inverted
+(``det_solver``). The cells then run all-ones words for up to ten cycles after
+a reset, but the first RE of a pass reaches the solver far later, and every
+program writes its registers and reciprocals before it reads them.
+
+A third draw (``--seed 3``) gave 25 of 30 and 17 of 20. Two checks were
+added for it, and it now gives 27 of 30 and 17 of 20:
+
+- ``reset`` also resets for one cycle inside a channel word of each TRP.
+  This catches a channel beat counter that counts the beat arriving at the
+  reset edge instead of clearing, which hangs the next pass.
+- Every run checks ``idle`` high after every edge in reset, which catches
+  the reset value of ``idle`` inverted.
+
+Six of its mutants survive:
+
+- Two bits of a MAC cell's leading-zero count, which matter only for a sum
+  with at most four significant bits in its 34-bit frame. The model gave no
+  such sum in trial slots of grid operands and of an N0 code of zero.
+- A clock gate of the soft queue that also opens at an earlier beat of the
+  same word. That slot is written again before the word is complete.
+- ``round_full`` stuck at 0 (``det_ingress``). The rule for round *r* + 2
+  leaves at most two rounds queued when a round beat arrives (*Neiva-DET
+  lane*, section Progress).
+- ``!mode_pass_two`` stuck at 1 where apply batches start
+  (``det_sequencer``). No pass-one sample field is full in pass two.
+- ``running`` stuck at 1 where slots are released (``det_sequencer``).
+  ``step`` rests at the capture step while no program runs.
+
+Four mutants of the first draw survive. We believe that none of them can change
+the LLR words, ``llr_last`` or ``idle`` under the interface's rules, but this
+is not proved:
 
 - ``opcode == OP_PASS`` with bit 2 inverted (``det_ingress``). A pass beat
   is taken only while the lane holds no work, so this only stops the round
@@ -431,15 +511,18 @@ interface's rules, but this is not proved:
 - The RE feeder's ``idle`` stuck at 1 (``det_re_feeder``). The lane is quiet
   only when no round is open either, and the feeder is busy only while a
   round is open.
-- ``read_valid`` stuck at 1 in MAC cell 2 (``det_mac_cell``). An empty
-  program step also carries no write and no reciprocal request.
-- The reset of ``load_valid`` lost in MAC cell 0 (``det_mac_cell``). After a
-  one-cycle reset the cell can take one stray load into its register file,
-  which the next program writes before it reads.
+- The reset of the sequencer's ``running``, ``step`` and ``program_select``
+  lost (``det_sequencer``). After a reset the program that was running goes
+  on to its end, and its results are dropped because the reset cleared the
+  batch's slot and sample masks. The first RE of the next pass waits for it,
+  at most one program, and no port bounds that time.
 - ``mode`` inverted in ``joins_two`` (``det_sequencer``). A pass-two batch
-  then starts without waiting for an RE that is being offered. This costs
-  cycles only when the solver waits for input, which the rate bound, taken
-  with every link ready, does not cover.
+  then starts with one RE while a second is being offered. If that happens in
+  the one cycle at which a run may follow the run before, the second RE is
+  taken into the batch's slot and lost, which a run would see. It needs an RE
+  to become ready in exactly that cycle. ``trickle`` gives about 50 chances a
+  run, at about one in 80 each, and none was hit. A run long enough to hit it
+  reliably would cost about four times as much.
 
 Coverage
 --------
@@ -454,6 +537,26 @@ sends them, the lane bench does) and the default program of the table, a
 negative residual variance in the soft-symbol maker, the demapper's shift for
 a rho with its top bit set, and the RE feeder's wait for a free unit
 descriptor.
+
+``signoff run signoff/det_lane.toml --only lock,design,coverage`` counts
+99.6% of the lines (1,422 of 1,428) and 99.7% of the branches (854 of 857) of
+the lane under the nine lane runs, against 90% each. The lane's sign-off
+configuration excludes five places, each with its reason:
+
+- the fourth program code of the table, which the sequencer never selects;
+- the straddle and the third slot of a fifth MAC cell, since a pass-two batch
+  holds two REs with four cells;
+- the default item of the pass-settings case, which only opcodes 0 to 2
+  reach;
+- the RE feeder's wait for a free unit descriptor, which needs three whole
+  units (at least 36 REs) inside the solver and the demapper while the
+  reorder is full, where at most about 20 fit;
+- the demapper's shift for a rho with its top bit set, since the solver
+  places a positive 16-bit mantissa two bits up in the 18-bit field.
+
+What is not reached is the exponent overflow in a MAC cell, the reciprocal and
+the solver output, which no input of 16-bit codes can drive. These are left
+counted, so that a change to those lines shows here.
 
 What is not covered
 -------------------

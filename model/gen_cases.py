@@ -213,8 +213,8 @@ def lane_runs():
     def pair(tones, symbols, lanes8, mod, seed, scale=(16, 16), n0=49, **options):
         return [det.Pass(tones, symbols, second, lanes8, mod, scale, n0, seed, **options) for second in (False, True)]
 
-    def lane(passes, index, ahead=False, plans=(0, 0), mixed=False, reserved=0):
-        return [(p, index, ahead, plan, mixed, reserved) for p, plan in zip(passes, plans)]
+    def lane(passes, index, ahead=False, plans=(0, 0), mixed=False, reserved=0, hold=0):
+        return [(p, index, ahead, plan, mixed, reserved, hold) for p, plan in zip(passes, plans)]
 
     # three full rounds at S = 14 for the rate bound, then slots whose every setting differs from the one before
     runs["passes"] = lane(pair(384, 14, False, (3, 2), 201), 1, reserved=97)
@@ -234,13 +234,48 @@ def lane_runs():
                        + lane(pair(96, 6, False, (3, 1), 230, (16, 40), 1024, grid=True), 0)
                        + lane(pair(96, 5, False, (2, 3), 231, (64, 3), 16384, grid=True), 0))
     runs["backpressure"] = lane(pair(264, 3, True, (3, 3), 205), 0, reserved=61)
+    # the last two resets last one cycle and fall inside a channel word of each TRP
     runs["reset"] = (lane(pair(192, 2, False, (3, 1), 206), 3, plans=(lane_reset(40, 0, 3), lane_reset(10, 0, 0)))
                      + lane(pair(192, 2, False, (2, 2), 207), 3, plans=(0, lane_reset(100, 0, 7)))
                      + lane(pair(192, 2, False, (0, 3), 208), 3, plans=(lane_reset(0, 700, 0), 0))
-                     + lane(pair(192, 2, False, (1, 2), 209), 3))
+                     + lane(pair(192, 2, False, (1, 2), 209), 3, plans=(lane_reset(0, 42, 0), lane_reset(0, 49, 0)))
+                     + lane(pair(192, 2, False, (2, 1), 214), 3))
     runs["channel_ahead"] = (lane(pair(384, 2, False, (3, 3), 209), 2, ahead=True)
                              + lane(pair(384, 2, False, (2, 3), 212), 2, mixed=True))
     runs["idle"] = lane(pair(48, 2, False, (1, 1), 210), 0, reserved=31)
+
+    # Most LLRs stay inside the code range, so that a small error in the arithmetic moves a code. The
+    # slots cover 256-QAM at a scale of 1/16 with N0 near the floor, every modulation, scales of every
+    # length, N0 codes of many lengths, pivots below the floor at a high interference-to-noise ratio,
+    # and apply batches of one to six REs.
+    settings = [
+        (2, (3, 3), ((1, 1), (1, 2)), (4, 4), {}, 2.0),
+        (3, (3, 3), ((2, 1), (1, 1)), (0, 0), {"noise": 1e-4}, 0.0),
+        (5, (3, 2), ((1, 3), (1, 2)), (1, 3), {}, 6.0),
+        (7, (2, 3), ((2, 1), (3, 1)), (16, 16), {}, 1.0),
+        (1, (1, 3), ((6, 14), (5, 12)), (800, 800), {}, 2.0),
+        (4, (0, 1), ((40, 9), (28, 10)), (8000, 8000), {}, 3.0),
+        (6, (2, 0), ((130, 20), (70, 36)), (40001, 40001), {"channel_db": (-3.0, -6.0)}, 50.0),
+        (3, (3, 3), ((2, 2), (2, 1)), (0xB7, 0x16D), {"channel_db": (18.0, 18.0), "noise": 0.0}, 0.0),
+    ]
+    runs["arithmetic"] = []
+    for n, (symbols, mod, scales, n0s, options, reliability) in enumerate(settings):
+        passes = [det.Pass(24, symbols, second, False, mod, scales[second], n0s[second], 240 + n,
+                           reliability=reliability, **options) for second in (False, True)]
+        runs["arithmetic"] += lane(passes, 0)
+
+    # The LLR link is held from each pass beat until both reorder halves are full, and after each
+    # unit for a little longer than the lane takes to make one, so that the demapper stops at the
+    # start of almost every unit. The scales put about half of the LLRs inside the code range and the
+    # rest far beyond it.
+    runs["stops"] = (lane([det.Pass(768, 1, True, False, (1, 0), (20, 16), 1500, 250)], 1, hold=1300)
+                     + lane([det.Pass(768, 1, True, False, (2, 0), (12, 16), 2000, 251)], 1, hold=1300)
+                     + lane([det.Pass(384, 6, False, False, (2, 1), (16, 24), 1500, 252)], 1, hold=3300))
+
+    # Input words arrive with random gaps, so that the solver starts batches at every phase of the run
+    # before, often with fewer REs than it holds.
+    runs["trickle"] = (lane(pair(96, 3, False, (3, 2), 260, (1, 2), 4), 0)
+                       + lane(pair(96, 2, False, (2, 1), 261, (2, 5), 16), 0))
     return runs
 
 
@@ -255,7 +290,7 @@ def write_lane(name, passes, report):
     data = []
     offset_base = 1 + 8 * len(passes)
     summary = []
-    for p, lane, ahead, plan, mixed, reserved in passes:
+    for p, lane, ahead, plan, mixed, reserved, hold in passes:
         lanes = detector.open_pass(p)
         result = det.run_pass(p, lanes, PROCESSES)
         work, soft, llr = det.lane_stream(result, lane, ahead, mixed, reserved)
@@ -269,6 +304,7 @@ def write_lane(name, passes, report):
         fields[4] = offset_base + len(data)
         fields[5] = len(llr)
         fields[6] = plan
+        fields[7] = hold
         data += [(int(last) << 64) | word for word, last in llr]
         descriptors += fields
         summary.append((p, lanes, lane, len(work), len(soft), len(llr)))

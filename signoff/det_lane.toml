@@ -45,3 +45,29 @@ input_pct = [0, 60]
 output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# COVERAGE
+[[coverage.exclude]]
+module = "det_ingress"
+text = ["default: ;"]
+reason = "only opcodes 0 to 2 reach the pass settings, and each of them has its own case item"
+
+[[coverage.exclude]]
+module = "det_schedule"
+text = ["default: begin"]
+reason = "the sequencer selects only the three programs, so the fourth program code never occurs"
+
+[[coverage.exclude]]
+module = "det_sequencer"
+text = ["if (straddle) begin", "end else if (slot_full[2]) begin"]
+reason = "with four MAC cells a pass-two batch holds two REs, so slot 2 is never filled and no RE straddles two batches"
+
+[[coverage.exclude]]
+module = "det_re_feeder"
+text = ["if (!unit_full)"]
+reason = "the feeder would wait here with three whole units inside the solver and the demapper while the reorder is full, at least 36 REs, and those hold at most about 20"
+
+[[coverage.exclude]]
+module = "det_demapper"
+text = ["return pre ? {1'b0, magnitude[16:6]} : magnitude[16:5];", "assign field_rho[l] = rho[17] ? rho[17:6] : rho[16:5];"]
+reason = "the solver delivers rho as a positive 16-bit mantissa placed two bits up in the 18-bit field, so bit 17 is never set"

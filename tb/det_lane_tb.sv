@@ -22,6 +22,7 @@ module det_lane_tb;
   bit idle_pauses = 0;
   bit early_open = 0;                   // next pass's beats follow the last work beat at once
   bit rate_check = 0;                   // links always ready, so the rate bound applies
+  int word_gap = 0;                     // longest pause after each sample and soft word
 
   // PINS
   logic clk = 1'b0;
@@ -141,13 +142,22 @@ module det_lane_tb;
   bit work_hold = 0;
   int work_pause = 0;
   bit fill_request = 0;
+  int fill_unit = 0;                    // the pass's hold after each unit, if it has one
+
+  int sample_beats = 0;
 
   task automatic work_taken();
     logic [71:0] beat = case_mem[field(work_pass, 0) + work_beat];
+    if (beat[33:32] == 2'd3) begin
+      sample_beats++;
+      if (word_gap > 0 && sample_beats % 4 == 0)
+        work_pause = int'(bench_rand() % (word_gap + 1));
+    end
     if (!restart && beat[33:32] == 2'd0) begin
       if (beat[31:28] == 4'd0) begin
         control_taken[work_pass] = 1;
-        fill_request = fill_stalls;
+        fill_unit = field(work_pass, 7);
+        fill_request = fill_stalls || fill_unit > 0;
       end
       if (beat[31:28] == 4'd3 && idle_pauses)
         work_pause = 100;
@@ -199,6 +209,7 @@ module det_lane_tb;
   bit soft_hold = 0;
   int soft_pause = 0;
   bit soft_restart = 0;
+  int soft_beats_taken = 0;
 
   function automatic int next_soft(int pass_index);
     int k = pass_index;
@@ -218,6 +229,9 @@ module det_lane_tb;
         soft_beat++;
       if (soft_gap_pct > 0 && chance(soft_gap_pct))
         soft_pause = long_holds && chance(1) ? 600 : 1 + int'(bench_rand() % 4);
+      soft_beats_taken++;
+      if (word_gap > 0 && soft_beats_taken % 4 == 0)
+        soft_pause = int'(bench_rand() % (word_gap + 1));
     end
     if (soft_restart && rst_n) begin
       soft_restart = 0;
@@ -335,6 +349,9 @@ module det_lane_tb;
       if (quiet >= 16 && idle !== 1'b1)
         fail("idle low sixteen cycles after the last word left");
     end
+    // a lane in reset holds no work, so idle is high from the first edge in reset
+    if (running && !rst_seen && idle !== 1'b1)
+      fail("idle low after an edge in reset");
     if (running && rst_n && wk_valid && wk_ready === 1'b1 && wk_type == 2'd0) begin
       if (wk_data[31:28] == 4'd0) begin
         symbols_now = int'(wk_data[3:0]);
@@ -355,8 +372,13 @@ module det_lane_tb;
         last_progress = cycle;
         if (check_pass >= pass_count)
           fail($sformatf("LLR word %016h with none expected", llr_data));
-        else
+        else begin
+          // a pass may hold the link after each unit for H to 1.5 H cycles, as the merge does while it
+          // drains other lanes
+          if (llr_last === 1'b1 && field(check_pass, 7) > 0)
+            hold_left = field(check_pass, 7) + int'(bench_rand() % (field(check_pass, 7) / 2 + 1));
           take_word(llr_data, llr_last);
+        end
       end
     end
     if (!rst_n) begin
@@ -377,7 +399,8 @@ module det_lane_tb;
     end else if (fill_request) begin
       // both reorder halves fill, the solver's result waits, and the stall ends at a random phase
       fill_request = 0;
-      hold_left = 9000 + int'(bench_rand() % 600);
+      hold_left = fill_unit > 0 ? 2 * fill_unit + int'(bench_rand() % (fill_unit / 2 + 1))
+                                : 9000 + int'(bench_rand() % 600);
       llr_ready <= 1'b0;
     end else if (long_holds && chance(1) && chance(3)) begin
       hold_left = 1000;
@@ -489,6 +512,8 @@ module det_lane_tb;
         rate_check = 1;
       end
       "partial", "reset", "channel_ahead": rate_check = 1;
+      "arithmetic", "stops": ;
+      "trickle": word_gap = 150;
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
