@@ -112,40 +112,42 @@ Floorplan
 
 The outline follows from the synthesized lane. We count the standard cells as they will stand after scan
 insertion and placement, add the taps and the macros, and size the core for 52% utilization. The RTL
-changed in size while the flow was brought up (184,466, then 180,632, then 133,226, then 107,259 cells at
-synthesis), so the outline is one line of the settings (``DIE_AREA``, ``CORE_AREA``) and is derived again
-whenever the lane's area moves by more than a few percent. The figures below are for the RTL of 08:05 UTC
-(the solver's area pass); the scan and repair factors are the ones measured on run 3.
+changed in size while the flow was brought up (184,466, then 180,632, then 133,226, then 107,259, then
+96,077 cells at synthesis), so the outline is one line of the settings (``DIE_AREA``, ``CORE_AREA``) and
+is derived again whenever the lane's area moves by more than a few percent. The figures below are for the
+RTL of the solver's second area pass (commit ``95ac30c``); the scan and repair factors are the ones
+measured on run 3.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um²)
-   * - standard cells at synthesis (107,259 cells, 16,504 flops)
-     - 14,123
+   * - standard cells at synthesis (96,077 cells, 16,221 flops)
+     - 12,918
    * - at the floorplan, after the scan swap (+3.1%)
-     - 14,561
+     - 13,318
    * - taps and end caps
      - +140
    * - buffers and resizing of timing-driven placement and repair (11%, measured on run 3)
-     - +1,602
+     - +1,465
    * - macros (2 x 33.25 x 46.8, 4 x 16.72 x 42.0)
      - 5,921
    * - total, as placed
-     - 22,224
+     - 20,844
    * - core at 52%
-     - 42,738
+     - 40,085
 
 We keep the lane tall, as the Floorplan section of the specification has it, because the LLR RAM column
-alone is 168 um high and needs a strip below it for the output registers. The core is 162.0 x 265.68 um
-(43,040 um²) inside a 1.08 um margin, so the die is 164.16 x 267.84 um and the lane should place at about
-51.6%. The width is 95 times 1.728 um, a common multiple of the site (0.054 um) and of the M5 and M7
-pitches, and the height is 31 times 8.64 um, a common multiple of the row (0.27 um) and of the M4 and M6
-pitches, so that mirrored copies stay on track at the top.
+alone is 168 um high and needs a strip below it for the output registers. The core is 162.0 x 250.56 um
+(40,591 um²) inside a 1.08 um margin, so the die is 164.16 x 252.72 um and the lane should place at about
+51.4%. The width is 95 times 1.728 um, a common multiple of the site (0.054 um) and of the M5 and M7
+pitches, and the height is 29 times 8.64 um, a common multiple of the row (0.27 um) and of the M4 and M6
+pitches, so that mirrored copies stay on track at the top. Runs 1 to 4 used the outline derived for
+107,259 cells, 164.16 x 267.84 um.
 
 Note that the specification's Floorplan section estimated 27,000 cells for a lane, in 110 x 180 um.
-Synthesis gives about four times as many cells, so the lane, and with it the top's die, is about 2.2 times
+Synthesis gives about 3.6 times as many cells, so the lane, and with it the top's die, is about 2.1 times
 that area.
 
 Macros and keep-outs (``macros.tcl``, ``keepouts.tcl``):

@@ -44,8 +44,8 @@ export SYNTH_HIERARCHICAL ?= 0
 
 # FLOORPLAN
 # The outline is derived in the flow notes from the synthesized area, for 52% utilization with the macros
-export DIE_AREA = 0 0 164.16 267.84
-export CORE_AREA = 1.08 1.08 163.08 266.76
+export DIE_AREA = 0 0 164.16 252.72
+export CORE_AREA = 1.08 1.08 163.08 251.64
 export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
