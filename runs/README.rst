@@ -73,6 +73,24 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      -
      - not run
      - 118,394 cells, 16,758 um² (4,943 hold buffers)
+   * - lane route 1 (*Lane routing*)
+     - lane
+     - global route; detailed route stopped (DRT-0255 at the LLR RAM pins)
+     -
+     -
+     -
+     - 0
+     - not reached
+     -
+   * - lane route 2 (*Lane routing*)
+     - lane
+     - half the first detailed-route pass, stopped by hand
+     -
+     -
+     -
+     - 0
+     - not reached
+     -
    * - top run 6 (*Top placement and global route*)
      - top
      - placed, lane's own views

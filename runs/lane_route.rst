@@ -52,3 +52,34 @@ To test the fix without placing the lane again, the four LLR RAMs were moved on 
 database of route 1 by 24 nm up (and 23 nm west, which the fix does not do), with their 1,320 supply vias
 to the M5 straps, and detailed routing was started again from there. Pin access then gave no DRT-0418
 warning.
+
+Route 1 had stopped between 20% and 30% of the first pass. Route 2 passed that point without an error and
+was at 50% of the first pass (18,070 violations open, as is usual for the first pass) when it was stopped
+after 45 minutes, to free the machine for other runs::
+
+    Completing 30% with 18070 violations.
+    Completing 50% with 18070 violations.
+    elapsed time = 00:32:34, memory = 28380.66 (MB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 1
+     - route 2
+   * - DRT-0418 warnings (pins off the routing grid)
+     - 1,112, every LLR RAM signal pin twice
+     - none
+   * - first pass
+     - stopped by DRT-0255 between 20% and 30%
+     - past 50%, stopped by hand
+   * - peak memory
+     - 30.5 GB
+     - 28.4 GB at 50%
+
+Not run
+-------
+
+The detailed route has not finished on any lane, so there is no DRC count, antenna check after routing,
+fill, GDS, extraction or sign-off run of the lane yet. The next lane run places the RTL of the second area
+pass in its new outline, with the macros on the track grid from the start.
