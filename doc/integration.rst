@@ -248,8 +248,8 @@ routed database yet. What stands open:
   route, on stand-in lane views). Routing, GDS, extraction, the lane abstract
   from a routed lane, and every sign-off check beyond the function checks and
   the early constraint checks are still to run.
-- The lane synthesizes to about four times the specification's 27,000 cells,
-  so its outline is 164.16 x 267.84 um instead of 110 x 180 um. The top's die
+- The lane synthesizes to about 3.6 times the specification's 27,000 cells,
+  so its outline is 164.16 x 252.72 um instead of 110 x 180 um. The top's die
   is derived from the lane's LEF and grows with it once the top is run on the
   real lane views.
 - Neither level meets 943 ps yet, and the pivot loop of the solver is 11 cycles

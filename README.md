@@ -45,8 +45,10 @@ Figures name the run and commit that made them; runs are recorded in `runs/`.
   against 27,000, over the sign-off bar of 81,000), mostly in the solver's
   four programmable MAC cells; *Solver synthesis* estimates what a block
   exponent per matrix would save. The placed, clock-tree and routing runs
-  below are of the RTL before the second area pass (107,259 cells). Its outline is 164.16 x 267.84 um instead of
-  110 x 180 um, and the top's die is 726.64 x 576.18 um instead of 510 x 400.
+  below are of the RTL before the second area pass (107,259 cells, outline
+  164.16 x 267.84 um). The outline derived for 96,077 cells is
+  164.16 x 252.72 um instead of 110 x 180 um, so the top's die becomes about
+  726.6 x 545.9 um instead of 510 x 400.
 - The solver's pivot loop is 11 cycles against the limit of 7, and pass one
   takes 9.3 cycles per group-RE in a lane against the decoder port's 8; the
   throughput limit is met all the same.
@@ -60,6 +62,10 @@ Figures name the run and commit that made them; runs are recorded in `runs/`.
 - The lane's clock gates are balanced against the free flops by our own hook
   (*Lane clock tree*), but their enables come through seven to ten levels of
   logic, and a gate enable is the lane's worst path after the tree.
+- The lane's first detailed route stopped at the LLR RAMs, whose pins lay
+  between M4 tracks; the macro script now puts them on the grid, and a
+  second route with that change passed the point of failure (*Lane
+  routing*). No lane has been routed to the end yet.
 - Not run yet: routing to GDS with extraction, IR drop, flat timing, the
   power cycle on netlists, and the full `signoff run` of either level.
 
