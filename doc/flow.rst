@@ -144,7 +144,8 @@ alone is 168 um high and needs a strip below it for the output registers. The co
 51.4%. The width is 95 times 1.728 um, a common multiple of the site (0.054 um) and of the M5 and M7
 pitches, and the height is 29 times 8.64 um, a common multiple of the row (0.27 um) and of the M4 and M6
 pitches, so that mirrored copies stay on track at the top. Runs 1 to 4 used the outline derived for
-107,259 cells, 164.16 x 267.84 um.
+107,259 cells, 164.16 x 267.84 um. In the new outline the CI's global placement of commit ``da3dd17``
+reads 49.9%, before the repair buffers that the table counts.
 
 Note that the specification's Floorplan section estimated 27,000 cells for a lane, in 110 x 180 um.
 Synthesis gives about 3.6 times as many cells, so the lane, and with it the top's die, is about 2.1 times
