@@ -23,12 +23,12 @@ bench:
 	$(SIGNOFF) run signoff/det_lane.toml --only lock,design,bench --out build/signoff/bench-lane
 	$(SIGNOFF) run signoff/det_top.toml --only lock,design,bench --out build/signoff/bench-top
 
-# The test command: benches and mutants of both levels
+# The test command: benches, coverage and mutants of both levels
 MUTANT_JOBS ?= 12
 
 test:
-	$(SIGNOFF) run signoff/det_lane.toml --only lock,design,bench,mutants -j $(MUTANT_JOBS) --out build/signoff/test-lane
-	$(SIGNOFF) run signoff/det_top.toml --only lock,design,bench,mutants -j $(MUTANT_JOBS) --out build/signoff/test-top
+	$(SIGNOFF) run signoff/det_lane.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/test-lane
+	$(SIGNOFF) run signoff/det_top.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/test-top
 
 include flow/flow.mk
 include scripts/own/own.mk

@@ -29,13 +29,13 @@ project's root, and writes under ``build/det_lane``.
      - global and detailed routing
      - ``5_route.odb``
    * - ``lane-final``
-     - fill, extraction, GDS
+     - threshold-flavour repair on extracted parasitics, fill, extraction, GDS
      - ``6_final.odb``, ``6_final.gds``
    * - ``lane-abstract``
      - LEF and one Liberty view a corner (SS, FF, TT) for the top
      - ``build/det_lane/abstract``
 
-Threads are pinned (``LANE_CPUS``, six by default), so that a run repeats exactly. The databases of the
+Threads are pinned (``LANE_CPUS``, eight by default), so that a run repeats exactly. The databases of the
 default run are in ``build/det_lane/results/asap7/det_lane/base``, and ``LANE_VARIANT`` names another.
 
 Constraints
@@ -255,6 +255,23 @@ moves the gate to the net of the register tree near it (within 60 um, at most fo
 driver's arrival, plus about 0.5 ps per um of wire and the gate's own latency, comes closest to the free
 flops' mean arrival. The gates' own tree is then left without loads and is removed. The figures of the
 trial runs are in *Lane clock tree*.
+
+Routing and repair after routing
+--------------------------------
+
+Repair at global route is skipped (``SKIP_INCREMENTAL_REPAIR``). On the earlier RTL it ran over 15 minutes
+without moving the worst path, a clock-gate enable. The last misses are repaired instead on the routed
+database, by ``route_eco.tcl`` in ``flow/common``, which the fill stage sources before it places fill.
+It extracts the wires with the platform's OpenRCX rules, reads the result at SS and FF, and swaps cells
+between threshold flavours: cells on paths that miss setup go to SLVT, and cells on paths within 5 ps of
+a hold miss go to RVT where their setup slack keeps 20 ps. An ASAP7 cell's flavours share their pins and
+obstructions, so no wire moves and the extraction stays valid. Each kind of repair runs at most five
+rounds (``ROUTE_ECO_ROUNDS``).
+
+Resizing and buffering after routing were tried first and left out. With a cell resized on a database read
+from disk, the global router's callbacks crash unless ``global_route -start_incremental`` has run, and
+detailed routing of the touched nets then rerouted untouched ones as well and stopped on broken
+connectivity. A miss that flavours cannot cure therefore goes back to the tree stage.
 
 Lane views
 ----------

@@ -558,6 +558,19 @@ What is not reached is the exponent overflow in a MAC cell, the reciprocal and
 the solver output, which no input of 16-bit codes can drive. These are left
 counted, so that a change to those lines shows here.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``95ac30c``, the RTL that the routed runs are built from. From then on an
+RTL change needs a reason from a report, a review or a failing test, named in its commit. Coverage is
+part of the test command (``make test``) from the freeze on, so CI fails when either level falls below
+90% of its lines or branches.
+
+Two known misses are left in the frozen RTL and stand as open items: the lane is larger than the
+specification's cell bar (``signoff/pending``), and the solver's pivot loop takes 11 cycles against the
+limit of 7. Either change would alter the solver's arithmetic or schedule and is a reason for a change
+after the freeze.
+
 What is not covered
 -------------------
 

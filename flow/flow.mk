@@ -1,7 +1,7 @@
 # LANE FLOW
 # OpenROAD-flow-scripts runs from the project's root. Threads are pinned, so that a run repeats exactly.
-LANE_CPUS ?= 9-14
-LANE_THREADS ?= 6
+LANE_CPUS ?= 7-14
+LANE_THREADS ?= 8
 LANE_VARIANT ?= base
 LANE_WORK := $(CURDIR)/build/det_lane
 LANE_RESULTS = $(LANE_WORK)/results/asap7/det_lane/$(LANE_VARIANT)
@@ -35,7 +35,7 @@ lane-final:
 # LEF and one Liberty file a corner for the top, from the latest database unless LANE_VIEW_STAGE says.
 # With several corners in one session every view would get the slow clock-to-output, so each corner is
 # written in a session of its own.
-LANE_VIEWS := $(LANE_WORK)/abstract
+LANE_VIEWS ?= $(LANE_WORK)/abstract
 LANE_VIEW_STAGE ?= $(firstword $(foreach stage,6_final 4_cts 3_place 3_3_place_gp,$(if $(wildcard $(LANE_RESULTS)/$(stage).odb),$(stage))))
 
 lane-abstract:
@@ -74,13 +74,17 @@ lane-ci-early:
 
 # TOP FLOW
 # The top's settings and hooks are its own (flow/det_top). It reads the lane views that lane-abstract writes.
-TOP_CPUS ?= 5-8
+TOP_CPUS ?= 3-6
 TOP_THREADS ?= 4
 TOP_VARIANT ?= base
 TOP_WORK := $(CURDIR)/build/det_top
+# 0 when the views come from a placed lane, whose registers they time from an ideal clock. Give it on the
+# command line with LANE_VIEWS that were not written from LANE_VARIANT's latest database.
+LANE_TREE_BUILT ?= $(if $(filter 3_place 3_3_place_gp,$(LANE_VIEW_STAGE)),0,1)
 top_orfs = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/det_top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
-	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(LANE_DONT_USE)' TOP_FUNC_SDC=$(CURDIR)/constraints/det_top_func.sdc
+	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(LANE_DONT_USE)' TOP_FUNC_SDC=$(CURDIR)/constraints/det_top_func.sdc \
+	LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_RESULTS)/6_final.gds LANE_TREE_BUILT=$(LANE_TREE_BUILT)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-ci-early
 
@@ -106,13 +110,21 @@ top-final: lane-abstract
 top-ci-early:
 	$(MAKE) --no-print-directory lane-abstract LANE_VARIANT=ci
 	$(call top_orfs,ci) synth
-	signoff run signoff/det_top.toml --early $(TOP_WORK)/results/asap7/det_top/ci/1_2_yosys.v -j $(TOP_THREADS)
+	signoff run signoff/det_top.toml --early $(TOP_WORK)/results/asap7/det_top/ci/1_2_yosys.v -D lane_views=$(LANE_VIEWS) \
+	  -j $(TOP_THREADS)
 
 # PICTURES
 # The GUI leaves out cells that are drawn smaller than a pixel, so the picture is drawn large and reduced
-.PHONY: lane-picture
+.PHONY: lane-picture top-picture
 
 lane-picture:
 	PICTURE_ODB=$(LANE_RESULTS)/3_place.odb PICTURE_PNG=$(LANE_WORK)/det_lane_place_large.png PICTURE_WIDTH=900 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/common/picture.tcl
 	convert $(LANE_WORK)/det_lane_place_large.png -resize 300x -colors 16 runs/det_lane_place.png
+
+TOP_RESULTS = $(TOP_WORK)/results/asap7/det_top/$(TOP_VARIANT)
+
+top-picture:
+	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$(TOP_WORK)/det_top_route_large.png PICTURE_WIDTH=900 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/common/picture.tcl
+	convert $(TOP_WORK)/det_top_route_large.png -resize 300x -colors 16 runs/det_top_route.png

@@ -80,6 +80,10 @@ export REPAIR_SDC = $(SDC_FILE)
 # Repair at global route ran over 15 minutes without moving the worst path, a clock gate enable whose cure
 # is in the RTL, so the routed lane is repaired afterwards on extracted parasitics instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_FILLCELL_TCL = $(COMMON_FLOW)/route_eco.tcl
+export ROUTE_ECO_ROUNDS = 5
+export ROUTE_ECO_HOLD_MARGIN = 5
+export ROUTE_ECO_SETUP_GUARD = 20
 
 # REPORTS
 # The stock metrics take minutes a stage at this size, and each stage writes its own summary instead

@@ -1,0 +1,113 @@
+# POST-ROUTE REPAIR
+# Runs on the routed database before fill. Timing is read from parasitics extracted from the wires, and
+# the last misses are repaired by swapping cells between threshold flavours: to SLVT on setup misses, to
+# RVT on hold misses. The flavours of a cell differ only in their implant, so no pin or wire moves and the
+# extraction stays valid. Resizing and buffering would need another detailed route, which on a routed
+# database here rerouted untouched nets and stopped with broken connectivity.
+set hook_dir [file dirname [info script]]
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC)
+set_propagated_clock [all_clocks]
+
+# The global router's database callbacks crash on a cell swap unless it has been started
+global_route -start_incremental
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+proc slack_line {label} {
+  puts [format "route eco %-7s setup %8.1f ps  TNS %10.1f ps  hold %7.1f ps" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}
+
+# The twin of a cell in another flavour, or an empty string where the kit has none
+proc twin {master flavour} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem current]} {
+    return ""
+  }
+  if {$current eq $flavour} {
+    return ""
+  }
+  set other [[ord::get_db] findMaster $stem$flavour]
+  return [expr {$other eq "NULL" ? "" : $other}]
+}
+
+# Instances on the worst paths that end below the margin
+proc path_insts {min_max margin count} {
+  set insts [dict create]
+  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count $count -endpoint_path_count 1 \
+      -slack_max $margin] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL"} {
+        set inst [$iterm getInst]
+        dict set insts [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $insts]
+}
+
+proc swap_round {min_max margin flavour guard} {
+  set swapped 0
+  foreach inst [path_insts $min_max $margin 2000] {
+    set other [twin [$inst getMaster] $flavour]
+    if {$other eq ""} {
+      continue
+    }
+    # A hold swap slows the cell, so it is made only where setup keeps its margin
+    if {$guard ne ""} {
+      set setup_slack 1e9
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set pin [sta::find_pin [$iterm getName]]
+          set setup_slack [get_property $pin slack_max]
+        }
+      }
+      if {$setup_slack < $guard} {
+        continue
+      }
+    }
+    $inst swapMaster $other
+    incr swapped
+  }
+  return $swapped
+}
+
+slack_line before
+
+# SETUP
+set rounds 0
+set setup_swaps 0
+while {[sta::worst_slack -max] < 0 && $rounds < $::env(ROUTE_ECO_ROUNDS)} {
+  set count [swap_round max 0 SL ""]
+  if {$count == 0} {
+    break
+  }
+  incr setup_swaps $count
+  incr rounds
+}
+
+# HOLD
+set rounds 0
+set hold_swaps 0
+while {[sta::worst_slack -min] < $::env(ROUTE_ECO_HOLD_MARGIN) && $rounds < $::env(ROUTE_ECO_ROUNDS)} {
+  set count [swap_round min $::env(ROUTE_ECO_HOLD_MARGIN) R $::env(ROUTE_ECO_SETUP_GUARD)]
+  if {$count == 0} {
+    break
+  }
+  incr hold_swaps $count
+  incr rounds
+}
+
+puts [format "route eco: %d cells swapped to SLVT for setup, %d to RVT for hold" $setup_swaps $hold_swaps]
+slack_line after
+set ::env(STAGE_NAME) 5_3_route_eco
+source [file join $hook_dir stage_report.tcl]

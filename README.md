@@ -14,6 +14,9 @@ switchable rail VDD_SW and reach the top through clamps.
 
 **Status: not signed off.** See "Targets and results" and `signoff/pending`.
 
+The RTL is frozen at `95ac30c`: later RTL changes need a reason from a report,
+a review or a failing test, and coverage runs in CI.
+
 ## Targets and results
 
 Figures name the run and commit that made them; runs are recorded in `runs/`.
@@ -78,7 +81,7 @@ KLayout and Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: `signoff run --only lock,design,bench,mutants` on both levels |
+| `make test` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels |
 | `make bench` | the same without mutants, in about five minutes |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make lane-place`, `make top-place` | each level's flow through placement (`flow/flow.mk`) |
