@@ -262,7 +262,8 @@ Routing and repair after routing
 Repair at global route is skipped (``SKIP_INCREMENTAL_REPAIR``). On the earlier RTL it ran over 15 minutes
 without moving the worst path, a clock-gate enable. The last misses are repaired instead on the routed
 database, by ``route_eco.tcl`` in ``flow/common``, which the fill stage sources before it places fill.
-It extracts the wires with the platform's OpenRCX rules, reads the result at SS and FF, and swaps cells
+It extracts the wires with the platform's OpenRCX rules in a session of its own (extraction drops the
+router's patches from the database it reads), reads the result at SS and FF, and swaps cells
 between threshold flavours: cells on paths that miss setup go to SLVT, and cells on paths within 5 ps of
 a hold miss go to RVT where their setup slack keeps 20 ps. An ASAP7 cell's flavours share their pins and
 obstructions, so no wire moves and the extraction stays valid. Each kind of repair runs at most five

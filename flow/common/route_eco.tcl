@@ -14,10 +14,10 @@ set_propagated_clock [all_clocks]
 global_route -start_incremental
 
 # EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-write_spef $spef
+set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/5_2_route.odb
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -no_init -no_splash -exit [file join $hook_dir extract.tcl] >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
