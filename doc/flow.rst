@@ -248,13 +248,13 @@ The hold margin is 10 ps, since hold inside a lane reads 4 to 6 ps worse in flat
 repair is bounded by ``CTS_REPAIR_ITERATIONS``, and 0 leaves it out, for a netlist whose misses are in the
 RTL. Note that an iteration after the tree costs far more than one at placement.
 
-The tree builder puts the clock gates on a tree of their own, clocked well before the register tree, so
-the flops behind a gate would be clocked about 260 ps before the free ones. ``balance_gates.tcl`` mends
-that before any repair. For each gate it takes the latency from the gate's clock pin to its flops, and
-moves the gate to the net of the register tree near it (within 60 um, at most four gates a net) whose
-driver's arrival, plus about 0.5 ps per um of wire and the gate's own latency, comes closest to the free
-flops' mean arrival. The gates' own tree is then left without loads and is removed. The figures of the
-trial runs are in *Lane clock tree*.
+The tree builder treats the 212 clock gates as sinks of a tree of their own, and counts the latency of
+each gate's branch as the gate's insertion delay, so the flops behind a gate are clocked with the free
+flops. On the placed lane of run 5, a tree built without any hook clocks the free flops at 426 to 463 ps
+(mean 439) and the gated flops at 402 to 462 ps (mean 441) before any repair. Run 5 itself still used a
+hook, written for the earlier RTL (*Lane clock tree*), that moved each gate onto the register tree by its
+latency. With 212 gates it found too few nets at the arrival that the gates needed and left the gated
+flops at 324 to 568 ps, so it was removed.
 
 Routing and repair after routing
 --------------------------------
