@@ -267,7 +267,8 @@ router's patches from the database it reads), reads the result at SS and FF, and
 between threshold flavours: cells on paths that miss setup go to SLVT, and cells on paths within 5 ps of
 a hold miss go to RVT where their setup slack keeps 20 ps. An ASAP7 cell's flavours share their pins and
 obstructions, so no wire moves and the extraction stays valid. Each kind of repair runs at most five
-rounds (``ROUTE_ECO_ROUNDS``).
+rounds (``ROUTE_ECO_ROUNDS``), and setup swaps stop once SLVT cells reach 28% of the logic cells, under
+the specification's 32%.
 
 Resizing and buffering after routing were tried first and left out. With a cell resized on a database read
 from disk, the global router's callbacks crash unless ``global_route -start_incremental`` has run, and

@@ -55,12 +55,29 @@ proc path_insts {min_max margin count} {
   return [dict values $insts]
 }
 
+# SLVT budget
+# The specification allows SLVT on at most 32% of the cells, and setup swaps stop at ROUTE_ECO_SLVT_SHARE
+set logic_cells 0
+set ::slvt_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    incr logic_cells
+    if {$flavour eq "SL"} {
+      incr ::slvt_cells
+    }
+  }
+}
+set ::slvt_budget [expr {int($::env(ROUTE_ECO_SLVT_SHARE) * $logic_cells)}]
+
 proc swap_round {min_max margin flavour guard} {
   set swapped 0
   foreach inst [path_insts $min_max $margin 2000] {
     set other [twin [$inst getMaster] $flavour]
     if {$other eq ""} {
       continue
+    }
+    if {$flavour eq "SL" && $::slvt_cells >= $::slvt_budget} {
+      break
     }
     # A hold swap slows the cell, so it is made only where setup keeps its margin
     if {$guard ne ""} {
@@ -75,7 +92,13 @@ proc swap_round {min_max margin flavour guard} {
         continue
       }
     }
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr ::slvt_cells -1
+    }
     $inst swapMaster $other
+    if {$flavour eq "SL"} {
+      incr ::slvt_cells
+    }
     incr swapped
   }
   return $swapped
@@ -107,7 +130,8 @@ while {[sta::worst_slack -min] < $::env(ROUTE_ECO_HOLD_MARGIN) && $rounds < $::e
   incr rounds
 }
 
-puts [format "route eco: %d cells swapped to SLVT for setup, %d to RVT for hold" $setup_swaps $hold_swaps]
+puts [format "route eco: %d cells swapped to SLVT for setup, %d to RVT for hold, SLVT %d of %d cells" \
+  $setup_swaps $hold_swaps $::slvt_cells $logic_cells]
 slack_line after
 set ::env(STAGE_NAME) 5_3_route_eco
 source [file join $hook_dir stage_report.tcl]

@@ -84,6 +84,7 @@ export PRE_FILLCELL_TCL = $(COMMON_FLOW)/route_eco.tcl
 export ROUTE_ECO_ROUNDS = 5
 export ROUTE_ECO_HOLD_MARGIN = 5
 export ROUTE_ECO_SETUP_GUARD = 20
+export ROUTE_ECO_SLVT_SHARE = 0.28
 
 # REPORTS
 # The stock metrics take minutes a stage at this size, and each stage writes its own summary instead
