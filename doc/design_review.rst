@@ -96,9 +96,10 @@ sign-off check. A cover marked planned has not been run yet.
        (MY, pins east), LLR RAMs stacked on the east edge (R0, pins west),
        logic between, room at the pin edges for hold buffers.
      - the CI floorplan check (orientation, pin sides, halos) passes on lane
-       run 3 (*Lane synthesis and placement*), whose global route had no
-       overflow on M2 to M6. The lane is larger than planned, so the outline
-       is derived from synthesis (*Lane implementation flow*).
+       run 5, and its global route, with 10,950 hold buffers after the tree,
+       has no overflow on M2 to M6 (*Lane routing*). The lane is larger than
+       planned, so the outline is derived from synthesis (*Lane implementation
+       flow*).
    * - R7
      - With VDD and VSS bumps alternating on one 50 um grid, each rail has half
        the bumps. The top would drop about 2.1%, or about 4.4% with point

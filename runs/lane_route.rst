@@ -77,6 +77,84 @@ after 45 minutes, to free the machine for other runs::
      - 30.5 GB
      - 28.4 GB at 50%
 
+Run 5: the RTL of the second area pass, placed, tree and route
+----------------------------------------------------------------
+
+Run 5 (``LANE_VARIANT=base``, RTL ``95ac30c``, flow of ``c91f278``) is the first run of the RTL with 212
+clock gates in the outline of 164.16 x 252.72 um, with the macros on the M4 track grid from the floorplan
+on, and eight pinned threads. Synthesis, floorplan and placement took 27 minutes, and the placed lane is
+close to the clock::
+
+    worst slack max -5.1
+    tns max -98.4
+    cells 94317, area 14235 um2 without taps and macros
+      R     62306   66.1%
+      L     23289   24.7%
+      SL     8722    9.2%
+
+The tree stage still used the gate-moving hook of *Lane clock tree*, written for the earlier RTL. With 212
+gates it found too few register-tree nets at the arrival the gates needed and placed most of them 40 to
+120 ps off, so the gated flops came out at 324 to 568 ps against 430 to 467 ps for the free flops::
+
+    [INFO FLW-0913] Gated branches: 212 gates moved, 78 buffers removed; free flops 442.5 ps mean,
+      429.9 to 466.6 ps, gated flops 480.7 ps mean, 324.0 to 568.1 ps.
+
+Repair after the tree could not recover that spread (38 minutes)::
+
+    worst slack max -203.1
+    tns max -72987.5
+    worst slack min -184.0
+    [INFO RSZ-0032] Inserted 10950 hold buffers.
+    cells 108222, area 15908 um2 without taps and macros
+
+The run was routed all the same, to take a whole lane through routing, repair after routing, GDS and
+sign-off for the first time. Global routing needed its extra iterations and ended without overflow::
+
+    M2              877273        303909           34.64%             0 /  0 /  0
+    M3             1226403        597765           48.74%             0 /  0 /  0
+    M4              940464        165879           17.64%             0 /  0 /  0
+    M5              970286        202277           20.85%             0 /  0 /  0
+    M6              673647         31430            4.67%             0 /  0 /  0
+    Total          4688073       1301260           27.76%             0 /  0 /  0
+
+The stock tree without the hook (variant ``b6``, from the same placed database) clocks the gated flops with
+the free ones on average (402 to 462 ps against 426 to 463 ps before repair), so the hook was removed from
+the flow (``30849bb``). That tree is still far from closing: the tree builder puts the 212 gates on a
+tree of their own from the clock port, beside the register tree, and since the two share no clock path,
+the 5% derate costs about 42 ps on every path between a free and a gated flop. A typical path launches
+from ``u_solver.u_sequencer.pass_two_mode`` at 443 ps and is captured by a register-file flop of a MAC cell
+at 361 ps (early-derated), 87 ps short. After setup repair ``b6`` stood at -143 ps and -96 ns over 3,055
+endpoints, with 10,655 endpoints left for hold repair, and it was stopped there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree, SS
+     - run 5 (gate-moving hook)
+     - ``b6`` (stock tree)
+   * - gated flops, before repair
+     - 324 to 568 ps
+     - 402 to 462 ps
+   * - free flops, before repair
+     - 430 to 467 ps
+     - 426 to 463 ps
+   * - setup WNS / TNS after repair
+     - -203.1 ps / -73.0 ns
+     - -143.4 ps / -95.8 ns
+   * - hold endpoints before hold repair
+     - 10,083
+     - 10,655
+   * - worst setup endpoint
+     - ``u_llr_reorder.g_entry[0].u_gate.u_icg/ENA``
+     - the same
+
+The worst endpoint of both is the enable of the LLR FIFO's clock gates. Its enable is ``pop ||
+entry_push || !rst_n``, and both ``llr_ready`` and ``rst_n`` are lane inputs with 60% of the period spent
+outside. ``rst_n`` then crosses its fanout tree of about 170 ps before it reaches the gate, which is
+clocked about 150 ps before the flops. No tree fixes that path. The cure is in the RTL (a registered reset
+inside the lane, and a gate enable that does not depend on ``llr_ready``), which is a change after the
+freeze with this record as its reason.
+
 Not run
 -------
 
