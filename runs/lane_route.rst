@@ -117,6 +117,19 @@ sign-off for the first time. Global routing needed its extra iterations and ende
     M6              673647         31430            4.67%             0 /  0 /  0
     Total          4688073       1301260           27.76%             0 /  0 /  0
 
+Pin access took 10 minutes. The first pass of the detailed route took 1 hour 57 minutes on eight threads
+and peaked at 36.2 GB, and it left 34,379 violations, twice as many as route 2 had at half its first
+pass::
+
+    Completing 100% with 34379 violations.
+    [INFO DRT-0267] cpu time = 14:59:40, elapsed time = 01:57:01, memory = 33636.18 (MB), peak = 36200.27 (MB)
+
+The second pass counted 45,304 violations at 10%, eight minutes in. At that rate the route could not reach
+fill and GDS within the machine time left for it, its tree does not close, and it held the memory that the
+other runs needed, so it was stopped there. The route is to be taken up again from a tree that closes.
+The hold buffers after this tree (10,950, most of them at the RAM pin edges where the fakeram inputs need
+50 ps of hold) are a likely cause of the violation count, which the next route will show.
+
 The stock tree without the hook (variant ``b6``, from the same placed database) clocks the gated flops with
 the free ones on average (402 to 462 ps against 426 to 463 ps before repair), so the hook was removed from
 the flow (``30849bb``). That tree is still far from closing: the tree builder puts the 212 gates on a
@@ -158,6 +171,6 @@ freeze with this record as its reason.
 Not run
 -------
 
-The detailed route has not finished on any lane, so there is no DRC count, antenna check after routing,
-fill, GDS, extraction or sign-off run of the lane yet. The next lane run places the RTL of the second area
-pass in its new outline, with the macros on the track grid from the start.
+No lane has finished its detailed route, so there is still no DRC count, antenna check after routing, fill,
+repair after routing, GDS, extraction or sign-off run of the lane. The repair stage after routing
+(``route_eco.tcl``) has run only on a small test block.

@@ -33,7 +33,7 @@ sense.
 | constraints and taps (`--early`) on both levels | pass | lane on its placed database (`36dd892`), top on its synthesized netlist (`da3dd17`) | met |
 | lane placed WNS at SS with OCV within 5% of 943 ps (-47 ps) | -5.1 ps, TNS -0.098 ns | lane run 5, RTL `95ac30c`, flow `c91f278` | met at placement |
 | lane main clock after the tree, SS with OCV | -203.1 ps, TNS -73.0 ns, hold -184.0 ps (gate-moving hook); -143.4 ps, TNS -95.8 ns with the stock tree | lane run 5 and variant `b6` (*Lane routing*) | not met |
-| main clock 943 ps after routing, both levels | not reached | lane run 5 was in detailed routing at this commit | open |
+| main clock 943 ps after routing, both levels | not reached | lane run 5 stopped in detailed routing | open |
 | lane cells about 27,000 (sign-off bar 81,000) | 96,077 at synthesis, 108,222 after the tree | lane run 5 | not met |
 | top cells about 15,000 (sign-off bar 45,000) | 34,213 at synthesis | top run 6 | within the bar, twice the estimate |
 | lane utilization 52% | 50.0% placed, 54.1% after the tree | `make check-lane-util`, lane run 5 | within the check's 3 points |
@@ -64,9 +64,10 @@ sense.
   gates, fed by the lane inputs `rst_n` and `llr_ready`. Its cure is in the
   RTL (a registered reset inside the lane, and an enable that does not
   depend on `llr_ready`), a change after the freeze.
-- Lane run 5 was in its detailed route at this commit (34,379 violations
-  after the first pass). Repair after routing by threshold-flavour swaps
-  (`flow/common/route_eco.tcl`) has run only on a small test block.
+- Lane run 5 was stopped in its detailed route, with 34,379 violations
+  after a first pass of 2 hours on eight threads and 36 GB. Repair after
+  routing by threshold-flavour swaps (`flow/common/route_eco.tcl`) has run
+  only on a small test block.
 - The top bench's runs take about 360 s against the 40 s that `signoff`
   advises, because the workload run is the full 3,276-tone slot and the
   133-PRB partial run keeps S = 12.
