@@ -239,22 +239,41 @@ Clock tree
 Before the tree is built, the clock wires are estimated on M5 instead of the platform's 51 ohm/um, and the
 fakeram clock pins are taken off the clock net, because the tree builder would give them a tree of their
 own, clocked well before the registers. Once the tree is built, each macro clock pin joins the ungated leaf
-net whose driver is nearest to it, among the nets that clock flops directly. The tree builder puts the
-clock gates on a tree of their own, so a net that drives only clock gates is not taken.
+net whose driver is nearest to it, among the nets that clock flops directly.
+
+The tree builder treats the 212 clock gates as sinks of a tree of their own and counts the latency of each
+gate's branch as the gate's insertion delay, so on average the gated flops are clocked with the free ones.
+That tree shares only the clock port with the register tree, though, so on a path between a free and a
+gated flop no part of the clock paths is common and the 5% derate costs about 42 ps at SS. ``gate_tree.tcl``
+therefore moves every gate, after the macros, onto a small tree that starts where the register trunk
+first splits (``clknet_0_clk_regs``, about 200 ps from the port). The trunk is then common to every path,
+and reconvergence pessimism removal gives its derate back. The new tree has three levels:
+
+- eight region buffers (BUFx12f) on the split net, one at the centre of each eighth of the gates (two
+  columns at the median x, four rows at the quartiles of y),
+- one group buffer for at most eight gates of a region that lie within 20 um and within one 10 ps bin of
+  latency,
+- the gates.
+
+The ten gates with the longest latencies (the channel, sample, soft and third gates of the slots, the
+channel store's gate and the output gate, 142 to 204 ps) hang straight on the trunk or on a region net,
+whichever arrival suits them. The old gate tree is removed. Each group buffer is then set in turn to BUFx2
+(RVT), BUFx3, BUFx4, BUFx6f and BUFx12f, with the parasitics estimated again at each step, and keeps the size
+that brings the mean arrival of its gated flops closest to the free flops' mean. A group that is still more
+than 12 ps early at the weakest size gets a BUFx2 (RVT) in front of its buffer, and the sizes are chosen
+again. Every step estimates the whole lane's parasitics (about 35 s), so the hook takes about 12 minutes.
+
+On the placed lane of run 5, the stock tree clocks the free flops at 426 to 463 ps (mean 439) and the gated
+flops at 402 to 462 ps (mean 441). After the hook, the free flops are at 427 to 464 ps (mean 437) and the
+gated flops at 421 to 460 ps (mean 441), and the mean of every gated branch lies between 15 ps before and
+17 ps after the free flops' mean. Setup repair after the tree then ends at -138.6 ps and -26.1 ns, where it ended at
+-143.4 ps and -95.8 ns on the stock tree, and hold repair adds 11,104 buffers (*Lane clock tree*).
 
 ``SKIP_CTS_REPAIR_TIMING`` is set, and ``post_cts.tcl`` sets ``::clock_tree_built``, reads the SDC again
 (port budgets now count from the mean arrival), and repairs setup and then hold, at SS and FF together.
 The hold margin is 10 ps, since hold inside a lane reads 4 to 6 ps worse in flat timing than alone. Setup
 repair is bounded by ``CTS_REPAIR_ITERATIONS``, and 0 leaves it out, for a netlist whose misses are in the
 RTL. Note that an iteration after the tree costs far more than one at placement.
-
-The tree builder treats the 212 clock gates as sinks of a tree of their own, and counts the latency of
-each gate's branch as the gate's insertion delay, so the flops behind a gate are clocked with the free
-flops. On the placed lane of run 5, a tree built without any hook clocks the free flops at 426 to 463 ps
-(mean 439) and the gated flops at 402 to 462 ps (mean 441) before any repair. Run 5 itself still used a
-hook, written for the earlier RTL (*Lane clock tree*), that moved each gate onto the register tree by its
-latency. With 212 gates it found too few nets at the arrival that the gates needed and left the gated
-flops at 324 to 568 ps, so it was removed.
 
 Routing and repair after routing
 --------------------------------

@@ -265,3 +265,119 @@ Not run
 -------
 
 Runs 1 and 3 were not repaired for setup after the tree, and were not routed.
+
+Run 5 tree: the gates on the register trunk
+-------------------------------------------
+
+On the placed lane of run 5 (RTL ``95ac30c``, 212 clock gates, 5,378 free flops), the stock tree balances
+the gated flops against the free ones on average, but the gates' own tree shares only the clock port with
+the register tree. Reconvergence pessimism removal therefore gives nothing back on a path between a free
+and a gated flop, and the derate costs about 42 ps on each. A typical path, from the stock tree before
+repair::
+
+    442.9 ^ u_solver.u_sequencer.pass_two_mode$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+   1304.2 ^ u_solver.g_cell[0].u_cell.g_register[1].value[24]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      0.0 1275.9   clock reconvergence pessimism
+          -86.7   slack (VIOLATED)
+
+``gate_tree.tcl`` (see the flow notes) moves every gate onto a tree of its own below the first split of the
+register trunk and sizes its group buffers by the arrivals read back. The trials below took the stock tree
+of variant ``bal`` with the macros hung, ran the hook in a session of its own and timed the result with
+the repair SDC at SS and FF, without any repair. Branch offsets are each gated branch's mean arrival less
+the free flops' mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - free flops
+     - gated flops
+     - branch offsets
+     - setup WNS, TNS, failing endpoints
+     - hold WNS, failing endpoints
+   * - stock tree
+     - 439.0 ps mean, 426.2 to 463.0
+     - 440.5 ps mean, 401.9 to 462.1
+     - -35 to +23 ps
+     - -260.9 ps, -118.8 ns, 3,373
+     - -76.2 ps, 4,572
+   * - ``gt4``: four region buffers, group sizes chosen on stale parasitics
+     - 412.0 ps mean
+     - median branch +26 ps late
+     - -19 to +80 ps
+     - -217.5 ps, -29.8 ns, 1,869
+     - -115.1 ps, 6,718
+   * - ``gt5``: eight region buffers, group sizes chosen on fresh estimates
+     - 437.4 ps mean, 426.8 to 463.6
+     - 439.7 ps mean, 396.1 to 459.7
+     - -39.7 to +17.3 ps
+     - -259.3 ps, -66.1 ns, 3,024
+     - -99.7 ps, 4,887
+   * - ``gt6``: as ``gt5``, with a delay buffer for groups still early (the flow's hook)
+     - 437.4 ps mean, 426.8 to 463.6
+     - 440.7 ps mean, 420.7 to 459.7
+     - -15.0 to +17.4 ps
+     - not timed
+     - not timed
+
+In ``gt5``, the worst path from the same flop into the cell registers gets the trunk back (24.5 ps)::
+
+     24.5 1285.4   clock reconvergence pessimism
+          -70.6   slack (VIOLATED)
+
+The worst setup path is the same with every tree: ``rst_n`` to the enable of the
+``u_llr_reorder.g_entry[0]`` gate, through the port budget, so the worst slack barely moves. The setup
+misses between the sequencer and the cell registers fell from 2,029 endpoints to 1,718 in ``gt5``. ``gt4``
+shows what a late gated branch is worth: with the gates some 26 ps late, TNS fell to -29.8 ns and the
+gate enables gained 43 ps, while hold lost 39 ps and 2,100 endpoints. The flow keeps the branches
+balanced.
+
+What failed:
+
+- Sizing a group buffer by ``swapMaster`` and reading the arrivals at once. The swap drops the estimated
+  wires of the nets on the buffer, so the arrivals read were too early and the sizes wrong (``gt4``).
+  Every size step now estimates the parasitics again, about 35 s each.
+- ``clock_tree_synthesis -clk_nets`` on one net holding all 212 gate pins. It built a plain tree of four
+  buffer levels without the gates' insertion delays, then stopped on a segmentation fault while placing
+  dummy loads.
+
+The whole clock-tree stage then ran with the hook (variant ``b7``, the same placed lane, three threads,
+43 minutes, of which the hook about 12). The hook gave the same arrivals as ``gt6``::
+
+    [INFO FLW-0924] Gate tree: 89 old buffers removed; free flops 437.4 ps mean, 426.8 to 463.6 ps, gated
+        flops 440.7 ps mean, 420.7 to 459.7 ps, worst branch mean +17.4 ps, 5 branches beyond 15 ps.
+    final |   5 |   398 |   73 |   14 |   46 | +0.1% | -138.642 | -1831.3 | -26120.0 | 1155 | u_llr_reorder.g_entry\[0\].u_gate.u_icg/ENA
+    [INFO RSZ-0046] Found 11005 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 11104 hold buffers.
+
+Variant ``b6`` is the stock tree, built with ``-balance_levels`` (``b7`` without it), and was stopped
+during hold repair, so only its setup figures compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``b6``, stock tree
+     - ``b7``, gate tree
+   * - setup WNS, TNS, failing endpoints before repair
+     - -263.9 ps, -120.4 ns, 3,386
+     - -259.6 ps, -62.8 ns, 2,982
+   * - the same after setup repair (3,000 iterations)
+     - -143.4 ps, -95.8 ns, 3,055
+     - -138.6 ps, -26.1 ns, 1,155
+   * - hold endpoints before hold repair
+     - 10,655
+     - 11,005
+   * - hold WNS after repair, hold buffers
+     - not finished
+     - -71.4 ps (``wd_in`` of a channel RAM), 11,104
+   * - cells, standard cell area (without taps and macros)
+     -
+     - 108,199, 15,898 um²
+
+The worst setup path is still the ``rst_n`` path to a gate enable, which the tree cannot reach. Hold
+repair stopped short of its margin at the channel RAMs' data inputs, which were also the worst hold
+endpoints of ``b6`` when it was stopped (-60.4 ps after 5,694 buffers).
+
+Not run: ``gt6`` was not timed on its own (the session was stopped for memory while the lane was being
+routed), and ``b7`` has not been routed, so its figures rest on placement parasitics.

@@ -1,5 +1,6 @@
 set hook_dir [file dirname [info script]]
 source [file join $hook_dir hang_macros.tcl]
+source [file join $hook_dir gate_tree.tcl]
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, so the constraints are read again now that
