@@ -4,8 +4,15 @@ source $::env(TOP_FUNC_SDC)
 # The flow leaves the scan enable free, so that hold repair also covers the shift paths between flops
 unset_case_analysis [get_ports scan_en]
 
-# The freed scan enable is launched on clk but also reaches the scan enables of the clk_fe flops. Those
-# paths cross between asynchronous clocks here, so only their wire delay is bounded; the shift mode's
-# own constraints time them against the shift clocks.
-set_max_delay 1017 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_fe]
+# The scan enable holds its level through every capture and changes only between cycles of the 10 ns
+# shift clock, so the shift mode times it against that period with half of it outside. Freed here, it
+# would be a single-cycle path at 943 ps from the west edge to every scan enable up to 700 um away,
+# which no mode has, so it is bounded as the shift mode bounds it, 5 ns from the port with the outside
+# share counted. Its paths into clk_fe cross between asynchronous clocks here and keep no hold check.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_fe]
+
+# FANOUT
+# Repair buffers every net of more than 24 loads, the group size of the scan enable and clamp enable
+# trees that the flow builds after global placement
+set_max_fanout 24 [current_design]

@@ -19,8 +19,9 @@ from the project's root (``top-synth`` to ``top-final``), and writes under
      - script
      - what it does
    * - after floorplan
-     - ``post_floorplan.tcl``
-     - scan swap, with the constraints' exceptions read again afterwards
+     - ``post_floorplan.tcl``, ``scan_exclude.tcl``
+     - flops kept out of the chains, scan swap, with the constraints'
+       exceptions read again afterwards
    * - macro placement
      - ``lanes.tcl``
      - places the lanes, north row R0, south row MX
@@ -30,15 +31,26 @@ from the project's root (``top-synth`` to ``top-final``), and writes under
    * - power grid
      - ``pdn.tcl``
      - supplies, M8 and M9 straps, bump pins, core grid, lane connections
+   * - before global placement
+     - ``pre_global_place.tcl``, ``port_registers.tcl``, ``merge_stages.tcl``
+     - decoder port registers held beside their pins, and each LLR merge
+       stage's sequence registers in the spine below its own lanes
    * - after global placement
      - ``global_place.tcl``
-     - scan stitch, then the clamp strip of each south lane (``clamps.tcl``)
+     - scan stitch, the clamp strip of each south lane (``clamps.tcl``),
+       then the scan enable and clamp enable trees (``fanout_trees.tcl``)
+   * - after resizing
+     - ``flow/common/place_repair.tcl``
+     - setup repair at both corners, bounded to 3,000 iterations
    * - before each legalization
      - ``legalize.tcl``
      - gives the legalizer the range to move buffers out of a lane row
    * - clock tree
-     - ``pre_cts.tcl``, ``post_cts.tcl``
-     - clock wire model, then the constraints again and repair after the tree
+     - ``pre_cts.tcl``, ``post_cts.tcl``, ``clock_balance.tcl``,
+       ``gate_skew.tcl``
+     - clock wire model and lane clock pins taken off, then leaf balance,
+       lanes joined at their insertion delay, clock gates whose enable misses
+       clocked later, the constraints again and repair after the tree
    * - global route
      - ``pre_route.tcl``, ``spine_congestion.tcl``
      - layer capacities, then the count of nets across the spine's middle
@@ -48,7 +60,7 @@ Floorplan
 
 The die is derived from the lane's outline, which the flow reads from the
 lane's LEF, so that a change of the lane moves the whole plan with it. With the
-outline of the lane's floorplan (110.592 x 181.44 um):
+lane's present outline (164.16 x 252.72 um):
 
 .. list-table::
    :header-rows: 1
@@ -60,25 +72,25 @@ outline of the lane's floorplan (110.592 x 181.44 um):
      - 20 um
      - front-end ports, FIFOs and the tone distributor's head
    * - lanes and channels
-     - 4 x 110.592 + 3 x 10 = 472.4 um
+     - 4 x 164.16 + 3 x 10 = 686.64 um
      - channels of 10 um, below the specification's 12 um
    * - east column
      - 20 um
      - decoder ports and the a-priori queue
    * - die width
-     - 512.4 um
+     - 726.64 um
      -
    * - edge strips
      - 2 x 4.05 um
      - beyond the lane rows, kept free of cells
    * - lane rows
-     - 2 x 181.44 um
+     - 2 x 252.72 um
      -
    * - spine
      - 32.4 um
      - 120 rows, derived below
    * - die height
-     - 403.4 um
+     - 545.94 um
      -
 
 The north row (``u_lane0`` to ``u_lane3``, west to east) is placed R0 and the
@@ -110,12 +122,13 @@ alone and leave M2 to the cells' own wiring:
 
 The nets that cross the spine's middle are counted after global route by
 ``spine_congestion.tcl``. The plan's estimate of about 590 nets needs 23.8 um.
-The RTL has 391 in the latest run (*Top placement and global route*), because
+The RTL has 425 in run 12 (*Top placement, clock tree and routing*), because
 the LLR merge is one 66-bit chain from column to column and the soft-symbol
-data is one bus for all lanes, which needs 15.8 um. We keep the planned 32.4 um: it leaves room for
-about 800 nets, and the spine also holds most of the top's cells, which fill
-16.5% of the columns and spine before timing repair. The floorplan check holds
-the spine to at least 24 um, the height that the plan's wire count needs.
+data is one bus for all lanes, which needs 17.1 um. We keep the planned
+32.4 um: it leaves room for about 800 nets, and the spine also holds most of
+the top's cells, which fill 16.5% of the columns and spine before timing
+repair. The floorplan check holds the spine to at least 24 um, the height that
+the plan's wire count needs.
 
 Pins
 ----
@@ -130,11 +143,34 @@ that the logic behind each group sits in the spine's end and its column.
      - ports, north to south
    * - west
      - ``fe_chan_*`` above the spine; ``clk_fe``, ``rst_fe_n``, ``clk``,
-       ``rst_n`` and ``pwr_*`` at the spine; ``fe_smp_*``, ``scan_en`` and
-       ``scan_in`` below it
+       ``rst_n``, ``scan_en`` and ``pwr_*`` at the spine; ``scan_in`` and
+       then ``fe_smp_*`` below it
    * - east
      - ``dec_apriori_*``, ``dec_restart`` and ``dec_restart_ack`` above the
        spine; ``dec_llr_*`` and ``scan_out`` below it
+
+The scan enable and the scan inputs stand next to the spine because their
+loads are spread over the whole die, while each front-end group feeds its own
+FIFO in the west column.
+
+Constraints
+-----------
+
+The flow reads ``constraints/det_top.sdc``: the functional constraints with
+``scan_en`` left free, so that hold repair also covers the shift paths between
+flops. Freed, ``scan_en`` would be a single-cycle path at 943 ps from the west
+edge to scan enables up to 700 um away, which no mode has: sign-off holds it
+at 0 in ``func`` and ``south_off`` and times it against the 10 ns shift clock
+in ``shift``. The flow bounds it as the shift mode does, 5 ns from the port
+with the outside share counted. It also limits every net to 24 loads.
+
+In ``func`` and ``south_off`` the chains do not shift, so setup is not checked
+from the ``scan_in`` ports or to the ``scan_out`` ports (hold is). Those paths
+run from the west edge to the lanes' scan pins, and from the lanes' chain ends
+(through their clamps for the south row) to the east edge, up to 700 um in one
+cycle with half the period outside. With repeaters on the flow's wire model at
+about 0.8 ps a micron, they need 550 ps against about 200. The shift mode
+times them at 10 ns.
 
 Power grid
 ----------
@@ -178,11 +214,14 @@ between M8 and M9 0.114 um, because the default arrays break the via spacing
 rules.
 
 Each bump is a pin of its rail on M9, the size of a 16 um pad, on the strap
-beneath it: 40 bumps for VDD, 40 for VDD_SW and 77 for VSS. The sign-off
-configuration reads them as pad-sized sources, a row of feed points 2 um apart
-along each pad's strap. ``flow/det_top/power_sources.tcl`` writes that
-``[power]`` table from the bump pins of a database with its grid, and is run
-again whenever the die changes::
+beneath it: 70 bumps for VDD, 70 for VDD_SW and 165 for VSS on the present
+die. Sign-off feeds each rail over these pins, which are its block pins on the
+top layer, so the drop is read as from pads and not from points. The sign-off
+configuration has no ``[power]`` sources table at present.
+``flow/det_top/power_sources.tcl`` writes one from the bump pins of a database
+with its grid, a row of feed points 2 um apart along each pad's strap, should
+explicit feed points be needed; it must be run again whenever the die
+changes::
 
     DB=build/det_top/results/asap7/det_top/base/2_floorplan.odb \
       OUT=flow/det_top/power_sources.toml \
@@ -206,15 +245,138 @@ taken out, since they would float with the lane. The flow stops if a south lane
 output then drives anything other than one cell. Detailed placement
 improvement is left out, because it moves clamps out of their strip.
 
+Scan
+----
+
+The top has three chains on ``clk`` and one on ``clk_fe``, swapped and
+stitched by the shared scripts. Two kinds of flop are kept out of the chains
+by ``scan_exclude.tcl``, which finds them in the netlist after the floorplan
+and hands their exact names to the swap:
+
+- the clamp enable register (``u_power_ctrl.iso``), found by tracing the
+  enable input of every south lane's clamp back through inverters and buffers.
+  As a scan flop it would toggle the clamps while the chains shift and
+  corrupt the 16 chains of the south row. As a plain flop it keeps loading
+  ``pwr_south_iso``, which is low in shift, so the clamps stay open;
+- the first stage of every synchronizer (``*.u_sync_*.meta*``, as the
+  constraints find the synchronizer inputs), 17 flops, so that no chain
+  passes through or ends on a flop that may be metastable.
+
+The flow stops if the clamps are enabled from more than one register.
+
+Placement
+---------
+
+Global placement is timing driven but not routability driven. The placer's
+congestion estimate spreads each net over its bounding box, which for a net
+between a column and an east lane covers lane rows whose M1 to M6 are blocked.
+It counted 19% of the tiles as overflowing where global route finds none, and
+inflated cells for an hour without converging, so congestion is left to the
+global router.
+
+The decoder ports keep 330 ps inside the block, so each must be registered
+beside its pin. Left to itself the placer pulled some of those registers far
+inland by their other loads (``dec_restart`` 530 um from its pin, 236 ps
+short). Before global placement, ``port_registers.tcl`` therefore puts the
+cells from each ``dec_*`` port to its first registers, and those registers
+(214 cells), on the east ends of the rows nearest the pin and holds them there,
+so that the placer arranges the rest around them.
+
+The LLR merge has one stage a column, and each stage's unit sequence registers
+(``remaining``, ``unit``, ``row``, ``granted``, ``token``) load the tone count
+at a pass start. The placer pulled the sequence registers of all four stages
+to the west, next to the configuration, so that column 3's ``row`` reached its
+``granted`` through about 1,000 um of wire in one cycle (*Top placement, clock
+tree and routing*, run 11). ``merge_stages.tcl`` therefore puts each stage's
+sequence registers (65 flops) in the spine's middle row below its lanes'
+``llr_valid`` pin and holds them there, so that the comparators gather around
+them. Both groups are released for repair and legalization right after global
+placement. After ``repair_design``, setup is repaired at both corners, bounded
+to 3,000 iterations, as in the lane.
+
+Test and clamp enable trees
+---------------------------
+
+``scan_en`` reaches about 7,200 pins (every scan flop, clock gate and lane)
+and the clamp enable 292 clamps along the south row. Repair buffers such nets
+as one chain of buffers, which gave ``scan_en`` about 1.1 ns of insertion, so
+``fanout_trees.tcl`` builds each a tree after global placement. The buffers
+already on the net are taken out, the loads are cut into compact groups of at
+most 24 (``FANOUT_TREE_GROUP``) by splitting at the median of the longer side,
+a ``BUFx4f`` drives each group from its centre, and the buffers are grouped
+again until the driver has at most 24 loads. A buffer whose group centre falls
+in a lane row is moved into the spine. Each clamp's own enable inverter is
+moved next to its clamp in the strip, and the clamp enable register and its
+inverter to the centre of the clamps, the middle of the south row's spine
+edge. Repair then adds repeaters on the long upper branches and sizes the
+buffers.
+
 Clock tree
 ----------
 
-The tree is built with the lanes' clock pins as sinks. The tree builder reads
-each lane's insertion delay from the clock tree path of its Liberty view and
-balances the lane pins against the top's flops with it. Clock wires are
-estimated on M5. After the tree, the constraints are read again with
-``clock_tree_built`` set, so that port budgets count from the mean clock
-arrival, and setup and hold are repaired at both corners.
+Left to itself, the tree builder put the lanes and the 74 clock gates on a
+branch of their own, balanced against the lanes' insertion delay by a chain of
+about 300 delay buffers, and the registers on another. The top's registers
+came out at 1,032 to 1,226 ps at SS, mostly apart from each other by two long
+branches, and hold repair stopped at 9,761 buffers (RSZ-0060). The top's tree
+is therefore built in three steps:
+
+- ``pre_cts.tcl`` takes the eight lane clock pins off the clock, and the tree
+  is built for the top's registers and clock gates alone, with clock wires
+  estimated on M5. Its leaves then spread over about 170 ps, latest at the
+  decoder port registers on the east edge.
+- ``clock_balance.tcl`` puts a chain of ``BUFx2`` in front of the driver of
+  every leaf net that is early, counting 30 ps a buffer, in rounds until no
+  leaf is a buffer short of the latest (about 1,600 buffers, leaves within
+  about 40 ps of each other for ``clk`` and 30 ps for ``clk_fe``).
+- Each lane's clock pin then joins the net of the ungated tree whose
+  arrival, plus the wire to the lane at an estimated 0.5 ps a micron, puts
+  the lane's registers level with the top's, and the long joins get
+  repeaters. A lane's registers are clocked between the minimum and maximum
+  clock tree path of its view (287 and 636 ps at SS in the views of the
+  present lane's tree), so the middle is taken. The leaf balance chains are
+  not joined: a lane's wire on one of their small buffers made that buffer,
+  and its registers, up to 95 ps late. The estimate is still short for the
+  long joins near the root: in run 12 the lanes' registers came out 32 to
+  145 ps after the top's mean.
+
+Views of a placed lane time its registers from an ideal clock
+(``LANE_TREE_BUILT=0``, which ``flow/flow.mk`` sets from the stage the views
+came from, and which may be given with ``LANE_VIEWS``). They serve placement
+only. Their ``clk`` pin carries the lane's whole clock net (3,073 fF at SS in
+the views of the lane's global placement, against 20 fF with its tree), which
+no join can drive: the lane pins arrived 1 to 12 ns late. The tree is
+therefore built on views from a lane with its tree, by running the tree
+stage alone on the placed database (``make top-step-cts LANE_VIEWS=...``),
+since new views are newer than every result and ``top-cts`` would start again
+from synthesis.
+
+After that, the constraints are read again with ``clock_tree_built`` set, so
+that port budgets count from the mean clock arrival. A clock gate is clocked a
+branch earlier than its registers, and the enable of the decoder output gate
+comes from ``dec_llr_ready`` with 330 ps inside the block, which left it 130 ps
+short. ``gate_skew.tcl`` clocks every gate whose enable misses setup later, by
+a chain of buffers in front of its clock pin, as far as the paths that its
+registers launch allow with 20 ps to spare. Each buffer delays the gate's
+registers by about 25 ps at SS and 11 ps at FF, and so takes that much hold
+from every path into them, scan paths included. Unbounded, the shifts left
+hold misses of up to 254 ps that repair could not mend in run 12, so a shift
+may leave at most 30 ps of hold debt at FF on those paths. With the bound,
+hold after repair came to -101 ps at FF in run 13, against -156 ps, and the
+registers behind clock gates are still the worst. Setup and hold are
+then repaired at both corners, with up to 60% more buffers than instances
+allowed, because about 5,700 shift and port paths need hold buffers (the
+stock fifth stopped at 10,040, RSZ-0060). Total slack is worked on the worst
+tenth of the failing endpoints only, after the tree and at global route: over
+all of them, setup repair ran at 20 iterations a minute on the soft-symbol
+maker's stall fanout.
+
+The lane joins, up to and including the tree net that each lane joins, keep no
+non-default rule. With the tree's double spacing, the wire at lane 0's clock
+pin, on the edge of the lane's blockage, overflowed one gcell 200 times, and
+the global router took 20 minutes to give up the rule. In run 10 five such
+nets still had the rule, and global route spent 28 minutes on extra
+iterations before it dropped it (GRT-0273).
 
 Routing
 -------
@@ -234,7 +396,8 @@ channels of at most 12 um, a spine of at least 24 um, every lane pin on the
 edge that faces the spine, every port on its planned edge, no top cell in a
 lane row, and one two-input clamp for each south lane output in the strip
 above its lane, whose enables all come from one driver through buffers and
-inverters only. It also traces the top's scan chains 0 to 3 from
+inverters only, and that driver and every synchronizer first stage are plain
+flops, not scan flops. It also traces the top's scan chains 0 to 3 from
 ``scan_in`` to ``scan_out`` through the SI pins, and each lane's four chains
 from their ports to the lane and back, through the clamps for the south row.
 It prints ``FLOORPLAN CHECK PASSED`` or each failure, and exits with

@@ -106,6 +106,12 @@ top-route:
 top-final: lane-abstract
 	$(call top_orfs,$(TOP_VARIANT)) finish
 
+# One ORFS step alone, without its prerequisites (top-step-cts, top-step-route, top-step-finish,
+# top-step-gds). New lane views are newer than every result, so the targets above would start again
+# from synthesis.
+top-step-%:
+	$(call top_orfs,$(TOP_VARIANT)) do-$*
+
 # In CI the top reads lane views written from the lane's own CI placement
 top-ci-early:
 	$(MAKE) --no-print-directory lane-abstract LANE_VARIANT=ci

@@ -91,6 +91,110 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - not reached
      -
+   * - lane run 5 (*Lane routing*), RTL ``95ac30c``
+     - lane
+     - placed
+     - -5.1
+     - -0.098
+     - -10.6 (before the tree)
+     -
+     - not run
+     - 94,317 cells, 14,235 um², 9.2% SLVT
+   * - lane run 5 tree (*Lane routing*)
+     - lane
+     - clock tree (gate-moving hook), repaired
+     - -203.1
+     - -73.0
+     - -184.0
+     -
+     - not run
+     - 108,222 cells, 15,908 um² (10,950 hold buffers)
+   * - lane ``b6`` (*Lane routing*)
+     - lane
+     - stock clock tree, setup repaired, hold repair stopped
+     - -143.4
+     - -95.8
+     - -60.4 (during hold repair)
+     -
+     - not run
+     -
+   * - lane ``b7`` (*Lane clock tree*, run 5 tree)
+     - lane
+     - clock tree with the gates on the register trunk, repaired
+     - -138.3
+     - -26.4
+     - -71.4
+     -
+     - not run
+     - 108,199 cells, 15,898 um² (11,104 hold buffers)
+   * - lane run 5 route (*Lane routing*)
+     - lane
+     - global route; detailed route stopped in its second pass
+     -
+     -
+     -
+     - 0
+     - 34,379 after the first pass
+     - 36.2 GB peak in the first pass
+   * - top run 13, ``t7`` (*Top placement, clock tree and routing*)
+     - top
+     - clock tree on run 12's placement, clock gate shifts bounded by hold;
+       global route (0 overflow) with its repair left running; figures after
+       the tree
+     - -45.3
+     - -4.518
+     - -101.3
+     - 0
+     - not reached
+     -
+   * - top run 12, ``t6`` (*Top placement, clock tree and routing*)
+     - top
+     - detailed route stopped after its first pass (placed at -28.2 ps on
+       the views of the lane's global placement, tree on the views of the
+       lane's tree); figures at global route
+     - -136.4 (clamp enable into the spine slices' gate enables)
+     - -26.6
+     - -131.1 (registers behind shifted clock gates)
+     - 0
+     - 13,660 after the first pass (stopped)
+     - about 10,400 hold buffers; 423 mm of wire
+   * - top run 11, ``t5`` (*Top placement, clock tree and routing*)
+     - top
+     - placed, views of the new lane's global placement
+     - -144.2 (merge stage 3, 1,000 um of wire)
+     - -0.480
+     - -6.6 (before the tree)
+     -
+     - not run
+     - die 726.64 x 545.94 um
+   * - top run 10, ``t4`` (*Top placement, clock tree and routing*)
+     - top
+     - global route (placed at -9.2 ps); detailed route stopped at 70% of
+       its first pass
+     - -137.1
+     - -0.190
+     - -54.5 (``dec_*`` input registers)
+     - 0
+     - 6,758 in the first pass (stopped)
+     - 37,090 cells placed, 5,464 um², 6.1% SLVT; 10,117 hold buffers
+   * - top run 9, ``t3`` (*Top placement, clock tree and routing*)
+     - top
+     - placed (repair stopped before legalization)
+     - -237.1
+     - -53.4
+     -
+     -
+     - not run
+     -
+   * - top run 8, ``t2`` (*Top placement, clock tree and routing*)
+     - top
+     - placement repair (stopped)
+     - -1,203 (``scan_out[20]``, from unbuffered enables)
+     - -3,975
+     -
+     -
+     - not run
+     -
    * - top run 6 (*Top placement and global route*)
      - top
      - placed, lane's own views
@@ -156,4 +260,5 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 27 of 30 caught, 18 of 20 in control
 
 The pictures are ``det_lane_place.png`` (the placed lane) and
-``det_top_place.png`` (the placed top on stand-in lane views).
+``det_top_place.png`` (the placed top on stand-in lane views). No top has been
+routed to the end yet, so there is no picture of a routed top.

@@ -28,7 +28,7 @@ proc root_driver {net} {
     if {$driver eq "NULL"} {
       return [$net getName]
     }
-    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} {
       return [$driver getName]
     }
     foreach iterm [$driver getITerms] {
@@ -230,6 +230,27 @@ for {set l 4} {$l < 8} {incr l} {
 
 if {[dict size $enables] > 1} {
   fail "clamps are enabled from [dict size $enables] drivers: [dict keys $enables]"
+}
+
+# FLOPS KEPT OUT OF THE CHAINS
+# The clamp enable register must not shift, and no synchronizer's first stage may be a scan flop
+foreach name [dict keys $enables] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} {
+    fail "clamp enable register $name is a scan flop"
+  }
+}
+set first_stages 0
+foreach inst [$block getInsts] {
+  if {[string match {*.u_sync_*.meta*} [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    incr first_stages
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      fail "synchronizer first stage [$inst getName] is a scan flop"
+    }
+  }
+}
+if {$first_stages == 0} {
+  fail "no synchronizer first stage found"
 }
 
 # SCAN CHAINS

@@ -2,10 +2,17 @@ include = "signoff/det_top.limits.toml"
 design = "designs/det_top.json"
 patience = 4
 
+# Flow variants of the top and of the lane it reads, and the lane views the top was built on
+# (TOP_VARIANT, LANE_VARIANT and LANE_VIEWS of the Makefile)
+[vars]
+variant = "base"
+lane_variant = "base"
+lane_views = "build/det_lane/abstract"
+
 [files]
-synth = "build/det_top/results/asap7/det_top/base/1_2_yosys.v"
-odb = "build/det_top/results/asap7/det_top/base/6_final.odb"
-gds = "build/det_top/results/asap7/det_top/base/6_final.gds"
+synth = "build/det_top/results/asap7/det_top/$variant/1_2_yosys.v"
+odb = "build/det_top/results/asap7/det_top/$variant/6_final.odb"
+gds = "build/det_top/results/asap7/det_top/$variant/6_final.gds"
 
 # MODES
 [[mode]]
@@ -57,9 +64,9 @@ output_pct = [0, 50]
 # LANE PARTITION
 [[macro]]
 name = "det_lane"
-lef = "build/det_lane/abstract/det_lane.lef"
-gds = "build/det_lane/results/asap7/det_lane/base/6_final.gds"
-lib = { slow = "build/det_lane/abstract/det_lane_slow.lib", fast = "build/det_lane/abstract/det_lane_fast.lib", typical = "build/det_lane/abstract/det_lane_typical.lib" }
+lef = "$lane_views/det_lane.lef"
+gds = "build/det_lane/results/asap7/det_lane/$lane_variant/6_final.gds"
+lib = { slow = "$lane_views/det_lane_slow.lib", fast = "$lane_views/det_lane_fast.lib", typical = "$lane_views/det_lane_typical.lib" }
 
 # MEMORIES
 [[macro]]

@@ -10,6 +10,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
+  # Clock wires as the flow estimates them before global route (pre_cts.tcl)
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 

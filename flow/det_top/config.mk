@@ -19,14 +19,15 @@ export TOP_SDC = $(SDC_FILE)
 # Views of the hardened lane, one Liberty file a corner, each written in a session of its own.
 LANE_VIEWS ?= $(PROJECT_DIR)/build/det_lane/abstract
 export LANE_LEF ?= $(LANE_VIEWS)/det_lane.lef
-LANE_LIB_SLOW ?= $(LANE_VIEWS)/det_lane_slow.lib
+export LANE_LIB_SLOW ?= $(LANE_VIEWS)/det_lane_slow.lib
 LANE_LIB_FAST ?= $(LANE_VIEWS)/det_lane_fast.lib
 export ADDITIONAL_LEFS = $(LANE_LEF)
 export ADDITIONAL_LIBS = $(LANE_LIB_SLOW)
 
 # LIBRARIES AND CORNERS
-# LVT comes first, so flops and clock buffers are LVT, as in the lanes. The top uses no SLVT.
-export ASAP7_USE_VT = LVT RVT
+# LVT comes first, so flops and clock buffers are LVT, as in the lanes. With LVT and RVT alone the
+# soft-symbol maker's axis stages missed by 162 ps once placed, so SLVT is allowed as in the lanes.
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_LIB_SLOW)
@@ -74,18 +75,32 @@ export BUMP_PAD = 16
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# The placer's congestion estimate spreads each net over its bounding box, which for nets between the
+# columns and the east lanes covers lane rows whose M1 to M6 are blocked. It saw 19% of the tiles
+# overflow where global route finds none, and inflated cells for an hour without converging, so
+# congestion is left to the global router.
+export GPL_ROUTABILITY_DRIVEN = 0
 export SCAN_CHAINS = clk 3 clk_fe 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
+# Loads a buffer of the scan enable and clamp enable trees, as the flow constraints' fanout limit
+export FANOUT_TREE_GROUP = 24
+# Setup is repaired once placement has buffered the long nets, with the effort bounded as in the lanes
+export POST_RESIZE_TCL = $(COMMON_FLOW)/place_repair.tcl
+export PLACE_REPAIR_ITERATIONS ?= 3000
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/legalize.tcl
 # The placement improver ignores the clamp strip, so it is left out
 export ENABLE_DPO = 0
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
+# 1 when the lane views come from a lane with its clock tree, 0 from a placed lane, whose registers
+# the views time from an ideal clock (clock_balance.tcl)
+export LANE_TREE_BUILT ?= 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export CTS_BUF_DISTANCE = 60
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
@@ -94,5 +109,14 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/spine_congestion.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
+
+# GDS
+# The lanes' layout comes from the routed lane. Until that exists the top's GDS holds empty lane cells.
+LANE_GDS ?= $(PROJECT_DIR)/build/det_lane/results/asap7/det_lane/base/6_final.gds
+ifneq ($(wildcard $(LANE_GDS)),)
+  export ADDITIONAL_GDS = $(LANE_GDS)
+else
+  export GDS_ALLOW_EMPTY = det_lane|fakeram.*
+endif
 
 export SKIP_REPORT_METRICS = 1

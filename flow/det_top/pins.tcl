@@ -35,9 +35,10 @@ proc place_column {names x y_start step} {
 }
 
 # WEST EDGE
-set middle [ports_matching {clk_fe rst_fe_n clk rst_n pwr_south_req pwr_south_iso pwr_south_rst_n pwr_south_idle}]
+# The scan enable and the scan inputs, which reach across the whole die, enter next to the spine
+set middle [ports_matching {clk_fe rst_fe_n clk rst_n scan_en pwr_south_req pwr_south_iso pwr_south_rst_n pwr_south_idle}]
 set north [ports_matching {fe_chan_valid fe_chan_ready fe_chan_data*}]
-set south [ports_matching {fe_smp_cfg fe_smp_valid fe_smp_ready fe_smp_data* scan_en scan_in*}]
+set south [ports_matching {scan_in* fe_smp_cfg fe_smp_valid fe_smp_ready fe_smp_data*}]
 place_column $middle $die_x0 [expr {$spine_y + 3.0}] -0.768
 set span [expr {$die_y1 / 2.0 - 10.0}]
 place_column $north $die_x0 [expr {$spine_y + 5.0}] [expr {$span / [llength $north]}]

@@ -31,5 +31,6 @@ foreach command [split $text "\n"] {
 }
 puts "exceptions dropped before the scan swap: $dropped"
 
+source $::env(TOP_DIR)/scan_exclude.tcl
 source $::env(COMMON_FLOW)/scan_swap.tcl
 read_sdc $::env(TOP_SDC)

@@ -1,0 +1,375 @@
+Top placement, clock tree and routing
+=====================================
+
+These runs continue *Top placement and global route* (runs 1 to 6). They take
+``det_top`` from the netlist of run 6 toward a routed top. The variants are
+``TOP_VARIANT`` names under ``build/det_top``. The top read views that ``make
+lane-abstract`` wrote. For the lane outline of 164.16 x 267.84 um they came
+from the lane's placed database (run 8, views without a clock tree) and from
+its clock tree database (runs 9 and 10, clock tree paths of 334 and 573 ps at
+SS). For the outline of 164.16 x 252.72 um they came from the lane's global
+placement (runs 11 and 12 up to placement) and from its clock tree (run 12
+from the tree on, 287 and 636 ps at SS). All have the lane's real outline and
+pins, but none is a routed lane's, so every figure across the lane boundary
+is an estimate. Runs 11 and 12 reused run 10's netlist, since the top's RTL
+and synthesis settings had not changed.
+
+Run 7 (``t1``): placer congestion on stand-in views
+---------------------------------------------------
+
+Run 7 tried the new scan exclusions on stand-in views (the lane's ports on its
+outline, no timing arcs) while the lane was still being placed. Routability
+driven global placement did not converge. It counted a fifth of the tiles as
+overflowing, reverted to its snapshot and inflated cells again for an hour,
+with the overflow stuck at 0.38 to 0.45::
+
+    [INFO GPL-0041] Total routing overflow: 1203.6327
+    [INFO GPL-0042] Number of overflowed tiles: 247475 (19.23%)
+
+The estimate spreads each net over its bounding box. A net from a column to an
+east lane covers lane rows whose M1 to M6 are blocked by the lane's abstract,
+so it counts overflow where the global router has found none in every run
+since run 2. Routability driven placement is now off (``GPL_ROUTABILITY_DRIVEN
+= 0``), and global route judges congestion. The run was stopped.
+
+Run 8 (``t2``): scan exclusions and setup repair at placement
+-------------------------------------------------------------
+
+Run 8 was the first on the lane's own views (from the placed lane). The scan
+swap kept the clamp enable register and the 17 synchronizer first stages out
+of the chains, found by query::
+
+    [INFO FLW-0904] Scan: clamp enable u_power_ctrl.iso$_DFF_P_ (292 clamps) and 17 synchronizer first stages kept out of the chains.
+    [INFO FLW-0900] Scan: 7140 flops swapped to scan flops, 18 kept out of the chains.
+
+Setup repair after ``repair_design`` (``place_repair.tcl``, as in the lane)
+and a fanout limit of 24 were added. Repair stalled on 8,984 endpoints at
+-1,203 ps, and was stopped after 900 iterations. The placed netlist showed why:
+
+- ``repair_design`` had buffered ``scan_en`` as one chain of nine buffers
+  along the spine, 1,050 ps from the port to the last scan enable, and the
+  clamp enable likewise (776 ps to the clamp of ``llr_data[68]`` of lane 4).
+- With repeaters, a wire on the flow's model costs about 0.8 ps a micron at
+  SS. Paths that cross the die in one cycle with half of the period outside
+  cannot meet: ``scan_en`` to the east column (700 um), ``scan_in[35]`` to
+  lane 7 (-516 ps), the lanes' chain ends to ``scan_out`` on the east edge
+  (-3,522 ps for ``scan_out[20]`` from lane 4, before repair) and chain 3 from
+  the west column to ``scan_out[3]`` (-299 ps after repair_design).
+
+None of these is a path of the mode it was timed in. In ``func`` and
+``south_off`` the chains do not shift, and in the flow's constraints
+``scan_en`` is free only so that hold repair covers the shift paths. The
+fix:
+
+- ``fanout_trees.tcl`` builds a tree for ``scan_en`` (7,228 loads, 546
+  buffers in three levels) and for the clamp enable (292 loads, 16 buffers),
+  after taking out the placer's buffers, and moves the clamp enable register
+  to the middle of the clamps.
+- The flow bounds ``scan_en`` as the shift mode does, 5 ns from the port.
+- ``func`` and ``south_off`` check no setup from ``scan_in`` or to
+  ``scan_out``, with the reason written above the exceptions. Hold stays.
+- ``scan_en`` and ``scan_in`` enter next to the spine.
+
+Run 9 (``t3``): the functional paths
+------------------------------------
+
+With those fixes, setup repair at placement started from -448 ps and 1,543
+endpoints and ended at -237 ps (TNS -53 ns, 1,137 endpoints)::
+
+    final |      19 |    1590 |       38 |      6 |    17 |    +0.0% | -237.142 |   -17503.4 |   -53400.7 |   1137 | dec_restart
+
+The remaining misses were functional, in four groups (worst setup slack at SS
+after placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - endpoints
+     - worst (ps)
+     - cause
+   * - soft-symbol maker axis stages
+     - 959
+     - -162
+     - 26 cells of logic, LVT and RVT only
+   * - ``u_reset_ctrl.dec_restart`` to ``dec_restart``
+     - 1
+     - -236
+     - register 530 um from its pin
+   * - ``dec_llr_ready`` and ``dec_restart_ack`` into their registers
+     - 2
+     - -114 and -103
+     - registers pulled inland by their other loads
+   * - clamp enable through the clamps into the merge
+     - 19
+     - -108
+     - each clamp's enable inverter left far from its clamp
+
+The fixes: SLVT is allowed in the top, as in the lanes (10% of the cells at
+synthesis); ``port_registers.tcl`` holds the decoder ports' cones up to their
+first registers (214 cells) beside their pins through global placement; each
+clamp's own enable inverter is moved next to the clamp.
+
+Run 10 (``t4``): placement met
+------------------------------
+
+Run 10 was synthesized with SLVT and placed with the views from the lane's
+clock tree. Setup repair at placement ended with no violation, and after
+legalization the placed top misses by 9 ps at SS on ten endpoints::
+
+    final |      12 |     197 |       25 |      1 |    13 |    +0.0% |    2.697 |        0.0 |        0.0 |      0 | u_soft_router.u_soft_maker.g_axis\[0\].u_axis.split_low\[21\]$_DFFE_PP_/D
+    slack slow  setup clk     WNS     -9.2 ps  TNS      -62.7 ps  failing 10
+    slack slow  setup clk_fe  WNS      0.0 ps  TNS        0.0 ps  failing 0
+    slack fast  hold  clk     WNS     -7.5 ps  TNS      -21.6 ps  failing 57
+
+The floorplan check passes (eight lanes, 292 clamps, chains of 1,901, 1,901,
+1,901 and 1,437 flops). It was also run on a copy of the placed database with
+the clamp enable register and one synchronizer first stage rebuilt as scan
+flops, and failed on both::
+
+    FAIL clamp enable register u_power_ctrl.iso$_DFF_P_ is a scan flop
+    FAIL synchronizer first stage u_chan_fifo.u_sync_read.meta\[0\]$_SDFF_PN0_ is a scan flop
+    FLOORPLAN CHECK FAILED (2)
+
+.. list-table:: Placed setup slack at SS, ideal clocks
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ns)
+     - failing endpoints
+     - cells
+   * - run 6 (*Top placement and global route*)
+     - -1,579.5
+     - -3,241
+     - 7,410
+     - 34,213 at synthesis
+   * - run 9 (``t3``), after repair, before legalization
+     - -237.1
+     - -53.4
+     - 1,137
+     -
+   * - run 10 (``t4``)
+     - -9.2
+     - -0.063
+     - 10
+     - 37,090 placed, 5,464 um², 6.1% SLVT
+
+Run 10 (``t4``): clock tree and global route
+--------------------------------------------
+
+Run 10 went on to the clock tree and global route. The leaf balance put in
+1,933 buffers and left the ``clk`` leaves within 37 ps of each other and the
+``clk_fe`` leaves within 21 ps. The lanes joined the tree 20 to 333 um from
+their pins, with their registers estimated 5 to 71 ps after the top's mean::
+
+    [INFO FLW-0910] Clock balance: 1933 buffers.
+    [INFO FLW-0912] Clock balance: u_lane2 clock pin at 403.1 ps, its registers at about 856.6 against the top's mean 785.7 ps.
+
+Repair after the tree put in 10,117 hold buffers and left setup at -118 ps
+(the decoder output clock gate's enable, ``u_llr_port.u_out_gate.u_icg/ENA``)
+and hold at -44.5 ps at FF, on the registers of the ``dec_*`` inputs::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 10117 hold buffers.
+
+Global route had no overflow, and 372 nets crossed the spine's middle, 18.4%
+of its tracks (M2 21.6%, M4 27.1%, M6 1.6%). It took 67 minutes: 28 on extra
+iterations until it dropped the double spacing of five lane join nets
+(GRT-0273), and 28 on hold repair, whose 927 buffers did not move the
+``dec_*`` input registers (-54.5 ps at FF). Setup was -137.1 ps at SS. The
+detailed route was stopped at 70% of its first pass, with 6,758 violations
+after 41 minutes, when the lane's outline changed.
+
+Two fixes followed from this run: ``gate_skew.tcl`` (tried on this database,
+it clocked the output gate five buffers later and took its enable from -130
+to -37 ps), and the lane joins now lose their double spacing up to the tree
+net that they join.
+
+Run 11 (``t5``): the new lane outline
+-------------------------------------
+
+The lane's outline became 164.16 x 252.72 um (96,077 cells). Run 11 placed
+run 10's netlist on views written from the lane's global placement without a
+tree (``LANE_TREE_BUILT=0``). The die followed from the LEF, and the
+floorplan check passed::
+
+    [INFO IFP-0100] Die BBox:  (  0.000  0.000 ) ( 726.640 545.940 ) um
+    lanes 8, spine 32.400 um, clamps 292, top chains 1901 1901 1901 1437 flops
+    FLOORPLAN CHECK PASSED
+
+Channels are 10.03 um, the spine 32.4 um, and the bump arrays hold 70 VDD, 70
+VDD_SW and 165 VSS bumps. Setup repair at placement stalled at -193 ps on one
+endpoint and ended at -147 ps::
+
+    final |      11 |     520 |       20 |      1 |     7 |    +0.0% | -147.056 |     -229.1 |     -615.6 |     98 | g_merge\[3\].u_llr_stage.granted$_SDFFE_PP0P_/D
+    slack slow  setup clk     WNS   -144.2 ps  TNS     -479.6 ps  failing 77
+
+Apart from one reset input of lane 7 (-18.8 ps), every other miss was within
+18 ps. The worst path runs from column 3's ``row`` register at x = 236 um east
+to an inverter at 547 um, back west to the ``remaining`` comparator at 197 um,
+and east again to ``granted`` at 494 um::
+
+    g_merge[3].u_llr_stage.row$_SDFFE_PP0P_/QN 236250 279720
+    _54686_/A 546966 275400
+    _56924_/B 197046 281340
+    g_merge[3].u_llr_stage.granted$_SDFFE_PP0P_/D 494208 275130
+    -144.2   slack (VIOLATED)
+
+In both run 10 and run 11 the placer had put the sequence registers of all
+four merge stages (``remaining``, ``unit``, ``row``, ``token``) between 164
+and 236 um, next to the configuration that loads the tone count, while each
+stage's grant and register slice stood in its own column. Run 10 was repaired
+by chance. ``merge_stages.tcl`` now holds each stage's sequence
+registers in the spine's middle row, below its lanes' ``llr_valid`` pin,
+through global placement.
+
+Run 12 (``t6``): merge stages held, the lane's tree views
+----------------------------------------------------------
+
+Run 12 placed run 11's netlist again with the merge stage registers held
+(65 flops), on the views of the lane's global placement. Setup repair at
+placement ended at -31.9 ps, and the worst merge path came to -8.1 ps::
+
+    [INFO FLW-0914] LLR merge: 65 sequence registers held in the spine below their lanes through global placement.
+    slack slow  setup clk     WNS    -28.2 ps  TNS     -747.1 ps  failing 69
+    slack fast  hold  clk     WNS     -8.0 ps  TNS      -21.9 ps  failing 56
+
+The floorplan check passed as in run 11. The remaining misses start at the
+soft-symbol maker's ``out_valid``, whose stall logic loads every register of
+the maker's pipeline, 270 um wide (64 endpoints).
+
+The views of the lane's global placement carry the lane's whole clock net on
+its ``clk`` pin (3,073 fF at SS). A trial tree on run 11's placement with
+those views left the lane pins 1 to 12 ns late, and ``gate_skew.tcl`` failed
+on it (STA-0511), because it named the gated registers to the timer by
+database names, which the timer did not find. It now takes the timer's own
+clock pins. With the views patched to a 20 fF clock pin, the trial also
+showed that lanes joined to the leaf balance chains came out up to 95 ps
+late, and those chains are no longer joined.
+
+The tree of run 12 was then built on the views of the lane's clock tree
+(``build/det_lane/abstract``, clock tree path 287 to 636 ps at SS), by the
+tree stage alone (``make top-step-cts``). The leaf balance put in 1,601
+buffers (``clk`` leaves within 30 ps, ``clk_fe`` within 19 ps). The lane
+registers came out 32 to 145 ps after the top's mean, later than planned,
+because the joins near the root cost more than 0.5 ps a micron::
+
+    [INFO FLW-0912] Clock balance: u_lane5 clock pin at 419.5 ps, its registers at about 881.4 against the top's mean 736.5 ps.
+
+Setup repair over all 602 failing endpoints ran at about 20 iterations a
+minute and had not ended after 17 minutes, so it was stopped, and repair
+after the tree now works total slack on the worst tenth of the endpoints
+(``TNS_END_PERCENT`` 10, also at global route). The second tree ended with::
+
+    slack slow  setup clk     WNS    -45.1 ps  TNS    -4303.9 ps  failing 292
+    slack slow  hold  clk     WNS   -165.1 ps  TNS    -5290.8 ps  failing 78
+    slack fast  hold  clk     WNS   -156.0 ps  TNS   -17960.8 ps  failing 463
+
+Hold repair put in about 10,400 buffers over its passes and stopped at
+-161 ps (RSZ-0064). The worst hold misses are into registers behind clock
+gates that ``gate_skew.tcl`` had clocked later: the channel FIFO's head gate
+by six buffers (about 150 ps at SS), for an enable 173 ps short, and the
+distributor's beat slice and the merge and spine slices likewise::
+
+    u_chan_fifo.out_data[8]$_DFF_P_/SI  <- u_distributor.u_chan_router.word_beat[2]  -156.0 ps at FF
+
+Before this run, ``gate_skew.tcl`` had only been tried on one gate. It now
+also bounds each shift by the hold at FF of the paths into the gate's
+registers, allowing 30 ps that repair must recover.
+
+Global route of run 12 ran without its repair step (``SKIP_INCREMENTAL_REPAIR=1``
+on the command line), to leave time for the detailed route. It had no
+overflow, and the routing itself took 33 s, against 28 minutes in run 10,
+since the lane joins no longer carry the double spacing. At the spine's middle
+425 nets used 21.0% of the tracks::
+
+    M2    228 nets   839 tracks  27.2%
+    M4    169 nets   675 tracks  25.0%
+    M6     28 nets   507 tracks   5.5%
+    all   425 nets  2021 tracks  21.0%
+
+With global-route parasitics, setup was -136.4 ps (TNS -26.6 ns, 1,206
+endpoints) and hold -155.4 ps at SS and -131.1 ps at FF. The worst setup
+paths start at the clamp enable register, whose tree reaches 292 clamps along
+660 um of the south row, and run through the clamps into the enables of the
+spine slices' clock gates and the merge stages::
+
+    -136.4  g_spine[].u_work_pipe.g_stage[].u_slice.u_out_gate.u_icg/ENA <- u_power_ctrl.iso
+     -87.9  u_chan_fifo.u_head_gate.u_icg/ENA <- u_distributor.u_chan_router.word_beat[]
+     -83.3  u_lane7/rst_n <- lane_rst_n[]
+     -58.3  u_soft_router.u_soft_maker.g_axis[].u_axis.first_tanh_third[] <- g_spine[].u_soft_pipe.g_stage[].u_slice.skid_valid
+
+The detailed route of run 12 took 66 minutes for its first pass on four
+threads and ended it with 13,660 violations, all on M2 to M5 under the dense
+cells of the spine, apart from one cut spacing on V6; the grid's vias (V6 to
+V8) were otherwise clean, as in run 4::
+
+    [INFO DRT-0199]   Number of violations = 13660.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0   1356     48    258      9    235     16     17      3     15      0      0
+    eolKeepOut           0   3792      0    390      0    400      0     54      0      0      0      0
+    Total wire length = 423200 um.
+
+The wire length was 423 mm (M2 136 mm, M3 115 mm, M4 126 mm, M6 33 mm). The
+router then held 10.5 GB while the lane's own detailed route held 36 GB, and
+the machine had under 1 GB left, so the top's route was stopped at the start
+of its second pass rather than risk the lane's. Fill, the final report, the
+GDS and the sign-off run were not reached.
+
+Run 13 (``t7``): the bounded clock gate shifts
+-----------------------------------------------
+
+Run 13 built the tree again on run 12's placement with that bound. It shifted
+four gates by one or two buffers, where run 12 had shifted thirteen by up to
+seven, and setup repair stalled at the same place::
+
+    [INFO FLW-0913] Clock gate u_llr_port.u_out_gate.u_icg: enable -151.5 ps, its registers' paths 103.7 ps, hold into them -8.4 ps, clocked 1 buffers later.
+    final |      14 |     415 |       21 |      0 |    26 |    +0.0% |  -46.125 |     -277.9 |    -4052.0 |    252 | u_soft_router.queue_used\[2\]$_SDFF_PN0_/D
+    final |       0 |     336 |            0 |    +0.3% | -102.052 | -5159.784 | u_distributor.u_beat_slice.out_data[0]$_DFF_P_/SI
+
+.. list-table:: Slack after the tree (estimated parasitics)
+   :header-rows: 1
+
+   * - figure
+     - run 12 (``t6``)
+     - run 13 (``t7``)
+   * - setup WNS / TNS at SS (ps)
+     - -45.1 / -4,304
+     - -45.3 / -4,518
+   * - hold WNS at SS (ps), failing endpoints
+     - -165.1, 78
+     - -81.4, 15
+   * - hold WNS / TNS at FF (ps)
+     - -156.0 / -17,961
+     - -101.3 / -4,959
+   * - failing hold endpoints at FF
+     - 463
+     - 142
+
+The bound took three quarters of the hold debt away, but hold before repair
+still started at -196 ps, and the misses that remain are into the same
+registers behind clock gates (the distributor's beat slice, the channel FIFO's
+output, the merge and spine slices), from registers on the ungated tree. Why
+those registers are still clocked late at FF was not traced; note that the
+leaf balance levels the leaves' late arrivals at SS only. The enables that
+the bound leaves short (the decoder output gate at -151.5 ps, the channel
+FIFO's head gate) and the gated branches' hold are the next work on the
+tree.
+
+Run 13's global route, with its repair step, had no overflow and routed in
+36 s. Repair at global route started from -110.0 ps on 548 endpoints (the
+channel FIFO's head gate enable) and had reached -56.9 ps when this record
+was written. Its detailed route, fill, GDS and a sign-off run without drc
+were left running after it, so no figure of theirs is recorded here.
+
+Not run or not checked
+----------------------
+
+- A finished detailed route of the top, fill, GDS, the routed picture and
+  ``signoff run`` on a routed top. ``signoff run --early`` on run 12's placed
+  database passed lock, placement, sdc, constrained and exceptions.
+- The end of repair at global route (run 12 skipped it, run 13 was still in
+  it).
+- Timing across the lane boundary rests on views of the lane's clock tree, not
+  of a routed lane, and is an estimate.
