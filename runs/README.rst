@@ -120,11 +120,11 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      -
    * - lane ``b7`` (*Lane clock tree*, run 5 tree)
      - lane
-     - clock tree with the gates on the register trunk, repaired
-     - -138.3
+     - clock tree with the gates on the register trunk, repaired; global route
+     - -138.3 (after the tree)
      - -26.4
      - -71.4
-     -
+     - 0
      - not run
      - 108,199 cells, 15,898 um² (11,104 hold buffers)
    * - lane run 5 route (*Lane routing*)

@@ -381,3 +381,31 @@ endpoints of ``b6`` when it was stopped (-60.4 ps after 5,694 buffers).
 
 Not run: ``gt6`` was not timed on its own (the session was stopped for memory while the lane was being
 routed), and ``b7`` has not been routed, so its figures rest on placement parasitics.
+
+Global route of ``b7``, and where the hold misses are
+------------------------------------------------------
+
+``b7`` was taken through global routing, which needed 11 extra iterations (run 5 needed more than 15)
+and ended without overflow in 20 minutes, 10 of them pin access::
+
+    M2              877275        299415           34.13%             0 /  0 /  0
+    M3             1226403        588627           48.00%             0 /  0 /  0
+    M4              940464        175299           18.64%             0 /  0 /  0
+    M5              970286        207811           21.42%             0 /  0 /  0
+    M6              673647         34263            5.09%             0 /  0 /  0
+    Total          4688075       1305415           27.85%             0 /  0 /  0
+
+The hold misses of the gate tree before repair (trial ``gt6``, the last trial of the hook, estimated
+parasitics) were counted by endpoint pin. Three quarters are scan inputs::
+
+    hold endpoints below 0: 4764
+    HOLD D               627 worst -85.6 ps
+    HOLD RAM:addr_in      16 worst -10.2 ps
+    HOLD RAM:ce_in         1 worst -2.2 ps
+    HOLD RAM:wd_in       563 worst -88.8 ps
+    HOLD SI             3557 worst -58.9 ps
+
+The chains are stitched by location before the tree exists, so neighbours on a chain often hang on
+different branches, and a direct ``QN`` to ``SI`` connection has no delay to cover their skew and the
+derate. Stitching again after the tree, in the order of the clock leaves, would remove most of these
+without buffers. The RAM data inputs need their 50 ps of hold in any case. Neither has been tried yet.
