@@ -60,9 +60,10 @@ sense.
   clock gates on a tree of their own beside the register tree, which costs
   the full 5% derate on every path between a free and a gated flop.
   `gate_tree.tcl` now hangs the gates below the register trunk's first split
-  (setup TNS -26.4 ns against -95.8 ns), but hold repair still ends at
-  -71.4 ps with 11,104 buffers, most at the RAM inputs, and no lane with
-  this tree has been routed (*Lane clock tree*).
+  (setup TNS -26.4 ns against -95.8 ns), and its global route has no
+  overflow, but hold repair still ends at -71.4 ps with 11,104 buffers.
+  Three quarters of the hold misses are scan inputs of chains stitched
+  before the tree, the rest mostly RAM data inputs (*Lane clock tree*).
 - The worst lane path after the tree is the enable of the LLR FIFO's clock
   gates, fed by the lane inputs `rst_n` and `llr_ready`. Its cure is in the
   RTL (a registered reset inside the lane, and an enable that does not
