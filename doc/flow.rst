@@ -269,6 +269,13 @@ gated flops at 421 to 460 ps (mean 441), and the mean of every gated branch lies
 17 ps after the free flops' mean. Setup repair after the tree then ends at -138.6 ps and -26.1 ns, where it ended at
 -143.4 ps and -95.8 ns on the stock tree, and hold repair adds 11,104 buffers (*Lane clock tree*).
 
+The scan chains are stitched by location before the tree exists, so neighbours on a chain often hang on
+different clock branches, and their direct ``QN`` to ``SI`` connections fail hold. ``scan_restitch.tcl``
+stitches each chain again once the tree is built, with the same flops and ends, so that the flops of one
+clock leaf net follow each other, the leaves taken in the order in which the old chain reached them. On
+the placed lane of run 5 with the gate tree, this takes the hold misses before repair from 4,764 to 1,357,
+and those on scan inputs from 3,557 to 271 (*Lane clock tree*).
+
 ``SKIP_CTS_REPAIR_TIMING`` is set, and ``post_cts.tcl`` sets ``::clock_tree_built``, reads the SDC again
 (port budgets now count from the mean arrival), and repairs setup and then hold, at SS and FF together.
 The hold margin is 10 ps, since hold inside a lane reads 4 to 6 ps worse in flat timing than alone. Setup

@@ -409,3 +409,41 @@ The chains are stitched by location before the tree exists, so neighbours on a c
 different branches, and a direct ``QN`` to ``SI`` connection has no delay to cover their skew and the
 derate. Stitching again after the tree, in the order of the clock leaves, would remove most of these
 without buffers. The RAM data inputs need their 50 ps of hold in any case. Neither has been tried yet.
+
+Scan order after the tree
+-------------------------
+
+``scan_restitch.tcl`` stitches each chain again after the gate tree, keeping its flops and its ends, so
+that the flops of one clock leaf net follow each other. On the same trial database (the gate tree on run
+5's placement, estimated parasitics, before repair) it took the hold misses from 4,764 to 1,357::
+
+    [INFO FLW-0931] Scan order: chain 0, 4055 flops on 454 clock leaf nets.
+    hold endpoints below 0: 1357
+    HOLD D               508 worst -85.6 ps
+    HOLD RAM:addr_in      15 worst -10.2 ps
+    HOLD RAM:ce_in         1 worst -2.2 ps
+    HOLD RAM:wd_in       562 worst -88.8 ps
+    HOLD SI              271 worst -58.9 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold misses before repair
+     - chains by location
+     - chains by clock leaf
+   * - scan inputs (``SI``)
+     - 3,557
+     - 271
+   * - flop data inputs (``D``)
+     - 627
+     - 508
+   * - RAM inputs
+     - 580
+     - 578
+   * - all
+     - 4,764
+     - 1,357
+
+The flow now sources it after the gate tree. The tree stage has not been run whole with it, so hold
+buffers and setup after repair are not measured yet, and the longer scan wires between leaves are not
+judged until a route.

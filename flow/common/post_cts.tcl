@@ -1,6 +1,7 @@
 set hook_dir [file dirname [info script]]
 source [file join $hook_dir hang_macros.tcl]
 source [file join $hook_dir gate_tree.tcl]
+source [file join $hook_dir scan_restitch.tcl]
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, so the constraints are read again now that
