@@ -62,8 +62,11 @@ sense.
   `gate_tree.tcl` now hangs the gates below the register trunk's first split
   (setup TNS -26.4 ns against -95.8 ns), and its global route has no
   overflow, but hold repair still ends at -71.4 ps with 11,104 buffers.
-  Three quarters of the hold misses are scan inputs of chains stitched
-  before the tree, the rest mostly RAM data inputs (*Lane clock tree*).
+  Three quarters of the hold misses were scan inputs of chains stitched
+  before the tree. The chains are now stitched again after it in clock-leaf
+  order, which leaves 1,357 misses before repair instead of 4,764, mostly
+  flop and RAM data inputs; the whole tree stage has not been run with it
+  yet (*Lane clock tree*).
 - The worst lane path after the tree is the enable of the LLR FIFO's clock
   gates, fed by the lane inputs `rst_n` and `llr_ready`. Its cure is in the
   RTL (a registered reset inside the lane, and an enable that does not
