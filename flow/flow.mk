@@ -31,6 +31,11 @@ lane-route:
 lane-final:
 	$(call lane_orfs,$(LANE_VARIANT)) finish
 
+# One ORFS step alone, without its prerequisites (lane-step-cts, lane-step-grt, lane-step-5_2_route, ...),
+# for a variant that starts from a database copied from another
+lane-step-%:
+	$(call lane_orfs,$(LANE_VARIANT)) do-$*
+
 # LANE VIEWS
 # LEF and one Liberty file a corner for the top, from the latest database unless LANE_VIEW_STAGE says.
 # With several corners in one session every view would get the slow clock-to-output, so each corner is

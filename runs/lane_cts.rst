@@ -447,3 +447,46 @@ that the flops of one clock leaf net follow each other. On the same trial databa
 The flow now sources it after the gate tree. The tree stage has not been run whole with it, so hold
 buffers and setup after repair are not measured yet, and the longer scan wires between leaves are not
 judged until a route.
+
+Run 6 tree: the restitched chains through a whole tree stage
+------------------------------------------------------------
+
+Lane run 6 (``LANE_VARIANT=r6``) built the tree on run 5's placed database (the same database as ``b7``)
+with the flow's hooks in order: macro clocks detached, the gate tree, the chains restitched by clock leaf,
+then setup and hold repair. The gate tree came out as in ``b7``::
+
+    [INFO FLW-0924] Gate tree: 89 old buffers removed; free flops 437.4 ps mean, 426.8 to 463.6 ps, gated flops 440.7 ps mean, 420.7 to 459.7 ps, worst branch mean +17.4 ps, 5 branches beyond 15 ps.
+    [INFO FLW-0931] Scan order: chain 0, 4055 flops on 454 clock leaf nets.
+    [INFO RSZ-0046] Found 3377 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6839 hold buffers.
+
+Hold repair then met its margin, which ``b7`` had not. Setup repair started from more failing endpoints
+(3,237 against 2,982) and ended with more total slack missing. The likely cause is the longer scan
+wires between clock leaves, which load the flops' outputs, but this was not traced.
+
+.. list-table:: Tree stage of run 5's placement (estimated parasitics)
+   :header-rows: 1
+
+   * - figure
+     - ``b7`` (chains by location)
+     - run 6 (chains by clock leaf)
+   * - hold endpoints before repair
+     - 11,005
+     - 3,377
+   * - hold buffers
+     - 11,104
+     - 6,839
+   * - hold WNS after repair (ps)
+     - -71.4
+     - +8.8
+   * - setup WNS / TNS after repair (ps / ns)
+     - -138.3 / -26.4
+     - -138.3 / -36.1
+   * - cells, area without macros
+     - 108,199, 15,898 um²
+     - 103,941, 15,589 um²
+   * - SLVT share
+     - 8.6%
+     - 8.9%
+
+The worst setup path is unchanged, ``rst_n`` into the enables of the LLR output FIFO's clock gates.

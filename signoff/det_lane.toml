@@ -2,10 +2,14 @@ include = "signoff/det_lane.limits.toml"
 design = "designs/det_lane.json"
 patience = 4
 
+# Flow variant (LANE_VARIANT of the Makefile)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/det_lane/results/asap7/det_lane/base/1_2_yosys.v"
-odb = "build/det_lane/results/asap7/det_lane/base/6_final.odb"
-gds = "build/det_lane/results/asap7/det_lane/base/6_final.gds"
+synth = "build/det_lane/results/asap7/det_lane/$variant/1_2_yosys.v"
+odb = "build/det_lane/results/asap7/det_lane/$variant/6_final.odb"
+gds = "build/det_lane/results/asap7/det_lane/$variant/6_final.gds"
 
 # MODES
 [[mode]]
