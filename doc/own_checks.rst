@@ -64,7 +64,10 @@ Checks
      - no control output unknown from the third cycle of reset on (``valid``,
        ``ready``, ``last``, ``idle``, ``pwr_south_idle``, ``dec_restart``)
      - an unknown sample
-     - the lane's RTL with the reset of ``idle`` taken out: 14 unknown samples
+     - the lane's RTL with the reset of ``llr_valid`` taken out: 629 of 629
+       samples unknown. Without its reset ``idle`` is still known from the
+       third cycle on, because it follows the reset state of the lane a
+       cycle later.
    * - ``check-power-cycle``
      - four-state simulation in Icarus of the final top netlist with the
        lane's netlist in all eight places: slot A (132 tones, N = 8), then
@@ -199,6 +202,13 @@ written so far:
        synthesis in all eight places
      - PASS, no unknown control output in 629, 629, 1,831 and 1,831 samples;
        the last took 5 minutes
+   * - ``check-reset-x``
+     - the lane's elaboration (``scripts/own/elaborate.py det_lane``) with
+       the reset of ``llr_valid`` taken out by
+       ``tests/own/bad_inputs.py reset``, run by
+       ``scripts/own/check_reset_x.sh det_lane netlist``
+     - FAIL, 629 of 629 samples unknown (``llr_valid`` is ``x``). The same
+       elaboration without the change passes, 629 samples and none unknown.
    * - ``check-power-cycle-rtl``
      - the RTL, with the lanes' registers forced
      - PASS, 1,584 LLR words as the model gives them, no unknown in 6,854

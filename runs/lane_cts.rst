@@ -490,3 +490,41 @@ wires between clock leaves, which load the flops' outputs, but this was not trac
      - 8.9%
 
 The worst setup path is unchanged, ``rst_n`` into the enables of the LLR output FIFO's clock gates.
+
+Placement margin trial (``p7``)
+-------------------------------
+
+The tree costs setup on most paths of the lane, through the 5% derate on the clock paths and the spread
+between branches, while placement repairs against an ideal clock. Trial ``p7`` repaired run 5's global
+placement against a setup margin of 40 ps (``PLACE_SETUP_MARGIN``, two threads) and then ran the tree stage
+as run 6 did. Placement repair ended at +14.9 ps with 1,129 endpoints under the margin, for 0.1% more area::
+
+    final |       0 |    1551 |       70 |     21 |    50 |    +0.1% |   14.874 |        0.0 |        0.0 |   1129 | u_demapper.code_valid$_SDFFE_PN0P_/D
+
+.. list-table:: Tree stage, estimated parasitics, SS
+   :header-rows: 1
+
+   * - figure
+     - run 6 (no margin)
+     - ``p7`` (40 ps margin)
+   * - setup endpoints before repair
+     - 3,237
+     - 2,012
+   * - setup WNS / TNS after repair (ps / ns)
+     - -138.3 / -36.1
+     - -150.1 / -21.4
+   * - failing endpoints after repair
+     - 1,842
+     - 1,288
+   * - hold buffers, hold WNS
+     - 6,839, +8.8 ps
+     - 7,115, +6.9 ps
+   * - cells, SLVT share
+     - 103,941, 8.9%
+     - 104,205, 9.8%
+
+An analysis of ``p7``'s failing endpoints (placement parasitics with the clock wires on M5, 1,427 endpoints,
+TNS -28.0 ns) puts 1,121 of them within 30 ps, mostly registers of the MAC cells. Of the 213 between -50
+and -100 ps, 96 are the solver's ``instruction`` registers and most of the rest other registers with a
+synchronous reset, all reached from ``rst_n`` through its fanout tree, like the LLR FIFO's gate enables
+at -150 ps. The registered reset inside the lane takes these off the lane input.

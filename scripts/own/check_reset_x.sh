@@ -10,6 +10,7 @@ fail() {
 mkdir -p "$work"
 rm -f "$work/sim" "$work/sim.log"
 if [ "$source" = rtl ]; then
+  [ $# -eq 0 ] || fail "a netlist was given with rtl, which elaborates the RTL itself"
   python3 scripts/own/elaborate.py "$level" "$work/$level.v" || fail "elaboration failed"
   set -- "$work/$level.v"
 else

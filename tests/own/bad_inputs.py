@@ -20,7 +20,11 @@ def main():
     elif kind == "scan":
         text = replace(text, r"(ICGx\d\w*_ASAP7_75t_\w+\s+\S+\s*\((?:[^;]*?))\.SE\([^)]*\)", r"\1.SE(1'b0)", kind)
     elif kind == "reset":
-        text = replace(text, r"^(\s*)idle <= (\S+);", r"\1idle <= rst_n ? \2 : idle;", kind)
+        # llr_valid flop without its reset
+        flop = re.search(r"^\s*\\u_llr_reorder\.entry_valid \[0\] <= (\w+);", text, re.M)
+        if not flop:
+            sys.exit(f"bad_inputs: no llr_valid flop for {kind}")
+        text = replace(text, rf"^(\s*assign {flop.group(1)} = )\w+ \? (\S+) : 1'h0;", r"\1\2;", kind)
     elif kind == "clamp":
         # every clamp of lane 4: the gates with the inverted enable, and the one that holds idle high
         text = replace(text, r"^(\s*assign \S+\s+= \\g_south\[4\]\.u_south_clamp\.\S+(?: \[\d+\])? )\s*&\s*\w+;",
