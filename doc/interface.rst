@@ -383,8 +383,20 @@ Lane ports
 
 A lane (``det_lane``) has one clock, ``clk``, and a synchronous reset
 ``rst_n`` driven by the top, which may be low for as little as one cycle.
-All its outputs leave flops. While ``rst_n`` is low, from the second rising edge on, ``wk_ready``, ``sf_ready`` and
-``llr_valid`` are low.
+All its outputs leave flops. ``rst_n`` is registered once at the pin, so the
+lane is reset at every rising edge that follows an edge with ``rst_n`` low. A
+reset that holds ``rst_n`` low at *n* edges therefore acts as follows:
+
+- The lane is reset at *n* edges, from the second edge after ``rst_n`` falls
+  to the first edge after it rises. One edge with ``rst_n`` low resets the
+  whole lane.
+- After each of these edges ``wk_ready``, ``sf_ready`` and ``llr_valid`` are
+  low and ``idle`` is high.
+- Work and soft-symbol beats that move from the first edge after ``rst_n``
+  falls to the first edge after it rises are discarded, and the receiver must
+  drop LLR words that move in that time.
+- ``wk_ready`` and ``sf_ready`` rise at the second edge after ``rst_n`` rises,
+  so a beat offered in the first cycle after the reset is taken at the third.
 
 .. list-table::
    :header-rows: 1

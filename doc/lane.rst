@@ -71,9 +71,11 @@ deadlock. The arithmetic is described in *Lane solver* and
 Data flows west to east through the lane in the order of the module table. Every
 output of the lane leaves a flop, and every input is captured by a flop
 beside its pin, because the lane keeps only 40% of the period on each side of
-its boundary. Apart from ``rst_n``, the one input that passes through more than
-a gate before its flops is ``llr_ready``. It reaches the clock gates, the valid
-bits and the count of the output queue, but never a data multiplexer.
+its boundary. ``rst_n`` reaches one flop, and that flop drives every reset in
+the lane, so the lane resets and leaves reset one cycle after the pin. The one
+input that passes through more than a gate before its flops is ``llr_ready``.
+It reaches the clock gates, the valid bits and the count of the output queue,
+but never a data multiplexer.
 
 Ingress
 -------

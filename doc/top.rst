@@ -65,6 +65,11 @@ through a synchronizer, so both sides of a FIFO are always reset together.
      - ``clk_rst_n`` is low, and for lanes 4 to 7 also while
        ``pwr_south_rst_n`` is low
 
+The lane's ``rst_n`` is a flop, and the lane registers it once more, so a lane
+enters and leaves reset two cycles after the ``clk`` data path. The top meets
+this only on its links to the lanes, which wait for the lane's ready, and a
+lane's ``idle`` is high while it is reset.
+
 The front-end side leaves reset only after the ``clk`` side has, so a port's
 ready never rises while the read side of its FIFO is still held. Ready is
 computed from the same synchronizer outputs as the reset, so it falls in the

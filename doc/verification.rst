@@ -266,7 +266,8 @@ left the lane, as at the top.
        pass's first beat is offered in the first cycle after reset, and a
        last slot runs in full.
      - words before each reset match the prefix, later passes match in full,
-       no link moves from the second edge of reset, the rate bound
+       no link moves from the third edge after ``rst_n`` falls to the second
+       after it rises, the rate bound
    * - ``channel_ahead``
      - Lane 2 of a 384-tone slot with the channel of round *r* + 1 sent before
        the samples of round *r*, the most that two banks allow. Then a slot
@@ -307,8 +308,13 @@ left the lane, as at the top.
 
 In every run ``idle`` must be low while a round is open (from its round beat
 until its last LLR word has left), high within 16 cycles after the last word
-of every open round has left, high after every edge in reset, and high at the
-end.
+of every open round has left, high after every edge at which the lane resets
+(from the second edge after ``rst_n`` falls to the first after it rises), and
+high at the end. Beats and words that move from the first edge after ``rst_n``
+falls to the first after it rises are not counted. A build whose ingress takes
+its reset from the pin instead of the lane's reset register leaves reset a
+cycle early, and every run then fails at the end of the power-on reset with
+``a link is ready or valid in reset``.
 
 The rate bound of *Neiva-DET interface* (section Lane ports) is checked in
 the runs whose links are always ready. It is measured on the work link over
@@ -482,8 +488,8 @@ added for it, and it now gives 27 of 30 and 17 of 20:
 - ``reset`` also resets for one cycle inside a channel word of each TRP.
   This catches a channel beat counter that counts the beat arriving at the
   reset edge instead of clearing, which hangs the next pass.
-- Every run checks ``idle`` high after every edge in reset, which catches
-  the reset value of ``idle`` inverted.
+- Every run checks ``idle`` high after every edge at which the lane resets,
+  which catches the reset value of ``idle`` inverted.
 
 Six of its mutants survive:
 
@@ -528,7 +534,7 @@ Coverage
 --------
 
 ``signoff run signoff/det_top.toml --only lock,design,coverage`` counts 99.2%
-of the lines (2,043 of 2,060) and 99.0% of the branches (1,098 of 1,109) of
+of the lines (2,045 of 2,062) and 99.0% of the branches (1,098 of 1,109) of
 the RTL under all top runs, against 90% each, with no exclusion. What is not
 reached is the exponent overflow in a MAC cell, the reciprocal and the solver
 output, which no input of 16-bit codes can drive, the straddle of a fifth MAC
@@ -539,7 +545,7 @@ a rho with its top bit set, and the RE feeder's wait for a free unit
 descriptor.
 
 ``signoff run signoff/det_lane.toml --only lock,design,coverage`` counts
-99.6% of the lines (1,422 of 1,428) and 99.7% of the branches (854 of 857) of
+99.6% of the lines (1,424 of 1,430) and 99.7% of the branches (854 of 857) of
 the lane under the nine lane runs, against 90% each. The lane's sign-off
 configuration excludes five places, each with its reason:
 

@@ -136,6 +136,11 @@ module det_lane_tb;
   bit pass_two_now = 0;
   int quiet = 0;                        // cycles with no open round
 
+  // The lane registers rst_n, so it resets at every edge after one that sees rst_n low. A word that
+  // moves from the first edge after rst_n falls to the first after it rises is discarded.
+  logic rst_seen = 1'b0;                // rst_n at the edge before
+  logic reset_edge = 1'b0;              // the lane reset at the edge before
+
   // WORK LINK
   int work_pass = 0;
   int work_beat = 0;
@@ -170,7 +175,7 @@ module det_lane_tb;
   endtask
 
   always @(posedge clk) begin
-    if (wk_valid && wk_ready === 1'b1 && rst_n) begin
+    if (wk_valid && wk_ready === 1'b1 && rst_n && rst_seen) begin
       work_taken();
       work_hold = 0;
       last_progress = cycle;
@@ -219,7 +224,7 @@ module det_lane_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (sf_valid && sf_ready === 1'b1 && rst_n) begin
+    if (sf_valid && sf_ready === 1'b1 && rst_n && rst_seen) begin
       soft_hold = 0;
       last_progress = cycle;
       if (soft_beat == field(soft_pass, 3) - 1) begin
@@ -258,7 +263,6 @@ module det_lane_tb;
   int check_word = 0;
   int hold_left = 0;
   longint words_checked = 0;
-  logic rst_seen = 1'b0;
 
   function automatic void take_word(logic [63:0] word, logic last);
     logic [71:0] expected = case_mem[field(check_pass, 4) + check_word];
@@ -343,16 +347,17 @@ module det_lane_tb;
 
   always @(posedge clk) begin
     rst_seen <= rst_n;
+    reset_edge <= !rst_seen;
     if (running && rst_n && rst_seen) begin
       if (open_history == 2'b11 && idle !== 1'b0)
         fail("idle high with a round open");
       if (quiet >= 16 && idle !== 1'b1)
         fail("idle low sixteen cycles after the last word left");
     end
-    // a lane in reset holds no work, so idle is high from the first edge in reset
-    if (running && !rst_seen && idle !== 1'b1)
+    // a lane in reset holds no work, so idle is high after every edge at which it resets
+    if (running && reset_edge && idle !== 1'b1)
       fail("idle low after an edge in reset");
-    if (running && rst_n && wk_valid && wk_ready === 1'b1 && wk_type == 2'd0) begin
+    if (running && rst_n && rst_seen && wk_valid && wk_ready === 1'b1 && wk_type == 2'd0) begin
       if (wk_data[31:28] == 4'd0) begin
         symbols_now = int'(wk_data[3:0]);
         pass_two_now = wk_data[4];
@@ -363,7 +368,7 @@ module det_lane_tb;
         rate_open(int'(wk_data[4:0]), int'(wk_data[9:5]));
       end
     end
-    if (running && rst_n && wk_valid && wk_ready === 1'b1 && wk_type == 2'd3)
+    if (running && rst_n && rst_seen && wk_valid && wk_ready === 1'b1 && wk_type == 2'd3)
       rate_sample();
     if (running && rst_n && rst_seen) begin
       if ($isunknown({wk_ready, sf_ready, llr_valid, idle}))
@@ -389,8 +394,8 @@ module det_lane_tb;
     end
     open_history = {open_history[0], rounds_open > 0};
     quiet = rounds_open > 0 || !rst_n ? 0 : quiet + 1;
-    // the second edge in reset on: nothing may move
-    if (running && !rst_n && !rst_seen)
+    // from the third edge after rst_n falls to the second after it rises, nothing may move
+    if (running && reset_edge)
       if (wk_ready !== 1'b0 || sf_ready !== 1'b0 || llr_valid !== 1'b0)
         fail("a link is ready or valid in reset");
     if (hold_left > 0) begin

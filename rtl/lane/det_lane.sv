@@ -29,6 +29,14 @@ module det_lane #(
   // Scan chains are stitched after placement. Until then the pins only hold their place.
   assign scan_out = 4'd0;
 
+  // RESET
+  // rst_n reaches this flop only, and the flop fans out to every reset, because the top takes 60% of
+  // the period and the reset tree does not fit in the rest. The lane resets and leaves reset a cycle late.
+  logic reset_n;
+
+  always_ff @(posedge clk)
+    reset_n <= rst_n;
+
   // INGRESS
   logic         lane_quiet;
   logic         pass_start;
@@ -57,7 +65,7 @@ module det_lane #(
 
   det_ingress u_ingress (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .wk_valid      (wk_valid),
     .wk_ready      (wk_ready),
@@ -103,7 +111,7 @@ module det_lane #(
 
   det_channel_store u_channel_store (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .pass_start    (pass_start),
     .beat_valid    (chan_valid),
@@ -134,7 +142,7 @@ module det_lane #(
 
   det_re_feeder u_re_feeder (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .pass_start    (pass_start),
     .symbols       (symbols),
     .pass_two      (pass_two),
@@ -176,7 +184,7 @@ module det_lane #(
     .MAC_CELLS (MAC_CELLS)
   ) u_solver (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .pass_two    (pass_two),
     .n0          (n0),
@@ -208,7 +216,7 @@ module det_lane #(
 
   det_demapper u_demapper (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .in_valid  (eq_valid),
     .in_ready  (eq_ready),
     .in_group  (eq_group),
@@ -233,7 +241,7 @@ module det_lane #(
 
   det_llr_reorder u_llr_reorder (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .symbols    (symbols),
     .unit_push  (unit_push),
@@ -254,7 +262,7 @@ module det_lane #(
   assign lane_quiet = feeder_idle && round_tail == round_head && store_idle && reorder_empty;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       idle <= 1'b1;
     else
       idle <= lane_quiet && ingress_empty;
