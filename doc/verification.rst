@@ -572,6 +572,21 @@ RTL change needs a reason from a report, a review or a failing test, named in it
 part of the test command (``make test``) from the freeze on, so CI fails when either level falls below
 90% of its lines or branches.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``dd8871e``
+     - the lane registers ``rst_n`` once and resets every unit from that
+       flop, a cycle after the pin
+     - after the lane's tree, ``rst_n`` reached the LLR output FIFO's clock
+       gate enables at -138 ps and the solver's synchronous resets at -50 to
+       -90 ps (lane run 6 and trial ``p7``, *Lane clock tree*)
+
 Two known misses are left in the frozen RTL and stand as open items: the lane is larger than the
 specification's cell bar (``signoff/pending``), and the solver's pivot loop takes 11 cycles against the
 limit of 7. Either change would alter the solver's arithmetic or schedule and is a reason for a change

@@ -528,3 +528,39 @@ TNS -28.0 ns) puts 1,121 of them within 30 ps, mostly registers of the MAC cells
 and -100 ps, 96 are the solver's ``instruction`` registers and most of the rest other registers with a
 synchronous reset, all reached from ``rst_n`` through its fanout tree, like the LLR FIFO's gate enables
 at -150 ps. The registered reset inside the lane takes these off the lane input.
+
+Registered reset with the margin (``p8``)
+-----------------------------------------
+
+Trial ``p8`` took the RTL of ``dd8871e`` (the lane registers ``rst_n`` once) through synthesis and
+placement with the 40 ps margin (global placement on three threads, so its placement is not the one that
+``make`` gives on eight) and through the tree stage of run 6. Placement repair ended at +6.3 ps with 793
+endpoints under the margin. After the tree the lane misses on four endpoints only, the LLR FIFO's gate
+enables, now reached from ``llr_ready``::
+
+    [INFO RSZ-0094] Found 1414 endpoints with setup violations.
+    final |       8 |     213 |       84 |      8 |    44 |    +0.0% |  -39.884 |      -39.9 |     -113.8 |      4 | u_llr_reorder.g_entry\[1\].u_gate.u_icg/ENA
+    [INFO RSZ-0032] Inserted 2763 hold buffers.
+
+.. list-table:: Tree stage, estimated parasitics, SS
+   :header-rows: 1
+
+   * - figure
+     - run 6
+     - ``p7``
+     - ``p8``
+   * - setup WNS / TNS after repair (ps / ns)
+     - -138.3 / -36.1
+     - -150.1 / -21.4
+     - -40.4 / -0.131
+   * - hold buffers, hold WNS
+     - 6,839, +8.8 ps
+     - 7,115, +6.9 ps
+     - 2,763, +9.7 ps
+   * - cells, SLVT share
+     - 103,941, 8.9%
+     - 104,205, 9.8%
+     - 102,956, 10.1%
+
+The gate tree balanced less well here (gated flops 463 to 523 ps against free flops 469 to 509 ps, worst
+branch +31.7 ps), and hold repair still met its margin. ``p8`` has not been routed.

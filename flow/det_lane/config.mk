@@ -66,6 +66,8 @@ export SCAN_CHAINS = clk 4
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL = $(COMMON_FLOW)/place_repair.tcl
 export PLACE_REPAIR_ITERATIONS = 3000
+# The tree cost 20 to 40 ps on most lane paths, so placement repairs against a margin (trials p7 and p8)
+export PLACE_SETUP_MARGIN = 40
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/post_detail_place.tcl
 
 # CLOCK TREE
