@@ -137,5 +137,6 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/det_top/$(TOP_VARIANT)
 
 top-picture:
 	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$(TOP_WORK)/det_top_route_large.png PICTURE_WIDTH=900 \
+	  PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/common/picture.tcl
 	convert $(TOP_WORK)/det_top_route_large.png -resize 300x -colors 16 runs/det_top_route.png

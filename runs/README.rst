@@ -136,6 +136,60 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - 34,379 after the first pass
      - 36.2 GB peak in the first pass
+   * - lane run 6 tree (*Lane clock tree*)
+     - lane
+     - clock tree on run 5's placement, chains restitched by clock leaf, repaired
+     - -138.3
+     - -36.1
+     - +8.8
+     -
+     - not run
+     - 103,941 cells, 15,589 um² (6,839 hold buffers)
+   * - lane ``g1`` (*Lane routing*)
+     - lane
+     - global route of ``b7``'s tree with 0.55 / 0.45 / 0.15 layer adjustments, stopped in extra iterations
+     -
+     -
+     -
+     - not cleared after 16 extra iterations
+     - not run
+     -
+   * - lane run 6 route (*Lane routing*)
+     - lane
+     - global route; detailed route stopped early in its second pass
+     -
+     -
+     -
+     - 0
+     - 51,281 after the first pass
+     - 36.4 GB peak, 837 mm of wire
+   * - lane ``p7`` (*Lane clock tree*)
+     - lane
+     - run 5's global placement repaired to a 40 ps margin; clock tree, repaired
+     - -150.1
+     - -21.4
+     - +6.9
+     -
+     - not run
+     - 104,205 cells, 15,608 um² (7,115 hold buffers)
+   * - lane ``p8`` (*Lane clock tree*), RTL ``dd8871e``
+     - lane
+     - synthesis, placement with the 40 ps margin (three threads), clock tree, repaired; global route
+     - -40.4 (four gate enables)
+     - -0.131
+     - +9.7
+     - 0
+     - not run
+     - 102,956 cells, 15,492 um² (2,763 hold buffers)
+   * - top run 14, ``t8`` (*Top placement, clock tree and routing*)
+     - top
+     - clock tree on run 12's placement against lane run 6's tree views; global route
+     - -46.1
+     - -4.114
+     - -32.0
+     - 0
+     - see the record
+     - 7,120 hold buffers; 427 nets across the spine on 21.1% of its tracks
    * - top run 13, ``t7`` (*Top placement, clock tree and routing*)
      - top
      - clock tree on run 12's placement, clock gate shifts bounded by hold;

@@ -168,9 +168,83 @@ clocked about 150 ps before the flops. No tree fixes that path. The cure is in t
 inside the lane, and a gate enable that does not depend on ``llr_ready``), which is a change after the
 freeze with this record as its reason.
 
+Layer adjustment trial (``g1``)
+-------------------------------
+
+With the platform's flat adjustment of 0.25, the global route of ``b7`` put 83% of its demand on M2 and M3
+(34% and 48% of their capacity) and left M4 to M6 at 5 to 21%, and the first detailed-route pass of run 5
+ended with most of its violations on M2 and M3 between cell pins (10,974 end-of-line keep-outs and 3,534
+shorts on M2). Trial ``g1`` routed ``b7``'s tree database again with 0.55 on M2, 0.45 on M3 and 0.15 on
+M4 to M6, set before global routing, to move the long wires up. The derated M2 fell to 485,327 tracks
+against ``b7``'s demand of about 300,000, and the router went into its extra iterations to remove overflow
+and was still in them after 16. The lower layers' capacity is short near the cells, not over the lane as
+a whole, so the trial was stopped and the flow keeps the flat 0.25.
+
+Run 6: global route and a first detailed-route pass
+----------------------------------------------------
+
+Run 6 routed the tree of run 6 (*Lane clock tree*) with the flow's settings. Global routing needed two
+rounds of extra iterations, took 41 minutes with pin access, and ended without overflow::
+
+    M2              877275        322354           36.74%             0 /  0 /  0
+    M3             1226403        641314           52.29%             0 /  0 /  0
+    M4              940464        202078           21.49%             0 /  0 /  0
+    M5              970286        227821           23.48%             0 /  0 /  0
+    M6              673647         52472            7.79%             0 /  0 /  0
+    Total          4688075       1446039           30.85%             0 /  0 /  0
+
+The demand is 11% above ``b7``'s (1,446,039 against 1,305,415), although the run has 4,258 fewer cells.
+The chains stitched by clock leaf run between leaf clusters, where chains by location ran between
+neighbours, so the scan wires are longer.
+
+At run 5's pace the detailed route would not converge within the machine time of one session, so run 6
+took the detailed route to the end of its first pass only (``DETAILED_ROUTE_END_ITERATION=1``), without
+antenna repair after it (``SKIP_ANTENNA_REPAIR_POST_DRT=1``), to reach repair after routing, fill, GDS and
+a sign-off run on a whole lane. Pin access took 14 minutes, and the first pass 2 hours 19 minutes on
+eight threads, at a peak of 36.4 GB, and left more violations than run 5's::
+
+    [INFO DRT-0199]   Number of violations = 51281.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Metal Spacing      579      0   1177      0   3856      0   1075      0    955      0     56
+    Short                0      1   3879    263   2260     63    991     82    593      2     32
+    eolKeepOut           0      0  11556      0   3440      0   2924      0    750      0     21
+
+The end-iteration setting of 1 counts inclusively, so the router went on into its second pass. That pass
+had reached 10% after 9 minutes and had not reached 20% after 33, which put its end and the lane's GDS
+past the session's machine time, so run 6 was stopped there, with no database written. The first pass
+spends most of its time in a few stretches of the lane (three of its ten progress steps took 16, 31 and
+39 minutes, the others 3 to 15), the same pattern as run 5.
+
+.. list-table:: First detailed-route pass
+   :header-rows: 1
+
+   * - figure
+     - run 5
+     - run 6
+   * - cells, hold buffers
+     - 108,222, 10,950
+     - 103,941, 6,839
+   * - global-route demand
+     - 1,301,260
+     - 1,446,039
+   * - wire after the first pass
+     - 753 mm
+     - 837 mm
+   * - violations after the first pass (DRT-0199)
+     - 45,304
+     - 51,281
+   * - time, peak memory
+     - 1 h 57 min, 36.2 GB
+     - 2 h 19 min, 36.4 GB
+
+Fewer hold buffers did not make the route easier. The violation count followed the wire length, which the
+scan wires between clock leaves raised by 11%.
+
 Not run
 -------
 
-No lane has finished its detailed route, so there is still no DRC count, antenna check after routing, fill,
-repair after routing, GDS, extraction or sign-off run of the lane. The repair stage after routing
-(``route_eco.tcl``) has run only on a small test block.
+No lane has finished its detailed route, so there is still no DRC count of a finished route, antenna
+check after routing, fill, repair after routing, GDS, extraction or sign-off run of the lane. The repair
+stage after routing (``route_eco.tcl``) has run only on a small test block. Trial ``p8`` (*Lane clock
+tree*), whose tree nearly closes, has a global route without overflow (demand 1,388,449) and has not been
+routed in detail.

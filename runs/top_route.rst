@@ -363,12 +363,104 @@ channel FIFO's head gate enable) and had reached -56.9 ps when this record
 was written. Its detailed route, fill, GDS and a sign-off run without drc
 were left running after it, so no figure of theirs is recorded here.
 
+Run 14 (``t8``): the tree against lane run 6
+--------------------------------------------
+
+Run 14 built the tree on run 12's placement again, against views written from lane run 6's tree
+(``make lane-abstract LANE_VIEW_STAGE=4_cts``, each corner in a session of its own, into
+``build/det_lane/abstract_r6cts``). The leaf balance put in 1,601 buffers as before, and the lane
+registers now come out 9 to 42 ps after the top's mean, against 32 to 145 ps in run 12::
+
+    [INFO FLW-0912] Clock balance: u_lane2 clock pin at 309.1 ps, its registers at about 745.4 against the top's mean 736.5 ps.
+    [INFO FLW-0912] Clock balance: u_lane7 clock pin at 342.7 ps, its registers at about 778.9 against the top's mean 736.5 ps.
+
+Repair after the tree ended with setup as in run 13 and hold far closer::
+
+    final |      12 |     377 |       18 |      1 |    25 |    +0.0% |  -46.121 |     -314.4 |    -4114.1 |    252 | u_soft_router.queue_used\[2\]$_SDFF_PN0_/D
+    [INFO RSZ-0046] Found 4326 endpoints with hold violations.
+    final |       0 |    7120 |            0 |    +0.2% | -31.965 | -1831.723 | u_reset_ctrl.ack$_DFF_P_/D
+
+Global route (without its repair step) had no overflow, and the spine's middle carried 427 nets on 21.1%
+of its tracks::
+
+    M2    233 nets   839 tracks  27.8%
+    M4    165 nets   675 tracks  24.4%
+    M6     29 nets   507 tracks   5.7%
+    all   427 nets  2021 tracks  21.1%
+
+.. list-table:: Tree stage of the top (estimated parasitics)
+   :header-rows: 1
+
+   * - figure
+     - run 13 (``t7``)
+     - run 14 (``t8``)
+   * - lane registers after the top's mean (ps)
+     - 32 to 145
+     - 9 to 42
+   * - setup WNS / TNS at SS (ps / ns)
+     - -45.3 / -4.5
+     - -46.1 / -4.1
+   * - hold WNS after repair (ps)
+     - -102.1
+     - -32.0
+   * - hold buffers
+     - 336
+     - 7,120
+
+The detailed route of run 14 took the first pass only (``DETAILED_ROUTE_END_ITERATION=0``) on four
+threads, beside the lane's route, and took 1 hour 9 minutes at a peak of 10.0 GB::
+
+    [INFO DRT-0199]   Number of violations = 13420.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0   1340     51    261      4    228     11     13      5     36      4      0
+    eolKeepOut           0   3573      0    354      0    394      0     21      0      3      0      0
+    Total wire length = 419923 um.
+
+Fill, the final report and the GDS followed on that unfinished route. No lane GDS exists, so the top's
+GDS holds empty lane cells. The final report's own IR analysis of VDD (the flow's sources, not the bumps
+that sign-off is to be given) read an average drop of 17.2 mV and a worst node at 0.296 V, which was not
+traced::
+
+    Average IR drop  : 1.72e-02 V
+    Worstcase IR drop: 3.34e-01 V
+
+Analysis of run 14's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenSTA on run 14's tree database, with the constraints read afresh and one corner at a time, reads worse
+than the repair's own last lines: setup -85.5 ps at SS over 912 endpoints (TNS -20.8 ns), and hold
+-108.8 ps at FF over 1,009 endpoints. The setup figure includes the hold buffers that went in after setup
+repair; why hold repair, which timed both corners together, reported -32.0 ps was not found. The
+findings, none of them tried yet:
+
+- One clock net (``wire13387``, at the east end of the die) feeds seven leaf buffers up to 136 um away
+  with 120 ps of wire at both corners and a slew of 364 ps against the limit of 320. Its 140 registers
+  are the tree's latest (the decoder port registers, the soft-symbol maker, ``u_reset_ctrl.ack``), and the
+  leaf balance lifted the other leaves to them at SS with buffer chains that lose half their delay at
+  FF, so the skew between them flips sign between the corners. It carries 153 of the hold misses and 86
+  of the setup misses. Capping the wire length of clock nets before the balance rounds is the next flow
+  change.
+- ``dec_llr_ready`` reaches the decoder output gate's enable (-85.5 ps), whose gate is clocked 250 ps
+  before the port's reference register. Holding the output word with a plain enable removes the gate from
+  the path.
+- The soft-symbol maker's stall (658 endpoints from ``u_soft_maker.out_valid``, -82.4 ps) crosses the
+  spine to the eight lanes' ready signals and back. A register slice between the maker and the walker
+  breaks it, at one cycle of latency on a link loaded under a tenth.
+- The clamp enable ``u_power_ctrl.iso`` reaches 292 clamps through one tree whose slew at lane 4's clamps
+  is 522 ps, into merge and spine gate enables (-61.0 ps). One enable register for each south lane,
+  kept apart in synthesis, would shorten it, and moves the clamps a cycle after the pin.
+- ``rst_n`` into its synchronizers reads -55.6 ps because its input delay refers to a register's clock
+  latency. The constraint is to be written against the clock alone, as its comment intends.
+- Synthesis merged the lane reset registers of lanes 4 to 7, so ``u_lane7/rst_n`` misses by 31.3 ps.
+
 Not run or not checked
 ----------------------
 
-- A finished detailed route of the top, fill, GDS, the routed picture and
-  ``signoff run`` on a routed top. ``signoff run --early`` on run 12's placed
-  database passed lock, placement, sdc, constrained and exceptions.
+- A finished detailed route of the top. Run 14 stopped the router after its
+  first pass, so its fill, GDS and sign-off figures are those of an
+  unfinished route with empty lane cells.
+- Gate-level simulation, equivalence, DRC and LVS of the top in ``signoff run``
+  (left out of run 14's sign-off run, see its section below).
 - The end of repair at global route (run 12 skipped it, run 13 was still in
   it).
 - Timing across the lane boundary rests on views of the lane's clock tree, not

@@ -7,6 +7,15 @@ gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible false
 
+# WIRES OF A ROUTED DATABASE
+if {[info exists ::env(PICTURE_LAYERS)]} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  foreach layer $::env(PICTURE_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+}
+
 # WHOLE DIE
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

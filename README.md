@@ -15,7 +15,9 @@ switchable rail VDD_SW and reach the top through clamps.
 **Status: not signed off.** See "Targets and results" and `signoff/pending`.
 
 The RTL is frozen at `95ac30c`: later RTL changes need a reason from a report,
-a review or a failing test, and coverage runs in CI.
+a review or a failing test, and coverage runs in CI. One change has been made
+since, `dd8871e` (the lane registers its reset once), for the reason given in
+*Neiva-DET verification* (section RTL freeze).
 
 ## Targets and results
 
@@ -32,15 +34,16 @@ sense.
 | mutants: 26 of 30 and 14 of 20 caught | lane 28 and 18 (`6348693`); top 29 and 19 (`815f8a6`) | `signoff --only mutants` | met |
 | constraints and taps (`--early`) on both levels | pass | lane on its placed database (`36dd892`); top on its placed database (top run 12) and on its synthesized netlist (`9693769`) | met |
 | lane placed WNS at SS with OCV within 5% of 943 ps (-47 ps) | -5.1 ps, TNS -0.098 ns | lane run 5, RTL `95ac30c`, flow `c91f278` | met at placement |
-| lane main clock after the tree, SS with OCV | -138.3 ps, TNS -26.4 ns, hold -71.4 ps (gates on the register trunk); -143.4 ps and -95.8 ns with the stock tree | lane variants `b7` (*Lane clock tree*) and `b6` (*Lane routing*), placement of lane run 5 | not met |
-| main clock 943 ps after routing, both levels | not reached | lane run 5 stopped in detailed routing | open |
-| lane cells about 27,000 (sign-off bar 81,000) | 96,077 at synthesis, 108,222 after the tree | lane run 5 | not met |
-| top main clock, SS with OCV | placed -28.2 ps; after the tree -45.3 ps, TNS -4.5 ns, hold -101.3 ps at FF | top runs 12 and 13 on estimated lane views (*Top placement, clock tree and routing*) | not met |
+| lane main clock after the tree, SS with OCV | -40.4 ps on four clock gate enables, TNS -0.131 ns, hold +9.7 ps | lane trial `p8`, RTL `dd8871e`, 40 ps placement margin (*Lane clock tree*) | not met, estimate before routing |
+| main clock 943 ps after routing, both levels | not reached | lane runs 5 and 6 stopped in detailed routing (*Lane routing*) | open |
+| lane cells about 27,000 (sign-off bar 81,000) | 95,591 at synthesis, 102,956 after the tree | lane trial `p8`, RTL `dd8871e` | not met |
+| top main clock, SS with OCV | placed -28.2 ps; after the tree -46.1 ps, TNS -4.1 ns, hold -32.0 ps | top runs 12 and 14, lane views of lane run 6's tree (*Top placement, clock tree and routing*) | not met, estimate |
 | top cells about 15,000 (sign-off bar 45,000) | 34,213 at synthesis | top run 6 | within the bar, twice the estimate |
-| lane utilization 52% | 50.0% placed, 54.1% after the tree | `make check-lane-util`, lane run 5 | within the check's 3 points |
-| SLVT at most 32% of cells | lane 15.1% at synthesis, 8.9% after the tree | `check_slvt.py`, lane run 5 | met for the lane |
+| lane utilization 52% | 50.0% placed (lane run 5), 53.1% after the tree (trial `p8`) | `make check-lane-util` | within the check's 3 points |
+| SLVT at most 32% of cells | lane 10.1% after the tree | `check_slvt.py`, lane trial `p8` | met for the lane |
 | channels between lanes at most 12 um | 10.03 um | top run 12 floorplan check, die 726.64 x 545.94 um | met |
-| spine carries its wires | 0 overflow, 425 nets across its middle on 21% of its tracks | top run 12 global route (*Top placement, clock tree and routing*) | met (estimate) |
+| spine carries its wires | 0 overflow, 427 nets across its middle on 21.1% of its tracks | top run 14 global route (*Top placement, clock tree and routing*) | met (estimate) |
+| scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean after the tree | `make check-scan-lane` on trial `p8`'s netlist after the tree | met for the lane before routing |
 | static IR drop: lane 0.5%, top 1.9% | not run | | open |
 | four-state power cycle on the final netlists | not run on netlists | | open |
 | sign-off of both levels in all three modes | not run past the checks above | | open |
@@ -56,35 +59,32 @@ sense.
 - The solver's pivot loop is 11 cycles against the limit of 7 (a row of
   `signoff/pending`), and pass one takes 9.3 cycles per group-RE in a lane
   against the decoder port's 8. The throughput limit is met all the same.
-- The lane's clock tree does not close yet. The tree builder puts the 212
-  clock gates on a tree of their own beside the register tree, which costs
-  the full 5% derate on every path between a free and a gated flop.
-  `gate_tree.tcl` now hangs the gates below the register trunk's first split
-  (setup TNS -26.4 ns against -95.8 ns), and its global route has no
-  overflow, but hold repair still ends at -71.4 ps with 11,104 buffers.
-  Three quarters of the hold misses were scan inputs of chains stitched
-  before the tree. The chains are now stitched again after it in clock-leaf
-  order, which leaves 1,357 misses before repair instead of 4,764, mostly
-  flop and RAM data inputs; the whole tree stage has not been run with it
-  yet (*Lane clock tree*).
-- The worst lane path after the tree is the enable of the LLR FIFO's clock
-  gates, fed by the lane inputs `rst_n` and `llr_ready`. Its cure is in the
-  RTL (a registered reset inside the lane, and an enable that does not
-  depend on `llr_ready`), a change after the freeze.
-- Lane run 5 was stopped in its detailed route, with 34,379 violations
-  after a first pass of 2 hours on eight threads and 36 GB. Repair after
-  routing by threshold-flavour swaps (`flow/common/route_eco.tcl`) has run
-  only on a small test block.
-- The top is not routed yet. Its tree leaves hold at -101 ps at FF behind
-  clock gates, its lane views come from the lane's clock tree rather than a
-  routed lane, and the lanes' registers come out 32 to 145 ps after the
-  top's mean. The clamp enable (-136 ps at global route), the decoder output
-  gate's enable and the soft-symbol maker's stall fanout are its worst paths.
+- The lane's detailed route does not finish in a session. The first pass
+  takes about 2 hours 20 minutes on eight threads at 36 GB and leaves about
+  50,000 violations, most of them end-of-line and spacing on M2 and M3
+  between cell pins, and the second pass runs slower still (lane runs 5 and
+  6, *Lane routing*). Moving wires off M2 and M3 by layer adjustment
+  overflowed the global route (trial `g1`). So there is no routed lane, no
+  lane GDS and no sign-off run of a lane yet. Repair after routing by
+  threshold-flavour swaps (`flow/common/route_eco.tcl`) has run only on a
+  small test block.
+- After the tree, the lane nearly closes with the registered reset and the
+  40 ps placement margin (trial `p8`, -40.4 ps and TNS -0.131 ns, hold met
+  with 2,763 buffers). The four endpoints left are the LLR FIFO's clock gate
+  enables, reached from the lane input `llr_ready`, since the gates are
+  clocked about 150 ps before their registers. `p8` was placed on three
+  threads, so `make` on eight gives another placement of the same RTL and
+  settings.
+- The top is routed only in a first detailed-route pass (top run 14), on
+  views of lane run 6's tree rather than a routed lane, and its GDS holds
+  empty lane cells. Its tree leaves setup at -46.1 ps (the soft-symbol
+  maker's stall fanout, the decoder output gate's enable) and hold at
+  -32.0 ps; the lanes' registers come out 9 to 42 ps after the top's mean.
 - The top bench's runs take about 360 s against the 40 s that `signoff`
   advises, because the workload run is the full 3,276-tone slot and the
   133-PRB partial run keeps S = 12.
-- Not run yet on either level: GDS, extraction, IR drop, flat timing, the
-  power cycle on netlists, and the full `signoff run`.
+- Not run yet: a lane GDS, IR drop of either level, flat timing, the power
+  cycle on final netlists, and the full `signoff run` of the lane.
 
 ## Using the repository
 
