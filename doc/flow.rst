@@ -228,7 +228,11 @@ Global placement is timing driven and routability driven. Buffers that it keeps,
 are joined to the supply nets at once. After ``repair_design``, setup is repaired on the globally placed
 netlist at both corners (``place_repair.tcl``), and the detailed placer then legalizes it. Repair is bounded
 to 3,000 iterations (``PLACE_REPAIR_ITERATIONS``, about 7 minutes at this size), so that a netlist that
-misses by more than sizing and buffering can recover stops with its paths reported. Each placed database
+misses by more than sizing and buffering can recover stops with its paths reported. The repair aims at a
+setup margin of 40 ps (``PLACE_SETUP_MARGIN``), because the tree then costs most lane paths 20 to 40 ps
+through the derate on the clock paths and the spread between branches. On run 5's placement the margin
+took the failing endpoints after the tree from 1,842 to 1,288 and TNS from -36.1 to -21.4 ns, for 0.1%
+more area (*Lane clock tree*). Each placed database
 gets a summary in ``reports/.../3_place_summary.rpt``: worst slack and TNS, the worst endpoint at each
 corner, the cell count and area, and the Vt shares. The stock metrics are skipped, since they take minutes a
 stage at this size.
@@ -274,7 +278,8 @@ different clock branches, and their direct ``QN`` to ``SI`` connections fail hol
 stitches each chain again once the tree is built, with the same flops and ends, so that the flops of one
 clock leaf net follow each other, the leaves taken in the order in which the old chain reached them. On
 the placed lane of run 5 with the gate tree, this takes the hold misses before repair from 4,764 to 1,357,
-and those on scan inputs from 3,557 to 271 (*Lane clock tree*).
+and those on scan inputs from 3,557 to 271, and over a whole tree stage the hold buffers from 11,104 to
+6,839 (lane run 6, *Lane clock tree*).
 
 ``SKIP_CTS_REPAIR_TIMING`` is set, and ``post_cts.tcl`` sets ``::clock_tree_built``, reads the SDC again
 (port budgets now count from the mean arrival), and repairs setup and then hold, at SS and FF together.
@@ -300,6 +305,12 @@ Resizing and buffering after routing were tried first and left out. With a cell 
 from disk, the global router's callbacks crash unless ``global_route -start_incremental`` has run, and
 detailed routing of the touched nets then rerouted untouched ones as well and stopped on broken
 connectivity. A miss that flavours cannot cure therefore goes back to the tree stage.
+
+The lane's detailed route is the flow's longest step. Its first pass takes about 2 hours 20 minutes on
+eight threads and 36 GB, and leaves about 50,000 violations, mostly end-of-line and spacing on M2 and M3
+between cell pins, and the later passes are slower still (lane runs 5 and 6, *Lane routing*). Only one
+lane route fits in the machine's memory at a time, and the top's route (10 GB) runs beside it only while
+the lane's is in its first half. Less global-route capacity on M2 and M3 overflowed (trial ``g1``).
 
 Lane views
 ----------

@@ -83,3 +83,36 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan, so the RTL ties the top's chain outputs low"
+
+# CLOCK-DOMAIN CROSSINGS
+# Synthesis merges a Gray pointer's top bit with the binary count's, so the count bits stand for those bits.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_chan_fifo.read_count[*]", "u_chan_fifo.read_gray*", "u_chan_fifo.write_gray*", "u_sample_fifo.read_count[*]", "u_sample_fifo.read_gray*", "u_sample_fifo.write_gray*"]
+reason = "Gray-coded FIFO pointers, each bit into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_fe_n"]
+to = ["u_reset_ctrl.u_sync_rst_*.meta"]
+modes = ["func", "south_off"]
+reason = "the reset pins are asynchronous and each is synchronized into both clock domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_ctrl.clk_rst_n", "u_reset_ctrl.fe_pins_up", "u_reset_ctrl.fe_rst_n"]
+modes = ["func", "south_off"]
+reason = "each domain's reset state reaches the other domain only through its synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_chan_fifo.g_entry[*].word", "u_sample_fifo.g_entry[*].word"]
+to = ["u_chan_fifo.out_data", "u_sample_fifo.out_data"]
+reason = "FIFO words are read only after the write pointer that covers them has passed the read side's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func", "south_off"]
+reason = "scan data moves only in the shift mode, where it is timed against the scan clock; the functional modes hold scan_en low"
