@@ -183,12 +183,14 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 102,956 cells, 15,492 um² (2,763 hold buffers)
    * - top run 14, ``t8`` (*Top placement, clock tree and routing*)
      - top
-     - clock tree on run 12's placement against lane run 6's tree views; global route
-     - -46.1
-     - -4.114
-     - -32.0
+     - clock tree on run 12's placement against lane run 6's tree views; global route; first detailed-route
+       pass, fill, GDS with empty lane cells; sign-off without gate-level simulation, proofs and decks;
+       figures from sign-off's extraction
+     - -42.9
+     - -1.115
+     - -30.9 at FF (-48.1 at SS)
      - 0
-     - see the record
+     - 13,420 after the first pass
      - 7,120 hold buffers; 427 nets across the spine on 21.1% of its tracks
    * - top run 13, ``t7`` (*Top placement, clock tree and routing*)
      - top

@@ -246,5 +246,7 @@ Not run
 No lane has finished its detailed route, so there is still no DRC count of a finished route, antenna
 check after routing, fill, repair after routing, GDS, extraction or sign-off run of the lane. The repair
 stage after routing (``route_eco.tcl``) has run only on a small test block. Trial ``p8`` (*Lane clock
-tree*), whose tree nearly closes, has a global route without overflow (demand 1,388,449) and has not been
-routed in detail.
+tree*), whose tree nearly closes, has a global route without overflow (demand 1,388,449). Its detailed
+route was started only to compare the first pass's pace, and stopped at half of the pass. With 2,763 hold
+buffers instead of 6,839 it kept run 6's pace (30% at 14 minutes in both, 50% at 35 minutes against 38),
+so the hold buffers are not what makes the lane's route slow.

@@ -424,6 +424,43 @@ traced::
     Average IR drop  : 1.72e-02 V
     Worstcase IR drop: 3.34e-01 V
 
+Sign-off of run 14
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/det_top.toml -D variant=t8 -D lane_variant=r6 -D
+lane_views=build/det_lane/abstract_r6cts`` ran on the routed database with the checks of the design, logic
+structure, layout and timing in all three modes. Gate-level simulation, equivalence, the proof against the
+RTL, DRC and LVS were left out for time, and bench, coverage and mutants are the test command's. Power and
+IR drop ran in a run of their own and stopped at once, because they read the lane's GDS, which does not
+exist::
+
+    PASS  structure    6 of 6 items passed, 91 s
+    PASS  placement    4 of 4 items passed, 97 s
+    FAIL  crossings    2 of 4 items passed, 182 s
+    PASS  grid         9 of 9 items passed, 557 s
+    PASS  macros       7 of 7 items passed, 888 s
+    FAIL  electrical   9 of 19 items passed, 1064 s
+    PASS  corners      14 of 14 items passed, 1069 s
+    FAIL  slack        34 of 45 items passed, 1069 s
+    ERROR power        0 of 1 items passed, 701 s
+            error run: macro det_lane: there is no file build/det_lane/results/asap7/det_lane/r6/6_final.gds
+
+- ``crossings`` failed on 1,077 crossings with no entry, since the configuration listed none. The entries
+  are now in ``signoff/det_top.toml`` (Gray pointers, reset synchronizers, FIFO words, scan data), and
+  ``--only crossings`` on the same database then passed 9 of 9.
+- ``slack`` on extracted parasitics: setup -42.9 ps at SS (152 endpoints, -1.115 ns), from a merge
+  stage's register into the channel router's tone count, and hold -48.1 ps at SS and -30.9 ps at FF (407
+  endpoints at FF), into the soft router's entry words::
+
+        fail setup/func/SS: -0.042909 ns (at least 0), g_merge[1].u_llr_stage.eight$_SDFFE_PN0P_/QN to u_distributor.u_chan_router.remaining[9]$_SDFFE_PN0P_/D; 152 of 14934 endpoints miss, by 1.115 ns in all
+        fail hold/func/FF: -0.030945 ns (at least 0), u_soft_router.capture_data[41]$_DFF_P_/QN to u_soft_router.g_entry[0].word[41]$_DFF_P_/D; 407 of 14963 endpoints miss, by 4.638 ns in all
+
+- ``electrical``: the clamp enable tree breaks the slew limit at lane 4's clamps (0.49 ns against 0.32,
+  26 to 35 pins a corner), and two scan outputs (``scan_out[0]``, ``scan_out[1]``) meet logic with no
+  buffer.
+- ``routing``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` had not reported when this record
+  was written, so they are not recorded here.
+
 Analysis of run 14's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -37,7 +37,7 @@ sense.
 | lane main clock after the tree, SS with OCV | -40.4 ps on four clock gate enables, TNS -0.131 ns, hold +9.7 ps | lane trial `p8`, RTL `dd8871e`, 40 ps placement margin (*Lane clock tree*) | not met, estimate before routing |
 | main clock 943 ps after routing, both levels | not reached | lane runs 5 and 6 stopped in detailed routing (*Lane routing*) | open |
 | lane cells about 27,000 (sign-off bar 81,000) | 95,591 at synthesis, 102,956 after the tree | lane trial `p8`, RTL `dd8871e` | not met |
-| top main clock, SS with OCV | placed -28.2 ps; after the tree -46.1 ps, TNS -4.1 ns, hold -32.0 ps | top runs 12 and 14, lane views of lane run 6's tree (*Top placement, clock tree and routing*) | not met, estimate |
+| top main clock, SS with OCV | placed -28.2 ps; sign-off on the first-pass route -42.9 ps, TNS -1.1 ns, hold -30.9 ps at FF | top runs 12 and 14, lane views of lane run 6's tree (*Top placement, clock tree and routing*) | not met, estimate |
 | top cells about 15,000 (sign-off bar 45,000) | 34,213 at synthesis | top run 6 | within the bar, twice the estimate |
 | lane utilization 52% | 50.0% placed (lane run 5), 53.1% after the tree (trial `p8`) | `make check-lane-util` | within the check's 3 points |
 | SLVT at most 32% of cells | lane 10.1% after the tree | `check_slvt.py`, lane trial `p8` | met for the lane |
@@ -46,7 +46,7 @@ sense.
 | scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean after the tree | `make check-scan-lane` on trial `p8`'s netlist after the tree | met for the lane before routing |
 | static IR drop: lane 0.5%, top 1.9% | not run | | open |
 | four-state power cycle on the final netlists | not run on netlists | | open |
-| sign-off of both levels in all three modes | not run past the checks above | | open |
+| sign-off of both levels in all three modes | top: structure, placement, grid, macros, corners, parasitics pass; slack, electrical fail; lane: not run | top run 14 (*Top placement, clock tree and routing*) | open |
 
 ## Open items
 
@@ -75,11 +75,16 @@ sense.
   clocked about 150 ps before their registers. `p8` was placed on three
   threads, so `make` on eight gives another placement of the same RTL and
   settings.
-- The top is routed only in a first detailed-route pass (top run 14), on
-  views of lane run 6's tree rather than a routed lane, and its GDS holds
-  empty lane cells. Its tree leaves setup at -46.1 ps (the soft-symbol
-  maker's stall fanout, the decoder output gate's enable) and hold at
-  -32.0 ps; the lanes' registers come out 9 to 42 ps after the top's mean.
+- The top is routed only in a first detailed-route pass (top run 14, 13,420
+  violations), on views of lane run 6's tree rather than a routed lane, and
+  its GDS holds empty lane cells. `signoff run` on it (without gate-level
+  simulation, proofs, DRC and LVS) fails slack (setup -42.9 ps, hold
+  -30.9 ps at FF), the clamp enable's slew and two unbuffered scan outputs;
+  power and IR stop for want of a lane GDS. The lanes' registers come out 9
+  to 42 ps after the top's mean. An analysis of its tree found one late
+  clock leaf net at the east end that flips skew between the corners, and
+  the decoder output gate, the soft-symbol maker's stall and the clamp
+  enable as RTL fixes (*Top placement, clock tree and routing*).
 - The top bench's runs take about 360 s against the 40 s that `signoff`
   advises, because the workload run is the full 3,276-tone slot and the
   133-PRB partial run keeps S = 12.
