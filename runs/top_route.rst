@@ -458,8 +458,17 @@ exist::
 - ``electrical``: the clamp enable tree breaks the slew limit at lane 4's clamps (0.49 ns against 0.32,
   26 to 35 pins a corner), and two scan outputs (``scan_out[0]``, ``scan_out[1]``) meet logic with no
   buffer.
-- ``routing``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` had not reported when this record
-  was written, so they are not recorded here.
+- ``routing`` passed 4 of 36 items, on the markers of the unfinished route (3,534 end-of-line keep-outs
+  on M2, 206 and 112 cut spacings on V3 and V4, 42 cut shorts on V2, and more).
+- ``clocks`` failed on port skew (67 of 143 port registers beyond 47.2 ps of the mean, the worst the
+  soft router's capture registers 56.5 ps early) and on clock slew at TT (12 pins, 108.7 ps against 60,
+  at the south row's idle registers). ``sdc``, ``constrained`` and ``exceptions`` passed::
+
+    PASS  constrained  26 of 26 items passed, 2789 s
+    FAIL  clocks       19 of 24 items passed, 2789 s
+    PASS  exceptions   3 of 3 items passed, 2790 s
+    PASS  sdc          30 of 30 items passed, 2791 s
+    SIGNOFF FAIL det_top (not signed off): 12 passed; failed: crossings, routing, slack, clocks, electrical; not applicable: antenna; not run: bench, coverage, mutants, gatesim, equiv, rtl, frozen, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
 
 Analysis of run 14's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~

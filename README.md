@@ -46,7 +46,7 @@ sense.
 | scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean after the tree | `make check-scan-lane` on trial `p8`'s netlist after the tree | met for the lane before routing |
 | static IR drop: lane 0.5%, top 1.9% | not run | | open |
 | four-state power cycle on the final netlists | not run on netlists | | open |
-| sign-off of both levels in all three modes | top: structure, placement, grid, macros, corners, parasitics pass; slack, electrical fail; lane: not run | top run 14 (*Top placement, clock tree and routing*) | open |
+| sign-off of both levels in all three modes | top: 12 checks pass (among them structure, grid, macros, sdc, constrained, exceptions); slack, clocks, electrical and routing fail; lane: not run | top run 14 (*Top placement, clock tree and routing*) | open |
 
 ## Open items
 
