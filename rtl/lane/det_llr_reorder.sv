@@ -198,6 +198,8 @@ module det_llr_reorder (
   // OUTPUT FIFO
   // Entry 0 drives the link, and entries shift down as words leave.
   // An entry's data source depends on the count alone, so llr_ready reaches only the clock gates.
+  // A pop opens every gate, so a gate's enable needs the push without the pop: llr_ready then passes
+  // one AND-OR to the gate (after the lane's tree it was 40 ps late through the push's count compare).
   // The entries are reset so that no unknown word reaches the top's link registers after a reset.
   wire  [259:0] entries;
   logic [3:0]  entry_valid;
@@ -215,8 +217,10 @@ module det_llr_reorder (
     logic [64:0] entry_next;
     logic [64:0] data;
     logic        shifted_valid;
+    logic        push_unless_pop;
 
-    assign entry_push = land_valid && fill_count == index;
+    assign entry_push      = land_valid && fill_count == index;
+    assign push_unless_pop = land_valid && fifo_count == index;
 
     if (index < 3) begin : g_shift
       assign entry_next    = 3'(index + 1) >= fifo_count ? land_word : entries[65*(index + 1) +: 65];
@@ -228,7 +232,7 @@ module det_llr_reorder (
 
     det_clock_gate u_gate (
       .clk       (clk),
-      .enable    (pop || entry_push || !rst_n),
+      .enable    (pop || push_unless_pop || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
