@@ -245,7 +245,7 @@ fakeram clock pins are taken off the clock net, because the tree builder would g
 own, clocked well before the registers. Once the tree is built, each macro clock pin joins the ungated leaf
 net whose driver is nearest to it, among the nets that clock flops directly.
 
-The tree builder treats the 212 clock gates as sinks of a tree of their own and counts the latency of each
+The tree builder treats the lane's 208 clock gates as sinks of a tree of their own and counts the latency of each
 gate's branch as the gate's insertion delay, so on average the gated flops are clocked with the free ones.
 That tree shares only the clock port with the register tree, though, so on a path between a free and a
 gated flop no part of the clock paths is common and the 5% derate costs about 42 ps at SS. ``gate_tree.tcl``

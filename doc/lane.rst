@@ -74,7 +74,7 @@ beside its pin, because the lane keeps only 40% of the period on each side of
 its boundary. ``rst_n`` reaches one flop, and that flop drives every reset in
 the lane, so the lane resets and leaves reset one cycle after the pin. The one
 input that passes through more than a gate before its flops is ``llr_ready``.
-It reaches the clock gates, the valid bits and the count of the output queue,
+It reaches the load enables, the valid bits and the count of the output queue,
 but never a data multiplexer.
 
 Ingress

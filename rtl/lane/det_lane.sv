@@ -242,7 +242,6 @@ module det_lane #(
   det_llr_reorder u_llr_reorder (
     .clk        (clk),
     .rst_n      (reset_n),
-    .scan_en    (scan_en),
     .symbols    (symbols),
     .unit_push  (unit_push),
     .unit_tones (unit_tones),

@@ -2,7 +2,6 @@
 module det_llr_reorder (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic [3:0]  symbols,
 
   input  logic        unit_push,
@@ -197,9 +196,10 @@ module det_llr_reorder (
 
   // OUTPUT FIFO
   // Entry 0 drives the link, and entries shift down as words leave.
-  // An entry's data source depends on the count alone, so llr_ready reaches only the clock gates.
-  // A pop opens every gate, so a gate's enable needs the push without the pop: llr_ready then passes
-  // one AND-OR to the gate (after the lane's tree it was 40 ps late through the push's count compare).
+  // An entry's data source depends on the count alone, so llr_ready reaches only the load enables.
+  // The entries load through an enable, not a clock gate, because llr_ready arrives 60% into the
+  // cycle and a gate, clocked ahead of the registers with a larger setup, left it 45 ps short after
+  // the lane's tree.
   // The entries are reset so that no unknown word reaches the top's link registers after a reset.
   wire  [259:0] entries;
   logic [3:0]  entry_valid;
@@ -212,15 +212,12 @@ module det_llr_reorder (
   assign land_word  = {land_last, landed[land_group][land_half]};
 
   for (genvar index = 0; index < 4; index++) begin : g_entry
-    logic        entry_clk;
     logic        entry_push;
     logic [64:0] entry_next;
     logic [64:0] data;
     logic        shifted_valid;
-    logic        push_unless_pop;
 
-    assign entry_push      = land_valid && fill_count == index;
-    assign push_unless_pop = land_valid && fifo_count == index;
+    assign entry_push = land_valid && fill_count == index;
 
     if (index < 3) begin : g_shift
       assign entry_next    = 3'(index + 1) >= fifo_count ? land_word : entries[65*(index + 1) +: 65];
@@ -230,17 +227,10 @@ module det_llr_reorder (
       assign shifted_valid = 1'b0;
     end
 
-    det_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (pop || push_unless_pop || !rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge clk) begin
       if (!rst_n)
         data <= '0;
-      else
+      else if (pop || entry_push)
         data <= entry_next;
     end
 
