@@ -71,10 +71,11 @@ set_output_delay {*}$fe_clock -min 0 [get_ports {scan_out[3]}]
 
 # ASYNCHRONOUS RESETS
 # Both reset pins are asynchronous and reach only the first stages of two-flop synchronizers. Their wire
-# delay is bounded by one shift period, and they have no hold check.
+# delay is bounded by one shift period, and they have no hold check. The input delay refers to the clock
+# alone, not to a register's clock latency, so that the bound holds the wire from the pin only.
 set reset_pins [get_ports {rst_n rst_fe_n}]
-set_input_delay {*}$main_clock 0 [get_ports rst_n]
-set_input_delay {*}$fe_clock 0 [get_ports rst_fe_n]
+set_input_delay -clock scan_clk 0 [get_ports rst_n]
+set_input_delay -clock scan_fe_clk 0 [get_ports rst_fe_n]
 set_max_delay 10000 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 

@@ -84,10 +84,11 @@ set_false_path -setup -to [get_ports scan_out*]
 
 # ASYNCHRONOUS RESETS
 # Both reset pins are asynchronous and reach only the first stages of two-flop synchronizers. Their wire
-# delay is bounded by one period of clk, and they have no hold check.
+# delay is bounded by one period of clk, and they have no hold check. The input delay refers to the clock
+# alone, not to a register's clock latency, so that the bound holds the wire from the pin only.
 set reset_pins [get_ports {rst_n rst_fe_n}]
-set_input_delay {*}$main_clock 0 [get_ports rst_n]
-set_input_delay {*}$fe_clock 0 [get_ports rst_fe_n]
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock clk_fe 0 [get_ports rst_fe_n]
 set_max_delay 943 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 

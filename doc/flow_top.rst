@@ -253,16 +253,22 @@ stitched by the shared scripts. Two kinds of flop are kept out of the chains
 by ``scan_exclude.tcl``, which finds them in the netlist after the floorplan
 and hands their exact names to the swap:
 
-- the clamp enable register (``u_power_ctrl.iso``), found by tracing the
-  enable input of every south lane's clamp back through inverters and buffers.
-  As a scan flop it would toggle the clamps while the chains shift and
-  corrupt the 16 chains of the south row. As a plain flop it keeps loading
-  ``pwr_south_iso``, which is low in shift, so the clamps stay open;
+- the clamp enable registers, one a south lane
+  (``g_south[4..7].clamp_enable``), found by tracing the enable input of every
+  south lane's clamp back through inverters and buffers. As scan flops they
+  would toggle the clamps while the chains shift and corrupt the 16 chains of
+  the south row. As plain flops they keep loading ``pwr_south_iso``, which is
+  low in shift, so the clamps stay open;
 - the first stage of every synchronizer (``*.u_sync_*.meta*``, as the
   constraints find the synchronizer inputs), 17 flops, so that no chain
   passes through or ends on a flop that may be metastable.
 
-The flow stops if the clamps are enabled from more than one register.
+The flow stops unless each south lane's clamps have one enable register of
+their own.
+After stitching, ``scan_outputs.tcl`` gives each scan output that is not
+driven by a buffer of its own a buffer beside its pin, since the last flop of
+a chain also feeds logic and sign-off's electrical check flagged
+``scan_out[0]`` and ``scan_out[1]`` without one (top run 14).
 
 Placement
 ---------
@@ -298,7 +304,7 @@ Test and clamp enable trees
 ---------------------------
 
 ``scan_en`` reaches about 7,200 pins (every scan flop, clock gate and lane)
-and the clamp enable 292 clamps along the south row. Repair buffers such nets
+and the clamp enables 73 clamps each along the south row. Repair buffers such nets
 as one chain of buffers, which gave ``scan_en`` about 1.1 ns of insertion, so
 ``fanout_trees.tcl`` builds each a tree after global placement. The buffers
 already on the net are taken out, the loads are cut into compact groups of at
@@ -306,9 +312,8 @@ most 24 (``FANOUT_TREE_GROUP``) by splitting at the median of the longer side,
 a ``BUFx4f`` drives each group from its centre, and the buffers are grouped
 again until the driver has at most 24 loads. A buffer whose group centre falls
 in a lane row is moved into the spine. Each clamp's own enable inverter is
-moved next to its clamp in the strip, and the clamp enable register and its
-inverter to the centre of the clamps, the middle of the south row's spine
-edge. Repair then adds repeaters on the long upper branches and sizes the
+moved next to its clamp in the strip, and each lane's clamp enable register
+and its inverter to the centre of that lane's clamps. Repair then adds repeaters on the long upper branches and sizes the
 buffers.
 
 Clock tree

@@ -254,9 +254,9 @@ routed database yet. What stands open:
   real lane views.
 - Neither level meets 943 ps yet, and the pivot loop of the solver is 11 cycles
   against the limit of 7.
-- On the top's scan chains the south row's clamp enable flop changes while the
-  chains shift, and chain 3 ends on a synchronizer's first stage. Both must be
-  kept out of the chains before any pattern is delivered.
+- The south row's clamp enable flops and every synchronizer's first stage are
+  kept out of the top's chains by the flow, and no chain ends on a
+  synchronizer's first stage.
 - Static IR drop and the four-state power cycle on netlists have not been run.
 
 The README's table gives each figure with the run that measured it.

@@ -535,7 +535,8 @@ Power domains and the power cycle
 
 VDD feeds the top and lanes 0 to 3, and VDD_SW feeds lanes 4 to 7. Every output
 of a south lane reaches the top through a clamp on VDD in the spine, enabled by
-``pwr_south_iso`` one cycle after the pin, through the flop at the pin. A
+``pwr_south_iso`` one cycle after the pin, through a flop for each south lane
+beside its clamps. A
 clamped lane looks empty and idle, with ``idle`` at 1 and ``wk_ready``,
 ``sf_ready``, ``llr_valid``, ``llr_data``, ``llr_last`` and ``scan_out`` at 0.
 The power intent is in the UPF file of the hand-off.

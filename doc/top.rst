@@ -65,10 +65,11 @@ through a synchronizer, so both sides of a FIFO are always reset together.
      - ``clk_rst_n`` is low, and for lanes 4 to 7 also while
        ``pwr_south_rst_n`` is low
 
-The lane's ``rst_n`` is a flop, and the lane registers it once more, so a lane
-enters and leaves reset two cycles after the ``clk`` data path. The top meets
-this only on its links to the lanes, which wait for the lane's ready, and a
-lane's ``idle`` is high while it is reset.
+The lane's ``rst_n`` is a flop of its own for each lane, kept apart in
+synthesis so that it is placed beside its lane, and the lane registers it once
+more, so a lane enters and leaves reset two cycles after the ``clk`` data
+path. The top meets this only on its links to the lanes, which wait for the
+lane's ready, and a lane's ``idle`` is high while it is reset.
 
 The front-end side leaves reset only after the ``clk`` side has, so a port's
 ready never rises while the read side of its FIFO is still held. Ready is
@@ -173,6 +174,11 @@ has been sent its last sample of round *r* - 2, because both rounds use the
 same bank in the lane. The check is registered and cleared whenever the router
 moves to a new word.
 
+The beat of a word is taken from the head word by a one-hot register that steps
+with ``word_beat``. The counter then only ends the word and takes the FIFO
+head, and the select of the 32 eight-way multiplexers comes from the one-hot
+register.
+
 Sample routing
 ~~~~~~~~~~~~~~
 
@@ -210,9 +216,12 @@ ports do. It stays low outside pass two and after the pass's
 ``2 x tones x symbols`` words. ``det_soft_maker`` gets each word with its
 group's modulation (group 0 and group 1 alternate). Its two outputs leave as
 two beats, layer 0 then layer 1, to the lane that a second ``det_re_walker``
-names, which steps after the group 1 word of every RE. The path sends one beat
-a cycle, four cycles an RE, against about eight that the lanes take in pass
-two.
+names, which steps after the group 1 word of every RE. A ``det_link_slice``
+holds the maker's two outputs before the beats, so the maker stalls on a
+registered ready, and the lanes' ready signals reach only the slice, the beat
+counters and the walker. The slice adds a cycle of latency. The path sends one
+beat a cycle, four cycles an RE, against about eight that the lanes take in
+pass two.
 
 LLR merge
 ---------
@@ -242,15 +251,17 @@ one lane sends at a time and the words of one chunk never mix with the next.
 A new segment costs a few cycles while the token travels, well under 1% at
 *S* = 14. ``det_llr_port`` is a two-entry skid buffer whose ready is
 registered. ``dec_llr_ready`` reaches only the valid flops and the enable of
-the clock gate on the output word. The port counts the chunks that leave and
-closes the pass after the last.
+the output word. The output word takes a plain enable rather than a clock
+gate, because a gate is clocked earlier than the port registers. The port
+counts the chunks that leave and closes the pass after the last.
 
 Power-controller interface
 --------------------------
 
 ``det_power_ctrl`` is reset by ``rst_n`` alone. The iso, request and reset
-pins are registered without a reset, so the clamps follow ``pwr_south_iso``
-one cycle late even while the top is in reset.
+pins are registered without a reset. The clamps of each south lane take
+``pwr_south_iso`` through a register of their own, also without a reset, so
+they follow the pin one cycle late even while the top is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -289,18 +300,23 @@ lanes of the two nearer columns and two slices to the two farther ones. With
 about 120 um a column this keeps the wire between flops near 150 um or less. The
 channel router's output has a slice of its own before the lane multiplexers,
 because the word multiplexer and the lane choice together take most of a
-cycle.
+cycle. A slice's registers load through an enable rather than a clock gate.
+Its valid and ready come from slices up to 150 um away, and a gate's enable is
+checked against the gate's own clock, which arrives well ahead of the
+registers' clock.
 
 ``det_south_clamp`` puts a ``det_clamp`` on each of the 73 outputs of a south
-lane, enabled by the registered ``pwr_south_iso``: ``idle`` is clamped to 1 and
-the others to 0. Each lane's scan chains go straight to their own top ports,
-through the clamps for lanes 4 to 7. The top's chains 0 to 3 are stitched by
-the flow, so ``scan_out[3:0]`` is tied low in the RTL.
+lane: ``idle`` is clamped to 1 and the others to 0. Each south lane's clamps
+are enabled by a register of ``pwr_south_iso`` of their own, kept apart in
+synthesis and placed beside them, because a single register for all 292
+clamps broke the slew limit at lane 4. Each lane's scan chains go straight to
+their own top ports, through the clamps for lanes 4 to 7. The top's chains 0
+to 3 are stitched by the flow, so ``scan_out[3:0]`` is tied low in the RTL.
 
 Size
 ----
 
-The top has about 6,100 flops, 80 clock gates and 292 clamps, counted from the
+The top has about 6,250 flops, 21 clock gates and 292 clamps, counted from the
 widths:
 
 .. list-table::
@@ -316,10 +332,10 @@ widths:
      - 1,710
    * - LLR merge stages and port
      - 750
-   * - a-priori port, queue and word count
-     - 420
-   * - configuration, walkers, router and resets
-     - about 210
+   * - a-priori port, queue, word count and the maker's slice
+     - 550
+   * - configuration, walkers, router, resets and clamp enables
+     - about 220
 
 Most registers with an enable sit behind a ``det_clock_gate``, because an
 ASAP7 flop has no enable and a multiplexer per bit would cost more than the

@@ -586,6 +586,50 @@ Changes after the freeze:
      - after the lane's tree, ``rst_n`` reached the LLR output FIFO's clock
        gate enables at -138 ps and the solver's synchronous resets at -50 to
        -90 ps (lane run 6 and trial ``p7``, *Lane clock tree*)
+   * -
+     - the decoder output word takes a plain enable instead of a clock gate
+     - ``dec_llr_ready`` reached the output gate's enable at -85.5 ps after
+       the top's tree, since the gate is clocked 250 ps before the port's
+       reference register (top run 14, *Top placement, clock tree and
+       routing*)
+   * -
+     - a register slice between the soft-symbol maker and the walker, a
+       cycle more on the soft-symbol links
+     - the maker's stall crossed the spine to the lanes' ready signals and
+       back into 658 endpoints at -82.4 ps (top run 14)
+   * -
+     - the channel router selects a word's beat with a one-hot register of
+       its own
+     - ``word_beat`` drove the select of the beat multiplexers and reached
+       the channel FIFO's head gate enable at -87.9 ps (top run 12)
+   * -
+     - one clamp enable register for each south lane, kept apart in
+       synthesis, each loading ``pwr_south_iso``
+     - one register drove all 292 clamps, with a slew of 0.49 to 0.52 ns at
+       lane 4's clamps and -61 ps into the merge and spine gate enables (top
+       run 14)
+   * -
+     - one lane reset register for each lane, kept apart in synthesis
+     - synthesis merged the reset registers of lanes 4 to 7, and
+       ``u_lane7/rst_n`` missed by 31.3 ps (top run 14)
+   * -
+     - every register slice on the spine, in the merge and after the
+       soft-symbol maker loads its registers through an enable instead of
+       two clock gates (60 gates fewer)
+     - on trial ``s1``'s tree the maker's new slice missed its gate enable by
+       227 ps and a soft-symbol spine slice by 221 ps, since each gate is
+       clocked about 300 ps ahead of the registers that drive its enable
+       from up to 150 um away (*Top placement, clock tree and routing*)
+   * - ``805530d``
+     - the LLR output FIFO's gate enables take the push without the pop
+     - ``llr_ready`` reached the gates through the push's count compare at
+       -40.4 ps after trial ``p8``'s tree (*Lane clock tree*)
+   * - ``2ae6e21``
+     - the LLR output FIFO's entries load through an enable instead of four
+       clock gates
+     - after lane run 7's tree ``llr_ready`` still missed the gates by
+       45.5 ps, since a gate is clocked ahead of the registers and needs
+       56 ps of setup (*Lane routing*)
 
 Two known misses are left in the frozen RTL and stand as open items: the lane is larger than the
 specification's cell bar (``signoff/pending``), and the solver's pivot loop takes 11 cycles against the

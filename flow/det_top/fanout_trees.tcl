@@ -192,45 +192,49 @@ foreach lane [$block getInsts] {
   }
 }
 
-set enable_nets {}
+# Each south lane's clamps have an enable register of their own, and each gets its own tree
+set enable_groups [dict create]
 foreach pin $enable_loads {
   set net [$pin getNet]
   while {[string match BUF* [[[driver_of $net] getMaster] getName]]} {
     set net [[input_iterm [driver_of $net]] getNet]
   }
-  if {$net ni $enable_nets} {
-    lappend enable_nets $net
-  }
+  dict lappend enable_groups [$net getName] $pin
 }
-if {[llength $enable_nets] != 1} {
-  error "fanout tree: the [llength $enable_loads] clamp enables come from [llength $enable_nets] nets"
+if {[dict size $enable_groups] != 4} {
+  error "fanout tree: the [llength $enable_loads] clamp enables come from [dict size $enable_groups] nets, not one a south lane"
 }
-set enable_net [lindex $enable_nets 0]
-incr removed [strip_buffers $enable_net]
 
-set x 0
-set y 0
-foreach pin $enable_loads {
-  lassign [pin_centre $pin] pin_x pin_y
-  incr x $pin_x
-  incr y $pin_y
-}
-set x [expr {$x / [llength $enable_loads]}]
-set y [expr {$y / [llength $enable_loads]}]
-set register [driver_of $enable_net]
-set moved {}
-while {![regexp {^DFF} [[$register getMaster] getName]]} {
-  lappend moved $register
-  set net [[input_iterm $register] getNet]
-  while {[string match BUF* [[[driver_of $net] getMaster] getName]]} {
-    incr removed [strip_buffers [[input_iterm [driver_of $net]] getNet]]
-    set net [[input_iterm $register] getNet]
+set tree_index 0
+dict for {name pins} $enable_groups {
+  set enable_net [$block findNet $name]
+  incr removed [strip_buffers $enable_net]
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [pin_centre $pin] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
   }
-  set register [driver_of $net]
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  set register [driver_of $enable_net]
+  set moved {}
+  while {![regexp {^DFF} [[$register getMaster] getName]]} {
+    lappend moved $register
+    set net [[input_iterm $register] getNet]
+    while {[string match BUF* [[[driver_of $net] getMaster] getName]]} {
+      incr removed [strip_buffers [[input_iterm [driver_of $net]] getNet]]
+      set net [[input_iterm $register] getNet]
+    }
+    set register [driver_of $net]
+  }
+  lappend moved $register
+  foreach inst $moved {
+    $inst setLocation $x $y
+  }
+  utl::info FLW 907 "Fanout tree on [$enable_net getName]: [llength $pins] clamps, [join [lmap inst $moved {$inst getName}] {, }] moved to the loads' centre."
+  build_tree $enable_net clamp_enable_tree_$tree_index
+  incr tree_index
 }
-lappend moved $register
-foreach inst $moved {
-  $inst setLocation $x $y
-}
-utl::info FLW 907 "Fanout tree on [$enable_net getName]: $removed buffers taken out, [join [lmap inst $moved {$inst getName}] {, }] moved to the loads' centre."
-build_tree $enable_net clamp_enable_tree
+utl::info FLW 907 "Clamp enable trees: $removed buffers taken out."

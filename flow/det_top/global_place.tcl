@@ -8,5 +8,6 @@ foreach name $::held_cells {
 }
 
 source $::env(COMMON_FLOW)/scan_stitch.tcl
+source $::env(TOP_DIR)/scan_outputs.tcl
 source $::env(TOP_DIR)/clamps.tcl
 source $::env(TOP_DIR)/fanout_trees.tcl

@@ -1,10 +1,10 @@
 # FLOPS KEPT OUT OF THE CHAINS
 # Two kinds of flop stay plain flops, found here from the netlist and handed to the scan swap as exact
-# names. The clamp enable register would toggle the south clamps while the chains shift and corrupt the
-# south lanes' chains, so it is found by tracing the enable of every clamp back through inverters and
-# buffers. As a plain flop it keeps loading pwr_south_iso, which is low in shift. The first stage of
-# every synchronizer is found as the constraints find it, so that no chain starts, passes or ends on a
-# flop that may be metastable.
+# names. The clamp enable registers, one a south lane, would toggle the south clamps while the chains
+# shift and corrupt the south lanes' chains, so they are found by tracing the enable of every clamp
+# back through inverters and buffers. As plain flops they keep loading pwr_south_iso, which is low in
+# shift. The first stage of every synchronizer is found as the constraints find it, so that no chain
+# starts, passes or ends on a flop that may be metastable.
 set block [ord::get_db_block]
 
 proc driver_inst {net} {
@@ -81,8 +81,8 @@ foreach name $south_lanes {
     incr clamps
   }
 }
-if {[llength $enable_registers] != 1} {
-  error "scan exclusion: $clamps clamps enabled from [llength $enable_registers] registers: $enable_registers"
+if {[llength $enable_registers] != [llength $south_lanes]} {
+  error "scan exclusion: $clamps clamps enabled from [llength $enable_registers] registers, not one a south lane: $enable_registers"
 }
 
 # SYNCHRONIZER FIRST STAGES
@@ -97,4 +97,4 @@ if {[llength $first_stages] == 0} {
 }
 
 set ::env(SCAN_EXCLUDE) [lmap name [concat $enable_registers $first_stages] {exact_pattern $name}]
-utl::info FLW 904 "Scan: clamp enable [lindex $enable_registers 0] ($clamps clamps) and [llength $first_stages] synchronizer first stages kept out of the chains."
+utl::info FLW 904 "Scan: clamp enables [join $enable_registers {, }] ($clamps clamps) and [llength $first_stages] synchronizer first stages kept out of the chains."

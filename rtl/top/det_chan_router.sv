@@ -35,6 +35,7 @@ module det_chan_router (
   logic [1:0]  control_beat;
   logic        round_beat_done;
   logic [2:0]  word_beat;
+  logic [7:0]  beat_select;         // one-hot copy of word_beat
   logic        eight;
 
   // WORD POSITION
@@ -100,8 +101,17 @@ module det_chan_router (
 
   // BEAT
   logic        send_round_beat;
+  logic [31:0] word_part;
 
   assign send_round_beat = first_of_round & ~round_beat_done;
+
+  // The word's beat is selected by a one-hot register of its own, so that word_beat, which leads to
+  // the FIFO head's clock gate, does not also drive the select of 32 eight-way multiplexers.
+  always_comb begin
+    word_part = '0;
+    for (int k = 0; k < 8; k++)
+      word_part |= head_data[32*k +: 32] & {32{beat_select[k]}};
+  end
 
   always_comb begin
     beat_valid = 1'b0;
@@ -128,7 +138,7 @@ module det_chan_router (
                        chunk_tones(chunk_of(1'b0, lane, eight), remaining)};
         end else begin
           beat_type = {trp, ~trp};
-          beat_data = head_data[32*word_beat +: 32];
+          beat_data = word_part;
           beat_last = word_beat == 3'd7;
           beat_unit_end = word_beat == 3'd7 & unit_end;
         end
@@ -158,6 +168,7 @@ module det_chan_router (
       control_beat <= '0;
       round_beat_done <= 1'b0;
       word_beat <= '0;
+      beat_select <= 8'd1;
       eight <= 1'b0;
       remaining <= '0;
       round <= '0;
@@ -171,6 +182,7 @@ module det_chan_router (
       control_beat <= '0;
       round_beat_done <= 1'b0;
       word_beat <= '0;
+      beat_select <= 8'd1;
       eight <= lanes8;
       remaining <= tones;
       round <= '0;
@@ -193,6 +205,7 @@ module det_chan_router (
       round_beat_done <= 1'b1;
     end else if (taken) begin
       word_beat <= word_beat + 1'b1;
+      beat_select <= {beat_select[6:0], beat_select[7]};
       if (word_beat == 3'd7) begin
         round_beat_done <= 1'b0;
         trp <= ~trp;

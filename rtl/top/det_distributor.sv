@@ -103,7 +103,6 @@ module det_distributor (
   ) u_beat_slice (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .in_valid  (router_valid),
     .in_ready  (router_ready),
     .in_data   (router_beat),

@@ -5,7 +5,6 @@ module det_link_pipe #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -28,7 +27,6 @@ module det_link_pipe #(
     ) u_slice (
       .clk       (clk),
       .rst_n     (rst_n),
-      .scan_en   (scan_en),
       .in_valid  (valid[stage]),
       .in_ready  (ready[stage]),
       .in_data   (data[stage]),

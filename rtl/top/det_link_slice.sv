@@ -4,7 +4,6 @@ module det_link_slice #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -35,31 +34,19 @@ module det_link_slice #(
   end
 
   // DATA REGISTERS
-  // The skid entry takes every arriving word, so only the output stage sees out_ready.
-  logic             skid_clk;
-  logic             out_clk;
+  // The skid entry takes every arriving word, so only the output stage sees out_ready. Both load
+  // through an enable rather than a clock gate: in_valid and out_ready come from slices up to 150 um
+  // away, and a gate, clocked ahead of the registers, missed them by up to 227 ps after the tree.
   logic [WIDTH-1:0] skid_data;
 
-  det_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (skid_load),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
-
-  det_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (out_load),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+  always_ff @(posedge clk) begin
+    if (skid_load)
+      skid_data <= in_data;
   end
 
-  always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+  always_ff @(posedge clk) begin
+    if (out_load)
+      out_data <= skid_valid ? skid_data : in_data;
   end
 
 endmodule

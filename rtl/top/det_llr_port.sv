@@ -17,19 +17,20 @@ module det_llr_port (
 );
 
   // SKID BUFFER
-  // dec_llr_ready reaches only the valid flops and the clock gate of the output word, so its path
+  // dec_llr_ready reaches only the valid flops and the enable of the output word, so its path
   // inside the block stays a few gates long.
   logic        open;
   logic        skid_valid;
   logic [64:0] skid_data;
   logic        advance;
   logic        accept;
+  logic        out_load;
   logic        skid_clk;
-  logic        out_clk;
 
   assign in_ready = open & ~skid_valid;
   assign accept = in_valid & in_ready;
   assign advance = ~dec_llr_valid | dec_llr_ready;
+  assign out_load = advance & (skid_valid | accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -53,27 +54,22 @@ module det_llr_port (
     .gated_clk (skid_clk)
   );
 
-  // the gate also opens in reset, so dec_llr_last is never unknown at the port
-  det_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (~rst_n | advance & (skid_valid | accept)),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
-
   always_ff @(posedge skid_clk) begin
     skid_data <= in_data;
   end
 
-  always_ff @(posedge out_clk) begin
+  // The output word takes a plain enable rather than a clock gate. The gate is clocked ahead of the
+  // port registers, and dec_llr_ready missed its enable by 85 ps after the clock tree.
+  always_ff @(posedge clk) begin
     if (!rst_n)
       dec_llr_last <= 1'b0;
-    else
+    else if (out_load)
       dec_llr_last <= skid_valid ? skid_data[64] : in_data[64];
   end
 
-  always_ff @(posedge out_clk) begin
-    dec_llr_data <= skid_valid ? skid_data[63:0] : in_data[63:0];
+  always_ff @(posedge clk) begin
+    if (out_load)
+      dec_llr_data <= skid_valid ? skid_data[63:0] : in_data[63:0];
   end
 
   // CHUNK COUNT

@@ -4,7 +4,6 @@ module det_llr_stage #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        pass_start,
   input  logic [11:0] tones,
   input  logic        lanes8,
@@ -114,7 +113,6 @@ module det_llr_stage #(
   ) u_slice (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
     .in_data   (in_data),

@@ -8,19 +8,25 @@ module det_power_ctrl (
   input  logic eight_open,             // a pass with N = 8 is open
   input  logic south_lanes_idle,
   output logic pwr_south_idle,
-  output logic iso,                    // clamp enable
   output logic south_rst_n,
   output logic south_busy              // no pass with N = 8 may open
 );
 
   // PINS
-  // These follow the pins through reset, so the clamps never open on a powered-down row.
+  // These follow the pins through reset, as the clamp enables in det_top do.
   logic request;
+  logic iso;
 
   always_ff @(posedge clk) begin
     request <= pwr_south_req;
-    iso <= pwr_south_iso;
     south_rst_n <= pwr_south_rst_n;
+  end
+
+  // The clamp enables in det_top load the same pin, so iso is kept apart from them in synthesis.
+  // Merged into one of them, it would pull that register away from its clamps.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    iso <= pwr_south_iso;
   end
 
   // SEQUENCE

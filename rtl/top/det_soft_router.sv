@@ -154,14 +154,34 @@ module det_soft_router (
     .out_layer1 (layer1)
   );
 
+  // MAKER SLICE
+  // The maker's stall is taken from a registered ready. Driven by the lanes' ready signals, it
+  // crossed the spine and back into 658 of the maker's flops in one cycle.
+  logic        pair_valid;
+  logic        pair_take;
+  logic [63:0] pair_data;
+
+  det_link_slice #(
+    .WIDTH (64)
+  ) u_maker_slice (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (maker_valid),
+    .in_ready  (maker_take),
+    .in_data   ({layer1, layer0}),
+    .out_valid (pair_valid),
+    .out_ready (pair_take),
+    .out_data  (pair_data)
+  );
+
   // BEATS IN DETECTOR ORDER
   logic       out_group;
   logic       out_layer;
   logic [2:0] walk_lane;
   logic       beat_taken;
 
-  assign beat_taken = maker_valid & sf_ready[walk_lane];
-  assign maker_take = beat_taken & out_layer;
+  assign beat_taken = pair_valid & sf_ready[walk_lane];
+  assign pair_take = beat_taken & out_layer;
 
   always_ff @(posedge clk) begin
     if (!rst_n || pass_start) begin
@@ -181,7 +201,7 @@ module det_soft_router (
     .tones      (tones),
     .symbols    (symbols),
     .lanes8     (lanes8),
-    .step       (maker_take & out_group),
+    .step       (pair_take & out_group),
     .active     (),
     .lane       (walk_lane),
     .round      (),
@@ -190,9 +210,9 @@ module det_soft_router (
   );
 
   for (genvar l = 0; l < 8; l++) begin : g_lane
-    assign sf_valid[l] = maker_valid && walk_lane == 3'(l);
+    assign sf_valid[l] = pair_valid && walk_lane == 3'(l);
   end
 
-  assign sf_data = out_layer ? layer1 : layer0;
+  assign sf_data = out_layer ? pair_data[63:32] : pair_data[31:0];
 
 endmodule

@@ -97,7 +97,6 @@ module det_top (
   );
 
   // POWER CONTROLLER
-  logic       iso;
   logic       south_rst_n;
   logic       south_busy;
   logic       pass_open;
@@ -115,7 +114,6 @@ module det_top (
     .eight_open       (pass_open & lanes8),
     .south_lanes_idle (&south_idle),
     .pwr_south_idle   (pwr_south_idle),
-    .iso              (iso),
     .south_rst_n      (south_rst_n),
     .south_busy       (south_busy)
   );
@@ -218,12 +216,16 @@ module det_top (
   );
 
   // LANE RESETS
-  // Lanes 4 to 7 are also held by the power controller's reset.
+  // Lanes 4 to 7 are also held by the power controller's reset. Each lane has a register of its own,
+  // kept apart in synthesis so that it stands beside its lane. Merged, lanes 4 to 7 shared one
+  // register, which reached lane 7 31 ps late.
   logic [7:0] lane_rst_n;
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 8; l++)
+  for (genvar l = 0; l < 8; l++) begin : g_lane_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
       lane_rst_n[l] <= clk_rst_n & (l < 4 || south_rst_n);
+    end
   end
 
   // SPINE SLICES
@@ -246,7 +248,6 @@ module det_top (
     ) u_work_pipe (
       .clk       (clk),
       .rst_n     (clk_rst_n),
-      .scan_en   (scan_en),
       .in_valid  (work_valid[l]),
       .in_ready  (work_ready[l]),
       .in_data   (work_data[34*l +: 34]),
@@ -261,7 +262,6 @@ module det_top (
     ) u_soft_pipe (
       .clk       (clk),
       .rst_n     (clk_rst_n),
-      .scan_en   (scan_en),
       .in_valid  (soft_valid[l]),
       .in_ready  (soft_ready[l]),
       .in_data   (soft_data),
@@ -453,9 +453,19 @@ module det_top (
     assign scan_out_seen[l] = lane_scan_out[l];
   end
 
+  // Each south lane's clamps take their enable from a register of their own, kept apart in synthesis
+  // so that it stands beside them. One register for all 292 clamps broke the slew limit at lane 4.
+  // The registers load the pin without a reset, so the clamps follow it by one cycle even in reset.
   for (genvar l = 4; l < 8; l++) begin : g_south
+    logic clamp_enable;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      clamp_enable <= pwr_south_iso;
+    end
+
     det_south_clamp u_south_clamp (
-      .iso               (iso),
+      .iso               (clamp_enable),
       .wk_ready          (lane_wk_ready[l]),
       .sf_ready          (lane_sf_ready[l]),
       .llr_valid         (lane_llr_valid[l]),
@@ -494,7 +504,6 @@ module det_top (
     ) u_llr_stage (
       .clk         (clk),
       .rst_n       (clk_rst_n),
-      .scan_en     (scan_en),
       .pass_start  (pass_start),
       .tones       (tones),
       .lanes8      (lanes8),

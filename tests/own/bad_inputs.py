@@ -29,7 +29,7 @@ def main():
         # every clamp of lane 4: the gates with the inverted enable, and the one that holds idle high
         text = replace(text, r"^(\s*assign \S+\s+= \\g_south\[4\]\.u_south_clamp\.\S+(?: \[\d+\])? )\s*&\s*\w+;",
                        r"\1;", kind)
-        text = replace(text, r"^(\s*assign \\g_south\[4\]\.u_south_clamp\.idle_clamped\s+= \S+ )\s*\|\s*\\u_power_ctrl\.iso ;",
+        text = replace(text, r"^(\s*assign \\g_south\[4\]\.u_south_clamp\.idle_clamped\s+= \S+ )\s*\|\s*\\g_south\[4\]\.clamp_enable ;",
                        r"\1;", kind)
     else:
         sys.exit(f"bad_inputs: unknown kind {kind}")
