@@ -586,7 +586,7 @@ Changes after the freeze:
      - after the lane's tree, ``rst_n`` reached the LLR output FIFO's clock
        gate enables at -138 ps and the solver's synchronous resets at -50 to
        -90 ps (lane run 6 and trial ``p7``, *Lane clock tree*)
-   * -
+   * - ``7bef8a8``
      - the decoder output word takes a plain enable instead of a clock gate
      - ``dec_llr_ready`` reached the output gate's enable at -85.5 ps after
        the top's tree, since the gate is clocked 250 ps before the port's

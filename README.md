@@ -15,9 +15,13 @@ switchable rail VDD_SW and reach the top through clamps.
 **Status: not signed off.** See "Targets and results" and `signoff/pending`.
 
 The RTL is frozen at `95ac30c`: later RTL changes need a reason from a report,
-a review or a failing test, and coverage runs in CI. One change has been made
-since, `dd8871e` (the lane registers its reset once), for the reason given in
-*Neiva-DET verification* (section RTL freeze).
+a review or a failing test, and coverage runs in CI. The changes since, each
+with its reason in *Neiva-DET verification* (section RTL freeze), are the
+lane's registered reset (`dd8871e`), the lane's LLR FIFO loaded through an
+enable (`805530d`, `2ae6e21`), and in the top plain enables on the decoder
+output word and every register slice, a slice after the soft-symbol maker, a
+one-hot beat select, and one clamp enable and one reset register a lane
+(`7bef8a8`).
 
 ## Targets and results
 
