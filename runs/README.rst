@@ -181,6 +181,43 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - not run
      - 102,956 cells, 15,492 um² (2,763 hold buffers)
+   * - lane run 7 tree (*Lane routing*), RTL ``805530d``
+     - lane
+     - synthesis, placement with the 40 ps margin (eight threads), clock tree, repaired
+     - -45.5 (four gate enables), placed +2.2
+     - -3.476
+     - +9.0
+     -
+     - not run
+     - 103,865 cells, 15,598 um² (6,237 hold buffers)
+   * - lane run 7 route (*Lane routing*)
+     - lane
+     - global route; first detailed-route pass only (thirteen threads, 1 h 28 min, 36.7 GB); fill; GDS
+       (see the record); repair after routing stopped
+     - -771.1 on the unfinished route's extraction
+     - -653
+     - -358.5
+     - 0
+     - 49,673 router markers after the first pass
+     - 21,641 um², 53% utilization
+   * - top trial ``s1`` (*Top placement, clock tree and routing*)
+     - top
+     - RTL changes without the slice enables, placed on lane run 7's placed views, tree on its tree views
+     - -227.3 (slice gate enables)
+     -
+     -
+     -
+     - not run
+     - development run of the flow's clamp enable trees and scan output buffers
+   * - top run 15, ``t9`` (*Top placement, clock tree and routing*), RTL ``7bef8a8``
+     - top
+     - synthesis, placement, clock tree on lane run 7's tree views, global route with repair
+     - -96.5 after the tree, -76.9 after global route repair
+     - -4.53 after the tree, -4.84 after global route repair
+     - -35.6 after the tree, -39.9 after global route repair
+     - 0
+     - not run
+     - 38,140 cells at synthesis; 9,273 hold buffers; 471 nets across the spine on 23.3% of its tracks
    * - top run 14, ``t8`` (*Top placement, clock tree and routing*)
      - top
      - clock tree on run 12's placement against lane run 6's tree views; global route; first detailed-route

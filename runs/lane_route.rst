@@ -240,13 +240,107 @@ spends most of its time in a few stretches of the lane (three of its ten progres
 Fewer hold buffers did not make the route easier. The violation count followed the wire length, which the
 scan wires between clock leaves raised by 11%.
 
+Run 7: the whole lane to GDS on an unfinished route
+---------------------------------------------------
+
+Run 7 (``LANE_VARIANT=base``, RTL ``805530d``, flow of ``5a5d979`` with the placement margin of 40 ps) is
+the first lane taken to GDS. Its RTL registers the lane's reset once and gives the LLR FIFO's clock gates an
+enable without the pop. Synthesis took 6 minutes and gave 95,957 cells, and floorplan and placement took
+22 minutes on eight threads. The placed lane meets the clock::
+
+    worst slack max 2.2
+    tns max 0.0
+    cells 94799, area 14283 um2 without taps and macros
+      R     62060   65.5%
+      L     23509   24.8%
+      SL     9230    9.7%
+
+The tree and its repair took 18 minutes. Repair left four endpoints at the LLR FIFO's gate enables, whose
+enable from ``llr_ready`` now passes one AND-OR, and 1,000 or so solver register inputs up to 24 ps short::
+
+    worst slack max -45.5
+    tns max -3476.4
+    worst slack min 9.0
+    [INFO RSZ-0032] Inserted 6237 hold buffers.
+    cells 103865, area 15598 um2 without taps and macros
+
+    u_llr_reorder.g_entry[0].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1186.0 1231.5  -45.5 (VIOLATED)
+
+The gate's clock arrives ahead of the registers' and its setup is 56 ps, so an enable that leaves a port at
+60% of the period cannot reach it. The RTL now loads the four entries through an enable instead
+(``2ae6e21``), which run 7 does not contain.
+
+Global routing took 24 minutes without overflow (demand 1,442,222, 1,040 mm)::
+
+    M2              877168        322782           36.80%             0 /  0 /  0
+    M3             1226403        619454           50.51%             0 /  0 /  0
+    M4              940464        221067           23.51%             0 /  0 /  0
+    M5              970286        232298           23.94%             0 /  0 /  0
+    M6              673647         46621            6.92%             0 /  0 /  0
+
+The detailed route was first started to converge, on twelve threads. Its first pass took 1 hour 28
+minutes at a peak of 36.6 GB and left 49,673 violations, as many as run 6's first pass::
+
+    [INFO DRT-0199]   Number of violations = 49673.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Metal Spacing      611   1218      0   3726      0   1296      0    634      0     28
+    Recheck             26   5602      0   3758      0   1140      0    251      0     24
+    Short                0   4067    226   2080     50   1080     78    398     12     38
+    eolKeepOut           0  11793      0   3252      0   2543      0    381      0     15
+
+The pass ran fast through 30% (9 minutes) and then spent 12, 26 and 28 minutes on three later tenths.
+The router writes no database until it ends, and at the pace of runs 5 and 6 the second pass alone
+would have run past the machine time left, so it was stopped early in the second pass and started again
+from global route with the first pass only (``DETAILED_ROUTE_END_ITERATION=0``, thirteen threads) and
+without antenna repair after it, to take the lane through repair after routing, fill, GDS and sign-off.
+
+The first pass alone, on thirteen threads, took 1 hour 28 minutes again (pin access 9 minutes before it)
+at a peak of 36.7 GB, and ended with the same 49,673 violations, so the pass repeats exactly across the
+two thread counts. The router's own antenna check found nothing (``ANT-0002 Found 0 net violations``).
+The markers of its report lie mostly between x = 50 and 100 um, in the band of the solver's MAC cells,
+not at the RAM pin edges (violations a 10 um column, west to east)::
+
+    x/10um   1    2     3     4     5     6     7     8     9    10    11    12    13   14
+    markers  348 1170  2399  3229  4272  6054  4917  5162  5848  2488  2324  1401  1098  178
+
+Repair after routing (``route_eco.tcl``) extracted the route and read setup at -771.1 ps (TNS -653 ns)
+and hold at -358.5 ps, against -45.5 ps after the tree. The worst paths run through solver nets that carry
+57 and 71 fF (``place16633``, ``_102438_``), far more than their placement estimate; the shorts and
+detours that the first pass leaves are the likely cause, which was not checked further. Threshold swaps
+chosen on that timing would only raise the SLVT share, so the repair was stopped and fill was run without
+it (``PRE_FILLCELL_TCL`` empty on the command line).
+
+Fill, the final report and the GDS took 13 minutes (``6_final.gds``). The project's own checks on the
+final database and netlist::
+
+    CHECK lane-util PASS 53.3% (cells 15720 um2, macros 5921 um2, core 40591 um2, limit 52 +- 3)
+    CHECK slvt PASS 9.6% det_lane (9964 SLVT, 25392 LVT, 68509 RVT of 103865 cells, limit 32%)
+    CHECK scan PASS det_lane: 4 chains, longest 4056
+
+``signoff run signoff/det_lane.toml`` was started on run 7 from a checkout of ``805530d``, the RTL that
+made it, without the function checks that CI runs on that RTL (bench, coverage, mutants), gate-level
+simulation, the proofs (equiv, rtl) and the decks (drc, lvs). Its extraction agrees with the flow's on the
+unfinished route (setup -0.771 ns, hold -0.358 ns at FF, 3,608 endpoints short at SS), and electrical fails
+on slews up to 1.6 ns on scan inputs and on five outputs over their capacitance limit. The static drop of
+each rail, fed over its 47 M6 pin shapes, is within the lane's 0.5%::
+
+    VDD  Worstcase IR drop: 3.32e-03 V   Percentage drop  : 0.47 %
+    VSS  Worstcase IR drop: 2.84e-03 V   Percentage drop  : 0.41 %
+
+    PASS  placement    PASS  structure   PASS  crossings   PASS  grid
+    PASS  macros       PASS  power       PASS  parasitics  PASS  corners   PASS  ir
+    FAIL  electrical   FAIL  slack       N/A   antenna (the kit has no antenna rules)
+
+The drop rests on the fakeram's typical view and the specification's macro powers, so it is an estimate.
+``size`` fails as listed in ``signoff/pending`` (87,918 cells without buffers and ties). The other checks
+of that run (routing, clocks, sdc, constrained, exceptions) had not ended when this was written.
+
 Not run
 -------
 
-No lane has finished its detailed route, so there is still no DRC count of a finished route, antenna
-check after routing, fill, repair after routing, GDS, extraction or sign-off run of the lane. The repair
-stage after routing (``route_eco.tcl``) has run only on a small test block. Trial ``p8`` (*Lane clock
-tree*), whose tree nearly closes, has a global route without overflow (demand 1,388,449). Its detailed
-route was started only to compare the first pass's pace, and stopped at half of the pass. With 2,763 hold
-buffers instead of 6,839 it kept run 6's pace (30% at 14 minutes in both, 50% at 35 minutes against 38),
-so the hold buffers are not what makes the lane's route slow.
+No lane has finished its detailed route, so there is no DRC count of a finished route, no repair after
+routing on meaningful timing and no lane timing after routing. Lane run 7's GDS holds the first pass's
+route with its 49,673 violations. Gate-level simulation, the proofs and the decks of the lane were left
+out of its sign-off run. The LLR FIFO's enables (``2ae6e21``) have not been placed. The second and later
+detailed-route passes have never been timed to their end on any lane; the first pass repeats exactly on
+twelve and thirteen threads and takes 1 hour 28 minutes, and its markers gather in the solver's band.

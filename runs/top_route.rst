@@ -499,6 +499,64 @@ findings, none of them tried yet:
   latency. The constraint is to be written against the clock alone, as its comment intends.
 - Synthesis merged the lane reset registers of lanes 4 to 7, so ``u_lane7/rst_n`` misses by 31.3 ps.
 
+Trial ``s1`` and run 15 (``t9``): plain enables, clamp enables a lane
+---------------------------------------------------------------------
+
+The changes that the analysis of run 14's tree called for went in together with the reasons given in
+*Neiva-DET verification* (section RTL freeze): a plain enable for the decoder output word, a slice after
+the soft-symbol maker, a one-hot beat select in the channel router, one clamp enable register and one reset
+register for each lane, and reset input delays written against the clock alone. The flow's scan exclusion
+and fanout trees now find four clamp enables (73 clamps each, a tree of four buffers each), and every scan
+output gets a buffer of its own (four added).
+
+Trial ``s1`` placed that RTL with views of lane run 7's placement and built its tree against views of lane
+run 7's tree. The maker's new slice and the soft-symbol spine slices then missed their clock gate enables
+by far more than before::
+
+    u_soft_router.u_maker_slice.u_out_gate.u_icg/ENA                  -227.3 (VIOLATED)
+    g_spine[7].u_soft_pipe.g_stage[0].u_slice.u_skid_gate.u_icg/ENA   -221.1 (VIOLATED)
+
+The slice's output gate was clocked at 563 ps, while the spine slice that drives its enable from the far
+end of the spine was clocked at 905 ps. A gate sits high in the tree and is clocked about 300 ps before the
+registers behind it, so an enable from a register up to 150 um away cannot reach it. Every register slice
+now loads its registers through an enable (``7bef8a8``, 60 gates fewer, 21 left, 38,140 cells at
+synthesis against 34,572).
+
+Run 15 (``t9``) is that RTL, placed with views of lane run 7's tree. Placement ended with one endpoint
+short, lane 7's clamp enable register, which loads ``pwr_south_iso`` from the west edge::
+
+    final | ... |  -16.574 |  -16.6 |  -16.6 |  1 | g_south\[7\].clamp_enable$_DFF_P_/D
+
+The tree put the lanes' registers 20 to 108 ps after the top's mean (805.7 ps), against 9 to 42 ps in run
+14, and repair added 9,273 hold buffers. The top's own registers on ``clk`` are clocked 828 to 888 ps
+after the clock port at SS (mean 848 ps). OpenSTA on the tree database, with the constraints read again
+and the slow corner reported, gives setup -96.5 ps (TNS -4.53 ns) and hold -35.6 ps::
+
+    g_south[7].clamp_enable$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L) 1646.2 1742.6  -96.5 (VIOLATED)
+    u_llr_port.dec_llr_data[63]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1632.4 1718.9  -86.5 (VIOLATED)
+
+Both worst groups are port paths. Their reference is the registers' mean arrival (848 ps), while the
+capturing register's clock, derated by 5% on about 800 ps of tree, reads 749 ps, so about 90 ps of each
+miss is the depth of the tree, which follows the lanes' insertion delay of about 470 ps. The rest is wire:
+``pwr_south_iso`` crosses about 450 um to lane 7's clamps within the 471 ps budget, and ``dec_llr_ready``
+now fans out to the 65 output registers' enables (231 ps after the port) instead of one gate. The cures
+are a shallower lane tree, so that the top's tree and its derate shrink with it, a second register stage
+for the clamp enables (the clamps then follow ``pwr_south_iso`` by two cycles, a change of the interface),
+and a registered ready at the decoder port with a deeper skid buffer. None is tried yet.
+
+Global route, with repair, took 72 minutes on two threads and found no overflow. At the spine's middle 471
+nets use 23.3% of the tracks, against 427 and 21.1% in run 14, the clamp enables and the slice enables
+adding a few::
+
+    M2    257 nets   839 tracks  30.6%
+    M4    203 nets   675 tracks  30.1%
+    M6     11 nets   507 tracks   2.2%
+    all   471 nets  2021 tracks  23.3%
+
+Repair at global route ended at -76.9 ps setup (TNS -4.84 ns, ``u_llr_port.dec_llr_data[62]``) and, after
+636 hold buffers, -39.9 ps hold. Run 15 was not taken into detailed routing: the lane's detailed route
+held 36 GB of the machine's 47 GB for the rest of the session, and the top's needs about 10 GB.
+
 Not run or not checked
 ----------------------
 
@@ -507,7 +565,7 @@ Not run or not checked
   unfinished route with empty lane cells.
 - Gate-level simulation, equivalence, DRC and LVS of the top in ``signoff run``
   (left out of run 14's sign-off run, see its section below).
-- The end of repair at global route (run 12 skipped it, run 13 was still in
-  it).
+- Run 15's detailed route, and a sign-off run of the new RTL on any layout.
+  Its timing figures come from the tree and from global route only.
 - Timing across the lane boundary rests on views of the lane's clock tree, not
   of a routed lane, and is an estimate.

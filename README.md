@@ -10,7 +10,7 @@ Eight lane partitions (`det_lane`, six SRAM macros each) sit in two rows of four
 around a horizontal spine of shared logic (`det_top`); lanes 4 to 7 are on the
 switchable rail VDD_SW and reach the top through clamps.
 
-![placed lane](runs/det_lane_place.png)
+![lane, routed in the first detailed-route pass (lane run 7)](runs/det_lane_route.png)
 
 **Status: not signed off.** See "Targets and results" and `signoff/pending`.
 
@@ -38,23 +38,23 @@ sense.
 | mutants: 26 of 30 and 14 of 20 caught | lane 28 and 18 (`6348693`); top 29 and 19 (`815f8a6`) | `signoff --only mutants` | met |
 | constraints and taps (`--early`) on both levels | pass | lane on its placed database (`36dd892`); top on its placed database (top run 12) and on its synthesized netlist (`9693769`) | met |
 | lane placed WNS at SS with OCV within 5% of 943 ps (-47 ps) | -5.1 ps, TNS -0.098 ns | lane run 5, RTL `95ac30c`, flow `c91f278` | met at placement |
-| lane main clock after the tree, SS with OCV | -40.4 ps on four clock gate enables, TNS -0.131 ns, hold +9.7 ps | lane trial `p8`, RTL `dd8871e`, 40 ps placement margin (*Lane clock tree*) | not met, estimate before routing |
-| main clock 943 ps after routing, both levels | not reached | lane runs 5 and 6 stopped in detailed routing (*Lane routing*) | open |
-| lane cells about 27,000 (sign-off bar 81,000) | 95,591 at synthesis, 102,956 after the tree | lane trial `p8`, RTL `dd8871e` | not met |
-| top main clock, SS with OCV | placed -28.2 ps; sign-off on the first-pass route -42.9 ps, TNS -1.1 ns, hold -30.9 ps at FF | top runs 12 and 14, lane views of lane run 6's tree (*Top placement, clock tree and routing*) | not met, estimate |
-| top cells about 15,000 (sign-off bar 45,000) | 34,213 at synthesis | top run 6 | within the bar, twice the estimate |
-| lane utilization 52% | 50.0% placed (lane run 5), 53.1% after the tree (trial `p8`) | `make check-lane-util` | within the check's 3 points |
-| SLVT at most 32% of cells | lane 10.1% after the tree | `check_slvt.py`, lane trial `p8` | met for the lane |
+| lane main clock after the tree, SS with OCV | -45.5 ps on four clock gate enables, TNS -3.48 ns, hold +9.0 ps (trial `p8`: -40.4 ps, TNS -0.131 ns) | lane run 7, RTL `805530d` (*Lane routing*); the gates' cure `2ae6e21` has not been through a tree yet | not met, estimate before routing |
+| main clock 943 ps after routing, both levels | not reached: the lane's extraction of a first-pass route reads -771 ps | lane run 7 routed in the first detailed-route pass only (*Lane routing*) | open |
+| lane cells about 27,000 (sign-off bar 81,000) | 95,836 at synthesis (RTL `2ae6e21`), 103,865 after the tree (lane run 7, RTL `805530d`) | CI's lane synthesis, lane run 7 | not met |
+| top main clock, SS with OCV | after the tree -96.5 ps, TNS -4.53 ns, hold -35.6 ps; after global-route repair -76.9 ps and hold -39.9 ps (run 14, old RTL: sign-off on its first-pass route -42.9 ps, hold -30.9 ps at FF) | top run 15, RTL `7bef8a8`, lane views of lane run 7's tree (*Top placement, clock tree and routing*) | not met, estimate |
+| top cells about 15,000 (sign-off bar 45,000) | 38,140 at synthesis | top run 15, RTL `7bef8a8` | within the bar, 2.5 times the estimate |
+| lane utilization 52% | 53.3% routed | `make check-lane-util`, lane run 7 | within the check's 3 points |
+| SLVT at most 32% of cells | lane 9.6% after the tree | flow's stage report, lane run 7 | met for the lane |
 | channels between lanes at most 12 um | 10.03 um | top run 12 floorplan check, die 726.64 x 545.94 um | met |
-| spine carries its wires | 0 overflow, 427 nets across its middle on 21.1% of its tracks | top run 14 global route (*Top placement, clock tree and routing*) | met (estimate) |
-| scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean after the tree | `make check-scan-lane` on trial `p8`'s netlist after the tree | met for the lane before routing |
-| static IR drop: lane 0.5%, top 1.9% | not run | | open |
+| spine carries its wires | 0 overflow, 471 nets across its middle on 23.3% of its tracks | top run 15 global route (*Top placement, clock tree and routing*) | met (estimate) |
+| scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean on the final netlist | `make check-scan-lane`, lane run 7 | met for the lane |
+| static IR drop: lane 0.5%, top 1.9% | lane 0.47% on VDD and 0.41% on VSS, fed over its M6 pins; top not run | `signoff` ir on lane run 7 (estimate: typical fakeram view, macro powers of the specification) | lane met, top open |
 | four-state power cycle on the final netlists | not run on netlists | | open |
-| sign-off of both levels in all three modes | top: 12 checks pass (among them structure, grid, macros, sdc, constrained, exceptions); slack, clocks, electrical and routing fail; lane: not run | top run 14 (*Top placement, clock tree and routing*) | open |
+| sign-off of both levels in all three modes | lane: placement, structure, crossings, grid, macros, power, parasitics, corners and ir pass; slack and electrical fail on the unfinished route; top: 12 checks pass, slack, clocks, electrical and routing fail | lane run 7 from `805530d` without gate-level simulation, proofs and decks (*Lane routing*); top run 14 (*Top placement, clock tree and routing*) | open |
 
 ## Open items
 
-- The lane is 3.6 times the specification's cell estimate (96,077 against
+- The lane is 3.5 times the specification's cell estimate (95,836 against
   27,000, over the sign-off bar of 81,000), mostly in the solver's four
   programmable MAC cells. *Solver synthesis* estimates what a block exponent
   per matrix would save. Its outline is 164.16 x 252.72 um instead of
@@ -63,37 +63,33 @@ sense.
 - The solver's pivot loop is 11 cycles against the limit of 7 (a row of
   `signoff/pending`), and pass one takes 9.3 cycles per group-RE in a lane
   against the decoder port's 8. The throughput limit is met all the same.
-- The lane's detailed route does not finish in a session. The first pass
-  takes about 2 hours 20 minutes on eight threads at 36 GB and leaves about
-  50,000 violations, most of them end-of-line and spacing on M2 and M3
-  between cell pins, and the second pass runs slower still (lane runs 5 and
-  6, *Lane routing*). Moving wires off M2 and M3 by layer adjustment
-  overflowed the global route (trial `g1`). So there is no routed lane, no
-  lane GDS and no sign-off run of a lane yet. Repair after routing by
-  threshold-flavour swaps (`flow/common/route_eco.tcl`) has run only on a
-  small test block.
-- After the tree, the lane nearly closes with the registered reset and the
-  40 ps placement margin (trial `p8`, -40.4 ps and TNS -0.131 ns, hold met
-  with 2,763 buffers). The four endpoints left are the LLR FIFO's clock gate
-  enables, reached from the lane input `llr_ready`, since the gates are
-  clocked about 150 ps before their registers. `p8` was placed on three
-  threads, so `make` on eight gives another placement of the same RTL and
-  settings.
-- The top is routed only in a first detailed-route pass (top run 14, 13,420
-  violations), on views of lane run 6's tree rather than a routed lane, and
-  its GDS holds empty lane cells. `signoff run` on it (without gate-level
-  simulation, proofs, DRC and LVS) fails slack (setup -42.9 ps, hold
-  -30.9 ps at FF), the clamp enable's slew and two unbuffered scan outputs;
-  power and IR stop for want of a lane GDS. The lanes' registers come out 9
-  to 42 ps after the top's mean. An analysis of its tree found one late
-  clock leaf net at the east end that flips skew between the corners, and
-  the decoder output gate, the soft-symbol maker's stall and the clamp
-  enable as RTL fixes (*Top placement, clock tree and routing*).
+- The lane's detailed route does not finish in a session. Its first pass
+  takes 1 hour 28 minutes on twelve or thirteen threads at 36.7 GB and leaves
+  49,673 violations, most of them end-of-line and spacing on M2 and M3 in the
+  band of the solver's MAC cells, and the second pass runs slower still (lane
+  runs 5 to 7, *Lane routing*). Lane run 7 was taken through its first pass
+  alone to fill and GDS. The extraction of that route reads -771 ps on nets
+  that the unfinished route made far heavier than placed, so it has no timing
+  meaning, repair after routing was not run on it, and no sign-off run of a
+  lane has been made.
+- After the tree the lane misses by 45.5 ps at the LLR FIFO's four clock gate
+  enables, reached from `llr_ready` (lane run 7, TNS -3.48 ns, hold met with
+  6,237 buffers). The RTL now loads those registers through an enable
+  (`2ae6e21`), which has not been placed yet.
+- The top with the new RTL (top run 15) reaches global route without overflow
+  and misses by 76.9 ps after its repair there, in port paths: lane 7's clamp
+  enable from `pwr_south_iso` and the decoder output registers from
+  `dec_llr_ready`. About 90 ps of each is the 5% derate on the top's clock
+  tree of about 850 ps, which follows the lanes' insertion delay of about
+  470 ps (*Top placement, clock tree and routing*). Run 14, on the RTL before
+  these changes, is still the only top with a detailed route (first pass),
+  a GDS with empty lane cells and a sign-off run.
 - The top bench's runs take about 360 s against the 40 s that `signoff`
   advises, because the workload run is the full 3,276-tone slot and the
   133-PRB partial run keeps S = 12.
-- Not run yet: a lane GDS, IR drop of either level, flat timing, the power
-  cycle on final netlists, and the full `signoff run` of the lane.
+- Not run yet: a lane with a finished route, IR drop of the top, flat
+  timing, the power cycle on final netlists, and gate-level simulation,
+  proofs, DRC and LVS of the lane.
 
 ## Using the repository
 
