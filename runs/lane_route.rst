@@ -327,13 +327,18 @@ each rail, fed over its 47 M6 pin shapes, is within the lane's 0.5%::
     VDD  Worstcase IR drop: 3.32e-03 V   Percentage drop  : 0.47 %
     VSS  Worstcase IR drop: 2.84e-03 V   Percentage drop  : 0.41 %
 
-    PASS  placement    PASS  structure   PASS  crossings   PASS  grid
-    PASS  macros       PASS  power       PASS  parasitics  PASS  corners   PASS  ir
-    FAIL  electrical   FAIL  slack       N/A   antenna (the kit has no antenna rules)
+    SIGNOFF FAIL det_lane (not signed off): 14 passed; failed: routing, slack, clocks, electrical;
+      open: size; not applicable: antenna; not run: bench, coverage, mutants, gatesim, equiv, rtl,
+      frozen, drc, lvs, rebuilt, levels, goals, faults, record
 
-The drop rests on the fakeram's typical view and the specification's macro powers, so it is an estimate.
-``size`` fails as listed in ``signoff/pending`` (87,918 cells without buffers and ties). The other checks
-of that run (routing, clocks, sdc, constrained, exceptions) had not ended when this was written.
+Placement, structure, crossings, grid, macros, power, parasitics, corners, ir, sdc, constrained and
+exceptions pass. The drop rests on the fakeram's typical view and the specification's macro powers, so it
+is an estimate. ``size`` fails as listed in ``signoff/pending`` (87,918 cells without buffers and ties).
+``routing`` fails on the first pass's markers (for example 912 cut spacings on V3 and 215 cut shorts on
+V2). ``clocks`` fails on port skew, 82 of the 151 port registers beyond 47 ps of their mean at SS, the
+worst a channel store input register 145 ps early, and on clock slew at TT (166 ps against 60 at 22 solver
+register pins). Port skew was not judged on a lane before, and it needs the port registers on leaves near
+the mean, which the tree does not yet aim at.
 
 Not run
 -------

@@ -50,7 +50,7 @@ sense.
 | scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean on the final netlist | `make check-scan-lane`, lane run 7 | met for the lane |
 | static IR drop: lane 0.5%, top 1.9% | lane 0.47% on VDD and 0.41% on VSS, fed over its M6 pins; top not run | `signoff` ir on lane run 7 (estimate: typical fakeram view, macro powers of the specification) | lane met, top open |
 | four-state power cycle on the final netlists | not run on netlists | | open |
-| sign-off of both levels in all three modes | lane: placement, structure, crossings, grid, macros, power, parasitics, corners and ir pass; slack and electrical fail on the unfinished route; top: 12 checks pass, slack, clocks, electrical and routing fail | lane run 7 from `805530d` without gate-level simulation, proofs and decks (*Lane routing*); top run 14 (*Top placement, clock tree and routing*) | open |
+| sign-off of both levels in all three modes | lane: 14 checks pass (among them structure, crossings, grid, macros, power, ir, sdc, constrained); routing, slack, clocks (port skew) and electrical fail on the unfinished route; top: 12 checks pass, slack, clocks, electrical and routing fail | lane run 7 from `805530d` without gate-level simulation, proofs and decks (*Lane routing*); top run 14 (*Top placement, clock tree and routing*) | open |
 
 ## Open items
 
