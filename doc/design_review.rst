@@ -109,7 +109,9 @@ sign-off check. A cover marked planned has not been run yet.
        pitch. Pad-sized source regions on the M9 straps. The 2.4% split as
        lane 0.5% and top 1.9%.
      - sign-off IR drop at both levels with the real bump sites and the lanes'
-       own powers (planned, not run)
+       own powers. The lane's is run: 0.47% on VDD and 0.41% on VSS over its
+       M6 pins, within its 0.5% (lane run 7, *Lane routing*, an estimate on
+       the fakeram typical view). The top's is not run yet.
    * - R8
      - One Newton step is two dependent multiplies, each ending in a
        carry-propagate adder. In one stage they need about 1,300 ps at SS

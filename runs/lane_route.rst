@@ -316,6 +316,7 @@ final database and netlist::
     CHECK lane-util PASS 53.3% (cells 15720 um2, macros 5921 um2, core 40591 um2, limit 52 +- 3)
     CHECK slvt PASS 9.6% det_lane (9964 SLVT, 25392 LVT, 68509 RVT of 103865 cells, limit 32%)
     CHECK scan PASS det_lane: 4 chains, longest 4056
+    CHECK reset-x PASS det_lane netlist: 629 samples of the control outputs, none unknown
 
 ``signoff run signoff/det_lane.toml`` was started on run 7 from a checkout of ``805530d``, the RTL that
 made it, without the function checks that CI runs on that RTL (bench, coverage, mutants), gate-level
