@@ -111,7 +111,8 @@ sign-off check. A cover marked planned has not been run yet.
      - sign-off IR drop at both levels with the real bump sites and the lanes'
        own powers. The lane's is run: 0.47% on VDD and 0.41% on VSS over its
        M6 pins, within its 0.5% (lane run 7, *Lane routing*, an estimate on
-       the fakeram typical view). The top's is not run yet.
+       the fakeram typical view). The top's first run, without the lanes' power,
+       drops 19.9% on VDD in the spine (top run 15), so R7 is not yet covered.
    * - R8
      - One Newton step is two dependent multiplies, each ending in a
        carry-propagate adder. In one stage they need about 1,300 ps at SS

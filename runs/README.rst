@@ -200,6 +200,15 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - 49,673 router markers after the first pass
      - 21,641 um², 53% utilization
+   * - lane ``p9`` (*Lane routing*), RTL ``2ae6e21``
+     - lane
+     - synthesis, placement with the 40 ps margin (six threads), clock tree, repaired
+     - -102.4 after the tree, placed -83.4
+     - -72.3
+     - +9.2
+     -
+     - not run
+     - 106,017 cells, 15,749 um² (6,333 hold buffers)
    * - top trial ``s1`` (*Top placement, clock tree and routing*)
      - top
      - RTL changes without the slice enables, placed on lane run 7's placed views, tree on its tree views
@@ -218,6 +227,16 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - not run
      - 38,140 cells at synthesis; 9,273 hold buffers; 471 nets across the spine on 23.3% of its tracks
+   * - top run 15 route, ``t9`` (*Top placement, clock tree and routing*)
+     - top
+     - first detailed-route pass (eight threads, 35 min, 10.9 GB), fill, GDS with lane run 7's GDS;
+       sign-off of lock, placement, macros, grid, power, ir, slack, clocks, electrical
+     - -60.3
+     - -3.096
+     - -26.3 at FF
+     - 0
+     - 15,348 after the first pass
+     -
    * - top run 14, ``t8`` (*Top placement, clock tree and routing*)
      - top
      - clock tree on run 12's placement against lane run 6's tree views; global route; first detailed-route

@@ -341,6 +341,25 @@ worst a channel store input register 145 ps early, and on clock slew at TT (166 
 register pins). Port skew was not judged on a lane before, and it needs the port registers on leaves near
 the mean, which the tree does not yet aim at.
 
+Trial ``p9``: the LLR FIFO through an enable
+--------------------------------------------
+
+Trial ``p9`` (RTL ``2ae6e21``) was placed and given its tree on six threads, beside the other runs. It
+synthesized to 95,836 cells, but its placement came out far worse than run 7's on eight threads, at
+-83.4 ps (TNS -39.5 ns), in the solver's multipliers, which the change does not touch. After the tree it
+stands at -102.4 ps (TNS -72.3 ns, hold +9.2 ps with 6,333 buffers). The placement of this RTL and
+settings depends strongly on the thread count, so the flow keeps its eight pinned threads, and ``p9`` is
+no measure of the change as a whole.
+
+It does show the cure for ``llr_ready`` to be wrong. The FIFO entries' enable now fans out from the port
+to 260 registers, and misses by 60.9 ps::
+
+    u_llr_reorder.g_entry[0].data[47]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L) 1322.4 1383.3  -60.9 (VIOLATED)
+
+A port input that arrives 60% into the cycle cannot reach either a gate or a wide enable. The next cure is
+to register ``llr_ready`` at the lane's edge and let the merge stage take one word more after it lowers
+ready, which changes the LLR link's rules in the interface specification.
+
 Not run
 -------
 

@@ -554,8 +554,43 @@ adding a few::
     all   471 nets  2021 tracks  23.3%
 
 Repair at global route ended at -76.9 ps setup (TNS -4.84 ns, ``u_llr_port.dec_llr_data[62]``) and, after
-636 hold buffers, -39.9 ps hold. Run 15 was not taken into detailed routing: the lane's detailed route
-held 36 GB of the machine's 47 GB for the rest of the session, and the top's needs about 10 GB.
+636 hold buffers, -39.9 ps hold.
+
+Once the lane's router had ended, run 15 was taken through the first detailed-route pass only, on eight
+threads (35 minutes, peak 10.9 GB, 15,348 violations, against 13,420 in run 14), then fill, the final
+report and a GDS that merges lane run 7's GDS into every lane cell::
+
+    [INFO DRT-0199]   Number of violations = 15348.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0   1442     43    260      8    253     21     32     13    117      4      0
+    eolKeepOut           0   4257      0    466      0    426      0     12      0      0      0      0
+
+A sign-off run on it (``-D variant=t9 -D lane_variant=base -D lane_views=build/det_lane/abstract_base_cts``,
+only lock, placement, macros, grid, power, ir, slack, clocks and electrical) gives::
+
+    fail setup/func/SS: -0.060292 ns, dec_llr_ready to u_llr_port.dec_llr_data[63]$_DFFE_PP_/D;
+      108 of 15168 endpoints miss, by 3.096 ns in all
+    fail hold/func/FF: -0.026326 ns, dec_apriori_valid to u_soft_router.valid_pin$_SDFF_PN0_/D;
+      117 of 15197 endpoints miss, by 1.19 ns in all
+    fail slew/func/SS: 5 pins over; worst u_reset_ctrl.dec_restart$_DFF_P_/D 0.464 ns (at most 0.32)
+
+Against run 14, the clamp enables' slew misses and the unbuffered scan outputs are gone from
+``electrical``, which now fails only on five pins of one reset net, and hold at FF is 4.6 ps closer.
+Setup is 17 ps further off, at the decoder output registers, as the analysis of the tree foresaw.
+
+``clocks`` passes all 24 items, where run 14 failed port skew and clock slew at TT. ``placement``,
+``macros``, ``grid`` and ``power`` pass (20.1 mW). ``ir`` fails on VDD::
+
+    fail drop/VDD: 19.868 % (at most 1.9), 139 mV at clkbuf_leaf_3_clk (259.092, 288.09)
+    note: static, with ideal supplies: VSS over its 165 pin shapes on M9; VDD_SW over its 70 pin shapes
+      on M9; VDD over its 70 pin shapes on M9
+
+VSS drops 0.78% and VDD_SW nothing. The lanes' power is left out of this run: sign-off takes a hardened
+block's power from that block's own run in its default folder, and lane run 7's sign-off was written to a
+folder of its own (it measured 64.6 mW for one lane), so the lanes draw no current here and the figures
+are too low for every rail. The 139 mV on VDD at a clock buffer in the middle of the spine, from the top's
+own 20 mW, shows that the spine's rows are poorly joined to the bumps; the cause was not looked into in
+this session. Both are the next work on the top's grid.
 
 Not run or not checked
 ----------------------

@@ -41,16 +41,16 @@ sense.
 | lane main clock after the tree, SS with OCV | -45.5 ps on four clock gate enables, TNS -3.48 ns, hold +9.0 ps (trial `p8`: -40.4 ps, TNS -0.131 ns) | lane run 7, RTL `805530d` (*Lane routing*); the gates' cure `2ae6e21` has not been through a tree yet | not met, estimate before routing |
 | main clock 943 ps after routing, both levels | not reached: the lane's extraction of a first-pass route reads -771 ps | lane run 7 routed in the first detailed-route pass only (*Lane routing*) | open |
 | lane cells about 27,000 (sign-off bar 81,000) | 95,836 at synthesis (RTL `2ae6e21`), 103,865 after the tree (lane run 7, RTL `805530d`) | CI's lane synthesis, lane run 7 | not met |
-| top main clock, SS with OCV | after the tree -96.5 ps, TNS -4.53 ns, hold -35.6 ps; after global-route repair -76.9 ps and hold -39.9 ps (run 14, old RTL: sign-off on its first-pass route -42.9 ps, hold -30.9 ps at FF) | top run 15, RTL `7bef8a8`, lane views of lane run 7's tree (*Top placement, clock tree and routing*) | not met, estimate |
+| top main clock, SS with OCV | sign-off on the first-pass route -60.3 ps, TNS -3.1 ns, hold -26.3 ps at FF (after the tree -96.5 ps) | top run 15, RTL `7bef8a8`, lane views of lane run 7's tree (*Top placement, clock tree and routing*) | not met, estimate |
 | top cells about 15,000 (sign-off bar 45,000) | 38,140 at synthesis | top run 15, RTL `7bef8a8` | within the bar, 2.5 times the estimate |
 | lane utilization 52% | 53.3% routed | `make check-lane-util`, lane run 7 | within the check's 3 points |
 | SLVT at most 32% of cells | lane 9.6% after the tree | flow's stage report, lane run 7 | met for the lane |
 | channels between lanes at most 12 um | 10.03 um | top run 12 floorplan check, die 726.64 x 545.94 um | met |
 | spine carries its wires | 0 overflow, 471 nets across its middle on 23.3% of its tracks | top run 15 global route (*Top placement, clock tree and routing*) | met (estimate) |
 | scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean on the final netlist | `make check-scan-lane`, lane run 7 | met for the lane |
-| static IR drop: lane 0.5%, top 1.9% | lane 0.47% on VDD and 0.41% on VSS, fed over its M6 pins; top not run | `signoff` ir on lane run 7 (estimate: typical fakeram view, macro powers of the specification) | lane met, top open |
+| static IR drop: lane 0.5%, top 1.9% | lane 0.47% on VDD and 0.41% on VSS, fed over its M6 pins; top 19.9% on VDD at the spine's middle without the lanes' power (top run 15) | `signoff` ir on lane run 7 (estimate: typical fakeram view, macro powers of the specification) | lane met, top not met |
 | four-state power cycle on the final netlists | not run on netlists | | open |
-| sign-off of both levels in all three modes | lane: 14 checks pass (among them structure, crossings, grid, macros, power, ir, sdc, constrained); routing, slack, clocks (port skew) and electrical fail on the unfinished route; top: 12 checks pass, slack, clocks, electrical and routing fail | lane run 7 from `805530d` without gate-level simulation, proofs and decks (*Lane routing*); top run 14 (*Top placement, clock tree and routing*) | open |
+| sign-off of both levels in all three modes | lane: 14 checks pass (among them structure, crossings, grid, macros, power, ir, sdc, constrained); routing, slack, clocks (port skew) and electrical fail on the unfinished route; top (nine checks run): lock, placement, macros, grid, power and clocks pass, slack, electrical and ir fail | lane run 7 from `805530d` without gate-level simulation, proofs and decks (*Lane routing*); top run 15 on its first-pass route (*Top placement, clock tree and routing*) | open |
 
 ## Open items
 
@@ -76,20 +76,25 @@ sense.
   enables, reached from `llr_ready` (lane run 7, TNS -3.48 ns, hold met with
   6,237 buffers). The RTL now loads those registers through an enable
   (`2ae6e21`), which has not been placed yet.
-- The top with the new RTL (top run 15) reaches global route without overflow
-  and misses by 76.9 ps after its repair there, in port paths: lane 7's clamp
-  enable from `pwr_south_iso` and the decoder output registers from
-  `dec_llr_ready`. About 90 ps of each is the 5% derate on the top's clock
-  tree of about 850 ps, which follows the lanes' insertion delay of about
-  470 ps (*Top placement, clock tree and routing*). Run 14, on the RTL before
-  these changes, is still the only top with a detailed route (first pass),
-  a GDS with empty lane cells and a sign-off run.
+- The top with the new RTL (top run 15) is routed in a first detailed-route
+  pass (15,348 violations) and has a GDS holding lane run 7's GDS. Sign-off
+  of its timing misses setup by 60.3 ps and hold by 26.3 ps at FF, in port
+  paths: the decoder output registers from `dec_llr_ready`, lane 7's clamp
+  enable from `pwr_south_iso` and `dec_apriori_valid`. About 90 ps of the
+  setup misses after the tree is the 5% derate on the top's clock tree of
+  about 850 ps, which follows the lanes' insertion delay of about 470 ps
+  (*Top placement, clock tree and routing*). The clamp enables' slew and the
+  unbuffered scan outputs of run 14 are gone.
 - The top bench's runs take about 360 s against the 40 s that `signoff`
   advises, because the workload run is the full 3,276-tone slot and the
   133-PRB partial run keeps S = 12.
-- Not run yet: a lane with a finished route, IR drop of the top, flat
-  timing, the power cycle on final netlists, and gate-level simulation,
-  proofs, DRC and LVS of the lane.
+- The top's IR drop (top run 15) is 19.9% on VDD at a clock buffer in the
+  middle of the spine, from the top's own 20 mW, and leaves out the lanes'
+  power, which sign-off did not find. The spine's rows are poorly joined to
+  the bumps, for a cause not yet found.
+- Not run yet: a lane with a finished route, flat timing, the power cycle on
+  final netlists, and gate-level simulation, proofs, DRC and LVS of either
+  level on the current RTL.
 
 ## Using the repository
 
