@@ -44,8 +44,8 @@ sense.
 | top main clock, SS with OCV | sign-off on the first-pass route -60.3 ps, TNS -3.1 ns, hold -26.3 ps at FF (after the tree -96.5 ps) | top run 15, RTL `7bef8a8`, lane views of lane run 7's tree (*Top placement, clock tree and routing*) | not met, estimate |
 | top cells about 15,000 (sign-off bar 45,000) | 38,140 at synthesis | top run 15, RTL `7bef8a8` | within the bar, 2.5 times the estimate |
 | lane utilization 52% | 53.3% routed | `make check-lane-util`, lane run 7 | within the check's 3 points |
-| SLVT at most 32% of cells | lane 9.6% after the tree | flow's stage report, lane run 7 | met for the lane |
-| channels between lanes at most 12 um | 10.03 um | top run 12 floorplan check, die 726.64 x 545.94 um | met |
+| SLVT at most 32% of cells | lane 9.6%, top 7.0% on the final netlists | `check_slvt.py`, lane run 7 and top run 15 | met |
+| channels between lanes at most 12 um | 10.03 um | `make check-channels` on top run 15's final database | met |
 | spine carries its wires | 0 overflow, 471 nets across its middle on 23.3% of its tracks | top run 15 global route (*Top placement, clock tree and routing*) | met (estimate) |
 | scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean on the final netlist | `make check-scan-lane`, lane run 7 | met for the lane |
 | static IR drop: lane 0.5%, top 1.9% | lane 0.47% on VDD and 0.41% on VSS, fed over its M6 pins; top 19.9% on VDD at the spine's middle without the lanes' power (top run 15) | `signoff` ir on lane run 7 (estimate: typical fakeram view, macro powers of the specification) | lane met, top not met |
