@@ -592,6 +592,17 @@ are too low for every rail. The 139 mV on VDD at a clock buffer in the middle of
 own 20 mW, shows that the spine's rows are poorly joined to the bumps; the cause was not looked into in
 this session. Both are the next work on the top's grid.
 
+The project's own checks on run 15's final database and netlist::
+
+    CHECK slvt PASS 7.0% det_top (3793 SLVT, 15139 LVT, 35285 RVT of 54217 cells, limit 32%)
+    CHECK channels PASS 10.032 um widest (u_lane0 u_lane1, limit 12 um)
+    CHECK scan FAIL det_top: CHECK scan FAIL det_top chain 0 after 0 flops (None): 0 next elements []
+
+The scan check stopped at ``scan_in[0]``, which reaches its first flop through ten hold buffers in a row,
+while the check followed at most eight. Its limit is now 64 buffers. Its run again on run 15, and the
+four-state power cycle on run 15's and lane run 7's final netlists, were still compiling and simulating
+when the session ended, so neither has a result.
+
 Not run or not checked
 ----------------------
 

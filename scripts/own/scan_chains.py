@@ -5,7 +5,9 @@ import sys
 
 import netlist
 
-MAX_HOPS = 8
+# Hold repair strings up to about a dozen buffers between the top's scan_in ports and their first flops
+# (ten on chain 0 of top run 15), so a step may pass many buffers
+MAX_HOPS = 64
 # First stage of a det_sync synchronizer, by its register name in a flat netlist
 SYNC_FIRST_STAGE = re.compile(r"(^|\.)meta(\[\d+\])?(\$|$)")
 

@@ -47,7 +47,7 @@ sense.
 | SLVT at most 32% of cells | lane 9.6%, top 7.0% on the final netlists | `check_slvt.py`, lane run 7 and top run 15 | met |
 | channels between lanes at most 12 um | 10.03 um | `make check-channels` on top run 15's final database | met |
 | spine carries its wires | 0 overflow, 471 nets across its middle on 23.3% of its tracks | top run 15 global route (*Top placement, clock tree and routing*) | met (estimate) |
-| scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean on the final netlist | `make check-scan-lane`, lane run 7 | met for the lane |
+| scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean on the final netlist; top: the check stopped at ten hold buffers on `scan_in[0]`, and its rerun with a higher limit has no result yet | `make check-scan-lane`, lane run 7; `make check-scan-top`, top run 15 | met for the lane, open for the top |
 | static IR drop: lane 0.5%, top 1.9% | lane 0.47% on VDD and 0.41% on VSS, fed over its M6 pins; top 19.9% on VDD at the spine's middle without the lanes' power (top run 15) | `signoff` ir on lane run 7 (estimate: typical fakeram view, macro powers of the specification) | lane met, top not met |
 | four-state power cycle on the final netlists | not run on netlists | | open |
 | sign-off of both levels in all three modes | lane: 14 checks pass (among them structure, crossings, grid, macros, power, ir, sdc, constrained); routing, slack, clocks (port skew) and electrical fail on the unfinished route; top (nine checks run): lock, placement, macros, grid, power and clocks pass, slack, electrical and ir fail | lane run 7 from `805530d` without gate-level simulation, proofs and decks (*Lane routing*); top run 15 on its first-pass route (*Top placement, clock tree and routing*) | open |
