@@ -56,8 +56,12 @@ hold valid and the word stable until the word is taken, except where
 `Decoder restart`_ says otherwise. Ready may rise and fall in any cycle and
 never depends combinationally on valid. Every data input of ``det_top``
 (``fe_*`` and ``dec_*``) is captured by a flop at its pin, and every output
-leaves a flop. The power-controller inputs pass one gate level before their
-flops, so that ``pwr_south_idle`` can follow ``pwr_south_iso`` by one cycle.
+leaves a flop. The exceptions are ``dec_llr_valid``, ``dec_llr_data`` and
+``dec_llr_last``, which pass a two-way multiplexer after their flops, selected
+by a flop of ``dec_llr_ready``. The power-controller inputs pass one gate
+level before their flops, so that ``pwr_south_idle`` can follow
+``pwr_south_iso`` by one cycle. The links between the top and a lane follow
+the same rule, except the LLR link (section `Lane ports`_).
 
 .. list-table:: Top-level ports
    :header-rows: 1
@@ -432,7 +436,7 @@ reset that holds ``rst_n`` low at *n* edges therefore acts as follows:
    * - ``llr_valid``, ``llr_ready``
      - 1
      - out, in
-     - LLR link
+     - LLR link, with ``llr_ready`` one cycle ahead of the word
    * - ``llr_data``
      - 64
      - out
@@ -513,3 +517,23 @@ sample beat of the round's second tone to the round's last sample beat.
 **LLR link.** A lane sends the words of each unit in the unit's decoder order
 (symbol-major, group 0 then group 1), unit A before unit B of a round, with
 ``llr_last`` on the last word of each unit.
+
+The LLR link has a ready latency of one cycle. A word moves at a rising edge
+of ``clk`` at which ``llr_valid`` is high, if ``llr_ready`` was high at the
+edge before. ``llr_ready`` at the edge itself has no effect on that word. The
+lane registers ``llr_ready`` at its pin and sends on the registered value,
+because the pin arrives 60% into the cycle. The rule has three consequences:
+
+- The lane holds ``llr_valid``, ``llr_data`` and ``llr_last`` stable until the
+  word moves, and never lets a word go at an edge whose previous edge saw
+  ``llr_ready`` low, however long ``llr_ready`` stays low.
+- A receiver that drives ``llr_ready`` high at an edge must take the word that
+  the lane may offer at the next edge, whatever happens in between, so it
+  needs room for that word when it raises ready.
+- After a word with ``llr_last`` has moved, ``llr_valid`` is low at the next
+  edge. A receiver that has ``llr_ready`` low at that next edge therefore
+  takes no word of the lane's next unit until it raises ``llr_ready`` again.
+
+With ``llr_ready`` held high a lane sends one word per cycle within a unit.
+The top's merge follows this rule for every lane, north and south. A south
+lane's clamp forces ``llr_valid`` low, which is no move.

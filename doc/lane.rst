@@ -72,10 +72,10 @@ Data flows west to east through the lane in the order of the module table. Every
 output of the lane leaves a flop, and every input is captured by a flop
 beside its pin, because the lane keeps only 40% of the period on each side of
 its boundary. ``rst_n`` reaches one flop, and that flop drives every reset in
-the lane, so the lane resets and leaves reset one cycle after the pin. The one
-input that passes through more than a gate before its flops is ``llr_ready``.
-It reaches the load enables, the valid bits and the count of the output queue,
-but never a data multiplexer.
+the lane, so the lane resets and leaves reset one cycle after the pin.
+``llr_ready`` is also registered at its pin, and the output queue moves on that
+register, so the LLR link's ready leads its word by one cycle (*Neiva-DET
+interface*, section Lane ports).
 
 Ingress
 -------
@@ -184,9 +184,14 @@ Every read lands in a flop beside its RAM in the next cycle, and the word then
 enters an output queue of four entries whose first entry drives ``llr_data``,
 ``llr_last`` and ``llr_valid``. A read is issued only when the words in flight
 and the words in the queue are three or fewer, so every read has a queue entry
-waiting for it and the RAM outputs never need to hold. This sustains one word
-per cycle while ``llr_ready`` is high. ``llr_last`` is set on the last word of
-each unit. The output queue is cleared by reset, so ``llr_data`` and
+waiting for it and the RAM outputs never need to hold. ``llr_last`` is set on
+the last word of each unit. The first entry leaves when the registered
+``llr_ready`` is high, so one word per cycle leaves while ``llr_ready`` stays
+high. The registered ready reaches the load enables, the valid bits and the
+count of the queue, but never a data multiplexer. After a unit's last word
+``llr_valid`` is held low for one cycle. The top may already have raised its
+ready for that cycle before it saw the last word, and the next unit's first
+word must wait for its own turn in the merge. The output queue is cleared by reset, so ``llr_data`` and
 ``llr_last`` are never unknown at the top's link registers.
 
 idle
@@ -241,4 +246,5 @@ The lane adds two cycles of channel reading to each tone and one cycle to the
 start of each unit. The sample queue is filled at one beat per cycle, so the
 work link can deliver an RE every four cycles, well above the solver's rate in
 either pass. The reorder reads out one word per cycle, so a full unit of
-448 words leaves in 448 cycles plus the three cycles of the read pipeline.
+448 words leaves in 448 cycles plus the three cycles of the read pipeline, and
+the link is idle for one cycle after it.

@@ -6,7 +6,8 @@ the configuration decode, the tone distributor, the soft-symbol path, the LLR
 merge, the power-controller interface and the clamps of the south row. It runs
 on ``clk`` except for the write side of the two front-end FIFOs, which runs on
 ``clk_fe``. Every link inside the top is valid/ready, and a word moves when
-both are high at a clock edge. What is seen at the ports is specified in
+both are high at a clock edge. The lanes' LLR links are the exception, with a
+ready one cycle ahead of the word (section LLR merge). What is seen at the ports is specified in
 *Neiva-DET interface*, and this note covers how the top gets there.
 
 .. list-table::
@@ -231,7 +232,7 @@ column of lanes, ending in ``det_llr_port`` beside the decoder pins. Each stage
 is a full-rate slice whose input comes either from the stage to its west or
 from one of its own lanes (north lane *c* or south lane *c* + 4). A south
 lane's LLR outputs pass their clamp and land in the stage's flops in the same
-cycle.
+cycle. The clamps are plain gates and change nothing in the link's rule.
 
 Decoder order visits the columns from west to east in segments: unit A of the
 north row, unit A of the south row (N = 8 only), unit B north, unit B south.
@@ -246,14 +247,41 @@ Every stage keeps its own copy of this sequence (``remaining``, ``unit``,
 - A stage drops its grant after its lane's ``llr_last`` word, and sends the
   token when its column ends the segment.
 
-A lane's ``llr_ready`` is its grant and the stage's registered ready, so only
-one lane sends at a time and the words of one chunk never mix with the next.
-A new segment costs a few cycles while the token travels, well under 1% at
-*S* = 14. ``det_llr_port`` is a two-entry skid buffer whose ready is
-registered. ``dec_llr_ready`` reaches only the valid flops and the enable of
-the output word. The output word takes a plain enable rather than a clock
-gate, because a gate is clocked earlier than the port registers. The port
-counts the chunks that leave and closes the pass after the last.
+The LLR link's ready leads its word by one cycle (*Neiva-DET interface*,
+section Lane ports), so a stage drives each lane's ``llr_ready`` from a flop of
+its own and keeps a copy of it from the cycle before. A lane word is taken
+when the lane's valid is high and that copy is high, whatever else happens in
+the cycle, so the stage must have room for every word that it has allowed:
+
+- A spare entry of 65 bits takes the lane's word when the slice is full, and
+  empties into the slice ahead of any other word.
+- The stage raises ``llr_ready`` for the next cycle only if the words in the
+  slice and the spare entry, the words that the lane may still send under the
+  ready of this cycle and of the cycle before, and the one word that the new
+  ready allows come to at most three, less the slice's word that leaves east
+  in this cycle. With the chain moving the slice holds one word, so the ready
+  stays high and a lane still sends one word per cycle.
+- The ready is high only while the lane is granted, and is low in the cycle
+  after the lane's ``llr_last`` word has been taken. The lane keeps its valid
+  low in that cycle, so no word of its next unit is taken early.
+
+Only one lane sends at a time and the words of one chunk never mix with the
+next. The stage's grant ends when the last word is taken, and words from the
+west wait until the spare entry is empty. A new segment costs a few cycles
+while the token travels, well under 1% at *S* = 14.
+
+``det_llr_port`` is a two-entry skid buffer, and ``dec_llr_ready`` feeds only
+one flop, because the pin leaves 330 ps inside the block. At each edge the port
+loads both entries for the next cycle, since it does not yet know whether the
+word shown has been taken. One holds the word shown in the cycle before, or
+the first word if none was shown, and the other holds the word after it. The registered ready selects between them, so ``dec_llr_valid``,
+``dec_llr_data`` and ``dec_llr_last`` leave flops through a two-way
+multiplexer and the decoder sees the usual rule of *Neiva-DET interface*
+(section Links). The port takes a word from the chain only when it has an
+entry free for it, which the registered ready also decides. The entries take
+plain enables rather than clock gates, because a gate is clocked earlier than
+the port registers. The port counts the chunks that leave, one cycle later
+from the registered ready, and closes the pass after the last.
 
 Power-controller interface
 --------------------------
@@ -316,7 +344,7 @@ to 3 are stitched by the flow, so ``scan_out[3:0]`` is tied low in the RTL.
 Size
 ----
 
-The top has about 6,250 flops, 21 clock gates and 292 clamps, counted from the
+The top has about 6,550 flops, 20 clock gates and 292 clamps, counted from the
 widths:
 
 .. list-table::
@@ -331,7 +359,7 @@ widths:
    * - spine slices on work and soft-symbol links (24) and the router's slice
      - 1,710
    * - LLR merge stages and port
-     - 750
+     - 1,030
    * - a-priori port, queue, word count and the maker's slice
      - 550
    * - configuration, walkers, router, resets and clamp enables

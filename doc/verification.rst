@@ -316,6 +316,25 @@ its reset from the pin instead of the lane's reset register leaves reset a
 cycle early, and every run then fails at the end of the power-on reset with
 ``a link is ready or valid in reset``.
 
+The bench is the LLR link's receiver under the rule of *Neiva-DET interface*
+(section Lane ports). A word moves at an edge at which ``llr_valid`` is high if
+``llr_ready`` was high at the edge before, and the bench takes every such
+word. At every edge it also checks the lane's side of the rule:
+
+- A word offered and not moved is offered again, unchanged, at the next edge.
+  A lane that lets a word go on the ready of the same edge, or drops it,
+  fails here.
+- ``llr_valid`` is low at the edge after a word with ``llr_last`` has moved.
+- ``backpressure`` and ``stops`` each hold a word waiting for at least 1,000
+  edges, so that a long stall is seen to be honoured. On the RTL at the time
+  of writing the longest waits are 5,182 and 5,327 edges.
+
+A build whose output FIFO moves on ``llr_ready`` itself fails
+``backpressure`` and ``stops`` with ``LLR word ... went without llr_ready at
+the edge before``, and a build without the idle cycle after a last word fails
+both with ``llr_valid high at the edge after a last word moved``. Both builds
+pass ``passes``, whose ready is always high.
+
 The rate bound of *Neiva-DET interface* (section Lane ports) is checked in
 the runs whose links are always ready. It is measured on the work link over
 every round of two full units, from the first sample beat of the round's
@@ -337,12 +356,10 @@ Each run fails when no word moves on any link for 200,000 cycles (100,000 in
 the lane bench) or when it passes its cycle limit, and prints the progress of
 every link when it does.
 
-Every run passes on the RTL at the time of writing. The top's times below are
-the processor seconds of each run in ``signoff run signoff/det_top.toml --only
-lock,design,bench`` on a shared machine with a load average of 10 to 14, so
-they are upper bounds. The ``partial`` run was timed alone on one core at a
-load average of ten, where the workload took 138 s. The lane's time is the sum
-of the runs' wall seconds in the sign-off run, at a load average of about 17.
+Every run passes on the RTL at the time of writing. The times below are the
+processor seconds of each run in ``signoff run --only
+lock,design,bench,coverage,mutants`` of each level, on a shared machine with a
+load average of 14 to 16, so they are upper bounds.
 
 .. list-table:: Runs on the RTL
    :header-rows: 1
@@ -354,61 +371,61 @@ of the runs' wall seconds in the sign-off run, at a load average of about 17.
      - result
    * - top
      - ``workload``
-     - 491,344
-     - 129.9
-     - pass, ``cycles_per_kre`` 10,701
+     - 491,360
+     - 95.0
+     - pass, ``cycles_per_kre`` 10,702
    * - top
      - ``partial``
-     - 409,438
-     - 108.9
+     - 409,450
+     - 75.7
      - pass
    * - top
      - ``modulations``
-     - 39,333
-     - 10.1
+     - 39,361
+     - 9.3
      - pass
    * - top
      - ``arithmetic``
-     - 56,568
-     - 14.6
+     - 56,664
+     - 10.7
      - pass
    * - top
      - ``backpressure``
-     - 47,966
-     - 13.2
+     - 45,047
+     - 8.6
      - pass
    * - top
      - ``resets``
-     - 57,461
-     - 15.3
+     - 57,527
+     - 9.3
      - pass
    * - top
      - ``power``
-     - 75,318
-     - 19.8
+     - 75,330
+     - 14.0
      - pass
    * - top
      - ``channel_ahead``
-     - 54,609
-     - 14.5
+     - 54,626
+     - 9.5
      - pass
    * - top
      - ``config``
-     - 31,207
-     - 7.8
+     - 31,214
+     - 5.5
      - pass
    * - lane
      - all nine runs
-     - 537,329
-     - 10.1
+     - 536,263
+     - 9.2
      - pass
 
-The workload spends 122,256 cycles in pass one (2,666 per 1,000 REs, against
-the port's bound of 2,000) and 368,546 in pass two (8,036 per 1,000 REs), and
+The workload spends 122,264 cycles in pass one (2,666 per 1,000 REs, against
+the port's bound of 2,000) and 368,554 in pass two (8,036 per 1,000 REs), and
 the decoder port is busy 37% of the time over both passes. The margin to the
 limit of 11,556 is 7%.
 
-The top-level runs take 1,263,000 cycles together, 361 s in all in the
+The top-level runs take 1,261,000 cycles together, 238 s in all in the
 sign-off run. The workload alone, at the full carrier, takes more than the
 budget of 40 seconds for all runs of a level, and ``partial``, which keeps the
 133-PRB carrier at S = 12 as the design review asks, costs nearly as much
@@ -421,7 +438,7 @@ The top's mutant check draws over the whole detector, each lane as its own
 copy, so a mutant in a lane's arithmetic sits in one lane only. With
 ``signoff run signoff/det_top.toml --only lock,design,bench,mutants`` on the
 RTL at the time of writing, the top runs catch 29 of the 30 mutants over all
-modules (26 are required) and 19 of the 20 in control logic (14 are
+modules (26 are required) and 18 of the 20 in control logic (14 are
 required). Three runs were added or changed for classes of mutant that had
 survived:
 
@@ -438,7 +455,7 @@ survived:
   ``lanes8`` bit instead of the slot's N, through the a-priori ready that it
   raises during the power cycle.
 
-Two mutants survive, and neither can change the ports:
+Three mutants survive, and none can change the ports:
 
 - The reset value of bit 1 of ``pass_load`` stuck at 1 (``det_soft_router``).
   After a reset the a-priori word count is loaded with the count of the last
@@ -446,6 +463,12 @@ Two mutants survive, and neither can change the ports:
   of every pass clears the count before it is loaded again.
 - ``launch_two`` stuck at 1 where it sets ``run_cell4`` (``det_sequencer``).
   ``run_cell4`` steers only a fifth MAC cell, and the lanes have four.
+- The reset of merge stage 0's ``north_ready``, ``south_ready`` and their
+  copies of the cycle before lost (``det_llr_stage``). The grant is reset at
+  the same edge, so the ready falls one cycle later all the same. A lane
+  enters reset two cycles after the top's data path, so a word that it sends
+  on the ready of that extra cycle is dropped like every other word that moves
+  in the reset.
 
 The lane's mutant check draws 30 mutants over all modules and 20 more in
 control logic. With ``signoff run signoff/det_lane.toml --only
@@ -534,7 +557,7 @@ Coverage
 --------
 
 ``signoff run signoff/det_top.toml --only lock,design,coverage`` counts 99.2%
-of the lines (2,045 of 2,062) and 99.0% of the branches (1,098 of 1,109) of
+of the lines (2,105 of 2,122) and 99.0% of the branches (1,126 of 1,137) of
 the RTL under all top runs, against 90% each, with no exclusion. What is not
 reached is the exponent overflow in a MAC cell, the reciprocal and the solver
 output, which no input of 16-bit codes can drive, the straddle of a fifth MAC
@@ -545,7 +568,7 @@ a rho with its top bit set, and the RE feeder's wait for a free unit
 descriptor.
 
 ``signoff run signoff/det_lane.toml --only lock,design,coverage`` counts
-99.6% of the lines (1,424 of 1,430) and 99.7% of the branches (854 of 857) of
+99.6% of the lines (1,434 of 1,440) and 99.7% of the branches (857 of 860) of
 the lane under the nine lane runs, against 90% each. The lane's sign-off
 configuration excludes five places, each with its reason:
 
@@ -630,6 +653,27 @@ Changes after the freeze:
      - after lane run 7's tree ``llr_ready`` still missed the gates by
        45.5 ps, since a gate is clocked ahead of the registers and needs
        56 ps of setup (*Lane routing*)
+   * - pending
+     - the lane registers ``llr_ready`` at its pin and its LLR output FIFO
+       moves on that register, so the LLR link's ready leads its word by one
+       cycle, and ``llr_valid`` is low for the cycle after a unit's last word
+     - ``llr_ready`` arrives 60% into the cycle and fans out to the enables
+       of all 260 FIFO data registers. It missed the FIFO's gate enables by
+       45.5 ps after lane run 7's tree (RTL ``805530d``), and trial ``p9``
+       still missed by 60.9 ps with the enables of ``2ae6e21`` (*Lane
+       routing*). The specification's lane boundary rule asks that every lane
+       input be captured by a flop within 40% of the period.
+   * -
+     - each merge stage drives its lanes' ``llr_ready`` from flops and takes
+       an allowed word into a spare entry when its slice is full
+     - the same rule on the top's side of the LLR link
+   * -
+     - ``dec_llr_ready`` feeds only one flop, and the decoder output word is
+       chosen by that flop between two entries
+     - top run 15's sign-off setup missed by 60.3 ps from ``dec_llr_ready`` to
+       the 65 ``dec_llr_data`` and ``dec_llr_last`` registers (TNS -3.1 ns,
+       108 endpoints), while the specification lets ``dec_llr_ready`` feed
+       only a register (*Top placement, clock tree and routing*)
 
 Two known misses are left in the frozen RTL and stand as open items: the lane is larger than the
 specification's cell bar (``signoff/pending``), and the solver's pivot loop takes 11 cycles against the

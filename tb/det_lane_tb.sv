@@ -259,10 +259,19 @@ module det_lane_tb;
   end
 
   // LLR LINK CHECK
+  // The link's ready leads by one cycle: a word moves at an edge at which llr_valid is high if
+  // llr_ready was high at the edge before. A word offered and not moved must be offered again,
+  // unchanged, at the next edge, and llr_valid is low at the edge after a last word has moved.
   int check_pass = 0;
   int check_word = 0;
   int hold_left = 0;
   longint words_checked = 0;
+  logic ready_before = 1'b0;            // llr_ready at the edge before
+  bit word_waiting = 0;                 // a word was offered at the edge before and did not move
+  logic [64:0] waiting_word;
+  bit last_moved = 0;                   // a last word moved at the edge before
+  int waited = 0;                       // edges that the waiting word has been held
+  int longest_wait = 0;
 
   function automatic void take_word(logic [63:0] word, logic last);
     logic [71:0] expected = case_mem[field(check_pass, 4) + check_word];
@@ -373,8 +382,23 @@ module det_lane_tb;
     if (running && rst_n && rst_seen) begin
       if ($isunknown({wk_ready, sf_ready, llr_valid, idle}))
         fail("unknown value on a control output");
-      if (llr_valid === 1'b1 && llr_ready) begin
+      if (word_waiting && (llr_valid !== 1'b1 || {llr_last, llr_data} !== waiting_word))
+        fail($sformatf("LLR word %016h last %b went without llr_ready at the edge before (now valid %b, %016h last %b)",
+                       waiting_word[63:0], waiting_word[64], llr_valid, llr_data, llr_last));
+      if (last_moved && llr_valid !== 1'b0)
+        fail("llr_valid high at the edge after a last word moved");
+      last_moved = 0;
+      word_waiting = 0;
+      if (llr_valid === 1'b1 && ready_before !== 1'b1) begin
+        word_waiting = 1;
+        waiting_word = {llr_last, llr_data};
+        waited++;
+        longest_wait = waited > longest_wait ? waited : longest_wait;
+      end else
+        waited = 0;
+      if (llr_valid === 1'b1 && ready_before === 1'b1) begin
         last_progress = cycle;
+        last_moved = llr_last === 1'b1;
         if (check_pass >= pass_count)
           fail($sformatf("LLR word %016h with none expected", llr_data));
         else begin
@@ -386,6 +410,13 @@ module det_lane_tb;
         end
       end
     end
+    // a reset may clear a waiting word
+    if (!rst_n || !rst_seen) begin
+      word_waiting = 0;
+      last_moved = 0;
+      waited = 0;
+    end
+    ready_before = llr_ready;
     if (!rst_n) begin
       round_words.delete();
       rounds_open = 0;
@@ -547,6 +578,10 @@ module det_lane_tb;
     // the rounds of full units that this run holds to the rate bound
     if (test_name == "passes" && (rate_measured[0] == 0 || rate_measured[1] == 0))
       fail("rate not measured: no full round at S = 14 in pass one, or none in pass two");
+    // the held stalls of these runs must have kept a word waiting on the link
+    if ((test_name == "backpressure" || test_name == "stops") && longest_wait < 1000)
+      fail($sformatf("no LLR word held for 1,000 edges (longest %0d)", longest_wait));
+    $display("longest wait of an LLR word on llr_ready: %0d edges", longest_wait);
     for (int k = 0; k < pass_count; k++)
       if (pass_errors[k] > 0)
         $display("pass %0d: %0d of %0d words differ", k, pass_errors[k], field(k, 5));

@@ -196,18 +196,28 @@ module det_llr_reorder (
 
   // OUTPUT FIFO
   // Entry 0 drives the link, and entries shift down as words leave.
-  // An entry's data source depends on the count alone, so llr_ready reaches only the load enables.
-  // The entries load through an enable, not a clock gate, because llr_ready arrives 60% into the
-  // cycle and a gate, clocked ahead of the registers with a larger setup, left it 45 ps short after
-  // the lane's tree.
+  // A word leaves on the ready registered at the edge before, not on llr_ready, because llr_ready
+  // arrives 60% into the cycle and still missed the 260 entry enables by 60.9 ps after the lane's tree.
+  // After a unit's last word llr_valid is low for a cycle, since the top raised the ready of that
+  // cycle before it saw the last word.
+  // An entry's data source depends on the count alone, so the ready reaches only the load enables.
+  // The entries load through an enable, not a clock gate, because a gate is clocked ahead of the
+  // registers and needs more setup.
   // The entries are reset so that no unknown word reaches the top's link registers after a reset.
   wire  [259:0] entries;
   logic [3:0]  entry_valid;
+  logic        ready_seen;
   logic        pop;
+  logic        pop_last;
+  logic        resting;
   logic [2:0]  fill_count;
   logic [64:0] land_word;
 
-  assign pop        = entry_valid[0] && llr_ready;
+  always_ff @(posedge clk)
+    ready_seen <= llr_ready;
+
+  assign pop        = entry_valid[0] && ready_seen;
+  assign pop_last   = pop && entries[64];
   assign fill_count = fifo_count - 3'(pop);
   assign land_word  = {land_last, landed[land_group][land_half]};
 
@@ -236,13 +246,27 @@ module det_llr_reorder (
 
     assign entries[65*index +: 65] = data;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        entry_valid[index] <= 1'b0;
-      else if (entry_push)
-        entry_valid[index] <= 1'b1;
-      else if (pop)
-        entry_valid[index] <= shifted_valid;
+    // Entry 0's valid is the link's valid. It is low for the cycle after a last word, in which resting
+    // marks a word that entry 0 already holds.
+    if (index == 0) begin : g_head
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          entry_valid[index] <= 1'b0;
+          resting <= 1'b0;
+        end else begin
+          entry_valid[index] <= (entry_push || (pop ? shifted_valid : entry_valid[index] || resting)) && !pop_last;
+          resting <= pop_last && (entry_push || shifted_valid);
+        end
+      end
+    end else begin : g_rest
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          entry_valid[index] <= 1'b0;
+        else if (entry_push)
+          entry_valid[index] <= 1'b1;
+        else if (pop)
+          entry_valid[index] <= shifted_valid;
+      end
     end
   end
 

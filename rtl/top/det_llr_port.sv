@@ -1,8 +1,7 @@
-// LLR output port with its skid entry, and the count of chunks that closes a pass.
+// LLR output port with its two entries, and the count of chunks that closes a pass.
 module det_llr_port (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        dec_open,
   input  logic        pass_start,
   input  logic [11:0] tones,
@@ -17,72 +16,92 @@ module det_llr_port (
 );
 
   // SKID BUFFER
-  // dec_llr_ready reaches only the valid flops and the enable of the output word, so its path
-  // inside the block stays a few gates long.
+  // dec_llr_ready feeds only ready_seen, because the pin leaves 330 ps inside the block and reached
+  // the 65 output word registers at -60.3 ps. Both entries are loaded at each edge for the cycle after
+  // it: stay with the word shown, which is shown again if it was not taken, and step with the word
+  // after it, shown if it was. With no word shown, both take the first word, and ahead stays low
+  // until step holds the word after stay. The outputs choose between the entries by ready_seen.
   logic        open;
-  logic        skid_valid;
-  logic [64:0] skid_data;
-  logic        advance;
+  logic        ready_seen;
+  logic        stay_valid;
+  logic [64:0] stay_data;
+  logic        step_valid;
+  logic [64:0] step_data;
+  logic        ahead;
+  logic        room;
   logic        accept;
-  logic        out_load;
-  logic        skid_clk;
 
-  assign in_ready = open & ~skid_valid;
+  assign room = ready_seen | ~ahead;
+  assign in_ready = open & room;
   assign accept = in_valid & in_ready;
-  assign advance = ~dec_llr_valid | dec_llr_ready;
-  assign out_load = advance & (skid_valid | accept);
+
+  always_ff @(posedge clk)
+    ready_seen <= dec_llr_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open <= 1'b0;
-      skid_valid <= 1'b0;
-      dec_llr_valid <= 1'b0;
+      stay_valid <= 1'b0;
+      step_valid <= 1'b0;
+      ahead <= 1'b0;
     end else begin
       open <= dec_open;
-      if (advance)
-        dec_llr_valid <= dec_open & (skid_valid | accept);
-      else
-        dec_llr_valid <= dec_open;
-      skid_valid <= dec_open & ~advance & (skid_valid | accept);
+      stay_valid <= dec_open & (dec_llr_valid | accept);
+      if (room) begin
+        step_valid <= dec_open & accept;
+        ahead <= dec_open & dec_llr_valid & accept;
+      end else begin
+        step_valid <= dec_open;
+        ahead <= dec_open;
+      end
     end
   end
 
-  det_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (accept),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
-  end
-
-  // The output word takes a plain enable rather than a clock gate. The gate is clocked ahead of the
-  // port registers, and dec_llr_ready missed its enable by 85 ps after the clock tree.
+  // OUTPUT WORDS
+  // The last bits are reset so that dec_llr_last is never unknown.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      dec_llr_last <= 1'b0;
-    else if (out_load)
-      dec_llr_last <= skid_valid ? skid_data[64] : in_data[64];
+      stay_data[64] <= 1'b0;
+    else if (dec_llr_valid | in_valid)
+      stay_data[64] <= dec_llr_valid ? dec_llr_last : in_data[64];
   end
 
   always_ff @(posedge clk) begin
-    if (out_load)
-      dec_llr_data <= skid_valid ? skid_data[63:0] : in_data[63:0];
+    if (dec_llr_valid | in_valid)
+      stay_data[63:0] <= dec_llr_valid ? dec_llr_data : in_data[63:0];
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      step_data[64] <= 1'b0;
+    else if (room & in_valid)
+      step_data[64] <= in_data[64];
+  end
+
+  always_ff @(posedge clk) begin
+    if (room & in_valid)
+      step_data[63:0] <= in_data[63:0];
+  end
+
+  assign dec_llr_valid = ready_seen ? step_valid : stay_valid;
+  assign dec_llr_data = ready_seen ? step_data[63:0] : stay_data[63:0];
+  assign dec_llr_last = ready_seen ? step_data[64] : stay_data[64];
+
   // CHUNK COUNT
+  // A last word shown in the cycle before has left when ready_seen is high.
+  logic       shown_last;
   logic       chunk_out;
   logic [7:0] chunks_left;
 
+  assign chunk_out = ready_seen & shown_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chunk_out <= 1'b0;
+      shown_last <= 1'b0;
       chunks_left <= '0;
       pass_done <= 1'b0;
     end else begin
-      chunk_out <= dec_llr_valid & dec_llr_ready & dec_llr_last;
+      shown_last <= dec_llr_valid & dec_llr_last;
       pass_done <= chunk_out & chunks_left == 8'd1;
       if (pass_start)
         chunks_left <= 8'(({1'b0, tones} + 13'd15) >> 4);

@@ -13,7 +13,7 @@ module det_llr_stage #(
   input  logic        token_in,        // a segment ended further east
   output logic        token_out,
   input  logic        north_valid,
-  output logic        north_ready,
+  output logic        north_ready,     // registered, the word follows a cycle later
   input  logic [63:0] north_data,
   input  logic        north_last,
   input  logic        south_valid,
@@ -46,27 +46,82 @@ module det_llr_stage #(
                         ? remaining - {3'd0, eight, ~eight, 7'd0}
                         : 12'd0;
 
-  // INPUT CHOICE
+  // LANE LINKS
+  // A lane word moves in a cycle in which the lane's valid is high and the stage's ready was high in
+  // the cycle before, so the word must be taken whatever else happens in that cycle. The spare entry
+  // holds it when the slice is full. Ready is raised only while the slice, the spare entry and the
+  // words already allowed leave room for one more, counting the slice's word that leaves this cycle.
+  logic        north_allowed;
+  logic        south_allowed;
+  logic        lane_allowed;
+  logic        lane_take;
+  logic        lane_last;
+  logic [63:0] lane_data;
+  logic        lane_done;
+  logic        spare_valid;
+  logic [64:0] spare_data;
+  logic [2:0]  load;
+  logic        room;
   logic        in_valid;
   logic        in_ready;
   logic [65:0] in_data;
-  logic        lane_done;
-  logic        trigger;
 
-  always_comb begin
-    if (!granted)
-      in_data = {1'b0, west_data[64:0]};
-    else if (row)
-      in_data = {1'b1, south_last, south_data};
-    else
-      in_data = {1'b1, north_last, north_data};
+  assign lane_allowed = north_allowed | south_allowed;
+  assign lane_take = north_allowed & north_valid | south_allowed & south_valid;
+  assign lane_last = south_allowed ? south_last : north_last;
+  assign lane_data = south_allowed ? south_data : north_data;
+  assign lane_done = lane_take & lane_last;
+
+  // words held and allowed, less the word leaving east
+  assign load = 3'(east_valid) + 3'(!in_ready) + 3'(spare_valid) + 3'(lane_allowed)
+              - 3'(east_valid & east_ready) + 3'(north_ready | south_ready);
+  assign room = load <= 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      north_ready <= 1'b0;
+      south_ready <= 1'b0;
+      north_allowed <= 1'b0;
+      south_allowed <= 1'b0;
+    end else begin
+      north_ready <= granted & ~row & ~lane_done & ~pass_start & room;
+      south_ready <= granted & row & ~lane_done & ~pass_start & room;
+      north_allowed <= north_ready;
+      south_allowed <= south_ready;
+    end
   end
 
-  assign in_valid = granted ? (row ? south_valid : north_valid) : west_valid;
-  assign west_ready = ~granted & in_ready;
-  assign north_ready = granted & ~row & in_ready;
-  assign south_ready = granted & row & in_ready;
-  assign lane_done = granted & in_valid & in_ready & in_data[64];
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      spare_valid <= 1'b0;
+    else if (in_ready)
+      spare_valid <= spare_valid & lane_take;
+    else
+      spare_valid <= spare_valid | lane_take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!spare_valid || in_ready)
+      spare_data <= {lane_last, lane_data};
+  end
+
+  // INPUT CHOICE
+  logic        west_turn;
+  logic        trigger;
+
+  assign west_turn = ~granted & ~spare_valid & ~lane_allowed;
+
+  always_comb begin
+    if (spare_valid)
+      in_data = {1'b1, spare_data};
+    else if (lane_allowed)
+      in_data = {1'b1, lane_last, lane_data};
+    else
+      in_data = {1'b0, west_data[64:0]};
+  end
+
+  assign in_valid = spare_valid | lane_take | west_turn & west_valid;
+  assign west_ready = west_turn & in_ready;
 
   if (COLUMN == 0) begin : g_first
     assign trigger = token;

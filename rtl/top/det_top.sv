@@ -529,7 +529,6 @@ module det_top (
   det_llr_port u_llr_port (
     .clk           (clk),
     .rst_n         (clk_rst_n),
-    .scan_en       (scan_en),
     .dec_open      (dec_open),
     .pass_start    (pass_start),
     .tones         (tones),
