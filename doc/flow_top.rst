@@ -192,14 +192,15 @@ instance, and VDD_SW is the secondary supply of the core domain.
      - 0.12 um every 5.4 um, 0.288 um every 10.8 um
      - VDD, VSS
    * - M7
-     - 0.544 um, a pair every 5.4 um, picking up each lane's M6 pins
+     - 0.544 um, a pair every 2.7 um, picking up each lane's M6 pins
      - VDD_SW and VSS over the south lanes, VDD and VSS elsewhere
    * - M8
-     - 1.6 um every 12.5 um, alternating with VSS
+     - 2.0 um, twelve to a bump pitch (4.17 um), alternating with VSS
      - VDD above the spine's south edge; below it VDD_SW over the south row
        and VDD over the columns; VSS everywhere
    * - M9
-     - 1.6 um under each bump column, every 25 um
+     - 2.0 um under each bump column, every 25 um, and one VDD strap along the
+       core's edge in each column
      - VDD and VSS over the north row and spine, VDD_SW and VSS over the south
        row
 
@@ -211,13 +212,24 @@ joins the ground of both halves in metal. The M8 and M9 straps are drawn by the
 script at those positions, and ``pdngen`` adds the vias down to M7 as an
 existing grid. Vias between M6 and M7 use a cut pitch of 0.08 um and those
 between M8 and M9 0.114 um, because the default arrays break the via spacing
-rules.
+rules. The M8 and M9 straps are 2.0 um wide, the most that the rules allow on
+either layer.
+
+The lane grids' halos are given in the lane's own frame, where the pin edge
+is the bottom edge and faces the spine, so both rows take the same halo. On the
+spine side the halo ends half a row inside the placement halo. With the halo
+on the placement halo's edge, the rail of the spine's outermost row got no via
+and dropped 19.9% (top run 15, *Top static IR drop*). The columns' south halves
+lie under the south row's bumps, none of which is VDD, so each column has its
+own VDD strap on M9 along the core's edge, fed from the north row over M8.
 
 Each bump is a pin of its rail on M9, the size of a 16 um pad, on the strap
 beneath it: 70 bumps for VDD, 70 for VDD_SW and 165 for VSS on the present
 die. Sign-off feeds each rail over these pins, which are its block pins on the
 top layer, so the drop is read as from pads and not from points. The sign-off
-configuration has no ``[power]`` sources table at present.
+configuration has no ``[power]`` sources table at present. Each lane counts
+with the power of its own sign-off run on the same GDS, which ``make signoff``
+runs before the top's.
 ``flow/det_top/power_sources.tcl`` writes one from the bump pins of a database
 with its grid, a row of feed points 2 um apart along each pad's strap, should
 explicit feed points be needed; it must be run again whenever the die

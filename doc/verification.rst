@@ -653,7 +653,7 @@ Changes after the freeze:
      - after lane run 7's tree ``llr_ready`` still missed the gates by
        45.5 ps, since a gate is clocked ahead of the registers and needs
        56 ps of setup (*Lane routing*)
-   * - pending
+   * - ``6456ca8``
      - the lane registers ``llr_ready`` at its pin and its LLR output FIFO
        moves on that register, so the LLR link's ready leads its word by one
        cycle, and ``llr_valid`` is low for the cycle after a unit's last word

@@ -68,6 +68,13 @@ lef = "$lane_views/det_lane.lef"
 gds = "build/det_lane/results/asap7/det_lane/$lane_variant/6_final.gds"
 lib = { slow = "$lane_views/det_lane_slow.lib", fast = "$lane_views/det_lane_fast.lib", typical = "$lane_views/det_lane_typical.lib" }
 
+# POWER
+# Power and IR drop are taken with every lane on. Each lane counts with the power of its own sign-off
+# run on the same GDS, which make signoff runs first. A lane run without drc or lvs does not record the
+# GDS, and the top then counts no lane power.
+[power]
+mode = "func"
+
 # MEMORIES
 [[macro]]
 name = "fakeram7_64x256"

@@ -43,9 +43,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 # Each rail has its own bump array on a 50 um pitch. Supply bumps stand half a pitch either side of the
 # die's centre line and VSS bumps on it, so every M9 strap lies under one column of its own rail's
 # bumps. VDD and VSS cover the north row and the spine, VDD_SW and VSS the south row only, and the VSS
-# straps run the whole height, which joins the two halves' ground in metal.
+# straps run the whole height, which joins the two halves' ground in metal. Straps on M8 and M9 are
+# 2.0 um wide, the most that the deck allows on either layer.
 set pitch [expr {$::env(BUMP_PITCH) * $dbu}]
-set strap_width [expr {round(1.6 * $dbu)}]
+set strap_width [expr {round(2.0 * $dbu)}]
 set half_width [expr {$strap_width / 2}]
 set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set spine_y0 [[[$block findInst [lindex $south_lanes 0]] getBBox] yMax]
@@ -73,9 +74,21 @@ for {set x $first_column} {$x + $half_width <= [$core xMax]} {incr x [expr {$pit
   }
 }
 
-# M8 straps every 12.5 um, alternating with VSS. Below the spine the supply strap is VDD_SW over the
-# south row and VDD over the two columns, which are the top's.
-set row_pitch [expr {$pitch / 4}]
+# The columns' south halves lie under the south row's bumps, none of which is VDD. Each column gets a
+# VDD strap of its own on M9 along the core's edge, fed from the north row through the M8 straps,
+# because the M7 and M5 straps alone dropped 2.6% down the west column.
+set last_column [expr {$first_column + (([$core xMax] - $half_width - $first_column) / ($pitch / 2)) * ($pitch / 2)}]
+set west_x0 [expr {[$core xMin] + $gap}]
+set east_x1 [expr {[$core xMax] - $gap}]
+if {$west_x0 + $strap_width + $gap > $first_column - $half_width || $east_x1 - $strap_width - $gap < $last_column + $half_width} {
+  error "no room for the columns' VDD straps beside the outer bump straps"
+}
+add_strap VDD M9 $west_x0 [$core yMin] [expr {$west_x0 + $strap_width}] [$core yMax]
+add_strap VDD M9 [expr {$east_x1 - $strap_width}] [$core yMin] $east_x1 [$core yMax]
+
+# M8 straps twelve to a bump pitch, alternating with VSS. Below the spine the supply strap is VDD_SW
+# over the south row and VDD over the two columns, which are the top's.
+set row_pitch [expr {$pitch / 12}]
 set k 0
 for {set y [expr {[$core yMin] + $row_pitch / 2}]} {$y + $half_width <= [$core yMax]} {incr y $row_pitch} {
   set y0 [expr {$y - $half_width}]
@@ -134,7 +147,7 @@ add_pdn_stripe -grid top -layer M1 -nets {VDD VSS} -width 0.018 -pitch 0.54 -off
 add_pdn_stripe -grid top -layer M2 -nets {VDD VSS} -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -nets {VDD VSS} -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -nets {VDD VSS} -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -nets {VDD VSS} -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -nets {VDD VSS} -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -142,11 +155,17 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.08
 
 # LANE PINS
 # Each lane brings its supply up on M6, which the M7 straps above it pick up. Over the south lanes the
-# straps carry VDD_SW. The halo reaches the die's edge strip, where the top has nothing to feed.
-define_pdn_grid -name north_lanes -macro -instances $north_lanes -voltage_domains CORE -halo {1.08 1.08 1.08 3.0}
+# straps carry VDD_SW. pdngen reads a halo in the lane's own frame, whose bottom edge holds the pins and
+# faces the spine, so both rows take one halo. The halo reaches the die's edge strip, where the top has
+# nothing to feed. Toward the spine it ends half a row inside the placement halo, so that the rail of
+# the spine's outermost row gets its vias: on the placement halo's edge it got none.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spine_halo [expr {$::env(MACRO_ROWS_HALO_Y) - $row_height / 2.0 / $dbu}]
+set lane_halo [list 1.08 $spine_halo 1.08 3.0]
+define_pdn_grid -name north_lanes -macro -instances $north_lanes -voltage_domains CORE -halo $lane_halo
 add_pdn_connect -grid north_lanes -layers {M6 M7} -cut_pitch 0.08
-define_pdn_grid -name south_lanes -macro -instances $south_lanes -voltage_domains CORE -halo {1.08 3.0 1.08 1.08}
-add_pdn_stripe -grid south_lanes -layer M7 -nets {VDD_SW VSS} -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+define_pdn_grid -name south_lanes -macro -instances $south_lanes -voltage_domains CORE -halo $lane_halo
+add_pdn_stripe -grid south_lanes -layer M7 -nets {VDD_SW VSS} -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
 add_pdn_connect -grid south_lanes -layers {M6 M7} -cut_pitch 0.08
 
 # M7 TO THE BUMP STRAPS
