@@ -360,6 +360,82 @@ A port input that arrives 60% into the cycle cannot reach either a gate or a wid
 to register ``llr_ready`` at the lane's edge and let the merge stage take one word more after it lowers
 ready, which changes the LLR link's rules in the interface specification.
 
+Trial ``r8``: lower density and less of M2 and M3 for global routing
+---------------------------------------------------------------------
+
+Trial ``r8`` took run 7's floorplan (RTL ``805530d``) through placement, the tree and global routing
+with two changes aimed at the first pass's markers on M2 and M3: a placement density of 0.56 instead of
+0.62, and global-routing layer adjustments of 0.5 on M2 and 0.35 on M3 instead of 0.25 (set before
+global routing only, so the placer does not read them). At 0.56 the cells spread into the free corners
+of the band, and the densest 10 um bin holds fewer pins::
+
+    density 0.62 (run 7)   densest bin 1,815 pins, highest bin utilization 0.66
+    density 0.56 (r8)      densest bin 1,617 pins, highest bin utilization 0.58
+
+The spread costs timing in the solver, whose register-file writes fan out over a larger area. Placed,
+``r8`` stands at -12.1 ps (TNS -1.42 ns) against +2.2 ps, and after the tree at -49.9 ps (TNS
+-29.0 ns, hold +9.9 ps with 7,620 buffers) against -45.5 ps (TNS -3.48 ns). Apart from the LLR FIFO's
+gate enables, which the RTL of ``6456ca8`` removes, run 7's worst solver path after the tree was
+-23.7 ps and ``r8``'s is -49.9 ps (``u_solver.g_cell[2].u_cell.g_register[21].value[11]``).
+
+Global routing with the tighter layers needed 53 extra iterations in two rounds, took off the
+non-default rule of 16 solver clock nets to reduce congestion (GRT-0273), and ended without overflow
+after 49 minutes, against 25 iterations and 24 minutes for run 7. It moved about a tenth of M2's demand
+and more onto M4 to M6, and added 11% of wire::
+
+    Layer         Resource        Demand        Usage (%)
+    M2              581755        293146           50.39%
+    M3             1022436        631840           61.80%
+    M4              940464        299461           31.84%
+    M5              970286        295492           30.45%
+    M6              673647         81633           12.12%
+    Total          4188588       1601572           38.24%
+
+M3's demand did not fall, and clock nets lost their spacing rule, so the layer adjustments were dropped.
+The detailed route of ``r8`` was not run, so whether the lower density eases the first pass is not
+known from this trial, and the flow keeps 0.62.
+
+Run 8: the registered ready, placed at 0.56
+-------------------------------------------
+
+Run 8 (``LANE_VARIANT=b8``, RTL of ``6456ca8``, ``PLACE_DENSITY=0.56`` on the command line, eight pinned
+threads) is the first lane with ``llr_ready`` registered at its pin. Synthesis gave 96,465 cells. The
+port's path and the FIFO's enables behind the new register now meet with room to spare, where trial
+``p9`` missed by 60.9 ps::
+
+    u_llr_reorder.ready_seen$_DFF_P_/D (SDFHx1_ASAP7_75t_L)             1273.1 1235.5   37.6 (MET)
+    u_llr_reorder.g_entry[0].data[19]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L) 1298.1 1084.5  213.6 (MET)
+
+Placement took 25 minutes and the tree with its repair 46 minutes (beside ``r8``'s global route on the
+same cores)::
+
+    placed      worst slack max -23.9   tns max -193.3
+    tree        worst slack max -48.3   tns max -18151.6   worst slack min 9.4
+                [INFO RSZ-0032] Inserted 8851 hold buffers.
+                cells 107402, area 15880 um2 without taps and macros (SLVT 9.4%)
+
+Every one of the worst paths is now in the solver. The worst starts at a sequencer instruction register,
+crosses the band through five buffers (250 ps), and ends through a chain of twenty adder gates at a MAC
+cell's reciprocal sum::
+
+    u_solver.instruction[0][207]$_SDFF_PN0_/CLK ... u_solver.g_cell[0].u_cell.recip_sum[32]$_DFF_P_/D  -48.3
+
+The next group are the register-file writes of MAC cell 2 (-41 to -45 ps), as in ``r8``. Both are
+distances across the solver's band that the lower density lengthened. A register stage on the
+instruction word near each cell, or a denser solver, is the cure that these paths call for.
+
+Global routing with the stock layer adjustments took 16 minutes and 14 extra iterations, and ended
+without overflow. Its demand is 3% above run 7's (1,067 mm of wire against 1,040 mm), so the spread did
+not shorten the wiring::
+
+    M2              877261        346031           39.44%             0 /  0 /  0
+    M3             1226403        660894           53.89%             0 /  0 /  0
+    M4              940464        206536           21.96%             0 /  0 /  0
+    M5              970286        240597           24.80%             0 /  0 /  0
+    M6              673647         33031            4.90%             0 /  0 /  0
+    Total          4688061       1487089           31.72%             0 /  0 /  0
+
+
 Not run
 -------
 

@@ -1,6 +1,6 @@
 # CLOCK GATE SKEW
-# A clock gate is clocked one branch earlier than its registers, and the enable of the decoder output
-# gate comes from dec_llr_ready, which leaves it 330 ps inside the block (130 ps short after the tree).
+# A clock gate is clocked one branch earlier than its registers, so an enable that comes late in the
+# cycle misses the gate's setup (the channel FIFO's head gate missed by 106 ps after top run 16's tree).
 # A gate whose enable misses setup is therefore clocked later, by a chain of buffers in front of its
 # clock pin, as far as the paths that its registers launch allow with 20 ps to spare, in three rounds
 # since a buffer is counted at a little more than its delay. The shift is also bounded by the hold of

@@ -18,10 +18,11 @@ The RTL is frozen at `95ac30c`: later RTL changes need a reason from a report,
 a review or a failing test, and coverage runs in CI. The changes since, each
 with its reason in *Neiva-DET verification* (section RTL freeze), are the
 lane's registered reset (`dd8871e`), the lane's LLR FIFO loaded through an
-enable (`805530d`, `2ae6e21`), and in the top plain enables on the decoder
+enable (`805530d`, `2ae6e21`), in the top plain enables on the decoder
 output word and every register slice, a slice after the soft-symbol maker, a
 one-hot beat select, and one clamp enable and one reset register a lane
-(`7bef8a8`).
+(`7bef8a8`), and a registered ready on the lane's LLR link and at the decoder
+output port (`6456ca8`).
 
 ## Targets and results
 
@@ -32,10 +33,10 @@ sense.
 
 | target (specification) | measured | run, commit | status |
 |---|---|---|---|
-| throughput at most 11,556 cycles per 1,000 REs | 10,701 | top bench, workload run, `a0721f7` | met |
-| every bench run passes (lane 9, top 9) | all pass | `signoff --only bench`, `815f8a6`, `6348693` | met |
-| coverage 90% of lines and branches | lane 99.6% and 99.7%, top 99.2% and 99.0% | `signoff --only coverage`, `36dd892` | met, in CI |
-| mutants: 26 of 30 and 14 of 20 caught | lane 28 and 18 (`6348693`); top 29 and 19 (`815f8a6`) | `signoff --only mutants` | met |
+| throughput at most 11,556 cycles per 1,000 REs | 10,702 | top bench, workload run, `6456ca8` | met |
+| every bench run passes (lane 9, top 9) | all pass | `signoff --only bench`, `6456ca8` | met |
+| coverage 90% of lines and branches | lane 99.6% and 99.7%, top 99.2% and 99.0% | `signoff --only coverage`, `6456ca8` | met, in CI |
+| mutants: 26 of 30 and 14 of 20 caught | lane 28 and 18, top 29 and 18 (`6456ca8`) | `signoff --only mutants` | met |
 | constraints and taps (`--early`) on both levels | pass | lane on its placed database (`36dd892`); top on its placed database (top run 12) and on its synthesized netlist (`9693769`) | met |
 | lane placed WNS at SS with OCV within 5% of 943 ps (-47 ps) | -5.1 ps, TNS -0.098 ns | lane run 5, RTL `95ac30c`, flow `c91f278` | met at placement |
 | lane main clock after the tree, SS with OCV | -45.5 ps on four clock gate enables, TNS -3.48 ns, hold +9.0 ps (trial `p8`: -40.4 ps, TNS -0.131 ns) | lane run 7, RTL `805530d` (*Lane routing*); the gates' cure `2ae6e21` has not been through a tree yet | not met, estimate before routing |
