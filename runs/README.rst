@@ -209,6 +209,25 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      -
      - not run
      - 106,017 cells, 15,749 um² (6,333 hold buffers)
+   * - lane ``r8`` (*Lane routing*), RTL ``805530d``
+     - lane
+     - run 7's floorplan placed at density 0.56 (eight threads), clock tree, repaired; global route with
+       M2 at 0.5 and M3 at 0.35 (53 extra iterations, 49 min)
+     - -49.9 after the tree, placed -12.1
+     - -29.0
+     - +9.9
+     - 0
+     - not run
+     - 105,663 cells, 15,751 um² (7,620 hold buffers)
+   * - lane run 8, ``b8`` (*Lane routing*), RTL ``6456ca8``
+     - lane
+     - synthesis, placement at density 0.56 (eight threads), clock tree, repaired; global route (16 min)
+     - -48.3 after the tree, placed -23.9
+     - -18.2
+     - +9.4
+     - 0
+     - not run
+     - 107,402 cells, 15,880 um² (8,851 hold buffers)
    * - top trial ``s1`` (*Top placement, clock tree and routing*)
      - top
      - RTL changes without the slice enables, placed on lane run 7's placed views, tree on its tree views
@@ -227,6 +246,17 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - not run
      - 38,140 cells at synthesis; 9,273 hold buffers; 471 nets across the spine on 23.3% of its tracks
+   * - top run 16, ``t10`` (*Top placement, clock tree and routing*), RTL ``6456ca8``
+     - top
+     - synthesis to global route with repair (five threads), the grid of *Top static IR drop*; detailed
+       route converged in seven passes (eight threads, 1 h 36 min, 12.7 GB); fill; GDS with lane run 7's
+       GDS; sign-off of lock, placement, macros, grid, routing, antenna, power, ir, slack, clocks, electrical
+     - -19.3 (output -17.1)
+     - -0.076
+     - -15.5 at FF
+     - 0
+     - 0 (routing passes)
+     - 7,327 um² of cells, 460.5 mm of wire
    * - top run 15 route, ``t9`` (*Top placement, clock tree and routing*)
      - top
      - first detailed-route pass (eight threads, 35 min, 10.9 GB), fill, GDS with lane run 7's GDS;
@@ -371,6 +401,8 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      -
      - 27 of 30 caught, 18 of 20 in control
 
-The pictures are ``det_lane_place.png`` (the placed lane) and
-``det_top_place.png`` (the placed top on stand-in lane views). No top has been
-routed to the end yet, so there is no picture of a routed top.
+The pictures are ``det_lane_place.png`` (the placed lane),
+``det_top_place.png`` (the placed top on stand-in lane views),
+``det_lane_route.png`` (lane run 7 after the first detailed-route pass) and
+``det_top_route.png`` (top run 16, routed to the end). *Top static IR drop*
+records the fault of the top's grid in run 15 and its fix.

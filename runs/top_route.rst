@@ -603,15 +603,87 @@ while the check followed at most eight. Its limit is now 64 buffers. Its run aga
 four-state power cycle on run 15's and lane run 7's final netlists, were still compiling and simulating
 when the session ended, so neither has a result.
 
+Run 16: registered ready, the new grid and a finished route
+-----------------------------------------------------------
+
+Run 16 (``t10``, RTL ``6456ca8``, views of lane run 7's tree, five threads to global route and eight for
+the router) is the first top with the registered ready at the decoder port and in the merge stages, and
+with the grid of *Top static IR drop*. Synthesis gave 40,319 cells (38,140 in run 15, the merge stages'
+spare entries adding most of the difference). Placement ended 40.7 ps short at
+``u_soft_router.port_ready``.
+
+The tree's leaf balance brought the top's registers on ``clk`` to a mean of 683 ps after the port (848 ps
+in run 15), but the lanes could not follow it. The hook joins each lane to the tree net whose arrival puts
+the lane's registers level with the top's, which asks for a net at about 215 ps, and at the east end the
+earliest net arrives at 475 ps::
+
+    [INFO FLW-0912] Clock balance: u_lane5 clock pin at 192.3 ps, its registers at about 660.1 against the top's mean 683.3 ps.
+    [INFO FLW-0912] Clock balance: u_lane3 clock pin at 474.6 ps, its registers at about 942.4 against the top's mean 683.3 ps.
+    [INFO FLW-0912] Clock balance: u_lane7 clock pin at 494.6 ps, its registers at about 962.4 against the top's mean 683.3 ps.
+
+So lanes 3 and 7 are clocked about 260 ps after the top's registers, against at most 108 ps in run 15.
+The lanes need a clock branch of their own that reaches the east end earlier than the top's leaves.
+
+Repair after the tree ended at -118.2 ps on lane 7's clamp enable register (28 endpoints, TNS -0.32 ns),
+and hold repair added 9,206 buffers and left -14.2 ps. The decoder output registers, which missed by
+60.3 ps in run 15's sign-off, no longer appear among the worst paths. Global route found no overflow, and
+464 nets cross the spine's middle on 23.0% of its tracks. Repair at global route ended at -57.9 ps setup
+(lane 7's clamp enable, 31 endpoints, TNS -0.46 ns) and, after 715 hold buffers, -26.6 ps hold at
+``u_soft_router.capture_data[0]``, which ``dec_apriori_data`` loads.
+
+The detailed route converged in seven passes and 1 hour 36 minutes on eight threads (peak 12.7 GB), the
+first top route to end without violations. The router's antenna check found none::
+
+    [INFO DRT-0199]   Number of violations = 15875.
+    [INFO DRT-0199]   Number of violations = 1999.
+    [INFO DRT-0199]   Number of violations = 1374.
+    [INFO DRT-0199]   Number of violations = 64.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 460511 um.
+
+Fill, the final report and a GDS that merges lane run 7's GDS into every lane cell took 13 minutes. A
+sign-off run on it (``-D variant=t10 -D lane_variant=base -D lane_views=build/det_lane/abstract_base_cts``,
+only lock, placement, macros, grid, routing, antenna, power, ir, slack, clocks and electrical) gives::
+
+    PASS  routing      6 of 6 items passed, 1103 s
+    PASS  clocks       24 of 24 items passed, 726 s
+    PASS  ir           3 of 3 items passed, 899 s
+    fail setup/func/SS: -0.019295 ns, u_soft_router.u_soft_maker.mod_delay[5][0]$_DFFE_PP_/QN to
+      u_soft_router.u_soft_maker.energy_low[25]$_DFFE_PP_/D; 13 of 15731 endpoints miss, by 0.0755 ns in all
+    fail output_setup/func/SS: -0.017061 ns, u_llr_port.ready_seen$_DFF_P_/QN to dec_llr_data[63];
+      12 of 71 endpoints miss, by 0.1618 ns in all
+    fail hold/func/FF: -0.015481 ns, dec_apriori_data[0] to u_soft_router.capture_data[0]$_DFF_P_/D;
+      74 of 15760 endpoints miss, by 0.2906 ns in all
+    fail slew/func/SS: 5 pins over; worst input338/A 0.3663 ns (at most 0.32), scan_out[24] 0.3467 ns
+    SIGNOFF FAIL det_top (not signed off): 8 passed; failed: slack, electrical
+
+The route is the first of the top that ``routing`` passes. Setup is 41 ps closer than run 15's and hold
+11 ps, and the decoder port's input path is gone from the list. What is left are three small groups: a
+soft-symbol maker path inside the top, the new output multiplexer of the decoder port, whose select
+``ready_seen`` drives about 200 loads, and the hold of the a-priori capture registers at FF, which hold
+repair could not reach at global route without breaking their setup. The timing reads the lanes by
+their Liberty views, so lanes 3 and 7, which the tree clocks about 260 ps late, show only as far as the
+views' clock-to-output allows. Flat timing is needed to judge those paths.
+
+``ir`` passes with the top's own 20.3 mW (VDD 1.00%, 7.02 mV; VSS 0.67%; VDD_SW 0%, since the
+south lanes draw nothing without their power), so the grid's fault of run 15 is gone. Each lane again
+counted as nothing: the lane's run that holds its power (``power`` of lane run 7, in a run with ``drc``
+that records the lane's GDS) had not finished its ``drc`` when this run read it. The estimate with the
+lanes' power is in *Top static IR drop*.
+
 Not run or not checked
 ----------------------
 
-- A finished detailed route of the top. Run 14 stopped the router after its
-  first pass, so its fill, GDS and sign-off figures are those of an
-  unfinished route with empty lane cells.
+- A finished detailed route of the top before run 16. Runs 14 and 15 stopped
+  the router after its first pass, so their fill, GDS and sign-off figures are
+  those of an unfinished route.
 - Gate-level simulation, equivalence, DRC and LVS of the top in ``signoff run``
   (left out of run 14's sign-off run, see its section below).
 - Run 15's detailed route, and a sign-off run of the new RTL on any layout.
   Its timing figures come from the tree and from global route only.
 - Timing across the lane boundary rests on views of the lane's clock tree, not
   of a routed lane, and is an estimate.
+- Run 16's sign-off left out gate-level simulation, proofs, crossings, drc and
+  lvs, and it counted no lane power.

@@ -42,14 +42,14 @@ sense.
 | lane main clock after the tree, SS with OCV | -45.5 ps on four clock gate enables, TNS -3.48 ns, hold +9.0 ps (trial `p8`: -40.4 ps, TNS -0.131 ns) | lane run 7, RTL `805530d` (*Lane routing*); the gates' cure `2ae6e21` has not been through a tree yet | not met, estimate before routing |
 | main clock 943 ps after routing, both levels | not reached: the lane's extraction of a first-pass route reads -771 ps | lane run 7 routed in the first detailed-route pass only (*Lane routing*) | open |
 | lane cells about 27,000 (sign-off bar 81,000) | 95,836 at synthesis (RTL `2ae6e21`), 103,865 after the tree (lane run 7, RTL `805530d`) | CI's lane synthesis, lane run 7 | not met |
-| top main clock, SS with OCV | sign-off on the first-pass route -60.3 ps, TNS -3.1 ns, hold -26.3 ps at FF (after the tree -96.5 ps) | top run 15, RTL `7bef8a8`, lane views of lane run 7's tree (*Top placement, clock tree and routing*) | not met, estimate |
+| top main clock, SS with OCV | sign-off on a finished route: setup -19.3 ps (13 endpoints, TNS -0.076 ns), output setup -17.1 ps at `dec_llr_data`, hold -15.5 ps at FF (74 endpoints, `dec_apriori_data`) | top run 16, RTL `6456ca8`, lane views of lane run 7's tree (*Top placement, clock tree and routing*) | not met, estimate |
 | top cells about 15,000 (sign-off bar 45,000) | 38,140 at synthesis | top run 15, RTL `7bef8a8` | within the bar, 2.5 times the estimate |
 | lane utilization 52% | 53.3% routed | `make check-lane-util`, lane run 7 | within the check's 3 points |
 | SLVT at most 32% of cells | lane 9.6%, top 7.0% on the final netlists | `check_slvt.py`, lane run 7 and top run 15 | met |
 | channels between lanes at most 12 um | 10.03 um | `make check-channels` on top run 15's final database | met |
 | spine carries its wires | 0 overflow, 471 nets across its middle on 23.3% of its tracks | top run 15 global route (*Top placement, clock tree and routing*) | met (estimate) |
 | scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean on the final netlist; top: the check stopped at ten hold buffers on `scan_in[0]`, and its rerun with a higher limit has no result yet | `make check-scan-lane`, lane run 7; `make check-scan-top`, top run 15 | met for the lane, open for the top |
-| static IR drop: lane 0.5%, top 1.9% | lane 0.47% on VDD and 0.41% on VSS, fed over its M6 pins; top 19.9% on VDD at the spine's middle without the lanes' power (top run 15) | `signoff` ir on lane run 7 (estimate: typical fakeram view, macro powers of the specification) | lane met, top not met |
+| static IR drop: lane 0.5%, top 1.9% | lane 0.47% on VDD and 0.41% on VSS, fed over its M6 pins; top 1.00% on VDD, 0.67% on VSS with the top's own power (top run 16), and 1.11%, 1.02% and 1.15% on VDD, VSS and VDD_SW in an estimate with the eight lanes' power (*Top static IR drop*) | `signoff` ir on lane run 7 and top run 16 (estimates: typical fakeram view, macro powers of the specification) | met; the top's sign-off run does not count the lanes' power yet |
 | four-state power cycle on the final netlists | not run on netlists | | open |
 | sign-off of both levels in all three modes | lane: 14 checks pass (among them structure, crossings, grid, macros, power, ir, sdc, constrained); routing, slack, clocks (port skew) and electrical fail on the unfinished route; top (nine checks run): lock, placement, macros, grid, power and clocks pass, slack, electrical and ir fail | lane run 7 from `805530d` without gate-level simulation, proofs and decks (*Lane routing*); top run 15 on its first-pass route (*Top placement, clock tree and routing*) | open |
 
