@@ -10,7 +10,7 @@ Eight lane partitions (`det_lane`, six SRAM macros each) sit in two rows of four
 around a horizontal spine of shared logic (`det_top`); lanes 4 to 7 are on the
 switchable rail VDD_SW and reach the top through clamps.
 
-![lane, routed in the first detailed-route pass (lane run 7)](runs/det_lane_route.png)
+![top run 16, routed to the end, with the eight lanes as abstracts](runs/det_top_route.png)
 
 **Status: not signed off.** See "Targets and results" and `signoff/pending`.
 
@@ -40,7 +40,7 @@ sense.
 | constraints and taps (`--early`) on both levels | pass | lane on its placed database (`36dd892`); top on its placed database (top run 12) and on its synthesized netlist (`9693769`) | met |
 | lane placed WNS at SS with OCV within 5% of 943 ps (-47 ps) | -5.1 ps, TNS -0.098 ns | lane run 5, RTL `95ac30c`, flow `c91f278` | met at placement |
 | lane main clock after the tree, SS with OCV | -45.5 ps on four clock gate enables, TNS -3.48 ns, hold +9.0 ps (trial `p8`: -40.4 ps, TNS -0.131 ns) | lane run 7, RTL `805530d` (*Lane routing*); the gates' cure `2ae6e21` has not been through a tree yet | not met, estimate before routing |
-| main clock 943 ps after routing, both levels | not reached: the lane's extraction of a first-pass route reads -771 ps | lane run 7 routed in the first detailed-route pass only (*Lane routing*) | open |
+| main clock 943 ps after routing, both levels | top -19.3 ps on a finished route; lane not reached, since the extraction of its first-pass route reads -771 ps | top run 16; lane run 7 routed in the first detailed-route pass only (*Lane routing*) | open |
 | lane cells about 27,000 (sign-off bar 81,000) | 95,836 at synthesis (RTL `2ae6e21`), 103,865 after the tree (lane run 7, RTL `805530d`) | CI's lane synthesis, lane run 7 | not met |
 | top main clock, SS with OCV | sign-off on a finished route: setup -19.3 ps (13 endpoints, TNS -0.076 ns), output setup -17.1 ps at `dec_llr_data`, hold -15.5 ps at FF (74 endpoints, `dec_apriori_data`) | top run 16, RTL `6456ca8`, lane views of lane run 7's tree (*Top placement, clock tree and routing*) | not met, estimate |
 | top cells about 15,000 (sign-off bar 45,000) | 38,140 at synthesis | top run 15, RTL `7bef8a8` | within the bar, 2.5 times the estimate |
@@ -51,7 +51,7 @@ sense.
 | scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean on the final netlist; top: the check stopped at ten hold buffers on `scan_in[0]`, and its rerun with a higher limit has no result yet | `make check-scan-lane`, lane run 7; `make check-scan-top`, top run 15 | met for the lane, open for the top |
 | static IR drop: lane 0.5%, top 1.9% | lane 0.47% on VDD and 0.41% on VSS, fed over its M6 pins; top 1.00% on VDD, 0.67% on VSS with the top's own power (top run 16), and 1.11%, 1.02% and 1.15% on VDD, VSS and VDD_SW in an estimate with the eight lanes' power (*Top static IR drop*) | `signoff` ir on lane run 7 and top run 16 (estimates: typical fakeram view, macro powers of the specification) | met; the top's sign-off run does not count the lanes' power yet |
 | four-state power cycle on the final netlists | not run on netlists | | open |
-| sign-off of both levels in all three modes | lane: 14 checks pass (among them structure, crossings, grid, macros, power, ir, sdc, constrained); routing, slack, clocks (port skew) and electrical fail on the unfinished route; top (nine checks run): lock, placement, macros, grid, power and clocks pass, slack, electrical and ir fail | lane run 7 from `805530d` without gate-level simulation, proofs and decks (*Lane routing*); top run 15 on its first-pass route (*Top placement, clock tree and routing*) | open |
+| sign-off of both levels in all three modes | lane: 14 checks pass (among them structure, crossings, grid, macros, power, ir, sdc, constrained); routing, slack, clocks (port skew) and electrical fail on the unfinished route; top (eleven checks run): lock, placement, macros, grid, routing, power, ir and clocks pass, slack and electrical fail | lane run 7 from `805530d` without gate-level simulation, proofs and decks (*Lane routing*); top run 16 on its finished route (*Top placement, clock tree and routing*) | open |
 
 ## Open items
 
@@ -71,28 +71,33 @@ sense.
   runs 5 to 7, *Lane routing*). Lane run 7 was taken through its first pass
   alone to fill and GDS. The extraction of that route reads -771 ps on nets
   that the unfinished route made far heavier than placed, so it has no timing
-  meaning, repair after routing was not run on it, and no sign-off run of a
-  lane has been made.
-- After the tree the lane misses by 45.5 ps at the LLR FIFO's four clock gate
-  enables, reached from `llr_ready` (lane run 7, TNS -3.48 ns, hold met with
-  6,237 buffers). The RTL now loads those registers through an enable
-  (`2ae6e21`), which has not been placed yet.
-- The top with the new RTL (top run 15) is routed in a first detailed-route
-  pass (15,348 violations) and has a GDS holding lane run 7's GDS. Sign-off
-  of its timing misses setup by 60.3 ps and hold by 26.3 ps at FF, in port
-  paths: the decoder output registers from `dec_llr_ready`, lane 7's clamp
-  enable from `pwr_south_iso` and `dec_apriori_valid`. About 90 ps of the
-  setup misses after the tree is the 5% derate on the top's clock tree of
-  about 850 ps, which follows the lanes' insertion delay of about 470 ps
-  (*Top placement, clock tree and routing*). The clamp enables' slew and the
-  unbuffered scan outputs of run 14 are gone.
+  meaning, and repair after routing was not run on it. A placement density of
+  0.56 instead of 0.62 (trial `r8`, lane run 8) takes the densest 10 um bin
+  from 1,815 to 1,617 pins, but costs the solver about 26 ps after the tree
+  and adds 3% of wire; its detailed route has not been run.
+- After the tree, lane run 8 (RTL `6456ca8`) misses by 48.3 ps (TNS -18.2 ns,
+  hold met with 8,851 buffers), all in the solver: the sequencer's
+  instruction word crosses the band to the MAC cells through five buffers,
+  and MAC cell 2's register-file writes fan out over the band. A register
+  stage for the instruction word near each cell is the cure these paths ask
+  for. The registered `llr_ready` meets with 37.6 ps to spare.
+- Top run 16 (RTL `6456ca8`) is routed to zero violations and its GDS holds
+  lane run 7's GDS. Sign-off passes routing, clocks and IR, and misses setup by
+  19.3 ps (a soft-symbol maker path, 13 endpoints), output setup by 17.1 ps
+  (the decoder port's new output multiplexer, whose select drives about 200
+  loads), hold by 15.5 ps at FF (the a-priori capture registers, 74
+  endpoints) and slew on five pins. The tree clocks lanes 3 and 7 about
+  260 ps after the top's registers, because it reaches the east end late;
+  the lanes need an earlier clock branch of their own (*Top placement, clock
+  tree and routing*).
 - The top bench's runs take about 360 s against the 40 s that `signoff`
   advises, because the workload run is the full 3,276-tone slot and the
   133-PRB partial run keeps S = 12.
-- The top's IR drop (top run 15) is 19.9% on VDD at a clock buffer in the
-  middle of the spine, from the top's own 20 mW, and leaves out the lanes'
-  power, which sign-off did not find. The spine's rows are poorly joined to
-  the bumps, for a cause not yet found.
+- The top's sign-off counts no lane power yet. It takes a lane's power from
+  the lane's own run only when that run also records the lane's GDS (drc or
+  lvs), and that run had not finished. With the eight lanes' power the top
+  drops 1.11%, 1.02% and 1.15% on VDD, VSS and VDD_SW in an estimate of our
+  own (*Top static IR drop*).
 - Not run yet: a lane with a finished route, flat timing, the power cycle on
   final netlists, and gate-level simulation, proofs, DRC and LVS of either
   level on the current RTL.
