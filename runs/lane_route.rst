@@ -341,6 +341,18 @@ worst a channel store input register 145 ps early, and on clock slew at TT (166 
 register pins). Port skew was not judged on a lane before, and it needs the port registers on leaves near
 the mean, which the tree does not yet aim at.
 
+The decks were run on run 7 later, with the power check again, from the same checkout (``--only
+power,drc``), so that the top's sign-off can count the lane's power. Power is 64.551 mW as before. The GDS
+holds every wire, via, pin and cell of the database, and the deck's 258 rules find 1,174 markers in 12
+of them, all from the first pass's unfinished route::
+
+    fail rule/M4.AUX.3: 278 of 'M4 may not bend'
+    fail rule/M4.S.1: 232 of 'Min. vertical spacing between M4 : 24nm'
+    fail rule/M4.S.2: 366 of 'Min. horizontal spacing between M4 : 40nm'
+    fail rule/V4.S.1-2-3: 175 of 'Min. spacing between V4 : 33nm'
+    fail rule/M5.S.2: 60 of 'Min. vertical spacing between M5 : 40nm'
+    (and M2.S.6, M3.S.6, M5.AUX.3, V3.S.1, V3.S.2, V3.W.1, V5.S.1-2-3 with 4 to 19 each)
+
 Trial ``p9``: the LLR FIFO through an enable
 --------------------------------------------
 
@@ -439,9 +451,10 @@ not shorten the wiring::
 Not run
 -------
 
-No lane has finished its detailed route, so there is no DRC count of a finished route, no repair after
-routing on meaningful timing and no lane timing after routing. Lane run 7's GDS holds the first pass's
-route with its 49,673 violations. Gate-level simulation, the proofs and the decks of the lane were left
-out of its sign-off run. The LLR FIFO's enables (``2ae6e21``) have not been placed. The second and later
+No lane has finished its detailed route, so there is no DRC count of a finished route (the deck's
+count on run 7's first pass is above), no repair after routing on meaningful timing and no lane timing
+after routing. Lane run 7's GDS holds the first pass's route with its 49,673 violations. Gate-level
+simulation, the proofs and LVS of the lane have not been run. The LLR FIFO's enables (``2ae6e21``) were
+only placed in trial ``p9``, and lane run 8's detailed route has not been run. The second and later
 detailed-route passes have never been timed to their end on any lane; the first pass repeats exactly on
 twelve and thirteen threads and takes 1 hour 28 minutes, and its markers gather in the solver's band.
