@@ -20,22 +20,30 @@ if [ "$source" = rtl ]; then
     fail "$(tail -1 "$work/hooks.log")"
   set -- "$work/det_top.v"
 else
-  [ $# -eq 2 ] || fail "the top's and the lane's netlists are needed"
-  for netlist in "$@"; do
+  # hooks may be given instead of the ones made here
+  [ $# -eq 2 ] || [ $# -eq 3 ] || fail "the top's and the lane's netlists are needed"
+  for netlist in "$1" "$2"; do
     [ -s "$netlist" ] || fail "no netlist $netlist"
   done
   python3 scripts/own/power_hooks.py netlist "$work/hooks.svh" "$1" "$2" > "$work/hooks.log" || \
     fail "$(tail -1 "$work/hooks.log")"
+  if [ $# -eq 3 ]; then
+    cp "$3" "$work/hooks.svh" || fail "no hooks $3"
+    set -- "$1" "$2"
+  fi
   python3 scripts/own/cell_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$work/cells.v" || fail "no cell models"
   set -- "$work/cells.v" tb/macros/fakeram7_64x256.sv tb/macros/fakeram_256x64.sv "$@"
 fi
 iverilog -g2012 -o "$work/sim" -I "$work" -s power_cycle_tb "$@" tests/own/power_cycle_tb.sv > "$work/build.log" 2>&1 || \
   fail "Icarus build failed, see $work/build.log"
-(cd "$work" && timeout ${POWER_TIMEOUT:-14400} vvp -n sim > sim.log 2>&1)
+# Huge pages spare Icarus most of its address translations over a netlist of gigabytes
+start=$(date +%s)
+(cd "$work" && GLIBC_TUNABLES=glibc.malloc.hugetlb=1 timeout ${POWER_TIMEOUT:-5400} vvp -n sim > sim.log 2>&1)
+seconds=$(($(date +%s) - start))
 grep "^POWER" "$work/sim.log" | grep -v -E "^POWER (PASS|FAIL)" | head -20
 result=$(grep -E "^POWER (PASS|FAIL)" "$work/sim.log")
 case "$result" in
-  "POWER PASS"*) echo "CHECK power-cycle PASS $source: ${result#POWER PASS }"; exit 0 ;;
+  "POWER PASS"*) echo "CHECK power-cycle PASS $source: ${result#POWER PASS }, $seconds s"; exit 0 ;;
   "POWER FAIL"*) fail "${result#POWER FAIL } failures, see $work/sim.log" ;;
-  *) fail "the simulation did not finish, see $work/sim.log" ;;
+  *) fail "the simulation did not finish in $seconds s, see $work/sim.log" ;;
 esac

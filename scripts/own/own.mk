@@ -7,7 +7,7 @@ OWN_LANE_ODB ?= $(OWN_LANE_RESULTS)/6_final.odb
 OWN_TOP_ODB ?= $(OWN_TOP_RESULTS)/6_final.odb
 OWN_LANE_NETLIST ?= $(OWN_LANE_RESULTS)/6_final.v
 OWN_TOP_NETLIST ?= $(OWN_TOP_RESULTS)/6_final.v
-# Parasitics as sign-off extracts them, one file a corner (%s is slow or fast)
+# Parasitics as sign-off extracts them, one file a corner (%s is SS or FF, sign-off's file names)
 OWN_LANE_SPEF ?= build/signoff/det_lane/parasitics/%s.spef
 OWN_TOP_SPEF ?= build/signoff/det_top/parasitics/%s.spef
 OWN_ODB_TOOL = openroad -no_init -no_splash -exit

@@ -12,7 +12,7 @@ def replace(text, pattern, replacement, kind):
 
 def main():
     if len(sys.argv) != 4:
-        sys.exit("usage: bad_inputs.py slvt|scan|reset|clamp INPUT OUTPUT")
+        sys.exit("usage: bad_inputs.py slvt|scan|reset|clamp|release INPUT OUTPUT")
     kind, source, output = sys.argv[1:4]
     text = open(source).read()
     if kind == "slvt":
@@ -31,6 +31,9 @@ def main():
                        r"\1;", kind)
         text = replace(text, r"^(\s*assign \\g_south\[4\]\.u_south_clamp\.idle_clamped\s+= \S+ )\s*\|\s*\\g_south\[4\]\.clamp_enable ;",
                        r"\1;", kind)
+    elif kind == "release":
+        # lane 5's llr_valid stays unknown after power-up, when its clamp no longer hides it
+        text = replace(text, r"^\s*release dut\.u_lane5\.llr_valid;\n", "", kind)
     else:
         sys.exit(f"bad_inputs: unknown kind {kind}")
     open(output, "w").write(text)

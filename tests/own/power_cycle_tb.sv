@@ -102,13 +102,11 @@ module power_cycle_tb;
   end
 
   // DECODER
-  // The a-priori words of a pass two are offered once every LLR of its pass one has arrived
   always @(posedge clk) begin
     dec_restart_ack <= dec_restart;
     if (dec_apriori_valid && dec_apriori_ready)
       apriori_index++;
-    dec_apriori_valid <= apriori_index < APRIORI_WORDS
-                         && received >= PASS_WORDS * (2 * (apriori_index / PASS_WORDS) + 1);
+    dec_apriori_valid <= apriori_index < APRIORI_WORDS && received >= apriori_gate(apriori_index);
     dec_apriori_data <= apriori_index < APRIORI_WORDS ? apriori_words[apriori_index] : '0;
     if (dec_llr_valid === 1'b1) begin
       if (received >= LLR_WORDS || {dec_llr_last, dec_llr_data} !== expected_words[received]) begin
@@ -123,12 +121,16 @@ module power_cycle_tb;
 
   // UNKNOWNS
   // Control outputs are judged from the end of the power-on reset, and every top register and output that was
-  // known when the south row went down must stay known until the end.
+  // known when the south row went down must stay known until the end. The run stops early only once unknowns
+  // have spread into the top's registers, so that an unknown output alone still lets the results be judged.
   logic judging = 1'b0;
   logic powered_down = 1'b0;
+  logic [STATE_BITS-1:0] top_state;
   logic [STATE_BITS-1:0] known_mask;
+  logic [35:0] scan_unknown = '0;
   int unknown_control = 0;
   int unknown_state = 0;
+  int unknown_output = 0;
   int known_at_power_down = 0;
 
   always @(negedge clk) begin
@@ -138,12 +140,22 @@ module power_cycle_tb;
         $display("POWER unknown control output at cycle %0d", cycle);
       unknown_control++;
     end
-    if (powered_down && (^(top_state & known_mask) === 1'bx || ^dec_llr_data === 1'bx || ^scan_out === 1'bx)) begin
+    if (powered_down)
+      top_state = top_state_now();
+    if (powered_down && ^(top_state & known_mask) === 1'bx) begin
       if (unknown_state < 10)
         report_unknown();
       unknown_state++;
       if (unknown_state == 100)
         conclude();
+    end
+    if (powered_down && (^dec_llr_data === 1'bx || ^scan_out === 1'bx)) begin
+      if (unknown_output < 10)
+        $display("POWER unknown top output at cycle %0d: dec_llr_data %h scan_out %h", cycle, dec_llr_data, scan_out);
+      for (int chain = 0; chain < 36; chain++)
+        if (scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1)
+          scan_unknown[chain] = 1'b1;
+      unknown_output++;
     end
   end
 
@@ -153,13 +165,13 @@ module power_cycle_tb;
         $display("POWER unknown top register bit %0d (%s) at cycle %0d", position, state_name(position), cycle);
         return;
       end
-    $display("POWER unknown top output at cycle %0d: dec_llr_data %h scan_out %h", cycle, dec_llr_data, scan_out);
   endtask
 
   // POWER CONTROLLER
   longint idle_rise = -1;
   longint iso_fall = -1;
   int idle_errors = 0;
+  int early_end = 0;
 
   task automatic idle_error(input string text);
     if (idle_errors < 10)
@@ -177,7 +189,7 @@ module power_cycle_tb;
     judging = 1'b1;
 
     // slot A (N = 8) complete, slot C (N = 4) under way
-    wait (received >= 2 * PASS_WORDS);
+    wait (received >= BEFORE_WORDS);
     @(negedge clk);
     pwr_south_req = 1'b1;
     do @(negedge clk); while (pwr_south_idle !== 1'b1);
@@ -188,6 +200,7 @@ module power_cycle_tb;
 
     // power-down two cycles after the clamps close, VDD_SW off for 64 cycles
     repeat (3) @(negedge clk);
+    top_state = top_state_now();
     for (int position = 0; position < STATE_BITS; position++) begin
       known_mask[position] = top_state[position] === 1'b0 || top_state[position] === 1'b1;
       known_at_power_down += known_mask[position];
@@ -209,6 +222,10 @@ module power_cycle_tb;
     pwr_south_req = 1'b0;
     iso_fall = cycle;
     $display("POWER iso fell at cycle %0d with %0d LLR words received", cycle, received);
+    if (received >= BEFORE_WORDS + DURING_WORDS) begin
+      $display("POWER slot C ended before iso fell, so the cycle ran without traffic");
+      early_end = 1;
+    end
 
     wait (received >= LLR_WORDS);
     repeat (200) @(posedge clk);
@@ -224,8 +241,13 @@ module power_cycle_tb;
   end
 
   // PROGRESS
+  int progress_cycles = 5000;
+
+  initial
+    void'($value$plusargs("progress=%d", progress_cycles));
+
   always @(posedge clk)
-    if (cycle % 5000 == 0) begin
+    if (cycle % progress_cycles == 0) begin
       $display("PROGRESS cycle %0d, %0d of %0d LLR words", cycle, received, LLR_WORDS);
       $fflush;
     end
@@ -246,10 +268,16 @@ module power_cycle_tb;
 
   task automatic conclude();
     int failures;
-    failures = errors + unknown_control + unknown_state + idle_errors + (received != LLR_WORDS) + (idle_rise < 0)
-               + (iso_fall < 0);
-    $display("POWER %0d of %0d LLR words received, %0d wrong; unknown control %0d, unknown top state %0d; idle %0d",
-             received, LLR_WORDS, errors, unknown_control, unknown_state, idle_errors);
+    int clock_rises;
+    clock_rises = clock_rises_from_unknown();
+    if (clock_rises > 0)
+      $display("POWER %0d clock gate outputs rose from unknown, which the flop models do not follow", clock_rises);
+    if (scan_unknown != '0)
+      $display("POWER scan_out bits ever unknown after power-down: %b", scan_unknown);
+    failures = errors + unknown_control + unknown_state + unknown_output + idle_errors + (received != LLR_WORDS)
+               + (idle_rise < 0) + (iso_fall < 0) + early_end + clock_rises;
+    $display("POWER %0d of %0d LLR words received, %0d wrong; unknown control %0d, top state %0d, top output %0d; idle %0d",
+             received, LLR_WORDS, errors, unknown_control, unknown_state, unknown_output, idle_errors);
     if (failures == 0)
       $display("POWER PASS %0d LLR words after a power cycle at cycle %0d", received, idle_rise);
     else
