@@ -100,8 +100,10 @@ module det_llr_stage #(
       spare_valid <= spare_valid | lane_take;
   end
 
+  // The spare entry loads only a word that is taken. Loaded at every free edge, it took the unknown
+  // word of a lane that sent nothing, which the four-state power cycle found in a top register.
   always_ff @(posedge clk) begin
-    if (!spare_valid || in_ready)
+    if (lane_take && (!spare_valid || in_ready))
       spare_data <= {lane_last, lane_data};
   end
 
