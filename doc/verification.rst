@@ -674,7 +674,7 @@ Changes after the freeze:
        the 65 ``dec_llr_data`` and ``dec_llr_last`` registers (TNS -3.1 ns,
        108 endpoints), while the specification lets ``dec_llr_ready`` feed
        only a register (*Top placement, clock tree and routing*)
-   * - pending
+   * - ``4482e61``
      - each merge stage's spare entry loads only a word that it takes
      - the four-state power cycle on the RTL found the spare entry of merge
        stage 0 unknown at cycle 14,568, loaded from a lane that sent nothing

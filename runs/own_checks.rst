@@ -68,13 +68,18 @@ nothing reaches a top register::
     POWER 552 of 552 LLR words received, 0 wrong; unknown control 0, top state 1, top output 0; idle 0
     CHECK power-cycle FAIL rtl: 1 failures
 
-With the earlier case the RTL run of ``6456ca8`` passed (840 of 840 words). Loading the spare entry
-only with a word that is taken is the cure; it is not made yet.
+With the earlier case the RTL run of ``6456ca8`` passed (840 of 840 words). The spare entry now loads
+only a word that it takes (``4482e61``), and the RTL run passes::
+
+    POWER south row down at cycle 6097, 7785 of 7785 top register bits known
+    POWER 552 of 552 LLR words received, 0 wrong; unknown control 0, top state 0, top output 0; idle 0
+    CHECK power-cycle PASS rtl: 552 LLR words after a power cycle at cycle 6090, 1148 s
 
 Not run
 -------
 
 - Flat timing in five of its six sessions, and on any finished lane route.
-- The power cycle on top run 16's netlist, whose RTL has the spare entries.
-- The top's scan shift check with the buffer limit of 64 on top run 15 was started and has no result in
-  this record.
+- The power cycle on top run 16's netlist, whose RTL has the spare entries, and on any netlist of
+  ``4482e61``.
+- The top's scan shift check on top run 15 now traces all 36 chains (the lanes' chains 4,055 and 4,056
+  flops long), and its simulation had not ended when this record was written.

@@ -671,7 +671,14 @@ views' clock-to-output allows. Flat timing is needed to judge those paths.
 south lanes draw nothing without their power), so the grid's fault of run 15 is gone. Each lane again
 counted as nothing: the lane's run that holds its power (``power`` of lane run 7, in a run with ``drc``
 that records the lane's GDS) had not finished its ``drc`` when this run read it. The estimate with the
-lanes' power is in *Top static IR drop*.
+lanes' power is in *Top static IR drop*. Once the lane's run had finished, ``power`` and ``ir`` were run
+again on run 16 (``--only power,ir``, out ``build/signoff/top-t10-ir``). Each lane then counts with its
+64.55 mW, the whole draws 536.7 mW, and every rail is within the top's 1.9%, as the estimate foresaw::
+
+    note: each det_lane counts with the 64.55 mW of its own run
+    VDD     Worstcase IR drop: 7.79e-03 V   Percentage drop  : 1.11 %
+    VDD_SW  Worstcase IR drop: 8.02e-03 V   Percentage drop  : 1.15 %
+    VSS     Worstcase IR drop: 7.11e-03 V   Percentage drop  : 1.02 %
 
 Not run or not checked
 ----------------------
@@ -686,4 +693,5 @@ Not run or not checked
 - Timing across the lane boundary rests on views of the lane's clock tree, not
   of a routed lane, and is an estimate.
 - Run 16's sign-off left out gate-level simulation, proofs, crossings, drc and
-  lvs, and it counted no lane power.
+  lvs. The lanes' power rests on lane run 7's unfinished route and on the
+  fakeram typical view, so the IR figures are estimates.

@@ -21,8 +21,9 @@ lane's registered reset (`dd8871e`), the lane's LLR FIFO loaded through an
 enable (`805530d`, `2ae6e21`), in the top plain enables on the decoder
 output word and every register slice, a slice after the soft-symbol maker, a
 one-hot beat select, and one clamp enable and one reset register a lane
-(`7bef8a8`), and a registered ready on the lane's LLR link and at the decoder
-output port (`6456ca8`).
+(`7bef8a8`), a registered ready on the lane's LLR link and at the decoder
+output port (`6456ca8`), and a merge stage spare entry that loads only the
+words it takes (`4482e61`).
 
 ## Targets and results
 
@@ -34,7 +35,7 @@ sense.
 | target (specification) | measured | run, commit | status |
 |---|---|---|---|
 | throughput at most 11,556 cycles per 1,000 REs | 10,702 | top bench, workload run, `6456ca8` | met |
-| every bench run passes (lane 9, top 9) | all pass | `signoff --only bench`, `6456ca8` | met |
+| every bench run passes (lane 9, top 9) | all pass | `signoff --only bench`, `4482e61` (top), `6456ca8` (lane) | met |
 | coverage 90% of lines and branches | lane 99.6% and 99.7%, top 99.2% and 99.0% | `signoff --only coverage`, `6456ca8` | met, in CI |
 | mutants: 26 of 30 and 14 of 20 caught | lane 28 and 18, top 29 and 18 (`6456ca8`) | `signoff --only mutants` | met |
 | constraints and taps (`--early`) on both levels | pass | lane on its placed database (`36dd892`); top on its placed database (top run 12) and on its synthesized netlist (`9693769`) | met |
@@ -49,8 +50,8 @@ sense.
 | channels between lanes at most 12 um | 10.03 um | `make check-channels` on top run 15's final database | met |
 | spine carries its wires | 0 overflow, 471 nets across its middle on 23.3% of its tracks | top run 15 global route (*Top placement, clock tree and routing*) | met (estimate) |
 | scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean on the final netlist; top: the check stopped at ten hold buffers on `scan_in[0]`, and its rerun with a higher limit has no result yet | `make check-scan-lane`, lane run 7; `make check-scan-top`, top run 15 | met for the lane, open for the top |
-| static IR drop: lane 0.5%, top 1.9% | lane 0.47% on VDD and 0.41% on VSS, fed over its M6 pins; top 1.00% on VDD, 0.67% on VSS with the top's own power (top run 16), and 1.11%, 1.02% and 1.15% on VDD, VSS and VDD_SW in an estimate with the eight lanes' power (*Top static IR drop*) | `signoff` ir on lane run 7 and top run 16 (estimates: typical fakeram view, macro powers of the specification) | met; the top's sign-off run does not count the lanes' power yet |
-| four-state power cycle on the final netlists | not run on netlists | | open |
+| static IR drop: lane 0.5%, top 1.9% | lane 0.47% on VDD and 0.41% on VSS, fed over its M6 pins; top 1.11% on VDD, 1.15% on VDD_SW and 1.02% on VSS with the eight lanes' power (536.7 mW in all) | `signoff` ir on lane run 7 and top run 16 (estimates: typical fakeram view, macro powers of the specification, lane power of an unfinished route) | met |
+| four-state power cycle on the final netlists | netlists: 552 of 552 words right, no unknown control or top register, unknown `scan_out` bits from unreset chain-end flops; RTL of `4482e61`: pass | `make check-power-cycle`, lane run 7 and top run 15; `make check-power-cycle-rtl` | not met |
 | sign-off of both levels in all three modes | lane: 14 checks pass (among them structure, crossings, grid, macros, power, ir, sdc, constrained); routing, slack, clocks (port skew) and electrical fail on the unfinished route; top (eleven checks run): lock, placement, macros, grid, routing, power, ir and clocks pass, slack and electrical fail | lane run 7 from `805530d` without gate-level simulation, proofs and decks (*Lane routing*); top run 16 on its finished route (*Top placement, clock tree and routing*) | open |
 
 ## Open items
@@ -93,14 +94,17 @@ sense.
 - The top bench's runs take about 360 s against the 40 s that `signoff`
   advises, because the workload run is the full 3,276-tone slot and the
   133-PRB partial run keeps S = 12.
-- The top's sign-off counts no lane power yet. It takes a lane's power from
-  the lane's own run only when that run also records the lane's GDS (drc or
-  lvs), and that run had not finished. With the eight lanes' power the top
-  drops 1.11%, 1.02% and 1.15% on VDD, VSS and VDD_SW in an estimate of our
-  own (*Top static IR drop*).
-- Not run yet: a lane with a finished route, flat timing, the power cycle on
-  final netlists, and gate-level simulation, proofs, DRC and LVS of either
-  level on the current RTL.
+- The four-state power cycle on the final netlists (lane run 7, top run 15)
+  fails on `scan_out` only: in the functional modes a chain's output is its
+  last flop, an unreset data register, unknown after the south row's power
+  returns (lanes 4 to 7) and before its first write (two chains of lane 0).
+  Every LLR word after the cycle is right. Chains that end on reset registers,
+  or scan outputs gated by `scan_en`, would cure it (*Own checks on the final
+  netlists*).
+- Flat timing has run in one of its six sessions (func at SS, 41 minutes,
+  on lane run 7's unfinished-route parasitics).
+- Not run yet: a lane with a finished route, gate-level simulation, proofs
+  and LVS of either level on the current RTL, and DRC of the top.
 
 ## Using the repository
 
