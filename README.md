@@ -42,7 +42,7 @@ sense.
 | lane placed WNS at SS with OCV within 5% of 943 ps (-47 ps) | -5.1 ps, TNS -0.098 ns | lane run 5, RTL `95ac30c`, flow `c91f278` | met at placement |
 | lane main clock after the tree, SS with OCV | -45.5 ps on four clock gate enables, TNS -3.48 ns, hold +9.0 ps (trial `p8`: -40.4 ps, TNS -0.131 ns) | lane run 7, RTL `805530d` (*Lane routing*); the gates' cure `2ae6e21` has not been through a tree yet | not met, estimate before routing |
 | main clock 943 ps after routing, both levels | top -19.3 ps on a finished route; lane not reached, since the extraction of its first-pass route reads -771 ps | top run 16; lane run 7 routed in the first detailed-route pass only (*Lane routing*) | open |
-| lane cells about 27,000 (sign-off bar 81,000) | 95,836 at synthesis (RTL `2ae6e21`), 103,865 after the tree (lane run 7, RTL `805530d`) | CI's lane synthesis, lane run 7 | not met |
+| lane cells about 27,000 (sign-off bar 81,000) | 96,465 at synthesis, 107,402 after the tree (lane run 8, RTL `6456ca8`) | lane run 8 | not met |
 | top main clock, SS with OCV | sign-off on a finished route: setup -19.3 ps (13 endpoints, TNS -0.076 ns), output setup -17.1 ps at `dec_llr_data`, hold -15.5 ps at FF (74 endpoints, `dec_apriori_data`) | top run 16, RTL `6456ca8`, lane views of lane run 7's tree (*Top placement, clock tree and routing*) | not met, estimate |
 | top cells about 15,000 (sign-off bar 45,000) | 38,140 at synthesis | top run 15, RTL `7bef8a8` | within the bar, 2.5 times the estimate |
 | lane utilization 52% | 53.3% routed | `make check-lane-util`, lane run 7 | within the check's 3 points |
@@ -56,7 +56,7 @@ sense.
 
 ## Open items
 
-- The lane is 3.5 times the specification's cell estimate (95,836 against
+- The lane is 3.6 times the specification's cell estimate (96,465 against
   27,000, over the sign-off bar of 81,000), mostly in the solver's four
   programmable MAC cells. *Solver synthesis* estimates what a block exponent
   per matrix would save. Its outline is 164.16 x 252.72 um instead of
