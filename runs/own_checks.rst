@@ -35,14 +35,71 @@ four hours as written.
 Four-state power cycle
 ----------------------
 
-The netlist run had not ended in four hours before. It now takes 43 minutes, from two changes:
+The netlist run had not ended in four hours before. We profiled it on the same netlists for a few
+minutes at a time, from cycle 100 to 1,300, where the lanes start their first pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - cell models
+     - cycles a second
+     - Icarus build
+     - simulation memory
+   * - the kit's models, as before
+     - 3.2
+     - 2 min 40 s, 13.1 GB
+     - 5.9 GB
+   * - the function part alone, each cone of gates as one table primitive
+     - 5.1
+     - 1 min 37 s, 6.7 GB
+     - 2.9 GB
+   * - the function part alone, logic cells as their smallest gate network
+     - 5.5
+     - 1 min 13 s, 7.1 GB
+     - 3.1 GB
+   * - as above, without the flop's second primitive
+     - 8.2
+     -
+     - 3.1 GB
+   * - as above, with huge pages for the simulation's heap
+     - 9.2
+     -
+     - 3.1 GB
+
+``perf`` puts about three quarters of the time in handing values to primitives
+(``dispatch_vec4_from_input_``, ``send_vec4``), bound by memory latency. The clock alone costs about
+75 ms a cycle, since each of the 137,000 flops had two primitives that see both edges, and with all
+eight lanes computing a cycle takes about 200 ms. The kit's scan flop also carries 17 gates that only
+feed its timing checks.
+
+The second primitive of a rising flop (``altos_dff_err``) records the clock's level before it becomes
+unknown, and the flop reads it only when its clock rises from unknown. Here a flop's clock is unknown only
+behind a clock gate whose latch is unknown, and the gate's output can rise only while the latch is closed,
+so no flop clock rises from unknown. The models leave that primitive out, and each clock gate records a
+rise from unknown, on which the check fails. Every model was compared with the kit's in Icarus: each logic
+cell for every combination of 0, 1 and x at its inputs, and each sequential cell over 40,000 random steps
+with unknown inputs and notifier changes, one input at a time and no clock rising from unknown. All 202
+cells matched.
+
+The case took the rest. With one symbol, pass one keeps a lane about 280 cycles a tone and pass two
+about 62, and a slot with N = 8 reaches lane 7 only with 120 tones, sixteen on each of lanes 0 to 6. The
+old case, three slots of 132 tones with both passes, ran 34,000 cycles. The run now takes 43 minutes
+(14,830 cycles, while the machine ran two routes beside it), from these changes:
 
 - The case is shorter. A pass one of 12 tones sets N for its slot, and a pass two of 120 tones, the
   fewest in steps of 12 that reach lane 7, sends work through every lane, before the power cycle and
-  after it, with one N = 4 slot during it (552 LLR words in all, 840 before).
-- ``cell_models.py`` writes each cell's model from the function part of the kit's model alone, without
-  its timing checks and the delayed copies of the inputs that they need, and each clock gate's model
-  records a clock that rises from unknown. ``vvp`` runs with huge pages.
+  after it, with one N = 4 slot of 12 tones during it (552 LLR words in all, 840 before). The bench
+  fails if that slot ends before iso falls.
+- ``cell_models.py icarus`` writes each cell's model from the function part of the kit's model alone:
+  a logic cell as the smallest gate network with the kit's values for 0, 1 and x, and a sequential cell
+  with the kit's primitives, less the flop's second one. The scan and reset checks keep the kit's
+  models (``cell_models.py kit``). ``vvp`` runs with huge pages.
+- The bench stops early only once unknowns reach the top's registers, so that an unknown output alone
+  still lets the results be judged, and it reports which ``scan_out`` bits were ever unknown.
+
+A first version of the case (120 tones with pass one before, 60 tones during, 120 tones with both passes
+after, 17,900 cycles) took 62 minutes and gave the same result as below.
 
 On the final netlists the check fails on the top's ``scan_out`` outputs only. Every LLR word after the
 power cycle matches the model, and no control output or top register is ever unknown::
@@ -75,11 +132,34 @@ only a word that it takes (``4482e61``), and the RTL run passes::
     POWER 552 of 552 LLR words received, 0 wrong; unknown control 0, top state 0, top output 0; idle 0
     CHECK power-cycle PASS rtl: 552 LLR words after a power cycle at cycle 6090, 1148 s
 
+The check fails as it should when a hook file leaves lane 5's ``llr_valid`` unknown after power-up
+(``tests/own/bad_inputs.py release``, given to ``check_power_cycle.sh`` as its third argument). The
+unknown stays behind the clamp and the idle merge until slot B sends lane 5 work, then spreads through
+the merge into the decoder port, and the run stops (36 minutes)::
+
+    POWER unknown top register bit 7008 (dut.\g_merge[1].u_llr_stage.u_slice.skid_data[9]$_DFFE_PP_ .QN) at cycle 14547
+    POWER 472 of 552 LLR words received, 0 wrong; unknown control 97, top state 100, top output 8302; idle 0
+    CHECK power-cycle FAIL netlist: 8500 failures
+
+Top scan shift
+--------------
+
+``make check-scan-top`` on top run 15 and lane run 7 traces all 36 chains (the top's 1,437 to 1,950
+flops long, the lanes' 4,055 and 4,056), and then fails because Verilator does not finish building the
+bench within the check's 90 minutes::
+
+    CHECK scan FAIL det_top: Verilator build failed, see build/own-h2/scan/det_top/build.log
+
+Verilator stayed in one pass, at 12 to 13 GB, for more than 50 minutes of each of two attempts, one with
+the function-only models and one with the kit's, and wrote nothing to its log. The lane's own check passes
+on the same lane netlist, so it appears to be the eight lane copies in one model that Verilator cannot
+build in time.
+
 Not run
 -------
 
 - Flat timing in five of its six sessions, and on any finished lane route.
 - The power cycle on top run 16's netlist, whose RTL has the spare entries, and on any netlist of
   ``4482e61``.
-- The top's scan shift check on top run 15 now traces all 36 chains (the lanes' chains 4,055 and 4,056
-  flops long), and its simulation had not ended when this record was written.
+- The top's scan shift, whose Verilator build did not finish.
+- The reset check and the lane's scan check, which keep the kit's models, were not run again.

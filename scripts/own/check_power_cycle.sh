@@ -31,7 +31,7 @@ else
     cp "$3" "$work/hooks.svh" || fail "no hooks $3"
     set -- "$1" "$2"
   fi
-  python3 scripts/own/cell_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$work/cells.v" || fail "no cell models"
+  python3 scripts/own/cell_models.py icarus "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$work/cells.v" || fail "no cell models"
   set -- "$work/cells.v" tb/macros/fakeram7_64x256.sv tb/macros/fakeram_256x64.sv "$@"
 fi
 iverilog -g2012 -o "$work/sim" -I "$work" -s power_cycle_tb "$@" tests/own/power_cycle_tb.sv > "$work/build.log" 2>&1 || \

@@ -18,7 +18,7 @@ else
   for netlist in "$@"; do
     [ -s "$netlist" ] || fail "no netlist $netlist"
   done
-  python3 scripts/own/cell_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$work/cells.v" || fail "no cell models"
+  python3 scripts/own/cell_models.py kit "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$work/cells.v" || fail "no cell models"
   set -- "$work/cells.v" tb/macros/fakeram7_64x256.sv tb/macros/fakeram_256x64.sv "$@"
 fi
 bench=reset_x_lane_tb

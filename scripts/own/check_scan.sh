@@ -14,7 +14,7 @@ rm -rf "$work/obj" "$work/sim.log"
 
 # CHAINS FROM THE NETLIST
 python3 scripts/own/scan_chains.py "$level" "$work/chains.svh" "$@" > "$work/chains.log" || fail "$(tail -1 "$work/chains.log")"
-python3 scripts/own/cell_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$work/cells.v" || fail "no cell models"
+python3 scripts/own/cell_models.py kit "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$work/cells.v" || fail "no cell models"
 
 # SHIFT
 bench=tests/own/scan_lane_tb.sv
