@@ -58,7 +58,9 @@ changes the masks with it.
 
 The cells keep no control pipeline of their own. The solver holds one chain
 of program words a cycle apart, and cell k reads its operands with word k, so
-its stage s works on word k + s. The operand codes are decoded once, and the
+its stage s works on word k + s. The add or subtract bit is the one exception:
+cell k takes it from word k + 3, a stage ahead of the add, because it inverts
+the product in the align stage. The operand codes are decoded once, and the
 one-hot selects pass from cell to cell a cycle apart.
 
 .. list-table:: Programs at four cells
@@ -90,7 +92,8 @@ one-hot selects pass from cell to cell a cycle apart.
      - 26
 
 A load reads its slot in one step and lands in the register file at the end of
-the next. A run takes its program's steps plus ``MAC_CELLS + 2`` cycles for the
+the next. The read step also picks the word's port format, so the next step only
+normalizes it. A run takes its program's steps plus ``MAC_CELLS + 2`` cycles for the
 stagger and the result capture. Pass two and apply runs of one program can
 follow each other at the initiation interval: the generator schedules them
 modulo that interval (one MAC issue and one load per residue, reciprocal requests at least
@@ -166,9 +169,12 @@ conjugated, and optionally keeps only the real part. It takes seven stages:
    * - align
      - ``c`` is placed 16 bits up in a 34-bit frame; the operand with the
        smaller exponent is shifted right by the exponent difference (saturated
-       at 63, arithmetic, truncating)
+       at 63, arithmetic, truncating). For a subtraction the product is
+       inverted here
    * - add
-     - add or subtract; the real sum and its exponent also go to the reciprocal
+     - one carry-propagate adder, whose carry in completes the negation of a
+       subtracted product; the real sum and its exponent also go to the
+       reciprocal
    * - count
      - redundant sign bits of both components, by ``det_leading_zeros``
    * - normalize

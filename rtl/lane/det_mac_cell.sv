@@ -149,26 +149,40 @@ module det_mac_cell #(
   assign addend_i = SUM'(multiply_i);
   assign addend_q = SUM'(multiply_q);
 
+  logic signed [SUM-1:0] shifted_add_i;
+  logic signed [SUM-1:0] shifted_add_q;
   logic signed [SUM-1:0] align_acc_i;
   logic signed [SUM-1:0] align_acc_q;
-  logic signed [SUM-1:0] align_add_i;
-  logic signed [SUM-1:0] align_add_q;
+  logic [SUM-1:0]        align_add_i;
+  logic [SUM-1:0]        align_add_q;
+  logic                  align_subtract;
   logic signed [9:0]     align_exp;
 
+  assign shifted_add_i = multiply_product_larger ? addend_i : (addend_i >>> multiply_shift);
+  assign shifted_add_q = multiply_product_larger ? addend_q : (addend_q >>> multiply_shift);
+
+  // a subtraction inverts the addend here and adds the carry in the add
+  // stage, so that the control, which fans out to every sum bit, is not on
+  // the adder's path
   always_ff @(posedge clk) begin
     align_acc_i <= multiply_product_larger ? (accumulator_i >>> multiply_shift) : accumulator_i;
     align_acc_q <= multiply_product_larger ? (accumulator_q >>> multiply_shift) : accumulator_q;
-    align_add_i <= multiply_product_larger ? addend_i : (addend_i >>> multiply_shift);
-    align_add_q <= multiply_product_larger ? addend_q : (addend_q >>> multiply_shift);
+    align_add_i <= shifted_add_i ^ {SUM{add_subtract}};
+    align_add_q <= shifted_add_q ^ {SUM{add_subtract}};
+    align_subtract <= add_subtract;
     align_exp <= multiply_exp;
   end
 
   // ADD STAGE
+  logic [SUM:0]          carry_sum_i;
+  logic [SUM:0]          carry_sum_q;
   logic signed [SUM-1:0] sum_i;
   logic signed [SUM-1:0] sum_q;
 
-  assign sum_i = add_subtract ? align_acc_i - align_add_i : align_acc_i + align_add_i;
-  assign sum_q = add_real ? '0 : (add_subtract ? align_acc_q - align_add_q : align_acc_q + align_add_q);
+  assign carry_sum_i = {align_acc_i, 1'b1} + {align_add_i, align_subtract};
+  assign carry_sum_q = {align_acc_q, 1'b1} + {align_add_q, align_subtract};
+  assign sum_i = carry_sum_i[SUM:1];
+  assign sum_q = add_real ? '0 : carry_sum_q[SUM:1];
 
   logic signed [SUM-1:0] add_i;
   logic signed [SUM-1:0] add_q;

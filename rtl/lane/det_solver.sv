@@ -271,8 +271,9 @@ module det_solver #(
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_item
     logic [4:0]             item;
     logic [31:0]            raw;
-    logic [4:0]             held_item;
-    logic [31:0]            held_raw;
+    logic [MANT-1:0]        read_i;
+    logic [MANT-1:0]        read_q;
+    logic signed [7:0]      read_exponent;
     logic [MANT-1:0]        value_i;
     logic [MANT-1:0]        value_q;
     logic signed [7:0]      exponent;
@@ -295,25 +296,28 @@ module det_solver #(
         raw = slot_third[slot][32*item[1:0] +: 32];
     end
 
-    always_ff @(posedge clk) begin
-      held_item <= item;
-      held_raw <= raw;
+    // the format is chosen in the read cycle, so that the register files see
+    // the normalization alone after the load register
+    always_comb begin
+      if (item >= 5'd28 && pass_two_mode) begin
+        read_i = MANT'(raw[31:24]);
+        read_q = '0;
+        read_exponent = -8'sd7;
+      end else if (item >= 5'd24 && pass_two_mode) begin
+        read_i = MANT'(signed'(raw[11:0]));
+        read_q = MANT'(signed'(raw[23:12]));
+        read_exponent = -8'sd10;
+      end else begin
+        read_i = MANT'(signed'(raw[15:0]));
+        read_q = MANT'(signed'(raw[31:16]));
+        read_exponent = -8'sd12;
+      end
     end
 
-    always_comb begin
-      if (held_item >= 5'd28 && pass_two_mode) begin
-        value_i = MANT'(held_raw[31:24]);
-        value_q = '0;
-        exponent = -8'sd7;
-      end else if (held_item >= 5'd24 && pass_two_mode) begin
-        value_i = MANT'(signed'(held_raw[11:0]));
-        value_q = MANT'(signed'(held_raw[23:12]));
-        exponent = -8'sd10;
-      end else begin
-        value_i = MANT'(signed'(held_raw[15:0]));
-        value_q = MANT'(signed'(held_raw[31:16]));
-        exponent = -8'sd12;
-      end
+    always_ff @(posedge clk) begin
+      value_i <= read_i;
+      value_q <= read_q;
+      exponent <= read_exponent;
     end
 
     det_leading_zeros #(
@@ -399,7 +403,7 @@ module det_solver #(
       .select_b           (select_b[mac]),
       .select_c           (select_c[mac]),
       .conj               (instruction[mac][26]),
-      .add_subtract       (instruction[mac+4][27]),
+      .add_subtract       (instruction[mac+3][27]),
       .add_real           (instruction[mac+4][28]),
       .result_write       (instruction[mac+6][0] && instruction[mac+6][25]),
       .result_destination (instruction[mac+6][24:19]),
