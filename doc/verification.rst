@@ -679,6 +679,14 @@ Changes after the freeze:
      - the four-state power cycle on the RTL found the spare entry of merge
        stage 0 unknown at cycle 14,568, loaded from a lane that sent nothing
        (*Own checks on the final netlists*)
+   * - ``b87f806``
+     - a MAC cell inverts a subtracted product in its align stage and adds
+       the carry in its add stage, and a load picks its port format in the
+       read cycle instead of after the load register
+     - after lane run 8's tree the add/subtract bit reached MAC cell 0's sum
+       through five buffers and a 34-bit adder at -48.3 ps, and the load
+       format decode with the normalization and the fanout to MAC cell 2's
+       register files missed by 41 to 45 ps (*Lane routing*)
 
 Two known misses are left in the frozen RTL and stand as open items: the lane is larger than the
 specification's cell bar (``signoff/pending``), and the solver's pivot loop takes 11 cycles against the

@@ -22,8 +22,10 @@ enable (`805530d`, `2ae6e21`), in the top plain enables on the decoder
 output word and every register slice, a slice after the soft-symbol maker, a
 one-hot beat select, and one clamp enable and one reset register a lane
 (`7bef8a8`), a registered ready on the lane's LLR link and at the decoder
-output port (`6456ca8`), and a merge stage spare entry that loads only the
-words it takes (`4482e61`).
+output port (`6456ca8`), a merge stage spare entry that loads only the
+words it takes (`4482e61`), and in the lane's MAC cells the subtraction's
+inversion one stage ahead of the adder and the load format picked in the read
+cycle (`b87f806`).
 
 ## Targets and results
 
