@@ -163,7 +163,7 @@ the same rule, except the LLR link (section `Lane ports`_).
      - chains 0 to 3 are the top's (chain 3 on ``clk_fe``), chains
        4 + 4 *l* to 7 + 4 *l* are lane *l*'s; each chain's length, and
        whether it inverts (the kit's scan flops have only QN), come from
-       the netlist
+       the netlist; ``scan_out`` is 0 while ``scan_en`` is low
 
 Word formats
 ------------

@@ -844,6 +844,9 @@ lockup latch. The chain numbering at ``scan_in`` and ``scan_out`` is given in
   ``scan_en``.
 - No chain ends on the first stage of a synchronizer.
 - In ``south_off`` the chains of lanes 4 to 7 read 0 at ``scan_out``.
+- Every ``scan_out`` bit is 0 while ``scan_en`` is low. A chain ends on a
+  register without reset, which is unknown after power-up until it is written,
+  and an output that follows it would carry that unknown out of the block.
 
 Shift through every chain is checked in simulation by our own script.
 

@@ -271,10 +271,13 @@ west wait until the spare entry is empty. A new segment costs a few cycles
 while the token travels, well under 1% at *S* = 14.
 
 ``det_llr_port`` is a two-entry skid buffer, and ``dec_llr_ready`` feeds only
-one flop, because the pin leaves 330 ps inside the block. At each edge the port
+flops, because the pin leaves 330 ps inside the block: one for the port's own
+control, and nine copies that select the output bytes and the valid and last
+pair, kept apart in synthesis. At each edge the port
 loads both entries for the next cycle, since it does not yet know whether the
 word shown has been taken. One holds the word shown in the cycle before, or
-the first word if none was shown, and the other holds the word after it. The registered ready selects between them, so ``dec_llr_valid``,
+the first word if none was shown, and the other holds the word after it. The
+registered ready selects between them, so ``dec_llr_valid``,
 ``dec_llr_data`` and ``dec_llr_last`` leave flops through a two-way
 multiplexer and the decoder sees the usual rule of *Neiva-DET interface*
 (section Links). The port takes a word from the chain only when it has an
@@ -340,6 +343,9 @@ synthesis and placed beside them, because a single register for all 292
 clamps broke the slew limit at lane 4. Each lane's scan chains go straight to
 their own top ports, through the clamps for lanes 4 to 7. The top's chains 0
 to 3 are stitched by the flow, so ``scan_out[3:0]`` is tied low in the RTL.
+The lanes' scan outputs pass an AND gate with ``scan_en`` before their pins,
+and the flow puts the same gate after the last flop of each of the top's
+chains, so every scan output is low outside shift.
 
 Size
 ----

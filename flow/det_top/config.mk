@@ -88,6 +88,9 @@ export FANOUT_TREE_GROUP = 24
 # Setup is repaired once placement has buffered the long nets, with the effort bounded as in the lanes
 export POST_RESIZE_TCL = $(COMMON_FLOW)/place_repair.tcl
 export PLACE_REPAIR_ITERATIONS ?= 3000
+# Run 16's sign-off found five pins of long spine and port nets up to 15% over the 320 ps slew limit,
+# so design repair aims 20% below it
+export SLEW_MARGIN = 20
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/legalize.tcl
 # The placement improver ignores the clamp strip, so it is left out
 export ENABLE_DPO = 0

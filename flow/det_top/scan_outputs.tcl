@@ -1,10 +1,18 @@
 # SCAN OUTPUT BUFFERS
 # The last flop of a chain also feeds logic, and with no buffer between it and scan_out the port's load
 # lands on that logic (sign-off's electrical check flagged scan_out[0] and [1] in run 14). Each scan output
-# that is not driven by a buffer of its own gets one beside its pin.
+# that is not driven by a buffer of its own gets one beside its pin. A chain of the top's own ends on a
+# flop that may hold an unknown after power-up, so its output gets an AND gate with scan_en instead, as
+# the RTL gives the lanes' outputs.
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  error "scan outputs: scan_en has no net"
+}
 set added 0
+set gated 0
 foreach bterm [$block getBTerms] {
   if {![string match {scan_out*} [$bterm getName]]} {
     continue
@@ -26,10 +34,18 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [string map {[ _ ] {}} [$bterm getName]]_buffer
-  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set master $port_buffer
+  if {[string match SDF* [[[$driver getInst] getMaster] getName]]} {
+    set master $port_gate
+  }
+  set buffer [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block ${name}_net]
   $bterm disconnect
   $bterm connect $output
+  if {$master eq $port_gate} {
+    [$buffer findITerm B] connect $scan_enable
+    incr gated
+  }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   set box [$bterm getBBox]
@@ -40,4 +56,4 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   incr added
 }
-utl::info FLW 915 "Scan outputs: $added port buffers added."
+utl::info FLW 915 "Scan outputs: $added port buffers added, $gated of them AND gates with scan_en."

@@ -16,11 +16,11 @@ module det_llr_port (
 );
 
   // SKID BUFFER
-  // dec_llr_ready feeds only ready_seen, because the pin leaves 330 ps inside the block and reached
+  // dec_llr_ready feeds only ready_seen and its copies, because the pin leaves 330 ps inside the block and reached
   // the 65 output word registers at -60.3 ps. Both entries are loaded at each edge for the cycle after
   // it: stay with the word shown, which is shown again if it was not taken, and step with the word
   // after it, shown if it was. With no word shown, both take the first word, and ahead stays low
-  // until step holds the word after stay. The outputs choose between the entries by ready_seen.
+  // until step holds the word after stay. The outputs choose between the entries by the copies.
   logic        open;
   logic        ready_seen;
   logic        stay_valid;
@@ -83,9 +83,27 @@ module det_llr_port (
       step_data[63:0] <= in_data[63:0];
   end
 
-  assign dec_llr_valid = ready_seen ? step_valid : stay_valid;
-  assign dec_llr_data = ready_seen ? step_data[63:0] : stay_data[63:0];
-  assign dec_llr_last = ready_seen ? step_data[64] : stay_data[64];
+  // Each byte of the word and the valid and last pair take their select from a copy of ready_seen, kept
+  // apart in synthesis. With one flop for all 66 selects, the outputs missed their budget by 17.1 ps.
+  logic [8:0] show_step;
+
+  for (genvar c = 0; c < 9; c++) begin : g_select
+    logic select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select <= dec_llr_ready;
+    end
+
+    assign show_step[c] = select;
+  end
+
+  assign dec_llr_valid = show_step[8] ? step_valid : stay_valid;
+  assign dec_llr_last = show_step[8] ? step_data[64] : stay_data[64];
+
+  for (genvar c = 0; c < 8; c++) begin : g_byte
+    assign dec_llr_data[8*c +: 8] = show_step[c] ? step_data[8*c +: 8] : stay_data[8*c +: 8];
+  end
 
   // CHUNK COUNT
   // A last word shown in the cycle before has left when ready_seen is high.

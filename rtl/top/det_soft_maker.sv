@@ -82,15 +82,18 @@ module det_soft_maker (
 
   // LAYER ENERGY
   // a^2 (q_I + q_Q) in units of 2^-26, with 2^(16+2 mod) a^2 as the constant
-  logic [1:0]  mod_delay [6];
+  logic [1:0]  mod_delay [5];
+  logic [3:0]  mod_late;
   logic [20:0] square_sum;
   logic [20:0] square_late;
 
+  // the last stage holds the modulation one-hot, so that the shifts below are chosen without a decoder
   always_ff @(posedge clk) begin
     if (advance) begin
       mod_delay[0] <= word_mod;
-      for (int k = 1; k < 6; k++)
+      for (int k = 1; k < 5; k++)
         mod_delay[k] <= mod_delay[k-1];
+      mod_late <= 4'b0001 << mod_delay[4];
     end
   end
 
@@ -106,9 +109,10 @@ module det_soft_maker (
     for (int k = 0; k < 7; k++)
       energy_term[k] = '0;
     energy_ones = 3'd0;
-    energy_term[0] = 28'(sum_wide >> (2 + 2 * mod_delay[5]));
-    case (mod_delay[5])
-      2'd1: begin
+    energy_term[0] = ({28{mod_late[0]}} & 28'(sum_wide >> 2)) | ({28{mod_late[1]}} & 28'(sum_wide >> 4))
+                   | ({28{mod_late[2]}} & 28'(sum_wide >> 6)) | ({28{mod_late[3]}} & 28'(sum_wide >> 8));
+    unique case (1'b1)
+      mod_late[1]: begin
         energy_term[1] = ~28'(sum_wide >> 6);
         energy_term[2] = 28'(sum_wide >> 8);
         energy_term[3] = ~28'(sum_wide >> 10);
@@ -117,14 +121,14 @@ module det_soft_maker (
         energy_term[6] = 28'(sum_wide >> 16);
         energy_ones = 3'd3;
       end
-      2'd2: begin
+      mod_late[2]: begin
         energy_term[1] = ~28'(sum_wide >> 8);
         energy_term[2] = 28'(sum_wide >> 12);
         energy_term[3] = ~28'(sum_wide >> 14);
         energy_term[4] = 28'(sum_wide >> 18);
         energy_ones = 3'd2;
       end
-      2'd3: begin
+      mod_late[3]: begin
         energy_term[1] = ~28'(sum_wide >> 10);
         energy_term[2] = 28'(sum_wide >> 16);
         energy_term[3] = ~28'(sum_wide >> 18);

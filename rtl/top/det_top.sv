@@ -543,11 +543,13 @@ module det_top (
   );
 
   // SCAN
-  // The top's own chains are stitched by the flow, so their outputs stay low here.
+  // The top's own chains are stitched by the flow, so their outputs stay low here. A lane chain ends on
+  // a data register that no reset clears, unknown after the south row's power returns, so the lanes'
+  // outputs are held low outside shift.
   assign scan_out[3:0] = '0;
 
   for (genvar l = 0; l < 8; l++) begin : g_scan
-    assign scan_out[4+4*l +: 4] = scan_out_seen[l];
+    assign scan_out[4+4*l +: 4] = scan_out_seen[l] & {4{scan_en}};
   end
 
 endmodule
