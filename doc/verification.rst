@@ -687,6 +687,22 @@ Changes after the freeze:
        through five buffers and a 34-bit adder at -48.3 ps, and the load
        format decode with the normalization and the fanout to MAC cell 2's
        register files missed by 41 to 45 ps (*Lane routing*)
+   * - ``301f786``
+     - the lanes' scan outputs pass an AND gate with ``scan_en``
+     - the four-state power cycle on the netlists of lane run 7 and top run
+       15 failed on ``scan_out`` bits 35:20 and 5:4, whose chains end on data
+       registers without reset (*Own checks on the final netlists*)
+   * -
+     - the decoder output multiplexers take their selects from nine copies of
+       the registered ready
+     - top run 16's sign-off missed output setup by 17.1 ps from
+       ``ready_seen``, which drove about 200 loads (*Top placement, clock tree
+       and routing*)
+   * -
+     - the soft-symbol maker holds the modulation one-hot in the stage ahead
+       of the energy terms
+     - top run 16's sign-off missed setup by 19.3 ps from ``mod_delay[5]`` to
+       ``energy_low`` (13 endpoints)
 
 Two known misses are left in the frozen RTL and stand as open items: the lane is larger than the
 specification's cell bar (``signoff/pending``), and the solver's pivot loop takes 11 cycles against the

@@ -23,9 +23,11 @@ output word and every register slice, a slice after the soft-symbol maker, a
 one-hot beat select, and one clamp enable and one reset register a lane
 (`7bef8a8`), a registered ready on the lane's LLR link and at the decoder
 output port (`6456ca8`), a merge stage spare entry that loads only the
-words it takes (`4482e61`), and in the lane's MAC cells the subtraction's
+words it takes (`4482e61`), in the lane's MAC cells the subtraction's
 inversion one stage ahead of the adder and the load format picked in the read
-cycle (`b87f806`).
+cycle (`b87f806`), and in the top scan outputs held low outside shift, nine
+copies of the decoder port's registered ready and a one-hot modulation in the
+soft-symbol maker (`301f786`).
 
 ## Targets and results
 
