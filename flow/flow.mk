@@ -1,15 +1,19 @@
 # LANE FLOW
 # OpenROAD-flow-scripts runs from the project's root. Threads are pinned, so that a run repeats exactly.
-LANE_CPUS ?= 7-14
-LANE_THREADS ?= 8
+# Placement, the tree and global routing depend on the thread count, and lane run 9 took them on three
+# threads. The detailed router repeats exactly at any count, so it and the stages after it take twelve.
+LANE_CPUS ?= 0-2
+LANE_THREADS ?= 3
+LANE_ROUTE_CPUS ?= 3-14
+LANE_ROUTE_THREADS ?= 12
 LANE_VARIANT ?= base
 LANE_WORK := $(CURDIR)/build/det_lane
 LANE_RESULTS = $(LANE_WORK)/results/asap7/det_lane/$(LANE_VARIANT)
 # The platform's list is replaced on the command line only. DFFHQx4 has no scan twin.
 LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-lane_orfs = taskset -c $(LANE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+lane_orfs = taskset -c $(or $(2),$(LANE_CPUS)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/det_lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=$(1) \
-	NUM_CORES=$(LANE_THREADS) DONT_USE_CELLS='$(LANE_DONT_USE)'
+	NUM_CORES=$(or $(3),$(LANE_THREADS)) DONT_USE_CELLS='$(LANE_DONT_USE)'
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract
 
@@ -26,10 +30,11 @@ lane-cts:
 	$(call lane_orfs,$(LANE_VARIANT)) cts
 
 lane-route:
-	$(call lane_orfs,$(LANE_VARIANT)) route
+	$(call lane_orfs,$(LANE_VARIANT)) $(LANE_RESULTS)/5_1_grt.odb
+	$(call lane_orfs,$(LANE_VARIANT),$(LANE_ROUTE_CPUS),$(LANE_ROUTE_THREADS)) route
 
-lane-final:
-	$(call lane_orfs,$(LANE_VARIANT)) finish
+lane-final: lane-route
+	$(call lane_orfs,$(LANE_VARIANT),$(LANE_ROUTE_CPUS),$(LANE_ROUTE_THREADS)) finish
 
 # One ORFS step alone, without its prerequisites (lane-step-cts, lane-step-grt, lane-step-5_2_route, ...),
 # for a variant that starts from a database copied from another
@@ -61,6 +66,10 @@ LANE_CI_ODB := $(LANE_CI_RESULTS)/3_3_place_gp.odb
 
 .PHONY: lane-ci-place lane-ci-check lane-ci-early
 
+# CI checks the placement, which need not repeat lane run 9, on eight threads
+lane-ci-place lane-ci-early: LANE_CPUS = 7-14
+lane-ci-place lane-ci-early: LANE_THREADS = 8
+
 lane-ci-place:
 	$(call lane_orfs,ci) $(LANE_CI_ODB)
 	for mode in func:1 shift:0; do \
@@ -79,16 +88,20 @@ lane-ci-early:
 
 # TOP FLOW
 # The top's settings and hooks are its own (flow/det_top). It reads the lane views that lane-abstract writes.
-TOP_CPUS ?= 3-6
-TOP_THREADS ?= 4
+# Top run 17 took placement, the tree and global routing on three threads
+TOP_CPUS ?= 0-2
+TOP_THREADS ?= 3
+TOP_ROUTE_CPUS ?= 3-10
+TOP_ROUTE_THREADS ?= 8
 TOP_VARIANT ?= base
 TOP_WORK := $(CURDIR)/build/det_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/det_top/$(TOP_VARIANT)
 # 0 when the views come from a placed lane, whose registers they time from an ideal clock. Give it on the
 # command line with LANE_VIEWS that were not written from LANE_VARIANT's latest database.
 LANE_TREE_BUILT ?= $(if $(filter 3_place 3_3_place_gp,$(LANE_VIEW_STAGE)),0,1)
-top_orfs = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+top_orfs = taskset -c $(or $(2),$(TOP_CPUS)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/det_top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
-	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(LANE_DONT_USE)' TOP_FUNC_SDC=$(CURDIR)/constraints/det_top_func.sdc \
+	NUM_CORES=$(or $(3),$(TOP_THREADS)) DONT_USE_CELLS='$(LANE_DONT_USE)' TOP_FUNC_SDC=$(CURDIR)/constraints/det_top_func.sdc \
 	LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_RESULTS)/6_final.gds LANE_TREE_BUILT=$(LANE_TREE_BUILT)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-ci-early
@@ -106,10 +119,12 @@ top-cts:
 	$(call top_orfs,$(TOP_VARIANT)) cts
 
 top-route:
-	$(call top_orfs,$(TOP_VARIANT)) route
+	$(call top_orfs,$(TOP_VARIANT)) $(TOP_RESULTS)/5_1_grt.odb
+	$(call top_orfs,$(TOP_VARIANT),$(TOP_ROUTE_CPUS),$(TOP_ROUTE_THREADS)) route
 
 top-final: lane-abstract
-	$(call top_orfs,$(TOP_VARIANT)) finish
+	$(MAKE) --no-print-directory top-route
+	$(call top_orfs,$(TOP_VARIANT),$(TOP_ROUTE_CPUS),$(TOP_ROUTE_THREADS)) finish
 
 # One ORFS step alone, without its prerequisites (top-step-cts, top-step-route, top-step-finish,
 # top-step-gds). New lane views are newer than every result, so the targets above would start again
@@ -118,6 +133,9 @@ top-step-%:
 	$(call top_orfs,$(TOP_VARIANT)) do-$*
 
 # In CI the top reads lane views written from the lane's own CI placement
+top-ci-early: TOP_CPUS = 7-14
+top-ci-early: TOP_THREADS = 8
+
 top-ci-early:
 	$(MAKE) --no-print-directory lane-abstract LANE_VARIANT=ci
 	$(call top_orfs,ci) synth
@@ -132,8 +150,6 @@ lane-picture:
 	PICTURE_ODB=$(LANE_RESULTS)/3_place.odb PICTURE_PNG=$(LANE_WORK)/det_lane_place_large.png PICTURE_WIDTH=900 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/common/picture.tcl
 	convert $(LANE_WORK)/det_lane_place_large.png -resize 300x -colors 16 runs/det_lane_place.png
-
-TOP_RESULTS = $(TOP_WORK)/results/asap7/det_top/$(TOP_VARIANT)
 
 top-picture:
 	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$(TOP_WORK)/det_top_route_large.png PICTURE_WIDTH=900 \

@@ -59,7 +59,9 @@ export MAX_ROUTING_LAYER = M6
 export REMOVE_ABC_BUFFERS = 1
 
 # PLACEMENT
-export PLACE_DENSITY ?= 0.62
+# At 0.56 the densest 10 um bin holds a tenth fewer pins than at 0.62 (trial r8), and lane run 9 meets
+# the clock after the tree
+export PLACE_DENSITY ?= 0.56
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = clk 4
