@@ -228,6 +228,16 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - not run
      - 107,402 cells, 15,880 um² (8,851 hold buffers)
+   * - lane run 9, ``b9`` (*Lane routing*), RTL ``b87f806``
+     - lane
+     - synthesis, placement at density 0.56 (three threads), clock tree, repaired; global route (48 min,
+       12 clock NDRs dropped)
+     - +0.3 after the tree, placed +25.3
+     - 0
+     - +8.4
+     - 0
+     - not run
+     - 102,867 cells, 15,485 um² (6,578 hold buffers)
    * - top trial ``s1`` (*Top placement, clock tree and routing*)
      - top
      - RTL changes without the slice enables, placed on lane run 7's placed views, tree on its tree views

@@ -447,6 +447,70 @@ not shorten the wiring::
     M6              673647         33031            4.90%             0 /  0 /  0
     Total          4688061       1487089           31.72%             0 /  0 /  0
 
+Its detailed route was started on twelve threads and stopped at 80% of the first pass (49 minutes,
+28,368 violations, 35.0 GB), once lane run 9 had met the clock after its tree, so that the router's
+time went to the RTL that closes.
+
+Run 9: the early inversion and the load format in the read cycle
+----------------------------------------------------------------
+
+Run 9 (``LANE_VARIANT=b9``, RTL of ``b87f806``, density 0.56, three pinned threads to global route)
+takes the two cures that run 8's paths asked for. A MAC cell now inverts a subtracted product in its
+align stage and adds the carry in the add stage, so the add/subtract bit no longer passes the adder, and
+a load picks its port format in the read cycle, which had 105 ps to spare in run 8. Synthesis gave 95,665
+cells (800 fewer). Placed, the lane has 25 ps to spare where run 8 missed by 23.9 ps, and after the tree
+it meets the clock::
+
+    placed      worst slack max 25.3    tns max 0.0
+    tree        worst slack max 0.3     tns max 0.0     worst slack min 8.4
+                [INFO RSZ-0032] Inserted 6578 hold buffers.
+                cells 102867, area 15485 um2 without taps and macros (SLVT 9.8%)
+
+    u_solver.u_recip.count_below$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1272.5 1272.3 0.3 (MET)
+
+The worst path is now the reciprocal's normalization, and neither of run 8's groups is among the worst.
+Synthesis took 6 minutes, placement 23 and the tree 23.
+
+Global routing took 48 minutes on three threads, 30 extra iterations, and took the non-default rule off
+12 clock nets of the MAC cells' register files (GRT-0273) before it ended without overflow. Its overflow
+in the extra iterations sat on those nets, where the gated register-file clocks of one cell cross (up to
+387 over a capacity of 21 in one 0.57 um cell at x = 65.5 um), and near the channel RAM's read data pins.
+The demand is 3% below run 8's::
+
+    M2              877443        339809           38.73%             0 /  0 /  0
+    M3             1226403        651088           53.09%             0 /  0 /  0
+    M4              940464        193253           20.55%             0 /  0 /  0
+    M5              970286        219614           22.63%             0 /  0 /  0
+    M6              673647         35791            5.31%             0 /  0 /  0
+    Total          4688243       1439555           30.71%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS with OCV
+     - run 8 (``6456ca8``)
+     - run 9 (``b87f806``)
+   * - synthesized cells
+     - 96,465
+     - 95,665
+   * - placed setup
+     - -23.9 ps
+     - +25.3 ps
+   * - setup after the tree, TNS
+     - -48.3 ps, -18.2 ns
+     - +0.3 ps, 0
+   * - hold after the tree, hold buffers
+     - +9.4 ps, 8,851
+     - +8.4 ps, 6,578
+   * - cells after the tree
+     - 107,402
+     - 102,867
+   * - global-route demand, overflow
+     - 1,487,089, 0
+     - 1,439,555, 0
+
+The flow now places at 0.56 and takes placement, the tree and global routing on three pinned threads, as
+run 9 did.
 
 Not run
 -------
