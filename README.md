@@ -44,9 +44,9 @@ sense.
 | mutants: 26 of 30 and 14 of 20 caught | lane 28 and 18, top 29 and 18 (`6456ca8`) | `signoff --only mutants` | met |
 | constraints and taps (`--early`) on both levels | pass | lane on its placed database (`36dd892`); top on its placed database (top run 12) and on its synthesized netlist (`9693769`) | met |
 | lane placed WNS at SS with OCV within 5% of 943 ps (-47 ps) | -5.1 ps, TNS -0.098 ns | lane run 5, RTL `95ac30c`, flow `c91f278` | met at placement |
-| lane main clock after the tree, SS with OCV | -45.5 ps on four clock gate enables, TNS -3.48 ns, hold +9.0 ps (trial `p8`: -40.4 ps, TNS -0.131 ns) | lane run 7, RTL `805530d` (*Lane routing*); the gates' cure `2ae6e21` has not been through a tree yet | not met, estimate before routing |
+| lane main clock after the tree, SS with OCV | +0.3 ps, TNS 0, hold +8.4 ps (6,578 hold buffers) | lane run 9, RTL `b87f806` (*Lane routing*) | met, estimate before routing |
 | main clock 943 ps after routing, both levels | top -19.3 ps on a finished route; lane not reached, since the extraction of its first-pass route reads -771 ps | top run 16; lane run 7 routed in the first detailed-route pass only (*Lane routing*) | open |
-| lane cells about 27,000 (sign-off bar 81,000) | 96,465 at synthesis, 107,402 after the tree (lane run 8, RTL `6456ca8`) | lane run 8 | not met |
+| lane cells about 27,000 (sign-off bar 81,000) | 95,665 at synthesis, 102,867 after the tree | lane run 9, RTL `b87f806` | not met |
 | top main clock, SS with OCV | sign-off on a finished route: setup -19.3 ps (13 endpoints, TNS -0.076 ns), output setup -17.1 ps at `dec_llr_data`, hold -15.5 ps at FF (74 endpoints, `dec_apriori_data`) | top run 16, RTL `6456ca8`, lane views of lane run 7's tree (*Top placement, clock tree and routing*) | not met, estimate |
 | top cells about 15,000 (sign-off bar 45,000) | 38,140 at synthesis | top run 15, RTL `7bef8a8` | within the bar, 2.5 times the estimate |
 | lane utilization 52% | 53.3% routed | `make check-lane-util`, lane run 7 | within the check's 3 points |
@@ -80,12 +80,9 @@ sense.
   0.56 instead of 0.62 (trial `r8`, lane run 8) takes the densest 10 um bin
   from 1,815 to 1,617 pins, but costs the solver about 26 ps after the tree
   and adds 3% of wire; its detailed route has not been run.
-- After the tree, lane run 8 (RTL `6456ca8`) misses by 48.3 ps (TNS -18.2 ns,
-  hold met with 8,851 buffers), all in the solver: the sequencer's
-  instruction word crosses the band to the MAC cells through five buffers,
-  and MAC cell 2's register-file writes fan out over the band. A register
-  stage for the instruction word near each cell is the cure these paths ask
-  for. The registered `llr_ready` meets with 37.6 ps to spare.
+- Lane run 9 (RTL `b87f806`) meets the clock after its tree (+0.3 ps, hold
+  +8.4 ps) and routes globally without overflow, where run 8 missed by
+  48.3 ps on the MAC cells' add/subtract bit and load format decode.
 - Top run 16 (RTL `6456ca8`) is routed to zero violations and its GDS holds
   lane run 7's GDS. Sign-off passes routing, clocks and IR, and misses setup by
   19.3 ps (a soft-symbol maker path, 13 endpoints), output setup by 17.1 ps
