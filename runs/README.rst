@@ -256,6 +256,15 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - not run
      - 38,140 cells at synthesis; 9,273 hold buffers; 471 nets across the spine on 23.3% of its tracks
+   * - top run 17, ``t11`` (*Top placement, clock tree and routing*), RTL ``301f786``
+     - top
+     - synthesis to global route with repair (three threads), lane run 7's tree views
+     - -58.1 at global route (lane 7's clamp enable); output +30.8
+     -
+     - -20.7 at FF (the ready copies)
+     - 0
+     - not run
+     - 453 nets across the spine on 22.4% of its tracks
    * - top run 16, ``t10`` (*Top placement, clock tree and routing*), RTL ``6456ca8``
      - top
      - synthesis to global route with repair (five threads), the grid of *Top static IR drop*; detailed

@@ -680,6 +680,50 @@ again on run 16 (``--only power,ir``, out ``build/signoff/top-t10-ir``). Each la
     VDD_SW  Worstcase IR drop: 8.02e-03 V   Percentage drop  : 1.15 %
     VSS     Worstcase IR drop: 7.11e-03 V   Percentage drop  : 1.02 %
 
+Run 17: scan outputs gated, ready copies, one-hot modulation
+------------------------------------------------------------
+
+Run 17 (``t11``, RTL ``301f786``, the views of lane run 7's tree as in run 16, three threads to global
+route) takes the cures for run 16's sign-off misses. Every lane scan output passes an AND gate with
+``scan_en`` in the RTL and the flow puts one after each of the top's four chains::
+
+    [INFO FLW-0915] Scan outputs: 4 port buffers added, 4 of them AND gates with scan_en.
+
+The decoder output multiplexers take their selects from nine copies of the registered ready, the
+soft-symbol maker holds the modulation one-hot ahead of its energy terms, and design repair aims 20% under
+the slew limit. Run 17 was taken to global route only, since the lane's detailed route held the memory
+that the top's would need. The figures below are at global route, on the router's parasitics::
+
+    dec_llr_data[10] (output)                                      1071.3 1040.5   30.8 (MET)
+    u_soft_router.u_soft_maker.energy_low[27]$_DFFE_PP_/D          1625.3 1621.8    3.4 (MET)
+    g_south[7].clamp_enable$_DFF_P_/D                              1582.4 1640.5  -58.1 (VIOLATED)
+    u_soft_router.u_soft_maker.g_axis[0].u_axis.partial_high[19]   1639.3 1662.3  -23.0 (VIOLATED)
+    u_llr_port.g_select[2].select$_DFF_P_/D (hold, FF)              542.6  522.0  -20.7 (VIOLATED)
+    u_soft_router.capture_data[37]$_DFF_P_/D (hold, FF)             551.4  538.2  -13.2 (VIOLATED)
+
+The output port, which missed by 17.1 ps at run 16's sign-off, has 30.8 ps to spare, and the energy
+term path meets. Lane 7's clamp enable reads -58.1 ps at global route as in run 16, where sign-off then
+found it met. The soft-symbol axis path (28 gates from ``first_rest`` to ``partial_high``) was not among
+run 16's sign-off misses.
+
+The new ready copies and the a-priori capture registers miss hold at FF, and the cause is the clock, not
+the data path. The port budget counts from the top's mean clock arrival, which is 769.5 ps at SS and
+460.0 ps at FF. The copies' leaf is clocked through three of the balance hook's small delay buffers at
+672.2 ps at SS and 530.9 ps at FF, 97 ps before the mean at SS and 71 ps after it at FF. The input path
+already holds three hold buffers and has only 26.4 ps of setup left at SS, so hold repair stopped. Port
+registers need leaves whose arrival tracks the mean at both corners, which the balance hook's delay
+buffers do not give.
+
+Six lane scan outputs break the slew limit on the router's parasitics (``scan_out[9]`` 355.8 ps against
+320). Each is driven from a repeater about 126 um west of its pin, and the port buffer that the flow puts
+beside the pin was removed by repair. The tree also still clocks lanes 3 and 7 about 225 to 245 ps after
+the top's mean and the other lanes 70 to 95 ps after it::
+
+    [INFO FLW-0912] Clock balance: u_lane3 clock pin at 446.3 ps, its registers at about 914.1 against the top's mean 690.2 ps.
+    [INFO FLW-0912] Clock balance: u_lane7 clock pin at 466.3 ps, its registers at about 934.2 against the top's mean 690.2 ps.
+
+Global routing ended without overflow, with 453 nets across the spine's middle on 22.4% of its tracks.
+
 Not run or not checked
 ----------------------
 
