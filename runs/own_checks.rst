@@ -141,19 +141,32 @@ the merge into the decoder port, and the run stops (36 minutes)::
     POWER 472 of 552 LLR words received, 0 wrong; unknown control 97, top state 100, top output 8302; idle 0
     CHECK power-cycle FAIL netlist: 8500 failures
 
-Top scan shift
---------------
+Scan shift
+----------
 
-``make check-scan-top`` on top run 15 and lane run 7 traces all 36 chains (the top's 1,437 to 1,950
-flops long, the lanes' 4,055 and 4,056), and then fails because Verilator does not finish building the
+``make check-scan-top`` on top run 15 and lane run 7 traced all 36 chains (the top's 1,437 to 1,950
+flops long, the lanes' 4,055 and 4,056), and then failed because Verilator did not finish building the
 bench within the check's 90 minutes::
 
     CHECK scan FAIL det_top: Verilator build failed, see build/own-h2/scan/det_top/build.log
 
 Verilator stayed in one pass, at 12 to 13 GB, for more than 50 minutes of each of two attempts, one with
-the function-only models and one with the kit's, and wrote nothing to its log. The lane's own check passes
-on the same lane netlist, so it appears to be the eight lane copies in one model that Verilator cannot
-build in time.
+the function-only models and one with the kit's, and wrote nothing to its log. The check now builds the
+bench in Icarus with the function-only models. On lane run 7's netlist the lane's four chains shift clean
+in about 10 minutes, and with every clock gate's SE tied low (``tests/own/bad_inputs.py scan``) every
+chain fails::
+
+    CHECK scan PASS det_lane: 4 chains, longest 4056
+    CHECK scan FAIL det_lane: 4 of 4 chains
+
+On top run 16's netlist (``t10``) with lane run 7's netlist in every lane, Icarus built the bench in
+2 minutes and shifted all 36 chains clean in 67 minutes at 3 GB::
+
+    SCAN chain 3 length 1437     inverting: 0 of 2819 bits wrong
+    SCAN chain 35 length 4056 non-inverting: 0 of 200 bits wrong
+    CHECK scan PASS det_top: 36 chains, longest 4056
+
+The top's chains are 2,043, 2,043, 2,044 and 1,437 flops long in run 16.
 
 Not run
 -------
@@ -161,5 +174,6 @@ Not run
 - Flat timing in five of its six sessions, and on any finished lane route.
 - The power cycle on top run 16's netlist, whose RTL has the spare entries, and on any netlist of
   ``4482e61``.
-- The top's scan shift, whose Verilator build did not finish.
-- The reset check and the lane's scan check, which keep the kit's models, were not run again.
+- The reset check, which keeps the kit's models, was not run again.
+- The power cycle on a netlist whose scan outputs are gated by ``scan_en`` (``301f786``), the cure for
+  the failure above. The RTL run of ``301f786`` passes (552 words, 1,295 s).

@@ -53,7 +53,7 @@ sense.
 | SLVT at most 32% of cells | lane 9.6%, top 7.0% on the final netlists | `check_slvt.py`, lane run 7 and top run 15 | met |
 | channels between lanes at most 12 um | 10.03 um | `make check-channels` on top run 15's final database | met |
 | spine carries its wires | 0 overflow, 471 nets across its middle on 23.3% of its tracks | top run 15 global route (*Top placement, clock tree and routing*) | met (estimate) |
-| scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean on the final netlist; top: the check stopped at ten hold buffers on `scan_in[0]`, and its rerun with a higher limit has no result yet | `make check-scan-lane`, lane run 7; `make check-scan-top`, top run 15 | met for the lane, open for the top |
+| scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean; top: all 36 chains shift clean, the lanes' netlist in every lane | `make check-scan-lane`, lane run 7; `make check-scan-top`, top run 16 with lane run 7 (Icarus) | met |
 | static IR drop: lane 0.5%, top 1.9% | lane 0.47% on VDD and 0.41% on VSS, fed over its M6 pins; top 1.11% on VDD, 1.15% on VDD_SW and 1.02% on VSS with the eight lanes' power (536.7 mW in all) | `signoff` ir on lane run 7 and top run 16 (estimates: typical fakeram view, macro powers of the specification, lane power of an unfinished route) | met |
 | four-state power cycle on the final netlists | netlists: 552 of 552 words right, no unknown control or top register, unknown `scan_out` bits from unreset chain-end flops; RTL of `4482e61`: pass | `make check-power-cycle`, lane run 7 and top run 15; `make check-power-cycle-rtl` | not met |
 | sign-off of both levels in all three modes | lane: 14 checks pass (among them structure, crossings, grid, macros, power, ir, sdc, constrained); routing, slack, clocks (port skew) and electrical fail on the unfinished route; top (eleven checks run): lock, placement, macros, grid, routing, power, ir and clocks pass, slack and electrical fail | lane run 7 from `805530d` without gate-level simulation, proofs and decks (*Lane routing*); top run 16 on its finished route (*Top placement, clock tree and routing*) | open |
