@@ -224,7 +224,10 @@ low in the RTL is removed. ``SCAN_CHAINS`` pairs clocks with chain counts (``clk
 Placement
 ---------
 
-Global placement is timing driven and routability driven. Buffers that it keeps, and every later insertion,
+Global placement is timing driven and routability driven, at a target density of 0.56. At 0.62 the densest
+10 um bin held 1,815 pins, at 0.56 it holds 1,617 (trial ``r8``, *Lane routing*). Placement, the tree and
+global routing depend on the thread count, so they run on three pinned threads, as lane run 9 did, and the
+detailed router, which repeats exactly at any count, on twelve. Buffers that it keeps, and every later insertion,
 are joined to the supply nets at once. After ``repair_design``, setup is repaired on the globally placed
 netlist at both corners (``place_repair.tcl``), and the detailed placer then legalizes it. Repair is bounded
 to 3,000 iterations (``PLACE_REPAIR_ITERATIONS``, about 7 minutes at this size), so that a netlist that
@@ -306,11 +309,11 @@ from disk, the global router's callbacks crash unless ``global_route -start_incr
 detailed routing of the touched nets then rerouted untouched ones as well and stopped on broken
 connectivity. A miss that flavours cannot cure therefore goes back to the tree stage.
 
-The lane's detailed route is the flow's longest step. Its first pass takes about 2 hours 20 minutes on
-eight threads and 36 GB, and leaves about 50,000 violations, mostly end-of-line and spacing on M2 and M3
-between cell pins, and the later passes are slower still (lane runs 5 and 6, *Lane routing*). Only one
-lane route fits in the machine's memory at a time, and the top's route (10 GB) runs beside it only while
-the lane's is in its first half. Less global-route capacity on M2 and M3 overflowed (trial ``g1``).
+The lane's detailed route is the flow's longest step. Its first pass takes 1 hour 28 minutes on twelve
+threads and about 37 GB, and leaves about 50,000 violations, mostly end-of-line and spacing on M2 and M3
+between cell pins (lane runs 5 to 7, *Lane routing*). Only one lane route fits in the machine's memory at a
+time, and the top's route (13 GB) does not fit beside it. Less global-route capacity on M2 and M3
+overflowed (trial ``g1``).
 
 Lane views
 ----------
