@@ -72,11 +72,10 @@ set_output_delay {*}$fe_clock -min 0 [get_ports {scan_out[3]}]
 
 # SCAN PORTS
 # With scan_en held low the chains do not shift. Every scan_in port reaches only SI pins, of top flops
-# or inside a lane, which the scan flops ignore, and every scan_out port shows a chain end that only
-# shift reads. These paths cross the die in one cycle and are timed in the shift mode, so setup is
-# not checked here. Hold stays checked.
+# or inside a lane, which the scan flops ignore. These paths cross the die in one cycle and are timed in
+# the shift mode, so setup is not checked here. Hold stays checked. The scan_out ports are held low by
+# scan_en and need no exception.
 set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]
 
 # ASYNCHRONOUS RESETS
 # Both reset pins are asynchronous and reach only the first stages of two-flop synchronizers. Their wire
