@@ -39,9 +39,9 @@ sense.
 | target (specification) | measured | run, commit | status |
 |---|---|---|---|
 | throughput at most 11,556 cycles per 1,000 REs | 10,702 | top bench, workload run, `6456ca8` | met |
-| every bench run passes (lane 9, top 9) | all pass | `signoff --only bench`, `4482e61` (top), `6456ca8` (lane) | met |
-| coverage 90% of lines and branches | lane 99.6% and 99.7%, top 99.2% and 99.0% | `signoff --only coverage`, `6456ca8` | met, in CI |
-| mutants: 26 of 30 and 14 of 20 caught | lane 28 and 18, top 29 and 18 (`6456ca8`) | `signoff --only mutants` | met |
+| every bench run passes (lane 9, top 9) | all pass | `signoff --only bench`, `301f786` (top), `b87f806` (lane) | met |
+| coverage 90% of lines and branches | lane 99.6% and 99.6%, top 99.2% and 99.0% | `signoff --only coverage`, `b87f806` (lane), `301f786` (top) | met, in CI |
+| mutants: 26 of 30 and 14 of 20 caught | lane 28 and 18 (`b87f806`), top 29 and 18 (`301f786`) | `signoff --only mutants` | met |
 | constraints and taps (`--early`) on both levels | pass | lane on its placed database (`36dd892`); top on its placed database (top run 12) and on its synthesized netlist (`9693769`) | met |
 | lane placed WNS at SS with OCV within 5% of 943 ps (-47 ps) | -5.1 ps, TNS -0.098 ns | lane run 5, RTL `95ac30c`, flow `c91f278` | met at placement |
 | lane main clock after the tree, SS with OCV | +0.3 ps, TNS 0, hold +8.4 ps (6,578 hold buffers) | lane run 9, RTL `b87f806` (*Lane routing*) | met, estimate before routing |
