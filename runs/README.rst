@@ -231,12 +231,12 @@ lane views is an estimate, as its record says. Blank cells were not measured.
    * - lane run 9, ``b9`` (*Lane routing*), RTL ``b87f806``
      - lane
      - synthesis, placement at density 0.56 (three threads), clock tree, repaired; global route (48 min,
-       12 clock NDRs dropped)
+       12 clock NDRs dropped); detailed route on twelve threads stopped in its third pass
      - +0.3 after the tree, placed +25.3
      - 0
      - +8.4
      - 0
-     - not run
+     - 45,621 after the first pass, 8,883 after the second
      - 102,867 cells, 15,485 um² (6,578 hold buffers)
    * - top trial ``s1`` (*Top placement, clock tree and routing*)
      - top

@@ -512,13 +512,30 @@ The demand is 3% below run 8's::
 The flow now places at 0.56 and takes placement, the tree and global routing on three pinned threads, as
 run 9 did.
 
+Run 9's detailed route is the first lane route measured past its second pass. On twelve threads, after
+5 minutes of pin access, the first pass took 1 hour 8 minutes and left 45,621 violations (run 7: 49,673
+in 1 hour 28 minutes), and the second took 1 hour 29 minutes and cut them to 8,883, a fifth. Memory rose
+through the second pass to a peak of 41.5 GB::
+
+    [INFO DRT-0199]   Number of violations = 45621.
+    [INFO DRT-0267] cpu time = 12:39:14, elapsed time = 01:08:21, memory = 35782.96 (MB), peak = 38258.10 (MB)
+    [INFO DRT-0199]   Number of violations = 8883.
+    [INFO DRT-0267] cpu time = 17:13:20, elapsed time = 01:28:52, memory = 36801.04 (MB), peak = 41517.30 (MB)
+
+After the second pass most violations are still spacing and end-of-line on M2 and M3 (1,610 metal
+spacings on M3, 1,800 end-of-line keep-outs on M2) and cut spacing on V3 and V4 (228 and 206). The top's
+route fell from 15,875 to 1,999 in its second pass and then converged in five more (*Top placement,
+clock tree and routing*), so the lane's is converging as well, at about eight times the top's time a
+pass. PASS_THREE_LINE
+
 Not run
 -------
 
-No lane has finished its detailed route, so there is no DRC count of a finished route (the deck's
+No lane has finished its detailed route (run 9's was stopped in its third pass, see above), so
+there is no DRC count of a finished route (the deck's
 count on run 7's first pass is above), no repair after routing on meaningful timing and no lane timing
 after routing. Lane run 7's GDS holds the first pass's route with its 49,673 violations. Gate-level
 simulation, the proofs and LVS of the lane have not been run. The LLR FIFO's enables (``2ae6e21``) were
-only placed in trial ``p9``, and lane run 8's detailed route has not been run. The second and later
-detailed-route passes have never been timed to their end on any lane; the first pass repeats exactly on
-twelve and thirteen threads and takes 1 hour 28 minutes, and its markers gather in the solver's band.
+only placed in trial ``p9``, and lane run 8's detailed route was stopped in its first pass. Only run 9 has
+timed a second pass to its end; the first pass repeats exactly on twelve and thirteen threads, and its
+markers gather in the solver's band.

@@ -55,12 +55,12 @@ sense.
 | spine carries its wires | 0 overflow, 471 nets across its middle on 23.3% of its tracks | top run 15 global route (*Top placement, clock tree and routing*) | met (estimate) |
 | scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean; top: all 36 chains shift clean, the lanes' netlist in every lane | `make check-scan-lane`, lane run 7; `make check-scan-top`, top run 16 with lane run 7 (Icarus) | met |
 | static IR drop: lane 0.5%, top 1.9% | lane 0.47% on VDD and 0.41% on VSS, fed over its M6 pins; top 1.11% on VDD, 1.15% on VDD_SW and 1.02% on VSS with the eight lanes' power (536.7 mW in all) | `signoff` ir on lane run 7 and top run 16 (estimates: typical fakeram view, macro powers of the specification, lane power of an unfinished route) | met |
-| four-state power cycle on the final netlists | netlists: 552 of 552 words right, no unknown control or top register, unknown `scan_out` bits from unreset chain-end flops; RTL of `4482e61`: pass | `make check-power-cycle`, lane run 7 and top run 15; `make check-power-cycle-rtl` | not met |
+| four-state power cycle on the final netlists | netlists: 552 of 552 words right, no unknown control or top register, unknown `scan_out` bits from unreset chain-end flops; RTL of `301f786`, whose scan outputs are gated: pass | `make check-power-cycle`, lane run 7 and top run 15; `make check-power-cycle-rtl` | not met |
 | sign-off of both levels in all three modes | lane: 14 checks pass (among them structure, crossings, grid, macros, power, ir, sdc, constrained); routing, slack, clocks (port skew) and electrical fail on the unfinished route; top (eleven checks run): lock, placement, macros, grid, routing, power, ir and clocks pass, slack and electrical fail | lane run 7 from `805530d` without gate-level simulation, proofs and decks (*Lane routing*); top run 16 on its finished route (*Top placement, clock tree and routing*) | open |
 
 ## Open items
 
-- The lane is 3.6 times the specification's cell estimate (96,465 against
+- The lane is 3.5 times the specification's cell estimate (95,665 against
   27,000, over the sign-off bar of 81,000), mostly in the solver's four
   programmable MAC cells. *Solver synthesis* estimates what a block exponent
   per matrix would save. Its outline is 164.16 x 252.72 um instead of
@@ -69,43 +69,37 @@ sense.
 - The solver's pivot loop is 11 cycles against the limit of 7 (a row of
   `signoff/pending`), and pass one takes 9.3 cycles per group-RE in a lane
   against the decoder port's 8. The throughput limit is met all the same.
-- The lane's detailed route does not finish in a session. Its first pass
-  takes 1 hour 28 minutes on twelve or thirteen threads at 36.7 GB and leaves
-  49,673 violations, most of them end-of-line and spacing on M2 and M3 in the
-  band of the solver's MAC cells, and the second pass runs slower still (lane
-  runs 5 to 7, *Lane routing*). Lane run 7 was taken through its first pass
-  alone to fill and GDS. The extraction of that route reads -771 ps on nets
-  that the unfinished route made far heavier than placed, so it has no timing
-  meaning, and repair after routing was not run on it. A placement density of
-  0.56 instead of 0.62 (trial `r8`, lane run 8) takes the densest 10 um bin
-  from 1,815 to 1,617 pins, but costs the solver about 26 ps after the tree
-  and adds 3% of wire; its detailed route has not been run.
 - Lane run 9 (RTL `b87f806`) meets the clock after its tree (+0.3 ps, hold
-  +8.4 ps) and routes globally without overflow, where run 8 missed by
-  48.3 ps on the MAC cells' add/subtract bit and load format decode.
-- Top run 16 (RTL `6456ca8`) is routed to zero violations and its GDS holds
-  lane run 7's GDS. Sign-off passes routing, clocks and IR, and misses setup by
-  19.3 ps (a soft-symbol maker path, 13 endpoints), output setup by 17.1 ps
-  (the decoder port's new output multiplexer, whose select drives about 200
-  loads), hold by 15.5 ps at FF (the a-priori capture registers, 74
-  endpoints) and slew on five pins. The tree clocks lanes 3 and 7 about
-  260 ps after the top's registers, because it reaches the east end late;
-  the lanes need an earlier clock branch of their own (*Top placement, clock
-  tree and routing*).
-- The top bench's runs take about 360 s against the 40 s that `signoff`
+  +8.4 ps) and routes globally without overflow. Its detailed route is
+  converging but has not finished: on twelve threads the first pass left
+  45,621 violations after 1 hour 8 minutes and the second 8,883 after
+  1 hour 29 minutes, at up to 41.5 GB, and the route was stopped in its third
+  pass (*Lane routing*). So no lane has a finished route, DRC count, timing
+  after routing, LVS or sign-off run on its finished layout yet. Lane run 7,
+  routed in its first pass only, is the lane in the top's GDS.
+- Top run 16 (RTL `6456ca8`) is routed to zero violations. Its sign-off
+  passes routing, clocks and IR, and misses setup by 19.3 ps, output setup by
+  17.1 ps, hold by 15.5 ps at FF and slew on five pins. The RTL of `301f786`
+  cures the first two: in top run 17, taken to global route, the decoder
+  output meets by 30.8 ps and the energy term path by 3.4 ps. Hold at FF on
+  the decoder port registers is still missed (-20.7 ps at global route),
+  because the balance hook's delay buffers put their leaf before the mean
+  clock arrival at SS and after it at FF. Six lane scan outputs are over the
+  slew limit, and the tree still clocks lanes 3 and 7 about 230 ps after
+  the top's registers; they need an earlier clock branch of their own (*Top
+  placement, clock tree and routing*).
+- The top bench's runs take about 290 s against the 40 s that `signoff`
   advises, because the workload run is the full 3,276-tone slot and the
   133-PRB partial run keeps S = 12.
-- The four-state power cycle on the final netlists (lane run 7, top run 15)
-  fails on `scan_out` only: in the functional modes a chain's output is its
-  last flop, an unreset data register, unknown after the south row's power
-  returns (lanes 4 to 7) and before its first write (two chains of lane 0).
-  Every LLR word after the cycle is right. Chains that end on reset registers,
-  or scan outputs gated by `scan_en`, would cure it (*Own checks on the final
-  netlists*).
+- The four-state power cycle on the netlists of lane run 7 and top run 15
+  failed on `scan_out` only, from chains that end on unreset registers. Every
+  scan output is now held low outside shift (`301f786`), and the RTL run
+  passes, but the check has not yet run on a netlist with the gates (*Own
+  checks on the final netlists*).
 - Flat timing has run in one of its six sessions (func at SS, 41 minutes,
   on lane run 7's unfinished-route parasitics).
-- Not run yet: a lane with a finished route, gate-level simulation, proofs
-  and LVS of either level on the current RTL, and DRC of the top.
+- Not run yet: gate-level simulation, proofs and LVS of either level on the
+  current RTL, and DRC of the top.
 
 ## Using the repository
 
