@@ -526,7 +526,8 @@ After the second pass most violations are still spacing and end-of-line on M2 an
 spacings on M3, 1,800 end-of-line keep-outs on M2) and cut spacing on V3 and V4 (228 and 206). The top's
 route fell from 15,875 to 1,999 in its second pass and then converged in five more (*Top placement,
 clock tree and routing*), so the lane's is converging as well, at about eight times the top's time a
-pass. PASS_THREE_LINE
+pass. The third pass had reached 10% about four minutes in when the machine was stopped, and the
+route's database was lost with it.
 
 Not run
 -------
