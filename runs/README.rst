@@ -231,7 +231,8 @@ lane views is an estimate, as its record says. Blank cells were not measured.
    * - lane run 9, ``b9`` (*Lane routing*), RTL ``b87f806``
      - lane
      - synthesis, placement at density 0.56 (three threads), clock tree, repaired; global route (48 min,
-       12 clock NDRs dropped); detailed route on twelve threads stopped in its third pass
+       12 clock NDRs dropped); detailed route on twelve threads stopped in its third pass; taken again
+       from a clean checkout on a new machine with the same figures through the first pass
      - +0.3 after the tree, placed +25.3
      - 0
      - +8.4

@@ -529,10 +529,28 @@ clock tree and routing*), so the lane's is converging as well, at about eight ti
 pass. The third pass had reached 10% about four minutes in when the machine was stopped, and the
 route's database was lost with it.
 
+Run 9 again, on a new machine
+-----------------------------
+
+The machine was replaced after run 9's second pass, and the build folder went with it, so run 9 was taken
+again from a clean checkout (``LANE_VARIANT=b9``, the same commit of the RTL and flow, three pinned
+threads to global route). It repeats run 9 exactly: 95,665 cells at synthesis, +25.3 ps placed, +0.3 ps
+and +8.4 ps hold after the tree with 6,578 hold buffers, and the same 12 clock nets without their
+non-default rule at global route, which took 50 minutes. Synthesis to global route took 1 hour 38
+minutes in all (synthesis 7, global placement 11, repair 4, the tree 18).
+
+The detailed route again on twelve threads, after 10 minutes of pin access, ended its first pass with the
+same 45,621 violations. The pass took 1 hour 24 minutes instead of 1 hour 8, because the continuous
+integration run shared the machine for its first hour::
+
+    [INFO DRT-0199]   Number of violations = 45621.
+    [INFO DRT-0267] cpu time = 14:28:51, elapsed time = 01:24:12, memory = 34462.04 (MB), peak = 36460.59 (MB)
+
+
 Not run
 -------
 
-No lane has finished its detailed route (run 9's was stopped in its third pass, see above), so
+No lane has finished its detailed route (run 9's first route was stopped in its third pass, and its repeat was still routing when this record was written, see above), so
 there is no DRC count of a finished route (the deck's
 count on run 7's first pass is above), no repair after routing on meaningful timing and no lane timing
 after routing. Lane run 7's GDS holds the first pass's route with its 49,673 violations. Gate-level
