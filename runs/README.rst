@@ -232,7 +232,7 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - lane
      - synthesis, placement at density 0.56 (three threads), clock tree, repaired; global route (48 min,
        12 clock NDRs dropped); detailed route on twelve threads stopped in its third pass; taken again
-       from a clean checkout on a new machine with the same figures through the first pass
+       from a clean checkout on a new machine with the same figures through the second pass
      - +0.3 after the tree, placed +25.3
      - 0
      - +8.4

@@ -546,6 +546,12 @@ integration run shared the machine for its first hour::
     [INFO DRT-0199]   Number of violations = 45621.
     [INFO DRT-0267] cpu time = 14:28:51, elapsed time = 01:24:12, memory = 34462.04 (MB), peak = 36460.59 (MB)
 
+The second pass again ended with 8,883 violations, after 1 hour 39 minutes (the continuous integration
+run's top check shared the machine at low priority), at a peak of 41.7 GB::
+
+    [INFO DRT-0199]   Number of violations = 8883.
+    [INFO DRT-0267] cpu time = 18:46:04, elapsed time = 01:39:02, memory = 37113.86 (MB), peak = 41718.85 (MB)
+
 
 Not run
 -------

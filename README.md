@@ -75,7 +75,7 @@ sense.
   45,621 violations after 1 hour 8 minutes and the second 8,883 after
   1 hour 29 minutes, at up to 41.5 GB, and the route was stopped in its third
   pass when the machine was replaced. Run 9 was taken again from a clean
-  checkout and repeats exactly through the first pass (45,621 violations);
+  checkout and repeats exactly through the second pass (8,883 violations);
   that route had not ended when this was written (*Lane routing*). So no lane has a finished route, DRC count, timing
   after routing, LVS or sign-off run on its finished layout yet. Lane run 7,
   routed in its first pass only, is the lane in the top's GDS.
