@@ -552,6 +552,12 @@ run's top check shared the machine at low priority), at a peak of 41.7 GB::
     [INFO DRT-0199]   Number of violations = 8883.
     [INFO DRT-0267] cpu time = 18:46:04, elapsed time = 01:39:02, memory = 37113.86 (MB), peak = 41718.85 (MB)
 
+The third pass converges slowly: 1 hour 30 minutes in, at 80%, it still counted 7,138 violations
+(8,488 at 30%, 8,050 at 60%), a fifth fewer than it started with, where the top's third pass had cut its
+count by a third in minutes. At that pace the route will not end within a session's hours, and the
+cause, most likely the crowding in the solver's MAC band where run 7's markers lay, has not been
+examined yet.
+
 
 Not run
 -------
