@@ -554,7 +554,7 @@ run's top check shared the machine at low priority), at a peak of 41.7 GB::
 
 The third pass converges slowly: 1 hour 30 minutes in, at 80%, it still counted 7,138 violations
 (8,488 at 30%, 8,050 at 60%), a fifth fewer than it started with, where the top's third pass had cut its
-count by a third in minutes. At that pace the route will not end within a session's hours, and the
+count by almost a third (1,999 to 1,374). At that pace the route will not end within a session's hours, and the
 cause, most likely the crowding in the solver's MAC band where run 7's markers lay, has not been
 examined yet.
 
