@@ -62,6 +62,10 @@ export REMOVE_ABC_BUFFERS = 1
 # At 0.56 the densest 10 um bin holds a tenth fewer pins than at 0.62 (trial r8), and lane run 9 meets
 # the clock after the tree
 export PLACE_DENSITY ?= 0.56
+# One site of padding on each side leaves room for pin access on M1 and M2, where the first routing
+# pass of run 9 left most of its end-of-line and short markers between neighbouring cells
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT ?= 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = clk 4
