@@ -15,7 +15,7 @@ lane_orfs = taskset -c $(or $(2),$(LANE_CPUS)) $(MAKE) --no-print-directory -f $
 	DESIGN_CONFIG=$(CURDIR)/flow/det_lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=$(1) \
 	NUM_CORES=$(or $(3),$(LANE_THREADS)) DONT_USE_CELLS='$(LANE_DONT_USE)'
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract
 
 lane-synth:
 	$(call lane_orfs,$(LANE_VARIANT)) synth
@@ -29,8 +29,11 @@ lane-place:
 lane-cts:
 	$(call lane_orfs,$(LANE_VARIANT)) cts
 
-lane-route:
+# Global route alone, where a change of placement or tree is judged before the detailed route
+lane-grt:
 	$(call lane_orfs,$(LANE_VARIANT)) $(LANE_RESULTS)/5_1_grt.odb
+
+lane-route: lane-grt
 	$(call lane_orfs,$(LANE_VARIANT),$(LANE_ROUTE_CPUS),$(LANE_ROUTE_THREADS)) route
 
 lane-final: lane-route
@@ -104,7 +107,7 @@ top_orfs = taskset -c $(or $(2),$(TOP_CPUS)) $(MAKE) --no-print-directory -f $(F
 	NUM_CORES=$(or $(3),$(TOP_THREADS)) DONT_USE_CELLS='$(LANE_DONT_USE)' TOP_FUNC_SDC=$(CURDIR)/constraints/det_top_func.sdc \
 	LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_RESULTS)/6_final.gds LANE_TREE_BUILT=$(LANE_TREE_BUILT)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-ci-early
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-ci-early
 
 top-synth:
 	$(call top_orfs,$(TOP_VARIANT)) synth
@@ -118,8 +121,10 @@ top-place:
 top-cts:
 	$(call top_orfs,$(TOP_VARIANT)) cts
 
-top-route:
+top-grt:
 	$(call top_orfs,$(TOP_VARIANT)) $(TOP_RESULTS)/5_1_grt.odb
+
+top-route: top-grt
 	$(call top_orfs,$(TOP_VARIANT),$(TOP_ROUTE_CPUS),$(TOP_ROUTE_THREADS)) route
 
 top-final: lane-abstract
