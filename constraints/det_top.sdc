@@ -12,6 +12,11 @@ unset_case_analysis [get_ports scan_en]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_fe]
 
+# The scan outputs are held low by scan_en in mission mode and change only in shift, where the 10 ns
+# shift clock leaves them half its period. With scan_en free they would be single-cycle paths at 943 ps
+# from lane chain ends 130 to 400 um away, which no mode has, so they get the shift mode's bound.
+set_max_delay 5000 -to [get_ports scan_out*]
+
 # FANOUT
 # Repair buffers every net of more than 24 loads, the group size of the scan enable and clamp enable
 # trees that the flow builds after global placement

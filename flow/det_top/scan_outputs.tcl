@@ -1,11 +1,13 @@
 # SCAN OUTPUT BUFFERS
 # The last flop of a chain also feeds logic, and with no buffer between it and scan_out the port's load
-# lands on that logic (sign-off's electrical check flagged scan_out[0] and [1] in run 14). Each scan output
-# that is not driven by a buffer of its own gets one beside its pin. A chain of the top's own ends on a
-# flop that may hold an unknown after power-up, so its output gets an AND gate with scan_en instead, as
-# the RTL gives the lanes' outputs.
+# lands on that logic (sign-off's electrical check flagged scan_out[0] and [1] in run 14). A chain of the
+# top's own ends on a flop that may hold an unknown after power-up, so its output gets an AND gate with
+# scan_en beside its pin, as the RTL gives the lanes' outputs. Every other scan output, a lane chain's
+# gated output that crosses 130 um or more of the spine, gets a buffer beside its pin, whether or not
+# placement has put repeaters on it. Without one, six ports were left on a repeater's long wire in run 17
+# (scan_out[9] at 356 ps slew against 320).
 set block [ord::get_db_block]
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set port_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
@@ -19,18 +21,12 @@ foreach bterm [$block getBTerms] {
   }
   set net [$bterm getNet]
   set driver NULL
-  set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } else {
-      incr loads
     }
   }
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-    continue
-  }
-  if {$loads == 0 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL"} {
     continue
   }
   set name [string map {[ _ ] {}} [$bterm getName]]_buffer
