@@ -559,6 +559,74 @@ cause, most likely the crowding in the solver's MAC band where run 7's markers l
 examined yet.
 
 
+Run 10: one site of padding around every cell
+----------------------------------------------
+
+Run 9's first pass had left most of its markers between neighbouring cells on M2 (10,425 end-of-line
+keep-outs and 3,179 shorts), where the router has to reach pins that sit one site apart. Run 10
+(``LANE_VARIANT=b10``, RTL ``b87f806``, flow of ``6e05972``) pads every cell by one site on either side,
+in global placement and in legalization (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT`` and
+``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``), and changes nothing else. Trial ``b11`` padded at legalization
+only. Both ran on three pinned threads beside each other, on a faster machine than run 9's (synthesis
+3 minutes instead of 7, the tree 8 instead of 18).
+
+Padding costs no timing. The padded placement has 29 ps to spare, and after the tree the lane meets the
+clock with fewer hold buffers than run 9::
+
+    placed      worst slack max 28.9    tns max 0.0
+    tree        worst slack max 0.5     tns max 0.0     worst slack min 6.9
+                [INFO RSZ-0032] Inserted 6361 hold buffers.
+                cells 103188, area 15546 um2 without taps and macros (SLVT 9.7%)
+
+Global routing needed 15 extra iterations instead of 30, kept the non-default rule on every clock net
+(run 9 and ``b11`` dropped it on 12 and 14 register-file clock nets) and took 6 minutes. Its demand is
+9% above run 9's, since the cells stand further apart::
+
+    M2              877441        385671           43.95%             0 /  0 /  0
+    M3             1226403        716445           58.42%             0 /  0 /  0
+    M4              940464        203697           21.66%             0 /  0 /  0
+    M5              970286        236903           24.42%             0 /  0 /  0
+    M6              673647         25034            3.72%             0 /  0 /  0
+    Total          4688241       1567750           33.44%             0 /  0 /  0
+
+``b11`` (legalization padding only) placed at +24.3 ps and missed by 1.8 ps after the tree with 7,320
+hold buffers, so its route was stopped in pin access and run 10 was routed.
+
+The detailed route on twelve threads cut the first pass's markers by 15% and the second's by 26%, and
+each pass took under half of run 9's time::
+
+    [INFO DRT-0199]   Number of violations = 39004.
+    [INFO DRT-0267] cpu time = 05:44:14, elapsed time = 00:29:50, memory = 34445.10 (MB), peak = 37001.79 (MB)
+    [INFO DRT-0199]   Number of violations = 6542.
+    [INFO DRT-0267] cpu time = 07:37:01, elapsed time = 00:39:33, memory = 38099.18 (MB), peak = 41569.61 (MB)
+    [INFO DRT-0199]   Number of violations = 4672.
+    [INFO DRT-0267] cpu time = 06:08:20, elapsed time = 00:31:44, memory = 37124.98 (MB), peak = 41569.61 (MB)
+
+After the second pass the end-of-line keep-outs on M2 had fallen from run 9's 1,800 to 1,407, and M3's
+metal spacing from 1,610 to 1,279.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 9
+     - run 10 (padded)
+   * - placed setup
+     - +25.3 ps
+     - +28.9 ps
+   * - after the tree: setup, hold, hold buffers
+     - +0.3 ps, +8.4 ps, 6,578
+     - +0.5 ps, +6.9 ps, 6,361
+   * - global route: extra iterations, clock nets without their rule, demand
+     - 30, 12, 1,439,555
+     - 15, 0, 1,567,750
+   * - violations after passes 1, 2 and 3
+     - 45,621, 8,883, about 7,000 (stopped at 80%)
+     - 39,004, 6,542, 4,672
+   * - time of passes 1 and 2, peak memory
+     - 1 h 08, 1 h 29 (older machine), 41.5 GB
+     - 30 min, 40 min, 41.6 GB
+
 Not run
 -------
 

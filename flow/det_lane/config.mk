@@ -85,9 +85,12 @@ export CTS_REPAIR_ITERATIONS = 3000
 export REPAIR_SDC = $(SDC_FILE)
 
 # ROUTING
-# Repair at global route ran over 15 minutes without moving the worst path, a clock gate enable whose cure
-# is in the RTL, so the routed lane is repaired afterwards on extracted parasitics instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Placement estimates do not see the detours beside the channel RAMs' pin edge. Run 10's global route
+# took a repeater's net from y = 77 to 170 um mostly on M2 and M3 (17 kohm, 880 ps of wire at SS) and
+# read -634 ps, so the global router weighs layer resistance and the lane is repaired on its parasitics
+# (-8.9 ps in trial b12).
+export ENABLE_RESISTANCE_AWARE = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_FILLCELL_TCL = $(COMMON_FLOW)/route_eco.tcl
 export ROUTE_ECO_ROUNDS = 5
 export ROUTE_ECO_HOLD_MARGIN = 5
