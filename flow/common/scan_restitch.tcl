@@ -69,22 +69,35 @@ dict for {port head} $heads {
   set tail [lindex $order end]
   regexp {scan_in\[(\d+)\]} $port -> index
 
-  # The pin that takes the chain from the last flop towards scan_out, past any port buffers
+  # The pin that takes the chain from the last flop towards scan_out, past the port buffers that serve
+  # the port alone. A repeater that also drives logic stays on the old last flop, whose loads it is.
+  # Moving such a repeater's input changed the next state of five registers in lane run 10.
   set tail_net [[$tail findITerm QN] getNet]
-  set exit [$block findBTerm "scan_out\[$index\]"]
-  set net [$exit getNet]
+  set pin [$block findBTerm "scan_out\[$index\]"]
+  set exit $pin
+  set net [$pin getNet]
+  set alone 1
   while {$net ne $tail_net} {
     set driver NULL
+    set sinks [llength [$net getBTerms]]
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
         set driver $candidate
+      } else {
+        incr sinks
       }
     }
     if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    set exit [[$driver getInst] findITerm A]
-    set net [$exit getNet]
+    if {$sinks > 1} {
+      set alone 0
+    }
+    set pin [[$driver getInst] findITerm A]
+    if {$alone} {
+      set exit $pin
+    }
+    set net [$pin getNet]
   }
   if {$net ne $tail_net} {
     utl::warn FLW 930 "Scan order: chain $index does not reach its port from its last flop; left as it is."
@@ -113,7 +126,13 @@ dict for {port head} $heads {
     $si connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
+  # A net left behind under the port's own name would be the port itself in the written netlist, and
+  # would short the old last flop's loads to the new one (lane run 10, five registers changed)
+  set left [$exit getNet]
   $exit disconnect
+  if {[$left getName] eq [$exit getName]} {
+    $left rename scan_chain_${index}_left
+  }
   $exit connect $previous
   incr restitched
   utl::info FLW 931 "Scan order: chain $index, [llength $new_order] flops on [llength $leaves] clock leaf nets."
