@@ -34,8 +34,12 @@ foreach bterm [$block getBTerms] {
   if {[string match SDF* [[[$driver getInst] getMaster] getName]]} {
     set master $port_gate
   }
+  # The port keeps a net of its own name, so that the netlist names no inner net after the port
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename ${name}_input
+  }
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block ${name}_net]
+  set output [odb::dbNet_create $block [$bterm getName]]
   $bterm disconnect
   $bterm connect $output
   if {$master eq $port_gate} {
