@@ -197,10 +197,14 @@ while 1 {
   }
   set net [output_net $inst]
 }
+# Where no buffer leads to most free flops, the trunk is the port's own net, driven at time zero
 set split_net [lindex $trunk end]
-set split_driver [output_iterm [[lindex [input_loads [lindex $trunk end-1]] 0] getInst]]
-lassign [iterm_centre $split_driver] split_x split_y
-utl::info FLW 921 "Gate tree: register trunk splits at [$split_net getName], [format %.1f [pin_arrival $split_driver]] ps."
+set split_arrival 0.0
+if {[llength $trunk] > 1} {
+  set split_driver [output_iterm [[lindex [input_loads [lindex $trunk end-1]] 0] getInst]]
+  set split_arrival [pin_arrival $split_driver]
+}
+utl::info FLW 921 "Gate tree: register trunk splits at [$split_net getName], [format %.1f $split_arrival] ps."
 
 # GATE LATENCIES
 set gates {}
@@ -257,7 +261,7 @@ for {set region 0} {$region < 2 * $region_rows} {incr region} {
 # GATE GROUPS
 # Gates of one region whose latencies lie within one bin are grouped by place. A gate with too long a
 # latency for a group buffer below a region buffer is hung straight on the trunk later.
-set region_guess [expr {[pin_arrival $split_driver] + 40.0}]
+set region_guess [expr {$split_arrival + 40.0}]
 set groups {}
 set direct {}
 set group_index 0
