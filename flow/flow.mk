@@ -149,12 +149,18 @@ top-ci-early:
 
 # PICTURES
 # The GUI leaves out cells that are drawn smaller than a pixel, so the picture is drawn large and reduced
-.PHONY: lane-picture top-picture
+.PHONY: lane-picture lane-route-picture top-picture
 
 lane-picture:
 	PICTURE_ODB=$(LANE_RESULTS)/3_place.odb PICTURE_PNG=$(LANE_WORK)/det_lane_place_large.png PICTURE_WIDTH=900 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/common/picture.tcl
 	convert $(LANE_WORK)/det_lane_place_large.png -resize 300x -colors 16 runs/det_lane_place.png
+
+lane-route-picture:
+	PICTURE_ODB=$(LANE_RESULTS)/6_final.odb PICTURE_PNG=$(LANE_WORK)/det_lane_route_large.png PICTURE_WIDTH=900 \
+	  PICTURE_LAYERS="M2 M3 M4 M5 M6" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/common/picture.tcl
+	convert $(LANE_WORK)/det_lane_route_large.png -resize 300x -colors 16 runs/det_lane_route.png
 
 top-picture:
 	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$(TOP_WORK)/det_top_route_large.png PICTURE_WIDTH=900 \
