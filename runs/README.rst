@@ -239,6 +239,36 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - 45,621 after the first pass, 8,883 after the second
      - 102,867 cells, 15,485 um² (6,578 hold buffers)
+   * - lane run 10, ``b10`` (*Lane routing*), RTL ``b87f806``
+     - lane
+     - run 9 with one site of cell padding (three threads to global route); global route without repair
+       (6 min); detailed route converged to 4 violations in 48 passes (twelve threads, 2 h 07 min,
+       41.6 GB); repair after routing, fill, GDS; ``signoff run`` in all three modes
+     - +0.5 after the tree, placed +28.9; -634.2 at global route; -457.5 extracted before the ECO,
+       -1,170.3 after it; sign-off -263 at SS
+     - -78.7 at global route
+     - +6.9 after the tree; sign-off -65.3 at SS, -60.1 at FF
+     - 0
+     - 39,004, 6,542, 4,672, 123 after passes 1 to 4; 4 at the end (M4 spacing at the RAM seams)
+     - 103,188 cells, 15,546 um² after the tree (6,361 hold buffers); 896 mm of wire
+   * - lane ``b11`` (*Lane routing*), RTL ``b87f806``
+     - lane
+     - padding at legalization only; clock tree, global route (14 clock NDRs dropped)
+     - -1.8 after the tree, placed +24.3
+     - -0.006
+     - +8.3
+     - 0
+     - not run
+     - 103,603 cells, 15,538 um² (7,320 hold buffers)
+   * - lane ``b12`` (*Lane routing*), RTL ``b87f806``
+     - lane
+     - run 10's tree, global route resistance-aware with repair on its parasitics (20 min)
+     - -8.9 at global route
+     - -0.051
+     - +9.8
+     - 0
+     - not run
+     - 684 buffers added at global route (221 setup, 463 hold)
    * - top trial ``s1`` (*Top placement, clock tree and routing*)
      - top
      - RTL changes without the slice enables, placed on lane run 7's placed views, tree on its tree views
@@ -257,6 +287,34 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - not run
      - 38,140 cells at synthesis; 9,273 hold buffers; 471 nets across the spine on 23.3% of its tracks
+   * - top run 18, ``t12`` (*Top placement, clock tree and routing*), RTL ``301f786``
+     - top
+     - synthesis to global route with repair (three threads), lane run 10's tree views
+     - -393.0 at global route (scan outputs timed at 943 ps)
+     - -5.0
+     - -17.6 at FF (the ready copies)
+     - 0
+     - not run
+     - 10,213 hold buffers
+   * - top run 19, ``t13`` (*Top placement, clock tree and routing*)
+     - top
+     - run 18 with scan output buffers kept ``dont_touch``; stopped at global route repair (RSZ-3006)
+     -
+     -
+     -
+     -
+     - not run
+     -
+   * - top run 20, ``t14`` (*Top placement, clock tree and routing*), RTL ``301f786``
+     - top
+     - synthesis to global route with repair, lane run 10's tree views; detailed route converged in
+       39 min (eight threads, 12.6 GB); fill, GDS with lane run 10's GDS
+     - -46.1 at global route (lane 7's clamp enable)
+     - -0.059
+     - -26.0 at FF (the ready copies)
+     - 0
+     - 16,311, 2,059, 1,480 after passes 1 to 3; 0 at the end
+     - 9,233 hold buffers; no scan output over the slew limit
    * - top run 17, ``t11`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
      - synthesis to global route with repair (three threads), lane run 7's tree views

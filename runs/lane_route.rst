@@ -627,6 +627,171 @@ metal spacing from 1,610 to 1,279.
      - 1 h 08, 1 h 29 (older machine), 41.5 GB
      - 30 min, 40 min, 41.6 GB
 
+The fourth pass then cut the count to 123 in 17 minutes, and the fifth to 5. The route ended after 48
+passes and 2 hours 7 minutes with four violations, 896 mm of wire and no antenna violation::
+
+    [INFO DRT-0199]   Number of violations = 123.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0267] cpu time = 23:56:10, elapsed time = 02:07:28, memory = 36319.40 (MB), peak = 41569.61 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+The four are M4 spacings at the seams between stacked RAMs. The lowest read-data pin of each upper RAM
+(``read_data[0]``) sits at its bottom edge, and the wire that reaches it comes within M4 spacing of the
+lower RAM's blockage, which ends on the same line::
+
+    violation type: Metal Spacing
+      srcs: inst:u_llr_reorder.g_group\[0\].g_half\[0\].u_sram.u_ram net:u_llr_reorder.g_group\[0\].g_half\[1\].u_sram.read_data\[0\]
+      bbox = (146.3600, 64.7040) - (146.3840, 64.7520) on Layer M4
+
+The same stands at the three seams of the LLR RAMs and at the seam of the channel RAMs. The cure is a gap
+between stacked RAMs of at least one M4 pitch, kept on the M4 track grid, in ``macros.tcl``; it was not made
+in this run.
+
+Repair after routing read the timing on parasitics extracted from the wires, and found it far from the
+tree's estimate::
+
+    route eco before  setup   -457.5 ps  TNS   -39258.7 ps  hold   -75.7 ps
+    route eco: 1951 cells swapped to SLVT for setup, 2389 to RVT for hold, SLVT 11697 of 107352 cells
+    route eco after   setup  -1170.3 ps  TNS    -8164.4 ps  hold   -65.3 ps
+
+The worst paths run from the ingress through two repeaters that placement repair had put on one net, 93 um
+apart, to the channel store and the ingress's round registers. The wire between them carries 67 fF and
+17 kohm in the extraction, and its delay at SS is about 720 ps::
+
+    place15040/Y (BUFx5_ASAP7_75t_L)    cap 69.2   slew  37.3   delay  92.7
+    place15039/Y (BUFx3_ASAP7_75t_L)    cap 18.1   slew 110.6   delay 718.9
+    u_ingress.round_tones_b[12]$_DFFE_PP_/D                     slack -457.5
+
+The global route had already laid it so: its guide runs west from x = 35 um into the band below the
+channel RAMs and back, on 190 M2 and 73 M3 boxes, and timing on the global route's own parasitics reads
+-634.2 ps (TNS -78.7 ns). The flow had skipped repair at global route since run 4, so nothing looked at
+timing between the tree and the routed database. The swaps to SLVT cannot cure a wire, and the swaps to
+RVT for hold slowed the worst path further, so the ECO's setup figure is worse than before it. Run 10
+was still taken through fill and GDS, to give the first finished lane layout to sign-off (see *Run 10
+sign-off* below).
+
+Trial ``b12``: resistance-aware global route and repair on its parasitics
+-------------------------------------------------------------------------
+
+Trial ``b12`` starts from run 10's tree database (copied, so everything up to the tree is run 10's) and
+runs global routing with the router's resistance-aware mode (``ENABLE_RESISTANCE_AWARE``) and the stock
+repair of design and timing on global-route parasitics (``SKIP_INCREMENTAL_REPAIR=0``), on three pinned
+threads. The stage took 20 minutes, inserted 221 buffers for setup and 463 for hold, and ended without
+overflow. The router moved demand from M2, M3 and M4 onto M5 and M6::
+
+    M2              877441        367201           41.85%             0 /  0 /  0
+    M3             1226403        680932           55.52%             0 /  0 /  0
+    M4              940464        165990           17.65%             0 /  0 /  0
+    M5              970286        265179           27.33%             0 /  0 /  0
+    M6              673647         58592            8.70%             0 /  0 /  0
+    Total          4688241       1537894           32.80%             0 /  0 /  0
+
+On the global route's parasitics the lane is now 8.9 ps short, at the ingress's stage registers behind
+the work and soft-symbol inputs, which leave the lane 40% of the period::
+
+    worst slack max -8.9
+    tns max -50.8
+    worst slack min 9.8
+    u_ingress.soft_stage_data[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1369.9 1378.7   -8.9 (VIOLATED)
+
+.. list-table:: Timing on global-route parasitics, SS with OCV
+   :header-rows: 1
+
+   * - figure
+     - run 10
+     - ``b12``
+   * - setup WNS, TNS
+     - -634.2 ps, -78.7 ns
+     - -8.9 ps, -0.051 ns
+   * - hold WNS
+     - -94.3 ps
+     - +9.8 ps
+   * - global-route demand, overflow
+     - 1,567,750, 0
+     - 1,537,894, 0
+
+The flow now takes both settings (``944ca8d``). The detailed route of ``b12`` is the next run.
+
+Run 10 sign-off
+---------------
+
+``signoff run signoff/det_lane.toml -D variant=b10`` in all three modes, in its default folder, took
+32 minutes on six jobs. It is the first sign-off run of a lane whose route has finished::
+
+    SIGNOFF FAIL det_lane (not signed off): 17 passed; failed: gatesim, equiv, rtl, routing, power,
+      ir, slack, clocks, electrical, record; open: size
+
+Among the 17 that pass are ``lvs`` (the kit has no LVS deck, so sign-off traces the GDS's metal and vias to
+the cells' pins), ``drc`` (89 of the die's 442 windows, no class of marker beyond a stock block's),
+``macros``, ``grid``, ``placement``, ``crossings``, ``structure``, ``sdc``, ``constrained``, ``exceptions``
+and the mutants. ``antenna`` is not applicable, as the kit has no antenna rules. The failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - gatesim
+     - 9 of 9 runs pass on the synthesized netlist, 9 of 9 fail on the final one
+     - the scan restitch fault below (``LLR ...9f``, expected ``...97``: bit 3)
+   * - equiv
+     - 5 of 16,227 registers differ (``u_llr_reorder.g_entry[0..3].data[3]`` and a MAC product bit)
+     - the same
+   * - rtl
+     - 6,828 of 15,923 registers differ from the RTL, 40 macro inputs
+     - the same fault among them; not read apart
+   * - routing
+     - 4 M4 spacings
+     - the RAM seams (see *Run 10*)
+   * - power, ir
+     - not measured
+     - the workload fails on the final netlist, so there is no activity
+   * - slack
+     - setup -263 ps at SS (103 endpoints, TNS -5.8 ns), hold -65.3 ps at SS and -60.1 ps at FF
+     - the detours of run 10's global route (see *Run 10*)
+   * - electrical
+     - 368 pins over the slew limit at SS, 1.57 ns worst
+     - the same detours
+   * - clocks
+     - 15 clock pins over 60 ps of slew at TT, 289 ps worst, in the channel store
+     - not looked into
+   * - record
+     - no committed row in ``runs/signoff.csv``
+     - no lane run has been worth recording yet
+
+The scan restitch fault. Equivalence on snapshots of the tree stage, each against the synthesized
+netlist, placed the fault in the restitch hook (``scan_restitch.tcl``)::
+
+    3_place, after the gate tree                         PASS  equiv        6 of 6 items passed
+    after scan_restitch.tcl                              FAIL  equiv        5 of 6 items passed
+
+The hook moves each chain's port from the old last flop to the new one. Where the port net was the old
+last flop's own output net, that net kept the port's name (``scan_out[1]``) and its functional loads, and
+in the written netlist a net of the port's name is the port, so the old flop's loads were shorted to the
+new last flop. The old last flops of chains 1 and 2 are ``u_llr_reorder.landed[0][3]`` and
+``landed[1][3]``, which load bit 3 of the FIFO entries. A first cure that only kept shared repeaters in
+place made it worse (29 registers), which showed that the connectivity was right and the name was
+wrong. The hook now renames the net it leaves (``daa065d``), and the tree database of run 10, restitched
+again, passes::
+
+    after scan_restitch.tcl, fixed                       PASS  equiv        6 of 6 items passed
+
+Every lane tree since the hook came in (``3ad4d9f``) may carry the same fault. Run 7's sign-off left
+gate-level simulation and equivalence out, so none of them was seen to fail before run 10.
+
+Trials ``b13`` and ``b14``
+--------------------------
+
+``b13`` took the whole flow again with a gap of four M4 pitches between stacked RAMs. Its tree stage
+stopped in the gate tree hook, which expected the register trunk to start with a buffer and found the
+clock port's net splitting at once (``Empty command name``). With the hook taking the port's net as the
+trunk (``7f72882``) the tree repair stood at -136.8 ps, far from run 10's, and the trial was stopped. The
+gap is not in the flow; the RAM seams stay as in run 10 until the gate tree handles that tree.
+
+``b14`` takes run 10's placement through the tree with the fixed restitch and through global route with
+the flow's new settings. Its figures are in the table of runs where it had reached them.
+
 Not run
 -------
 

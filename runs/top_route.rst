@@ -724,6 +724,62 @@ the top's mean and the other lanes 70 to 95 ps after it::
 
 Global routing ended without overflow, with 453 nets across the spine's middle on 22.4% of its tracks.
 
+Runs 18 to 20: scan outputs, and what limits the decoder port's hold
+---------------------------------------------------------------------
+
+Runs 18 to 20 (``t12`` to ``t14``, RTL ``301f786`` as run 17, three threads to global route) read the
+views of lane run 10's tree (*Lane routing*) and take synthesis to global route in about 17 minutes on
+this machine. Run 18 has the flow of run 17. Timing on its global-route parasitics put all of the
+flow's worst setup paths on scan outputs, which the flow timed as single-cycle paths at 943 ps because
+it leaves ``scan_en`` free::
+
+    scan_out[23] (output)                1297.6 1690.7 -393.0 (VIOLATED)
+
+No mode has these paths: in mission mode ``scan_en`` holds the outputs low, and in shift they have half
+of the 10 ns shift clock. Repair chased them all the same, and timing-driven placement had already put
+BUFx16f repeaters on them, which made the flow's scan output hook take each such output as buffered and
+give it no buffer beside its pin. The flow's constraints now bound the scan outputs at 5 ns, as the shift
+mode does, and every scan output that does not end on one of the top's own flops gets a BUFx4 beside its
+pin. Run 19 also marked those buffers ``dont_touch``, and repair at global route stopped on it::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'scan_out_26_buffer/A' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net scan_out[26]
+
+Run 20 leaves them free. It adds 36 port buffers, 4 of them AND gates, and no scan output is over the slew
+limit at global route, where run 17 had six. Global routing ended without overflow::
+
+    [INFO FLW-0915] Scan outputs: 36 port buffers added, 4 of them AND gates with scan_en.
+
+    worst slack max -46.1     (g_south[7].clamp_enable, as in runs 16 and 17)
+    tns max -59.1
+    worst slack min -26.0     (u_llr_port.g_select[8].select, FF)
+
+The slew list now holds clock tree pins instead (``clkbuf_leaf_205_clk_regs/A`` at 356.8 ps against 320,
+and 14 more leaf buffer inputs), and two logic pins at 369 ps. These were not looked into.
+
+Hold on the decoder port's registers. Run 17's record read the ready copies' leaf as clocked 97 ps
+before the mean at SS and 71 ps after it at FF. The full paths of run 18 show a smaller and different
+gap. The port's budget refers to one register (``u_distributor.u_walker.symbol_count[1]``, the one whose
+arrival is nearest the mean at both corners), and a path from a port gets no common-path credit, so the
+5% derates act on the whole of both clock paths. Without derates the two clock paths are equal at FF
+(536.5 ps and 535.6 ps) and the copy's is 44 ps earlier at SS (770 ps against 814 ps)::
+
+    hold, FF   reference 509.7 ps (early)   copy 562.4 ps (late)   data 46.4 ps   slack -17.6
+    setup, SS  reference 854.4 ps (late)    copy 731.4 ps (early)  data 112.1 ps  slack +30.1
+
+The derates cost about 53 ps of hold at FF and 85 ps of setup at SS on a tree 810 ps deep. With the copy's
+leaf at the reference's arrival at both corners, hold could be repaired with about 18 ps more data delay at
+FF (about 42 ps at SS) and setup would keep about 30 ps. So the cure is a port register leaf that keeps
+the reference's arrival at both corners, which the balance hook's BUFx2 chains, scaling 2 to 1 between
+SS and FF against the trunk's 1.65 to 1, do not give; a shallower tree would widen the window as well.
+Neither was made in these runs.
+
+The lanes' clock joins still miss. Run 20 clocks lanes 3 and 7 about 260 to 290 ps after the top's mean,
+and lanes 2 and 6 about 140 to 160 ps after it::
+
+    [INFO FLW-0912] Clock balance: u_lane3 clock pin at 458.8 ps, its registers at about 950.7 against the top's mean 689.2 ps.
+    [INFO FLW-0912] Clock balance: u_lane7 clock pin at 483.2 ps, its registers at about 975.1 against the top's mean 689.2 ps.
+
 Not run or not checked
 ----------------------
 

@@ -44,19 +44,20 @@ sense.
 | mutants: 26 of 30 and 14 of 20 caught | lane 28 and 18 (`b87f806`), top 29 and 18 (`301f786`) | `signoff --only mutants` | met |
 | constraints and taps (`--early`) on both levels | pass | lane on its placed database (`36dd892`); top on its placed database (top run 12) and on its synthesized netlist (`9693769`) | met |
 | lane placed WNS at SS with OCV within 5% of 943 ps (-47 ps) | -5.1 ps, TNS -0.098 ns | lane run 5, RTL `95ac30c`, flow `c91f278` | met at placement |
-| lane main clock after the tree, SS with OCV | +0.3 ps, TNS 0, hold +8.4 ps (6,578 hold buffers) | lane run 9, RTL `b87f806` (*Lane routing*) | met, estimate before routing |
-| main clock 943 ps after routing, both levels | top -19.3 ps on a finished route; lane not reached, since the extraction of its first-pass route reads -771 ps | top run 16; lane run 7 routed in the first detailed-route pass only (*Lane routing*) | open |
+| lane main clock after the tree, SS with OCV | +0.5 ps, TNS 0, hold +6.9 ps (6,361 hold buffers) | lane run 10, RTL `b87f806` (*Lane routing*) | met, estimate before routing |
+| lane main clock on global-route parasitics | -8.9 ps, TNS -0.051 ns, hold +9.8 ps | trial `b12` from lane run 10's tree, flow of `944ca8d` | not met, estimate |
+| main clock 943 ps after routing, both levels | lane: sign-off -263 ps at SS on a finished route; top: -19.3 ps on a finished route | lane run 10 (routed before the flow repaired at global route); top run 16 | not met |
 | lane cells about 27,000 (sign-off bar 81,000) | 95,665 at synthesis, 102,867 after the tree | lane run 9, RTL `b87f806` | not met |
 | top main clock, SS with OCV | sign-off on a finished route: setup -19.3 ps (13 endpoints, TNS -0.076 ns), output setup -17.1 ps at `dec_llr_data`, hold -15.5 ps at FF (74 endpoints, `dec_apriori_data`) | top run 16, RTL `6456ca8`, lane views of lane run 7's tree (*Top placement, clock tree and routing*) | not met, estimate |
 | top cells about 15,000 (sign-off bar 45,000) | 38,140 at synthesis | top run 15, RTL `7bef8a8` | within the bar, 2.5 times the estimate |
-| lane utilization 52% | 53.3% routed | `make check-lane-util`, lane run 7 | within the check's 3 points |
-| SLVT at most 32% of cells | lane 9.6%, top 7.0% on the final netlists | `check_slvt.py`, lane run 7 and top run 15 | met |
-| channels between lanes at most 12 um | 10.03 um | `make check-channels` on top run 15's final database | met |
+| lane utilization 52% | 53.2% routed | `make check-lane-util`, lane run 10 | within the check's 3 points |
+| SLVT at most 32% of cells | lane 11.3%, top 6.5% on the final netlists | `check_slvt.py`, lane run 10 and top run 20 | met |
+| channels between lanes at most 12 um | 10.03 um | `make check-channels` on top run 20's final database | met |
 | spine carries its wires | 0 overflow, 471 nets across its middle on 23.3% of its tracks | top run 15 global route (*Top placement, clock tree and routing*) | met (estimate) |
-| scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean; top: all 36 chains shift clean, the lanes' netlist in every lane | `make check-scan-lane`, lane run 7; `make check-scan-top`, top run 16 with lane run 7 (Icarus) | met |
+| scan shift through every chain | lane: 4 chains (longest 4,057 flops) shift clean; top: the netlist of run 20 does not build (a net named after each scan port, fixed in `5cb3d16`); run 16 with lane run 7 shifted clean | `make check-scan-lane`, lane run 10; `make check-scan-top`, top runs 20 and 16 (Icarus) | open |
 | static IR drop: lane 0.5%, top 1.9% | lane 0.47% on VDD and 0.41% on VSS, fed over its M6 pins; top 1.11% on VDD, 1.15% on VDD_SW and 1.02% on VSS with the eight lanes' power (536.7 mW in all) | `signoff` ir on lane run 7 and top run 16 (estimates: typical fakeram view, macro powers of the specification, lane power of an unfinished route) | met |
 | four-state power cycle on the final netlists | netlists: 552 of 552 words right, no unknown control or top register, unknown `scan_out` bits from unreset chain-end flops; RTL of `301f786`, whose scan outputs are gated: pass | `make check-power-cycle`, lane run 7 and top run 15; `make check-power-cycle-rtl` | not met |
-| sign-off of both levels in all three modes | lane: 14 checks pass (among them structure, crossings, grid, macros, power, ir, sdc, constrained); routing, slack, clocks (port skew) and electrical fail on the unfinished route; top (eleven checks run): lock, placement, macros, grid, routing, power, ir and clocks pass, slack and electrical fail | lane run 7 from `805530d` without gate-level simulation, proofs and decks (*Lane routing*); top run 16 on its finished route (*Top placement, clock tree and routing*) | open |
+| sign-off of both levels in all three modes | lane, every check on a finished route: 17 pass (among them lvs, drc, macros, grid, crossings, structure, sdc, mutants); gatesim, equiv, rtl, routing (4 markers), power, ir, slack, clocks, electrical and record fail; top (eleven checks run): lock, placement, macros, grid, routing, power, ir and clocks pass, slack and electrical fail | lane run 10 (*Lane routing*, section Run 10 sign-off); top run 16 on its finished route (*Top placement, clock tree and routing*) | open |
 
 ## Open items
 
@@ -69,26 +70,31 @@ sense.
 - The solver's pivot loop is 11 cycles against the limit of 7 (a row of
   `signoff/pending`), and pass one takes 9.3 cycles per group-RE in a lane
   against the decoder port's 8. The throughput limit is met all the same.
-- Lane run 9 (RTL `b87f806`) meets the clock after its tree (+0.3 ps, hold
-  +8.4 ps) and routes globally without overflow. Its detailed route is
-  converging but has not finished: on twelve threads the first pass left
-  45,621 violations after 1 hour 8 minutes and the second 8,883 after
-  1 hour 29 minutes, at up to 41.5 GB, and the route was stopped in its third
-  pass when the machine was replaced. Run 9 was taken again from a clean
-  checkout and repeats exactly through the second pass (8,883 violations);
-  that route had not ended when this was written (*Lane routing*). So no lane has a finished route, DRC count, timing
-  after routing, LVS or sign-off run on its finished layout yet. Lane run 7,
-  routed in its first pass only, is the lane in the top's GDS.
-- Top run 16 (RTL `6456ca8`) is routed to zero violations. Its sign-off
+- Lane run 10 (RTL `b87f806`, one site of cell padding) is the first lane
+  whose detailed route has finished: 48 passes, 2 hours 7 minutes on twelve
+  threads, four M4 spacings left at the seams of stacked RAMs. Its full
+  sign-off run passes 17 checks, among them LVS and DRC, and fails on
+  gate-level simulation and equivalence, because the flow's scan restitch
+  left a net under each moved port's name, which shorted two chain ends to
+  functional nets in the written netlist (fixed in `daa065d`, and the tree
+  database then passes equivalence). It also misses setup by 263 ps at SS,
+  on nets that the global route took on long M2 and M3 detours, which the
+  flow did not repair. The flow now routes globally with the router's
+  resistance-aware mode and repairs on the global route (trial `b12`: -8.9 ps
+  there, from -634 ps). The lane has to be routed again with both fixes, and
+  the RAM seams need a gap that the gate tree hook does not yet handle
+  (*Lane routing*).
+- Top run 16 (RTL `6456ca8`) is routed to zero violations; its sign-off
   passes routing, clocks and IR, and misses setup by 19.3 ps, output setup by
-  17.1 ps, hold by 15.5 ps at FF and slew on five pins. The RTL of `301f786`
-  cures the first two: in top run 17, taken to global route, the decoder
-  output meets by 30.8 ps and the energy term path by 3.4 ps. Hold at FF on
-  the decoder port registers is still missed (-20.7 ps at global route),
-  because the balance hook's delay buffers put their leaf before the mean
-  clock arrival at SS and after it at FF. Six lane scan outputs are over the
-  slew limit, and the tree still clocks lanes 3 and 7 about 230 ps after
-  the top's registers; they need an earlier clock branch of their own (*Top
+  17.1 ps, hold by 15.5 ps at FF and slew on five pins. Top run 20 (RTL
+  `301f786`, lane run 10's tree views) routes to zero violations in 39
+  minutes with lane run 10's GDS merged, and no scan output is over the slew
+  limit at global route. Hold at FF on the decoder port registers is still
+  missed (-26.0 ps at global route): the port budget refers to one register,
+  a path from a port gets no common-path credit, so the 5% derates cost about
+  53 ps at FF and 85 ps at SS on a tree 810 ps deep, and the copies' leaf is
+  44 ps early at SS against the reference while equal at FF. The tree also
+  clocks lanes 3 and 7 about 260 to 290 ps after the top's registers (*Top
   placement, clock tree and routing*).
 - The top bench's runs take about 290 s against the 40 s that `signoff`
   advises, because the workload run is the full 3,276-tone slot and the
@@ -100,8 +106,10 @@ sense.
   checks on the final netlists*).
 - Flat timing has run in one of its six sessions (func at SS, 41 minutes,
   on lane run 7's unfinished-route parasitics).
-- Not run yet: gate-level simulation, proofs and LVS of either level on the
-  current RTL, and DRC of the top.
+- Lane run 10's sign-off ran gate-level simulation, equivalence, the RTL
+  proof, LVS and DRC of a lane for the first time (results above). Not run
+  yet: any of these on the top, and a lane netlist without the restitch
+  fault.
 
 ## Using the repository
 
