@@ -225,7 +225,10 @@ Placement
 ---------
 
 Global placement is timing driven and routability driven, at a target density of 0.56. At 0.62 the densest
-10 um bin held 1,815 pins, at 0.56 it holds 1,617 (trial ``r8``, *Lane routing*). Placement, the tree and
+10 um bin held 1,815 pins, at 0.56 it holds 1,617 (trial ``r8``, *Lane routing*). Every cell is padded by
+one site on either side in global placement and in legalization, which leaves the router room to reach
+pins on M1 and M2 and cut the first detailed-route pass's markers by 15% and its time by half (lane run
+10). Placement, the tree and
 global routing depend on the thread count, so they run on three pinned threads, as lane run 9 did, and the
 detailed router, which repeats exactly at any count, on twelve. Buffers that it keeps, and every later insertion,
 are joined to the supply nets at once. After ``repair_design``, setup is repaired on the globally placed
@@ -282,7 +285,10 @@ stitches each chain again once the tree is built, with the same flops and ends, 
 clock leaf net follow each other, the leaves taken in the order in which the old chain reached them. On
 the placed lane of run 5 with the gate tree, this takes the hold misses before repair from 4,764 to 1,357,
 and those on scan inputs from 3,557 to 271, and over a whole tree stage the hold buffers from 11,104 to
-6,839 (lane run 6, *Lane clock tree*).
+6,839 (lane run 6, *Lane clock tree*). When a chain's port moves to the new last flop, the net that it
+leaves is renamed, since a net left under the port's name would be the port in the written netlist and
+would short the old last flop's loads to the new one; and a repeater that also drives logic keeps its
+input. Lane run 10, restitched before this rule, failed equivalence on five registers.
 
 ``SKIP_CTS_REPAIR_TIMING`` is set, and ``post_cts.tcl`` sets ``::clock_tree_built``, reads the SDC again
 (port budgets now count from the mean arrival), and repairs setup and then hold, at SS and FF together.
@@ -293,9 +299,12 @@ RTL. Note that an iteration after the tree costs far more than one at placement.
 Routing and repair after routing
 --------------------------------
 
-Repair at global route is skipped (``SKIP_INCREMENTAL_REPAIR``). On the earlier RTL it ran over 15 minutes
-without moving the worst path, a clock-gate enable. The last misses are repaired instead on the routed
-database, by ``route_eco.tcl`` in ``flow/common``, which the fill stage sources before it places fill.
+The global router weighs layer resistance (``ENABLE_RESISTANCE_AWARE``), and design and timing are repaired
+on its parasitics before the detailed route. Placement estimates cannot see the detours that the router
+takes beside the channel RAMs' pin edge, and one such net, mostly on M2 and M3, cost lane run 10 about
+880 ps (-634 ps on the global route's parasitics, -8.9 ps with both settings in trial ``b12``). The last
+misses are repaired on the routed database, by ``route_eco.tcl`` in ``flow/common``, which the fill stage
+sources before it places fill.
 It extracts the wires with the platform's OpenRCX rules in a session of its own (extraction drops the
 router's patches from the database it reads), reads the result at SS and FF, and swaps cells
 between threshold flavours: cells on paths that miss setup go to SLVT, and cells on paths within 5 ps of
