@@ -269,6 +269,26 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - not run
      - 684 buffers added at global route (221 setup, 463 hold)
+   * - lane ``b13`` (*Lane routing*), RTL ``b87f806``
+     - lane
+     - whole flow with a gap of four M4 pitches between stacked RAMs; tree stopped in the gate tree hook,
+       then repaired to -136.8 with the port's net as trunk; stopped
+     - -136.8 during the tree's repair
+     -
+     -
+     -
+     - not run
+     -
+   * - lane ``b14`` (*Lane routing*), RTL ``b87f806``
+     - lane
+     - run 10's placement, tree with the fixed restitch, global route resistance-aware with repair (22 min);
+       equivalence passes
+     - -55.6 after the tree (``scan_out[2]``); -8.3 at global route
+     - -0.122 at global route
+     - +9.7
+     - 0
+     - not run
+     - 6,403 hold buffers after the tree, 674 buffers at global route
    * - top trial ``s1`` (*Top placement, clock tree and routing*)
      - top
      - RTL changes without the slice enables, placed on lane run 7's placed views, tree on its tree views

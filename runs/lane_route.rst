@@ -789,8 +789,23 @@ clock port's net splitting at once (``Empty command name``). With the hook takin
 trunk (``7f72882``) the tree repair stood at -136.8 ps, far from run 10's, and the trial was stopped. The
 gap is not in the flow; the RAM seams stay as in run 10 until the gate tree handles that tree.
 
-``b14`` takes run 10's placement through the tree with the fixed restitch and through global route with
-the flow's new settings. Its figures are in the table of runs where it had reached them.
+``b14`` takes run 10's placement (copied) through the tree with the fixed restitch and through global
+route with the flow's settings of ``18b2d25``, on three pinned threads. The tree stage repaired to
+-55.6 ps at ``scan_out[2]``, whose port now hangs on its new last flop in the demapper, with 6,403 hold
+buffers. Global routing with repair took 22 minutes, inserted 224 buffers for setup and 450 for hold, and
+ended without overflow. Equivalence of its database against the synthesized netlist passes, so the
+restitch fix holds in the flow, and the worst paths on the global route's parasitics are the ingress's
+stage registers, as in ``b12``::
+
+    worst slack max -8.3
+    tns max -122.0
+    worst slack min 9.7
+    u_ingress.work_stage_data[7]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1365.8 1374.1   -8.3 (VIOLATED)
+
+    signoff run signoff/det_lane.toml --only equiv -D variant=(b14 at global route)
+      equiv: every register's next state as in the synthesized netlist
+
+Its detailed route (about two hours on twelve threads) did not fit in this session and is the next run.
 
 Not run
 -------
