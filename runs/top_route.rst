@@ -780,6 +780,43 @@ and lanes 2 and 6 about 140 to 160 ps after it::
     [INFO FLW-0912] Clock balance: u_lane3 clock pin at 458.8 ps, its registers at about 950.7 against the top's mean 689.2 ps.
     [INFO FLW-0912] Clock balance: u_lane7 clock pin at 483.2 ps, its registers at about 975.1 against the top's mean 689.2 ps.
 
+Run 20 routed and signed off
+----------------------------
+
+Run 20's detailed route on eight threads converged to no violations in 39 minutes at a peak of
+12.6 GB (16,311, 2,059 and 1,480 after the first three passes). Fill, the final report and a GDS that
+merges lane run 10's GDS into every lane cell followed. ``signoff run signoff/det_top.toml -D variant=t14
+-D lane_variant=b10 -D lane_views=build/det_lane/abstract_b10_final`` (out ``build/signoff/top-t14``)
+read the lanes by the views of lane run 10's final database. Among the checks that pass are ``routing``,
+``clocks`` (24 of 24), ``power``, ``ir``, ``grid``, ``gatesim`` (18 of 18), ``bench``, ``crossings`` and
+``sdc``. The failures::
+
+    fail loop / drivers: 32 nets with drivers that can fight: scan_out[10], scan_out[11], ...
+    fail lef/det_lane: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+    fail shorts: 5 shorts: _11969_ to net14549 to sample_head_data[83], g_south[7].u_south_clamp.scan_out[3]
+      to net22275, _06381_ to the inside of u_lane4, net9911 to net9931 to the inside of u_lane0, ...
+    fail setup/func/SS: -0.021519 ns, u_distributor.u_walker.eight$_SDFFE_PN0P_/QN to
+      g_merge[3].u_llr_stage.remaining[6]$_SDFFE_PN0P_/D; 51 of 15751 endpoints miss, by 0.4768 ns in all
+    fail hold/func/FF: -0.040562 ns, u_lane1/sf_ready to g_spine[1].u_soft_pipe.g_stage[1].u_slice.skid_valid;
+      37 of 15780 endpoints miss, by 0.3354 ns in all
+    fail slew/func/SS: 4 pins over; worst input336/A 0.4072 ns (at most 0.32)
+    fail registers: 911 of 7683 registers' next states differ from the RTL
+
+The fighting drivers and the loops (``structure``, ``equiv``) are the scan output hook's naming fault:
+the inner net left under each port's name is the port in the written netlist (fixed in ``5cb3d16``,
+run 21 below). The LEF differences come from routing the top against the views of lane run 10's tree,
+while sign-off compares with its final database, whose route repair swapped threshold flavours and so
+changed the implant obstructions. The shorts into ``u_lane0`` and ``u_lane4`` are likely of the same
+origin and the others were not looked into. The RTL comparison was not read apart from the naming fault.
+The hold misses at FF are lane inputs and outputs in the spine (``sf_ready``, ``llr_data``), where run 16
+missed on the decoder port.
+
+Run 21
+------
+
+Run 21 (``t15``) repeats run 20 with the scan output hook of ``5cb3d16``, from synthesis, and was routed
+in this session; its figures are in the table of runs where it had reached them.
+
 Not run or not checked
 ----------------------
 

@@ -48,7 +48,7 @@ sense.
 | lane main clock on global-route parasitics | -8.9 ps, TNS -0.051 ns, hold +9.8 ps | trial `b12` from lane run 10's tree, flow of `944ca8d` | not met, estimate |
 | main clock 943 ps after routing, both levels | lane: sign-off -263 ps at SS on a finished route; top: -19.3 ps on a finished route | lane run 10 (routed before the flow repaired at global route); top run 16 | not met |
 | lane cells about 27,000 (sign-off bar 81,000) | 95,665 at synthesis, 102,867 after the tree | lane run 9, RTL `b87f806` | not met |
-| top main clock, SS with OCV | sign-off on a finished route: setup -19.3 ps (13 endpoints, TNS -0.076 ns), output setup -17.1 ps at `dec_llr_data`, hold -15.5 ps at FF (74 endpoints, `dec_apriori_data`) | top run 16, RTL `6456ca8`, lane views of lane run 7's tree (*Top placement, clock tree and routing*) | not met, estimate |
+| top main clock, SS with OCV | sign-off on a finished route: setup -21.5 ps (51 endpoints, TNS -0.48 ns), hold -40.6 ps at FF (37 endpoints, lane links in the spine) | top run 20, RTL `301f786`, lanes read by the views of lane run 10's final database (*Top placement, clock tree and routing*) | not met, estimate |
 | top cells about 15,000 (sign-off bar 45,000) | 38,140 at synthesis | top run 15, RTL `7bef8a8` | within the bar, 2.5 times the estimate |
 | lane utilization 52% | 53.2% routed | `make check-lane-util`, lane run 10 | within the check's 3 points |
 | SLVT at most 32% of cells | lane 11.3%, top 6.5% on the final netlists | `check_slvt.py`, lane run 10 and top run 20 | met |
@@ -57,7 +57,7 @@ sense.
 | scan shift through every chain | lane: 4 chains (longest 4,057 flops) shift clean; top: the netlist of run 20 does not build (a net named after each scan port, fixed in `5cb3d16`); run 16 with lane run 7 shifted clean | `make check-scan-lane`, lane run 10; `make check-scan-top`, top runs 20 and 16 (Icarus) | open |
 | static IR drop: lane 0.5%, top 1.9% | lane 0.47% on VDD and 0.41% on VSS, fed over its M6 pins; top 1.11% on VDD, 1.15% on VDD_SW and 1.02% on VSS with the eight lanes' power (536.7 mW in all) | `signoff` ir on lane run 7 and top run 16 (estimates: typical fakeram view, macro powers of the specification, lane power of an unfinished route) | met |
 | four-state power cycle on the final netlists | netlists: 552 of 552 words right, no unknown control or top register, unknown `scan_out` bits from unreset chain-end flops; RTL of `301f786`, whose scan outputs are gated: pass | `make check-power-cycle`, lane run 7 and top run 15; `make check-power-cycle-rtl` | not met |
-| sign-off of both levels in all three modes | lane, every check on a finished route: 17 pass (among them lvs, drc, macros, grid, crossings, structure, sdc, mutants); gatesim, equiv, rtl, routing (4 markers), power, ir, slack, clocks, electrical and record fail; top (eleven checks run): lock, placement, macros, grid, routing, power, ir and clocks pass, slack and electrical fail | lane run 10 (*Lane routing*, section Run 10 sign-off); top run 16 on its finished route (*Top placement, clock tree and routing*) | open |
+| sign-off of both levels in all three modes | lane, every check on a finished route: 17 pass (among them lvs, drc, macros, grid, crossings, structure, sdc, mutants); gatesim, equiv, rtl, routing (4 markers), power, ir, slack, clocks, electrical and record fail; top, every check on a finished route: routing, clocks, power, ir, grid, gatesim, bench, crossings and sdc among those that pass; structure and equiv (the scan port naming fault), macros and lvs (routed against the lanes' tree views; 5 shorts), slack, electrical and rtl fail | lane run 10 (*Lane routing*, section Run 10 sign-off); top run 20 (*Top placement, clock tree and routing*, section Run 20 routed and signed off) | open |
 
 ## Open items
 
