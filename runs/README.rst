@@ -327,19 +327,19 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      -
    * - top run 21, ``t15`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
-     - run 20 with the scan output hook of ``5cb3d16``; detailed route repeating run 20's, still running
-       when recorded
+     - run 20 with the scan output hook of ``5cb3d16``; detailed route repeating run 20's, to no violations;
+       fill and GDS not run when recorded
      -
      -
      -
      - 0
-     - 16,311, 2,059 after passes 1 and 2
+     - 16,311, 2,059 after passes 1 and 2; 0 at the end
      -
    * - top run 20, ``t14`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
      - synthesis to global route with repair, lane run 10's tree views; detailed route converged in
        39 min (eight threads, 12.6 GB); fill, GDS with lane run 10's GDS; sign-off in all three modes
-       with lane run 10's final views (drc and mutants still running when recorded)
+       with lane run 10's final views (drc still running when recorded)
      - -46.1 at global route (lane 7's clamp enable); sign-off -21.5
      - -0.059
      - -26.0 at FF (the ready copies)

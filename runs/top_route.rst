@@ -787,8 +787,8 @@ Run 20's detailed route on eight threads converged to no violations in 39 minute
 12.6 GB (16,311, 2,059 and 1,480 after the first three passes). Fill, the final report and a GDS that
 merges lane run 10's GDS into every lane cell followed. ``signoff run signoff/det_top.toml -D variant=t14
 -D lane_variant=b10 -D lane_views=build/det_lane/abstract_b10_final`` (out ``build/signoff/top-t14``)
-read the lanes by the views of lane run 10's final database. Its ``drc`` and ``mutants`` were still
-running when this record was written. Among the checks that pass are ``routing``,
+read the lanes by the views of lane run 10's final database. Its ``drc`` was still running when this
+record was written. Among the checks that pass are ``mutants``, ``routing``,
 ``clocks`` (24 of 24), ``power``, ``ir``, ``grid``, ``gatesim`` (18 of 18), ``bench``, ``crossings`` and
 ``sdc``. The failures::
 
@@ -816,10 +816,10 @@ Run 21
 ------
 
 Run 21 (``t15``) repeats run 20 with the scan output hook of ``5cb3d16``, from synthesis. Its detailed
-route repeats run 20's pass by pass (16,311 and 2,059 violations after the first two passes), since the
-fix renames nets and moves nothing. It was still routing when this record was written, so its netlist has
-not yet been checked for the fighting drivers, and the top's scan shift and power cycle checks have not
-run on a netlist without the naming faults.
+route repeats run 20's pass by pass (16,311 and 2,059 violations after the first two passes) and ends
+without violations, since the fix renames nets and moves nothing. Its fill and GDS had not run when this
+record was written, so its netlist has not yet been checked for the fighting drivers, and the top's scan
+shift and power cycle checks have not run on a netlist without the naming faults.
 
 Not run or not checked
 ----------------------

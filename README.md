@@ -57,7 +57,7 @@ sense.
 | scan shift through every chain | lane: 4 chains (longest 4,057 flops) shift clean; top: the netlist of run 20 does not build (a net named after each scan port, fixed in `5cb3d16`); run 16 with lane run 7 shifted clean | `make check-scan-lane`, lane run 10; `make check-scan-top`, top runs 20 and 16 (Icarus) | open |
 | static IR drop: lane 0.5%, top 1.9% | lane 0.47% on VDD and 0.41% on VSS, fed over its M6 pins; top 1.11% on VDD, 1.15% on VDD_SW and 1.02% on VSS with the eight lanes' power (536.7 mW in all) | `signoff` ir on lane run 7 and top run 16 (estimates: typical fakeram view, macro powers of the specification, lane power of an unfinished route) | met |
 | four-state power cycle on the final netlists | netlists: 552 of 552 words right, no unknown control or top register, unknown `scan_out` bits from unreset chain-end flops; RTL of `301f786`, whose scan outputs are gated: pass | `make check-power-cycle`, lane run 7 and top run 15; `make check-power-cycle-rtl` | not met |
-| sign-off of both levels in all three modes | lane, every check on a finished route: 17 pass (among them lvs, drc, macros, grid, crossings, structure, sdc, mutants); gatesim, equiv, rtl, routing (4 markers), power, ir, slack, clocks, electrical and record fail; top, every check but drc and mutants (still running when this was written) on a finished route: routing, clocks, power, ir, grid, gatesim, bench, crossings and sdc among those that pass; structure and equiv (the scan port naming fault), macros and lvs (routed against the lanes' tree views; 5 shorts), slack, electrical and rtl fail | lane run 10 (*Lane routing*, section Run 10 sign-off); top run 20 (*Top placement, clock tree and routing*, section Run 20 routed and signed off) | open |
+| sign-off of both levels in all three modes | lane, every check on a finished route: 17 pass (among them lvs, drc, macros, grid, crossings, structure, sdc, mutants); gatesim, equiv, rtl, routing (4 markers), power, ir, slack, clocks, electrical and record fail; top, every check but drc (still running when this was written) on a finished route: mutants, routing, clocks, power, ir, grid, gatesim, bench, crossings and sdc among those that pass; structure and equiv (the scan port naming fault), macros and lvs (routed against the lanes' tree views; 5 shorts), slack, electrical and rtl fail | lane run 10 (*Lane routing*, section Run 10 sign-off); top run 20 (*Top placement, clock tree and routing*, section Run 20 routed and signed off) | open |
 
 ## Open items
 
