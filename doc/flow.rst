@@ -159,6 +159,9 @@ Macros and keep-outs (``macros.tcl``, ``keepouts.tcl``):
   above the south edge. The strip below them holds the LLR output registers next to their pins.
 - No pin edge faces another macro or the lane's side, and every macro is flush with the core, so no channel
   is left in which logic could be trapped.
+- Stacked RAMs stand four M4 tracks (0.192 um) apart. Each RAM has a read-data pin on its lower edge, and
+  a wire leaving it on M4 passes the top corner of the RAM below. Abutted, every seam kept one M4 spacing
+  marker through the whole detailed route (lane run 10).
 - Each macro has a 2.16 um (x) by 1.08 um (y) halo. The tap step cuts the rows there, and a hard placement
   blockage over the same ring keeps global placement out too.
 - Each fakeram input needs about 50 ps of hold at every corner. A soft blockage over a 6 um strip beside
@@ -257,7 +260,12 @@ That tree shares only the clock port with the register tree, though, so on a pat
 gated flop no part of the clock paths is common and the 5% derate costs about 42 ps at SS. ``gate_tree.tcl``
 therefore moves every gate, after the macros, onto a small tree that starts where the register trunk
 first splits (``clknet_0_clk_regs``, about 200 ps from the port). The trunk is then common to every path,
-and reconvergence pessimism removal gives its derate back. The new tree has three levels:
+and reconvergence pessimism removal gives its derate back. The trunk is followed from the port while
+exactly one buffer below a net leads to free flops and no flop hangs on the net, so that a repeater ahead
+of the split, or the root of the gates' old tree beside it, does not end it. With the RAMs apart at their
+seams (trial ``b13``) the port drives such a repeater, whose net also carries the old gate tree, and an
+earlier rule stopped there and hung the gates about 230 ps before the free flops. The new tree has three
+levels:
 
 - eight region buffers (BUFx12f) on the split net, one at the centre of each eighth of the gates (two
   columns at the median x, four rows at the quartiles of y),
@@ -311,7 +319,11 @@ between threshold flavours: cells on paths that miss setup go to SLVT, and cells
 a hold miss go to RVT where their setup slack keeps 20 ps. An ASAP7 cell's flavours share their pins and
 obstructions, so no wire moves and the extraction stays valid. Each kind of repair runs at most five
 rounds (``ROUTE_ECO_ROUNDS``), and setup swaps stop once SLVT cells reach 28% of the logic cells, under
-the specification's 32%.
+the specification's 32%. A swap hands the nets of the cell to the global router's estimate, whose detours
+are far slower than the routed wires, so the extracted parasitics are read again after every round. Without
+that, lane run 10's repair read its own result as -1,170.3 ps where sign-off found -263 ps, and on the same
+database with the parasitics read again it ends at -262.8 ps (trial ``b10e``). A round that leaves the
+worst setup slack lower than before, or a hold round that does not improve hold, is undone.
 
 Resizing and buffering after routing were tried first and left out. With a cell resized on a database read
 from disk, the global router's callbacks crash unless ``global_route -start_incremental`` has run, and

@@ -57,6 +57,15 @@ proc output_net {inst} {
   return [$iterm getNet]
 }
 
+proc output_iterm_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc input_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -171,37 +180,43 @@ set gated_all [concat {*}[dict values $branches]]
 utl::info FLW 920 "Gate tree: [llength $gate_pins] gates before, free flops [format %.1f $free_mean] ps mean, [arrival_range $free_flops], gated flops [format %.1f [mean_arrival $gated_all]] ps mean, [arrival_range $gated_all]."
 
 # REGISTER TRUNK
-# From the port, the branch that leads to free flops, followed while each net drives a single buffer
+# From the port, followed while exactly one buffer below the net leads to free flops and no flop hangs on
+# the net itself. Other loads (the macro tree, repeaters of the gate tree) do not end the trunk.
 set trunk {}
 set net $root
-foreach iterm [input_loads $root] {
-  set inst [$iterm getInst]
-  if {[clock_cell_kind [[$inst getMaster] getName]] ne "buffer"} {
-    continue
-  }
-  lassign [walk_clock [output_net $inst]] nets flops gates
-  if {[llength $flops] > [llength $free_flops] / 2} {
-    set net [output_net $inst]
-    break
-  }
-}
 while 1 {
-  lappend trunk $net
-  set loads [input_loads $net]
-  if {[llength $loads] != 1} {
+  if {$net ne $root} {
+    lappend trunk $net
+  }
+  set followers {}
+  set flop_load 0
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    switch [clock_cell_kind [[$inst getMaster] getName]] {
+      buffer {
+        set next [output_net $inst]
+        if {$next ne "NULL" && [llength [lindex [walk_clock $next] 1]]} {
+          lappend followers $next
+        }
+      }
+      flop {
+        set flop_load 1
+      }
+    }
+  }
+  if {$flop_load || [llength $followers] != 1} {
     break
   }
-  set inst [[lindex $loads 0] getInst]
-  if {[clock_cell_kind [[$inst getMaster] getName]] ne "buffer"} {
-    break
-  }
-  set net [output_net $inst]
+  set net [lindex $followers 0]
 }
-# Where no buffer leads to most free flops, the trunk is the port's own net, driven at time zero
+# Where the port's own net splits, the trunk is that net, driven at time zero
+if {![llength $trunk]} {
+  set trunk [list $root]
+}
 set split_net [lindex $trunk end]
 set split_arrival 0.0
-if {[llength $trunk] > 1} {
-  set split_driver [output_iterm [[lindex [input_loads [lindex $trunk end-1]] 0] getInst]]
+set split_driver [output_iterm_of_net $split_net]
+if {$split_driver ne "NULL"} {
   set split_arrival [pin_arrival $split_driver]
 }
 utl::info FLW 921 "Gate tree: register trunk splits at [$split_net getName], [format %.1f $split_arrival] ps."

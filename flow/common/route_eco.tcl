@@ -18,9 +18,15 @@ set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/5_2_route.odb
 set ::env(EXTRACT_SPEF) $spef
 exec openroad -no_init -no_splash -exit [file join $hook_dir extract.tcl] >@ stdout 2>@ stderr
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+# A swap hands its nets to the global router's estimate, whose detours are far slower than the wires,
+# so the extracted parasitics are read again after every round. The wires do not move.
+proc annotate {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
+annotate $spef
+set ::route_eco_spef $spef
 
 proc slack_line {label} {
   puts [format "route eco %-7s setup %8.1f ps  TNS %10.1f ps  hold %7.1f ps" $label \
@@ -70,7 +76,7 @@ foreach inst [$block getInsts] {
 set ::slvt_budget [expr {int($::env(ROUTE_ECO_SLVT_SHARE) * $logic_cells)}]
 
 proc swap_round {min_max margin flavour guard} {
-  set swapped 0
+  set ::round_swaps {}
   foreach inst [path_insts $min_max $margin 2000] {
     set other [twin [$inst getMaster] $flavour]
     if {$other eq ""} {
@@ -92,16 +98,37 @@ proc swap_round {min_max margin flavour guard} {
         continue
       }
     }
-    if {[string match *_SL [[$inst getMaster] getName]]} {
-      incr ::slvt_cells -1
-    }
-    $inst swapMaster $other
-    if {$flavour eq "SL"} {
-      incr ::slvt_cells
-    }
-    incr swapped
+    lappend ::round_swaps [list $inst [$inst getMaster]]
+    swap_to $inst $other
   }
-  return $swapped
+  return [llength $::round_swaps]
+}
+
+proc swap_to {inst master} {
+  if {[string match *_SL [[$inst getMaster] getName]]} {
+    incr ::slvt_cells -1
+  }
+  $inst swapMaster $master
+  if {[string match *_SL [$master getName]]} {
+    incr ::slvt_cells
+  }
+}
+
+# Swaps of one round interact, and on long wires a weaker flavour costs more than its guard. A round
+# that leaves the worst setup slack lower than before, or below zero where it was met, is undone.
+proc keep_round {setup_before} {
+  annotate $::route_eco_spef
+  set setup_after [sta::worst_slack -max]
+  if {$setup_after >= min($setup_before, 0.0) - 0.1} {
+    return 1
+  }
+  foreach swap [lreverse $::round_swaps] {
+    swap_to {*}$swap
+  }
+  annotate $::route_eco_spef
+  utl::info FLW 933 [format "Route eco: a round of %d swaps undone, setup %.1f ps against %.1f ps before." \
+    [llength $::round_swaps] $setup_after $setup_before]
+  return 0
 }
 
 slack_line before
@@ -110,8 +137,9 @@ slack_line before
 set rounds 0
 set setup_swaps 0
 while {[sta::worst_slack -max] < 0 && $rounds < $::env(ROUTE_ECO_ROUNDS)} {
+  set setup_before [sta::worst_slack -max]
   set count [swap_round max 0 SL ""]
-  if {$count == 0} {
+  if {$count == 0 || ![keep_round $setup_before]} {
     break
   }
   incr setup_swaps $count
@@ -122,8 +150,18 @@ while {[sta::worst_slack -max] < 0 && $rounds < $::env(ROUTE_ECO_ROUNDS)} {
 set rounds 0
 set hold_swaps 0
 while {[sta::worst_slack -min] < $::env(ROUTE_ECO_HOLD_MARGIN) && $rounds < $::env(ROUTE_ECO_ROUNDS)} {
+  set setup_before [sta::worst_slack -max]
+  set hold_before [sta::worst_slack -min]
   set count [swap_round min $::env(ROUTE_ECO_HOLD_MARGIN) R $::env(ROUTE_ECO_SETUP_GUARD)]
-  if {$count == 0} {
+  if {$count == 0 || ![keep_round $setup_before]} {
+    break
+  }
+  if {[sta::worst_slack -min] <= $hold_before} {
+    foreach swap [lreverse $::round_swaps] {
+      swap_to {*}$swap
+    }
+    annotate $::route_eco_spef
+    utl::info FLW 934 "Route eco: a hold round of $count swaps undone, since hold did not improve."
     break
   }
   incr hold_swaps $count
