@@ -42,22 +42,34 @@ proc on_m4_tracks {block inst y dbu} {
   return [expr {($origin + $offset) / double($dbu)}]
 }
 
+proc m4_pitch {block dbu} {
+  set layer [[[ord::get_db] getTech] findLayer M4]
+  lassign [lrange [[$block findTrackGrid $layer] getGridY] 0 1] first second
+  return [expr {($second - $first) / double($dbu)}]
+}
+
 proc size_of {inst dbu} {
   set master [$inst getMaster]
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
+
+# STACK SEAMS
+# A read-data pin sits on the lower edge of each RAM, so a wire leaving it on M4 runs beside the top
+# corner of the RAM below. Stacked RAMs are kept four M4 tracks apart, where abutted ones left one M4
+# spacing marker at every seam.
+set seam_gap [expr {4 * [m4_pitch $block $dbu]}]
 
 # CHANNEL STORE
 # Both channel RAMs are stacked against the west edge, mirrored so that their pins face east into the
 # logic, and centred on the lane's height to keep the covariance builder's reads short.
 set channel_rams [macros_of $block fakeram7_64x256 2]
 lassign [size_of [lindex $channel_rams 0] $dbu] channel_width channel_height
-set y [expr {$core_bottom + ($core_top - $core_bottom - 2 * $channel_height) / 2}]
+set y [expr {$core_bottom + ($core_top - $core_bottom - 2 * $channel_height - $seam_gap) / 2}]
 set y [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
 set y [on_m4_tracks $block [lindex $channel_rams 0] $y $dbu]
 foreach inst $channel_rams {
   place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY -exact
-  set y [expr {$y + $channel_height}]
+  set y [expr {$y + $channel_height + $seam_gap}]
 }
 
 # LLR REORDER
@@ -70,7 +82,7 @@ set x [expr {$core_right - $llr_width}]
 set y [on_m4_tracks $block [lindex $llr_rams 0] [expr {$core_bottom + $output_strip}] $dbu]
 foreach inst $llr_rams {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
-  set y [expr {$y + $llr_height}]
+  set y [expr {$y + $llr_height + $seam_gap}]
 }
 
 foreach inst [concat $channel_rams $llr_rams] {
