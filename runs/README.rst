@@ -279,16 +279,38 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      -
      - not run
      -
-   * - lane ``b14`` (*Lane routing*), RTL ``b87f806``
+   * - lane run 11, ``b14`` (*Lane routing*), RTL ``b87f806``
      - lane
      - run 10's placement, tree with the fixed restitch, global route resistance-aware with repair (22 min);
-       equivalence passes
-     - -55.6 after the tree (``scan_out[2]``); -8.3 at global route
-     - -0.122 at global route
-     - +9.7
+       detailed route to 4 violations in 60 passes (twelve threads, 2 h 38 min, 41.7 GB); repair after
+       routing with the parasitics read again each round; fill, GDS; ``signoff run`` in all three modes
+     - -55.6 after the tree; -8.3 at global route; -15.4 extracted before the repair, +0.3 after it;
+       sign-off +2.4 at SS
+     - -0.122 at global route; 0 after the repair and at sign-off
+     - +9.7 at global route; sign-off +1.2 at FF
+     - 0
+     - 36,591, 6,687, 5,013, 161 after passes 1 to 4; 4 at the end (M4 spacing at the RAM seams)
+     - 103,892 cells, 15,609 um² (10.2% SLVT); 885 mm of wire
+   * - lane ``b10e`` (*Lane routing*)
+     - lane
+     - repair after routing again on a copy of run 10's routed database, the parasitics read again after
+       each round
+     - -457.5 before, -262.8 after (sign-off of run 10: -263)
+     - -39.3 before, -7.08 after
+     - -75.7 before, -65.1 after
+     -
+     - as run 10
+     - 1,951 cells to SLVT, 2,296 to RVT
+   * - lane ``b15`` (*Lane routing*), RTL ``b87f806``
+     - lane
+     - ``b13``'s placement (RAMs four M4 tracks apart), tree with the new trunk rule, global route with
+       repair (19 min)
+     - -1.2 after the tree; -29.3 at global route (ingress stage registers)
+     - -0.001 after the tree; -0.384 at global route
+     - +8.8 after the tree; +5.3 at global route
      - 0
      - not run
-     - 6,403 hold buffers after the tree, 674 buffers at global route
+     - 1,090 mm of wire at global route
    * - top trial ``s1`` (*Top placement, clock tree and routing*)
      - top
      - RTL changes without the slice enables, placed on lane run 7's placed views, tree on its tree views
@@ -334,6 +356,25 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      -
      - 0
      - 16,311, 2,059 after passes 1 and 2; 0 at the end
+     -
+   * - top run 22, ``t16`` (*Top placement, clock tree and routing*), RTL ``301f786``
+     - top
+     - run 21 from synthesis with lane run 10's final views; detailed route (eight threads) to no
+       violations; fill, GDS with lane run 11's GDS; sign-off with lane run 11's views (see record)
+     - -70.5 at global route (lane 7's clamp enable)
+     - -0.132 at global route
+     - -40.5 at FF at global route (decoder port registers, TNS -1.95 ns)
+     - 0
+     - 16,077, 2,337, 1,448 after passes 1 to 3; 0 at the end (44 min, 14.4 GB)
+     - 51,925 cells (7.0% SLVT); 460 nets across the spine on 22.8% of its tracks
+   * - top trial ``t17`` (*Top placement, clock tree and routing*)
+     - top
+     - run 22 with the clamp enable registers held beside ``pwr_south_iso``; to global route; not kept
+     - -44.4 at global route
+     - -0.129
+     - -97.5 at FF (the power controller's ``iso`` register)
+     - 0
+     - not run
      -
    * - top run 20, ``t14`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
