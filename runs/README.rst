@@ -553,6 +553,6 @@ lane views is an estimate, as its record says. Blank cells were not measured.
 
 The pictures are ``det_lane_place.png`` (the placed lane),
 ``det_top_place.png`` (the placed top on stand-in lane views),
-``det_lane_route.png`` (lane run 7 after the first detailed-route pass) and
-``det_top_route.png`` (top run 16, routed to the end). *Top static IR drop*
+``det_lane_route.png`` (lane run 11, routed to the end) and
+``det_top_route.png`` (top run 22, routed to the end). *Top static IR drop*
 records the fault of the top's grid in run 15 and its fix.
