@@ -277,10 +277,13 @@ and hands their exact names to the swap:
 
 The flow stops unless each south lane's clamps have one enable register of
 their own.
-After stitching, ``scan_outputs.tcl`` gives each scan output that is not
-driven by a buffer of its own a buffer beside its pin, since the last flop of
-a chain also feeds logic and sign-off's electrical check flagged
-``scan_out[0]`` and ``scan_out[1]`` without one (top run 14).
+After stitching, ``scan_outputs.tcl`` gives each scan output a buffer beside
+its pin, since the last flop of a chain also feeds logic and sign-off's
+electrical check flagged ``scan_out[0]`` and ``scan_out[1]`` without one (top
+run 14). The top's own four chains end on flops that may hold an unknown after
+power-up, so their outputs first pass an AND gate with ``scan_en``, and the
+buffer follows the gate, because a gate at the pin does not count as a port
+buffer (top run 22).
 
 Placement
 ---------

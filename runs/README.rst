@@ -376,6 +376,15 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - not run
      -
+   * - top trial ``t18`` (*Top placement, clock tree and routing*)
+     - top
+     - run 22 from placement with a buffer after each gated scan output; to global route
+     - -45.0 at global route (lane 7's clamp enable)
+     -
+     - -38.9 at FF (decoder port registers)
+     - 0
+     - not run
+     -
    * - top run 20, ``t14`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
      - synthesis to global route with repair, lane run 10's tree views; detailed route converged in

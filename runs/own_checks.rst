@@ -168,12 +168,51 @@ On top run 16's netlist (``t10``) with lane run 7's netlist in every lane, Icaru
 
 The top's chains are 2,043, 2,043, 2,044 and 1,437 flops long in run 16.
 
+Lane run 11 and top run 22
+--------------------------
+
+The checks ran again on the final netlists of lane run 11 (``b14``) and top run 22 (``t16``), with lane
+run 11's netlist in every lane position::
+
+    CHECK lane-util PASS 53.3% (cells 15731 um2, macros 5921 um2, core 40591 um2, limit 52 +- 3)
+    CHECK channels PASS 10.032 um widest (u_lane0 u_lane1, limit 12 um)
+    CHECK slvt PASS 10.2% det_lane (10630 SLVT, 25266 LVT, 67996 RVT of 103892 cells, limit 32%)
+    CHECK slvt PASS 7.0% det_top (3633 SLVT, 13796 LVT, 34496 RVT of 51925 cells, limit 32%)
+    CHECK scan PASS det_lane: 4 chains, longest 4057
+
+The four-state power cycle passes on netlists for the first time, since every scan output is now held low
+outside shift and the top's netlist no longer names an inner net after a port (31 minutes)::
+
+    POWER idle rose at cycle 6090 with 264 LLR words received
+    POWER south row down at cycle 6097, 7598 of 7598 top register bits known
+    POWER iso fell at cycle 6193 with 264 LLR words received
+    POWER 552 of 552 LLR words received, 0 wrong; unknown control 0, top state 0, top output 0; idle 0
+    CHECK power-cycle PASS netlist: 552 LLR words after a power cycle at cycle 6090, 1869 s
+
+The top's 36 chains shift clean in Icarus (about 60 minutes), and the four-state reset check passes on
+the RTL and the netlists of both levels::
+
+    CHECK scan PASS det_top: 36 chains, longest 4057
+    CHECK reset-x PASS det_lane netlist: 629 samples of the control outputs, none unknown
+    CHECK reset-x PASS det_top netlist: 1831 samples of the control outputs, none unknown
+
+Flat timing ran in all six of its sessions, each with the check's own session script
+(``flat_timing.tcl``), two at a time, since the check runs them one after another (about 80 minutes).
+Each took 12 to 15 minutes at 12.9 to 14.3 GB. The check's verdict line was therefore not printed; the figures
+are the sessions' own (ps)::
+
+    session         setup worst  hold worst   hold into lanes  hold out of lanes  setup out of lanes
+    func SS            -21.8       -25.2           80.2              30.2               46.1
+    func FF             93.0       -32.6           19.9              12.9              403.3
+    south_off SS       -21.8       -25.2           80.2              30.2               46.1
+    south_off FF       146.4       -32.6           19.9              12.9              403.3
+    shift SS          2884.0       -30.8           74.5              30.2             3840.1
+    shift FF          3039.3       -27.2           19.9              12.9             4145.0
+
+Every path across a lane boundary meets in every session; the misses are the top's own, as in its
+sign-off (the soft-symbol slice for setup, the decoder port registers for hold).
+
 Not run
 -------
 
-- Flat timing in five of its six sessions, and on any finished lane route.
-- The power cycle on top run 16's netlist, whose RTL has the spare entries, and on any netlist of
-  ``4482e61``.
-- The reset check, which keeps the kit's models, was not run again.
-- The power cycle on a netlist whose scan outputs are gated by ``scan_en`` (``301f786``), the cure for
-  the failure above. The RTL run of ``301f786`` passes (552 words, 1,295 s).
+- ``make check-flat-timing`` as one command on runs 11 and 22 (its six sessions were run apart, above).

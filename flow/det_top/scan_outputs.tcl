@@ -47,6 +47,15 @@ foreach bterm [$block getBTerms] {
     incr gated
   }
   [$buffer findITerm A] connect $net
+  # An AND gate does not count as a port buffer, so a buffer follows it to the pin (top run 22 failed
+  # sign-off's port buffer check on scan_out[0] to [3])
+  if {$master eq $port_gate} {
+    set gated_net [odb::dbNet_create $block ${name}_gated]
+    [$buffer findITerm Y] connect $gated_net
+    set gate $buffer
+    set buffer [odb::dbInst_create $block $port_buffer ${name}_drive]
+    [$buffer findITerm A] connect $gated_net
+  }
   [$buffer findITerm Y] connect $output
   set box [$bterm getBBox]
   set core [$block getCoreArea]
@@ -54,6 +63,10 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 270)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  if {$master eq $port_gate} {
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
   incr added
 }
 utl::info FLW 915 "Scan outputs: $added port buffers added, $gated of them AND gates with scan_en."

@@ -54,7 +54,7 @@ sense.
 | SLVT at most 32% of cells | lane 10.2%, top 7.0% on the final netlists | `check_slvt.py`, lane run 11 and top run 22 | met |
 | channels between lanes at most 12 um | 10.03 um | `make check-channels` on top run 22's final database | met |
 | spine carries its wires | 0 overflow, 460 nets across its middle on 22.8% of its tracks | top run 22 global route (*Top placement, clock tree and routing*) | met (estimate) |
-| scan shift through every chain | lane: 4 chains (longest 4,057 flops) shift clean; top: the netlist of run 20 does not build (a net named after each scan port, fixed in `5cb3d16`); run 16 with lane run 7 shifted clean | `make check-scan-lane`, lane run 10; `make check-scan-top`, top runs 20 and 16 (Icarus) | open |
+| scan shift through every chain | lane: 4 chains (longest 4,057 flops) shift clean; top: all 36 chains shift clean with lane run 11 in every position | `make check-scan-lane`, lane run 11; `make check-scan-top`, top run 22 (Icarus) | met |
 | static IR drop: lane 0.5%, top 1.9% | lane 0.542% on VDD and 0.515% on VSS, fed over its M6 pins at 65.5 mW; top 1.37% on VDD, 1.16% on VDD_SW and 1.35% on VSS with the eight lanes at 65.5 mW each (544.2 mW in all) | `signoff` ir on lane run 11 and top run 22 (estimates: typical fakeram view, macro powers of the specification) | lane not met, top met |
 | four-state power cycle on the final netlists | 552 of 552 LLR words right after the cycle, no unknown control output, top register or top output, `pwr_south_idle` held | `make check-power-cycle` on top run 22 and lane run 11 (31 min) | met |
 | sign-off of both levels in all three modes | lane, every check: 17 pass (LVS, DRC and mutants among them), and setup, hold, gate-level simulation, equivalence and power fail only on the pending rows that the run showed to be stale, since removed; open: size, rtl (6,905 registers differ from the RTL, while the netlist equals the synthesized one), routing (4 M4 spacings at the RAM seams), ir (0.54%), clocks (2 pins at 66 ps), electrical (138 slews, two scan port buffers); top, every check but mutants and drc: 19 pass (gate-level simulation, routing, clocks, power and IR among them), and equivalence, the RTL proof, structure and LVS fail only on stale pending rows, since removed; open: slack, electrical (2 slews, the top's own 4 scan outputs without a port buffer), macros (implant obstructions of the lane LEF it was routed with), levels | lane run 11 (*Lane routing*, section Run 11 sign-off); top run 22 (*Top placement, clock tree and routing*, section Run 22 sign-off) | open |
@@ -77,7 +77,8 @@ sense.
   spacings at the RAM seams, static IR drop of 0.54% against the lane's 0.5%
   at clock leaf buffers on the east edge, two clock pins at 66 ps of slew,
   138 slews over the limit, and two scan ports (`scan_in[2]`, `scan_out[0]`)
-  whose port buffers were taken out by repair. The flow now keeps stacked
+  with no port buffer, since the scan stitch wires the scan ports straight
+  to the chain ends and only repair happened to buffer the other six. The flow now keeps stacked
   RAMs four M4 tracks apart (`22cc9f0`); trial `b15` took that through the
   tree (-1.2 ps) and global route (-29.3 ps, on the ingress stage registers
   behind the input pins), and its detailed route is the next lane run.
@@ -92,8 +93,14 @@ sense.
   Run 22 was routed with lane run 10's final views, whose LEF differs from
   run 11's in the implant obstructions only, and its clock balance rests on
   run 10's insertion delay.
-- The top's mutants and DRC were not run on run 22 (its RTL and benches are
-  run 20's, whose mutants passed).
+- The top's mutants and DRC were not run to their end on run 22 (its RTL
+  and benches are run 20's, whose mutants passed; its DRC, started apart,
+  had finished 79 of about 800 windows in 25 minutes and was stopped).
+- Flat timing ran in all six sessions on runs 11 and 22, each by the check's
+  own session script, two at a time: every path across a lane boundary
+  meets (hold at least +12.9 ps at FF), and the misses are the top's own
+  (*Own checks on the final netlists*). `make check-flat-timing` as one
+  command takes about 80 minutes and was not run.
 - The top bench's runs take about 290 s against the 40 s that `signoff`
   advises, because the workload run is the full 3,276-tone slot and the
   133-PRB partial run keeps S = 12.
