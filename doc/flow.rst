@@ -325,10 +325,23 @@ that, lane run 10's repair read its own result as -1,170.3 ps where sign-off fou
 database with the parasitics read again it ends at -262.8 ps (trial ``b10e``). A round that leaves the
 worst setup slack lower than before, or a hold round that does not improve hold, is undone.
 
-Resizing and buffering after routing were tried first and left out. With a cell resized on a database read
-from disk, the global router's callbacks crash unless ``global_route -start_incremental`` has run, and
-detailed routing of the touched nets then rerouted untouched ones as well and stopped on broken
-connectivity. A miss that flavours cannot cure therefore goes back to the tree stage.
+Slews, port buffers and weak clock drivers need new cells, which ``route_repair.tcl`` adds before the
+swaps where ``ROUTE_REPAIR`` is set. Lane run 11 had 138 pins over the slew limit at SS once extracted,
+on long wires whose slew is nearly the same at every corner, and global route had repaired them on
+estimated wires. The repair reads the extracted wires at SS against a lowered limit
+(``ROUTE_REPAIR_MAX_SLEW``, 300 ps against the sign-off limit of 320 ps), so that a net just under the
+limit is not left to the next change of wires, and puts a ``BUFx4f`` halfway between the driver and the
+failing loads of each such net. Every switching port whose net is not a single buffer gets a buffer beside
+its pin, since sign-off wants one between the port and the logic (the scan stitch wires the lane's scan
+ports straight to the chain ends). Where ``ROUTE_REPAIR_CLOCK_SLEW`` is set, a clock net whose slowest
+register or macro clock pin is over it at SS gets the next stronger buffer as its driver. The new and
+resized cells are then legalized among the placed cells, every cell that the legalizer moved to make room
+is counted as touched, the wires of all touched nets are removed, and the global and detailed routers
+connect them again incrementally. The swaps then read parasitics extracted from the repaired database.
+
+An earlier attempt at resizing after routing had the global router's callbacks crash unless
+``global_route -start_incremental`` had run, and its detailed route rerouted untouched nets and stopped on
+broken connectivity. Removing the touched nets' wires before the incremental routes avoids both.
 
 The lane's detailed route is the flow's longest step. Its first pass takes 1 hour 28 minutes on twelve
 threads and about 37 GB, and leaves about 50,000 violations, mostly end-of-line and spacing on M2 and M3

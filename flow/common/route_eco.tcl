@@ -2,8 +2,8 @@
 # Runs on the routed database before fill. Timing is read from parasitics extracted from the wires, and
 # the last misses are repaired by swapping cells between threshold flavours: to SLVT on setup misses, to
 # RVT on hold misses. The flavours of a cell differ only in their implant, so no pin or wire moves and the
-# extraction stays valid. Resizing and buffering would need another detailed route, which on a routed
-# database here rerouted untouched nets and stopped with broken connectivity.
+# extraction stays valid. Slews, port buffers and clock drivers need new cells and wires, which
+# route_repair.tcl places and routes first where ROUTE_REPAIR is set.
 set hook_dir [file dirname [info script]]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -13,11 +13,19 @@ set_propagated_clock [all_clocks]
 # The global router's database callbacks crash on a cell swap unless it has been started
 global_route -start_incremental
 
+proc slack_line {label} {
+  puts [format "route eco %-7s setup %8.1f ps  TNS %10.1f ps  hold %7.1f ps" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}
+
 # EXTRACTION
-set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/5_2_route.odb
-set ::env(EXTRACT_SPEF) $spef
-exec openroad -no_init -no_splash -exit [file join $hook_dir extract.tcl] >@ stdout 2>@ stderr
+# Parasitics come from the routed wires, in a session of their own (extract.tcl)
+proc extract_routed {odb spef} {
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit [file join $::route_eco_dir extract.tcl] >@ stdout 2>@ stderr
+}
+
 # A swap hands its nets to the global router's estimate, whose detours are far slower than the wires,
 # so the extracted parasitics are read again after every round. The wires do not move.
 proc annotate {spef} {
@@ -25,12 +33,21 @@ proc annotate {spef} {
     read_spef -corner $corner $spef
   }
 }
-annotate $spef
-set ::route_eco_spef $spef
 
-proc slack_line {label} {
-  puts [format "route eco %-7s setup %8.1f ps  TNS %10.1f ps  hold %7.1f ps" $label \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+set ::route_eco_dir $hook_dir
+set ::route_eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+extract_routed $::env(RESULTS_DIR)/5_2_route.odb $::route_eco_spef
+annotate $::route_eco_spef
+
+# Buffers and stronger drivers where the wires need them, with the changed nets routed again
+if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR)} {
+  slack_line before_repair
+  source [file join $hook_dir route_repair.tcl]
+  if {[llength $::repair_cells] > 0} {
+    write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb
+    extract_routed $::env(RESULTS_DIR)/5_2_route_repaired.odb $::route_eco_spef
+    annotate $::route_eco_spef
+  }
 }
 
 # The twin of a cell in another flavour, or an empty string where the kit has none

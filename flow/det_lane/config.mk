@@ -96,6 +96,11 @@ export ROUTE_ECO_ROUNDS = 5
 export ROUTE_ECO_HOLD_MARGIN = 5
 export ROUTE_ECO_SETUP_GUARD = 20
 export ROUTE_ECO_SLVT_SHARE = 0.28
+# Lane run 11 had 138 slews over the limit once extracted, on long wires, and two scan ports without a
+# port buffer, so buffers are added and routed on the routed database before the swaps
+export ROUTE_REPAIR = 1
+export ROUTE_REPAIR_BUFFER = BUFx4f_ASAP7_75t_R
+export ROUTE_REPAIR_MAX_SLEW = 300
 
 # REPORTS
 # The stock metrics take minutes a stage at this size, and each stage writes its own summary instead

@@ -6,11 +6,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 follow the rows. M5 and M6 straps repeat every 5.4 um, and the M6 straps are the
-# lane's supply pins, which the top reaches from its M7 straps.
+# lane's supply pins, which the top reaches from its M7 straps. The core is 30 M5 pitches wide, so the
+# M5 straps start half a pitch in: at an offset of 0.3 um the east edge was 5.1 um from its last strap and
+# held the worst drop of lane run 11.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -112,6 +112,18 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/spine_congestion.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
+# Top run 22 routed to -21.8 ps at SS (the soft-symbol select and the distributor's comparators) and
+# -31.0 ps at FF, so the last misses are repaired on the extracted wires by flavour swaps, as in the lane
+export PRE_FILLCELL_TCL = $(COMMON_FLOW)/route_eco.tcl
+export REPAIR_SDC = $(SDC_FILE)
+export ROUTE_ECO_ROUNDS = 5
+export ROUTE_ECO_HOLD_MARGIN = 5
+export ROUTE_ECO_SETUP_GUARD = 20
+export ROUTE_ECO_SLVT_SHARE = 0.28
+# Top run 22 had two input nets over the slew limit once extracted, and its scan outputs met an AND gate
+export ROUTE_REPAIR = 1
+export ROUTE_REPAIR_BUFFER = BUFx4f_ASAP7_75t_R
+export ROUTE_REPAIR_MAX_SLEW = 300
 
 # GDS
 # The lanes' layout comes from the routed lane. Until that exists the top's GDS holds empty lane cells.

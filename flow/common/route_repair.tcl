@@ -1,0 +1,232 @@
+# WIRE REPAIR
+# Runs inside route_eco.tcl, on the routed database with its extracted parasitics, before the flavour
+# swaps. Global route repairs slews on estimated wires, and lane run 11 still had 138 pins over the
+# 320 ps limit at SS once extracted, on long wires that end at the same slew at every corner. Each such
+# net gets a buffer halfway between its driver and the loads that fail, a port that meets logic gets a
+# buffer beside its pin, and a clock net whose sinks see too slow an edge gets a stronger driver. Only
+# the new and resized cells are placed, and only the nets that they touch are routed again.
+set ::repair_buffer [[ord::get_db] findMaster $::env(ROUTE_REPAIR_BUFFER)]
+set ::repair_serial 0
+set ::repair_touched [dict create]
+set ::repair_cells {}
+
+proc repair_name {prefix} {
+  return ${prefix}_[incr ::repair_serial]
+}
+
+proc center_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A buffer on a net, driving the given loads (instance pins, and the net's port where it is an output)
+proc split_net {net loads x y with_port} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::repair_buffer [repair_name route_repair]]
+  set output [odb::dbNet_create $block [$buffer getName]_net]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  if {$with_port} {
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set ::repair_touched [$net getName] 1
+  dict set ::repair_touched [$output getName] 1
+  lappend ::repair_cells $buffer
+  return $buffer
+}
+
+# SLEWS
+# Pins over ROUTE_REPAIR_MAX_SLEW at the slow corner, where slews are largest, by their net. The limit
+# is lowered for the report alone, so that a net just under it is not left to the next change of wires.
+set_max_transition $::env(ROUTE_REPAIR_MAX_SLEW) [current_design]
+report_check_types -max_slew -violators -scenes [lindex $::env(CORNERS) 0] -max_count 100000 -digits 4 \
+  > $::env(REPORTS_DIR)/route_repair_slew.rpt
+set failing [dict create]
+set file [open $::env(REPORTS_DIR)/route_repair_slew.rpt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    dict set failing [[$iterm getNet] getName] $pin_name $iterm
+  }
+}
+close $file
+read_sdc $::env(REPAIR_SDC)
+set_propagated_clock [all_clocks]
+annotate $::route_eco_spef
+
+set slew_nets 0
+dict for {name pins} $failing {
+  set net [[ord::get_db_block] findNet $name]
+  if {[$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [net_driver_iterm $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set loads [dict values $pins]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [center_of $load] load_x load_y
+    incr sum_x $load_x
+    incr sum_y $load_y
+  }
+  lassign [center_of $driver] driver_x driver_y
+  set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+  set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+  split_net $net $loads $x $y 0
+  incr slew_nets
+}
+
+# PORTS
+# Sign-off wants a buffer between each switching port and the logic behind it. Clock ports are left
+# alone, since a buffer there would move the root of the tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set driver [net_driver_iterm $net]
+  if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$bterm getIoType] eq "INPUT"} {
+    split_net $net $iterms $x $y 0
+  } else {
+    split_net $net {} $x $y 1
+  }
+  incr port_buffers
+}
+
+# CLOCK PINS
+# Where ROUTE_REPAIR_CLOCK_SLEW is set, a clock net whose slowest register or macro clock pin is over
+# it at the slow corner gets the next stronger buffer as its driver
+set clock_drivers 0
+set clock_nets {}
+if {[info exists ::env(ROUTE_REPAIR_CLOCK_SLEW)] && $::env(ROUTE_REPAIR_CLOCK_SLEW) ne ""} {
+  set clock_nets [[ord::get_db_block] getNets]
+}
+set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+foreach net $clock_nets {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver_iterm $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set slowest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+      set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+      set slowest [expr {max($slowest, $slew)}]
+    }
+  }
+  if {$slowest <= $::env(ROUTE_REPAIR_CLOCK_SLEW)} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(BUF\w+?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour]} {
+    continue
+  }
+  set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+  set master [[ord::get_db] findMaster ${next}_ASAP7_75t_$flavour]
+  if {$next eq "" || $master eq "NULL"} {
+    continue
+  }
+  utl::info FLW 936 [format "Route repair: %s drives a clock sink at %.1f ps, %s to %s." \
+    [$inst getName] $slowest [[$inst getMaster] getName] [$master getName]]
+  $inst swapMaster $master
+  lappend ::repair_cells $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      dict set ::repair_touched [[$iterm getNet] getName] 1
+    }
+  }
+  incr clock_drivers
+}
+utl::info FLW 935 "Route repair: $slew_nets nets split for slew, $port_buffers port buffers, $clock_drivers clock drivers resized."
+
+# PLACEMENT AND ROUTING
+# The new and resized cells are legalized among the placed ones. A cell that the legalizer moves to make
+# room has its nets routed again too, and the wires of every touched net are removed, so that the router
+# connects them afresh and leaves the rest as it was.
+if {[llength $::repair_cells] > 0} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  detailed_placement
+  check_placement
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne [list {*}[$inst getLocation] [$inst getOrient]]
+        && [lsearch -exact $::repair_cells $inst] < 0} {
+      lappend ::repair_cells $inst
+      incr moved
+    }
+  }
+  utl::info FLW 937 "Route repair: $moved placed cells moved to make room."
+  foreach inst $::repair_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set ::repair_touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  dict for {name unused} $::repair_touched {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1]
+  foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+      DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      lappend route_args $flag $::env($variable)
+    }
+  }
+  detailed_route {*}$route_args
+  global_route -start_incremental
+}
