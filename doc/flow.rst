@@ -207,6 +207,13 @@ Synthesis
    * - ``REMOVE_ABC_BUFFERS``
      - 1
      - the floorplan removes ABC's buffers instead of sizing gates without placement
+   * - ``SYNTH_CANONICALIZE_TCL``
+     - ``register_arrays.tcl``
+     - arrays of registers become flops word by word before synthesis, which would otherwise widen an
+       array written at once into one word and name every flop after the first word
+   * - ``-nofsm`` in ``SYNTH_ARGS``
+     - set
+     - state machines keep their encoding and their register names
 
 ``det_clock_gate`` is read for synthesis from ``flow/common/det_clock_gate.v``, which instantiates
 ``ICGx1_ASAP7_75t_R`` with ``SE`` on ``scan_en``. The list of RTL files comes from the design's own

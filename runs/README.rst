@@ -559,6 +559,15 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      -
      -
      - 27 of 30 caught, 18 of 20 in control
+   * - lane ``n1`` to ``n3`` (*Lane RTL comparison*)
+     - lane
+     - synthesis, RTL comparison
+     -
+     -
+     -
+     -
+     - not run
+     - 95,203 and 95,457 cells; registers unproved 6,561 (run 12) to 6,083, none proved different
 
 The pictures are ``det_lane_place.png`` (the placed lane),
 ``det_top_place.png`` (the placed top on stand-in lane views),

@@ -135,53 +135,60 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 # CLOCK PINS
-# Where ROUTE_REPAIR_CLOCK_SLEW is set, a clock net whose slowest register or macro clock pin is over
-# it at the slow corner gets the next stronger buffer as its driver
-set clock_drivers 0
-set clock_nets {}
-if {[info exists ::env(ROUTE_REPAIR_CLOCK_SLEW)] && $::env(ROUTE_REPAIR_CLOCK_SLEW) ne ""} {
-  set clock_nets [[ord::get_db_block] getNets]
-}
-set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-foreach net $clock_nets {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [net_driver_iterm $net]
-  if {$driver eq "NULL"} {
-    continue
-  }
+# Where ROUTE_REPAIR_CLOCK_SLEW is set, a clock net whose slowest register or macro clock pin is over it
+# at the slow corner gets the next stronger buffer as its driver, for up to three rounds with the
+# parasitics read again after each
+proc slowest_clock_sink {net} {
   set slowest 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
-      set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
-      set slowest [expr {max($slowest, $slew)}]
+      set slowest [expr {max($slowest, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
     }
   }
-  if {$slowest <= $::env(ROUTE_REPAIR_CLOCK_SLEW)} {
-    continue
-  }
-  set inst [$driver getInst]
-  if {![regexp {^(BUF\w+?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour]} {
-    continue
-  }
-  set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
-  set master [[ord::get_db] findMaster ${next}_ASAP7_75t_$flavour]
-  if {$next eq "" || $master eq "NULL"} {
-    continue
-  }
-  utl::info FLW 936 [format "Route repair: %s drives a clock sink at %.1f ps, %s to %s." \
-    [$inst getName] $slowest [[$inst getMaster] getName] [$master getName]]
-  $inst swapMaster $master
-  lappend ::repair_cells $inst
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      dict set ::repair_touched [[$iterm getNet] getName] 1
-    }
-  }
-  incr clock_drivers
+  return $slowest
 }
-utl::info FLW 935 "Route repair: $slew_nets nets split for slew, $port_buffers port buffers, $clock_drivers clock drivers resized."
+
+set clock_drivers 0
+set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+if {[info exists ::env(ROUTE_REPAIR_CLOCK_SLEW)] && $::env(ROUTE_REPAIR_CLOCK_SLEW) ne ""} {
+  set clock_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [net_driver_iterm $net] ne "NULL"} {
+      lappend clock_nets $net
+    }
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    set resized 0
+    foreach net $clock_nets {
+      set slowest [slowest_clock_sink $net]
+      if {$slowest <= $::env(ROUTE_REPAIR_CLOCK_SLEW)} {
+        continue
+      }
+      set inst [[net_driver_iterm $net] getInst]
+      if {![regexp {^(BUF\w+?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour]} {
+        continue
+      }
+      set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+      set master [[ord::get_db] findMaster ${next}_ASAP7_75t_$flavour]
+      if {$next eq "" || $master eq "NULL"} {
+        continue
+      }
+      utl::info FLW 936 [format "Route repair: %s drives a clock sink at %.1f ps, %s to %s." \
+        [$inst getName] $slowest [[$inst getMaster] getName] [$master getName]]
+      $inst swapMaster $master
+      if {[lsearch -exact $::repair_cells $inst] < 0} {
+        lappend ::repair_cells $inst
+      }
+      incr resized
+    }
+    incr clock_drivers $resized
+    if {$resized == 0} {
+      break
+    }
+    annotate $::route_eco_spef
+  }
+}
+utl::info FLW 935 "Route repair: $slew_nets nets split for slew, $port_buffers port buffers, $clock_drivers clock driver steps."
 
 # PLACEMENT AND ROUTING
 # The new and resized cells are legalized among the placed ones. A cell that the legalizer moves to make

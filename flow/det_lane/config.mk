@@ -35,12 +35,15 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # slow multipliers at this clock, so adders are left to the delay-driven ABC script.
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# State machines keep their encoding, so that the RTL comparison pairs their registers by name (trial n3)
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 943
 # The reciprocal seed and the MAC schedule are constant tables, inferred as ROMs and mapped to logic
 export SYNTH_MEMORY_MAX_BITS = 65536
 export SYNTH_HIERARCHICAL ?= 0
+# Register arrays are mapped to flops word by word before synthesis could widen them (trial n1)
+export SYNTH_CANONICALIZE_TCL = $(COMMON_FLOW)/register_arrays.tcl
 
 # FLOORPLAN
 # The outline is derived in the flow notes from the synthesized area, for 52% utilization with the macros
@@ -101,6 +104,9 @@ export ROUTE_ECO_SLVT_SHARE = 0.28
 export ROUTE_REPAIR = 1
 export ROUTE_REPAIR_BUFFER = BUFx4f_ASAP7_75t_R
 export ROUTE_REPAIR_MAX_SLEW = 300
+# Sign-off holds clock pins to 60 ps at TT. On the clock pins of lane run 12's tree the slew at SS is 1.06
+# to 1.52 times that at TT, so a pin over 60 ps at TT is over 62 ps at SS.
+export ROUTE_REPAIR_CLOCK_SLEW = 62
 
 # REPORTS
 # The stock metrics take minutes a stage at this size, and each stage writes its own summary instead
