@@ -25,7 +25,6 @@ module det_recip #(
   logic [15:0]        floor_code;
   logic [4:0]         floor_length;
   logic [MANT-1:0]    floor_mant;
-  logic signed [10:0] floor_exp;
 
   assign floor_code = (n0 == 16'd0) ? 16'd1 : n0;
 
@@ -38,12 +37,12 @@ module det_recip #(
   end
 
   assign floor_mant = MANT'(floor_code) << (MANT - floor_length);
-  assign floor_exp = 11'(floor_length) - 11'(14 + MANT);
 
   // n0 holds still through a pass, so the floor and its seed are registered
   // and leave the reciprocal loop
   logic [SEED_WIDTH-1:0] floor_seed;
   logic [MANT-1:0]       floor_mant_held;
+  logic [4:0]            floor_length_held;
   logic signed [10:0]    floor_exp_held;
   logic [SEED_WIDTH-1:0] floor_seed_held;
 
@@ -56,9 +55,13 @@ module det_recip #(
   // after n0 is latched
   always_ff @(posedge clk) begin
     floor_mant_held <= floor_mant;
-    floor_exp_held <= floor_exp;
+    floor_length_held <= floor_length;
     floor_seed_held <= floor_seed;
   end
+
+  // only the length is held: the exponent's upper six bits are constant, and
+  // synthesis merged their flops into one that the RTL comparison cannot pair
+  assign floor_exp_held = 11'(floor_length_held) - 11'(14 + MANT);
 
   // COUNT
   logic [6:0] leading;
