@@ -703,6 +703,14 @@ Changes after the freeze:
        of the energy terms
      - top run 16's sign-off missed setup by 19.3 ps from ``mod_delay[5]`` to
        ``energy_low`` (13 endpoints)
+   * - ``a0eda6e``
+     - the reciprocal holds the noise floor's length and forms its exponent
+       from it
+     - the exponent's upper six bits are constant, synthesis merged their
+       flops, and sign-off's RTL comparison proved ``count_below``,
+       ``count_equal`` and ``seed_exp[6]`` to ``[10]`` different from a start
+       with those flops apart (trials ``n1`` and ``n2``, *Lane RTL
+       comparison*)
 
 Two known misses are left in the frozen RTL and stand as open items: the lane is larger than the
 specification's cell bar (``signoff/pending``), and the solver's pivot loop takes 11 cycles against the

@@ -301,6 +301,16 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      -
      - as run 10
      - 1,951 cells to SLVT, 2,296 to RVT
+   * - lane run 12, ``r12`` (*Lane routing*), RTL ``b87f806``
+     - lane
+     - whole flow from a clean checkout, M5 straps half a pitch in (``409c21d``); global route (26 min of
+       repair); detailed route on twelve threads stopped at 80% of its second pass
+     - -17.8 after the tree, placed -6.1; -34.9 at global route
+     - -0.242 after the tree
+     - +9.5 after the tree; +6.0 at global route
+     - 0
+     - 37,291 after pass 1, 12,558 at 80% of pass 2 (stopped)
+     - 95,665 cells at synthesis, 103,987 at global route
    * - lane ``b15`` (*Lane routing*), RTL ``b87f806``
      - lane
      - ``b13``'s placement (RAMs four M4 tracks apart), tree with the new trunk rule, global route with

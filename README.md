@@ -27,7 +27,8 @@ words it takes (`4482e61`), in the lane's MAC cells the subtraction's
 inversion one stage ahead of the adder and the load format picked in the read
 cycle (`b87f806`), and in the top scan outputs held low outside shift, nine
 copies of the decoder port's registered ready and a one-hot modulation in the
-soft-symbol maker (`301f786`).
+soft-symbol maker (`301f786`), and in the lane's reciprocal the noise floor's
+length held in place of its exponent (`a0eda6e`).
 
 ## Targets and results
 
@@ -73,15 +74,20 @@ sense.
 - Lane run 11 meets setup and hold at sign-off and passes gate-level
   simulation, equivalence, power, LVS and DRC. Still open on it: the RTL
   comparison (6,905 registers differ, although the final netlist equals the
-  synthesized one and passes every bench run; not read further), the four M4
-  spacings at the RAM seams, static IR drop of 0.54% against the lane's 0.5%
-  at clock leaf buffers on the east edge, two clock pins at 66 ps of slew,
-  138 slews over the limit, and two scan ports (`scan_in[2]`, `scan_out[0]`)
-  with no port buffer, since the scan stitch wires the scan ports straight
-  to the chain ends and only repair happened to buffer the other six. The flow now keeps stacked
-  RAMs four M4 tracks apart (`22cc9f0`); trial `b15` took that through the
-  tree (-1.2 ps) and global route (-29.3 ps, on the ingress stage registers
-  behind the input pins), and its detailed route is the next lane run.
+  synthesized one and passes every bench run), the four M4 spacings at the
+  RAM seams, static IR drop of 0.54% against the lane's 0.5% at clock leaf
+  buffers on the east edge, two clock pins at 66 ps of slew, 138 slews over
+  the limit, and two scan ports (`scan_in[2]`, `scan_out[0]`) with no port
+  buffer. The flow and RTL now answer each of these, and none of the answers
+  has been through a routed lane yet: stacked RAMs four M4 tracks apart
+  (`22cc9f0`), M5 straps half a pitch in from either edge (`409c21d`),
+  repair after routing that buffers slow nets and ports and steps up weak
+  clock drivers (`409c21d`, `a4d7881`), and synthesis and reciprocal changes
+  under which no register of the synthesized lane is proved different from
+  the RTL (`a4d7881`, `a0eda6e`; *Lane RTL comparison*). Lane run 12 took
+  the strap change through global route (-34.9 ps, no overflow) and was
+  stopped in its second detailed-route pass; the route repair has run on
+  the flow's stock small design only.
 - Top run 22 misses setup by 21.8 ps at SS and hold by 31.0 ps at FF. The
   hold misses are the decoder port registers, where the same endpoint has
   38.9 ps of setup slack at SS and misses hold by 40.5 ps at FF on the
