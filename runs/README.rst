@@ -395,6 +395,16 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - not run
      -
+   * - top run 23, ``t23`` (*Top placement, clock tree and routing*), RTL ``301f786``
+     - top
+     - from synthesis with views of lane run 12's global route; global route (26 min); detailed route on
+       eight threads
+     - -113.1 at global route (lane 7's clamp enable)
+     - -0.155 at global route
+     - -32.6 at global route
+     - 0
+     - 16,495 after pass 1
+     -
    * - top run 20, ``t14`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
      - synthesis to global route with repair, lane run 10's tree views; detailed route converged in
