@@ -398,12 +398,12 @@ lane views is an estimate, as its record says. Blank cells were not measured.
    * - top run 23, ``t23`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
      - from synthesis with views of lane run 12's global route; global route (26 min); detailed route on
-       eight threads
+       eight threads stopped in its third pass
      - -113.1 at global route (lane 7's clamp enable)
      - -0.155 at global route
      - -32.6 at global route
      - 0
-     - 16,495 after pass 1
+     - 16,495 and 2,030 after passes 1 and 2
      -
    * - top run 20, ``t14`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
