@@ -341,7 +341,9 @@ limit is not left to the next change of wires, and puts a ``BUFx4f`` halfway bet
 failing loads of each such net. Every switching port whose net is not a single buffer gets a buffer beside
 its pin, since sign-off wants one between the port and the logic (the scan stitch wires the lane's scan
 ports straight to the chain ends). Where ``ROUTE_REPAIR_CLOCK_SLEW`` is set, a clock net whose slowest
-register or macro clock pin is over it at SS gets the next stronger buffer as its driver. The new and
+register or macro clock pin is over it at SS gets the next stronger buffer as its driver, for up to three
+rounds with the parasitics read again after each. The lane sets it to 62 ps, since on its clock pins the
+slew at SS is 1.06 to 1.52 times the slew at TT, where sign-off's limit is 60 ps. The new and
 resized cells are then legalized among the placed cells, every cell that the legalizer moved to make room
 is counted as touched, the wires of all touched nets are removed, and the global and detailed routers
 connect them again incrementally. The swaps then read parasitics extracted from the repaired database.
