@@ -234,6 +234,25 @@ if {[llength $::repair_cells] > 0} {
       lappend route_args $flag $::env($variable)
     }
   }
-  detailed_route {*}$route_args
+  # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. That
+  # net's wires are removed as well and the route is run once more.
+  if {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set stuck {}
+    foreach word [regsub -all {[(),:]} $message { }] {
+      set net [[ord::get_db_block] findNet $word]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend stuck $word
+      }
+    }
+    if {$stuck eq {}} {
+      error "route repair: no net named in: $message"
+    }
+    utl::warn FLW 938 "Route repair: DRT-1231 on [join $stuck {, }]; their wires are removed and the route runs again."
+    detailed_route {*}$route_args
+  }
   global_route -start_incremental
 }
