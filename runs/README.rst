@@ -395,16 +395,27 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - not run
      -
+   * - lane run 13, ``r13`` (*Lane routing*), RTL ``a0eda6e``
+     - lane
+     - from synthesis with word-by-word register arrays, ``-nofsm``, the RAM gap and the M5 straps half a
+       pitch in (three threads to global route); detailed route on twelve threads
+     - +23.8 placed; +0.03 after the tree; -7.5 at global route
+     -
+     - +10.0 after the tree; +5.2 at global route
+     - 0
+     -
+     - 95,457 cells at synthesis, 104,878 after the tree
    * - top run 23, ``t23`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
      - from synthesis with views of lane run 12's global route; global route (26 min); detailed route on
-       eight threads stopped in its third pass
+       eight threads stopped in its third pass, then taken again from global route to no violations in
+       seven passes (1 h 45 min, 13.8 GB)
      - -113.1 at global route (lane 7's clamp enable)
      - -0.155 at global route
      - -32.6 at global route
      - 0
-     - 16,495 and 2,030 after passes 1 and 2
-     -
+     - 16,495, 2,030, 1,400 after passes 1 to 3; 0 at the end
+     - 461,813 um of wire
    * - top run 20, ``t14`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
      - synthesis to global route with repair, lane run 10's tree views; detailed route converged in
