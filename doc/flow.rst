@@ -351,6 +351,9 @@ connect them again incrementally. The swaps then read parasitics extracted from 
 An earlier attempt at resizing after routing had the global router's callbacks crash unless
 ``global_route -start_incremental`` had run, and its detailed route rerouted untouched nets and stopped on
 broken connectivity. Removing the touched nets' wires before the incremental routes avoids both.
+The incremental detailed route can still stop on a pin without an access point (DRT-1231) on a net that
+was not touched. The repair then removes the wires of the nets that the message names and routes once
+more, and any other error ends the stage.
 
 The lane's detailed route is the flow's longest step. Its first pass takes 1 hour 28 minutes on twelve
 threads and about 37 GB, and leaves about 50,000 violations, mostly end-of-line and spacing on M2 and M3
