@@ -190,6 +190,89 @@ if {[info exists ::env(ROUTE_REPAIR_CLOCK_SLEW)] && $::env(ROUTE_REPAIR_CLOCK_SL
 }
 utl::info FLW 935 "Route repair: $slew_nets nets split for slew, $port_buffers port buffers, $clock_drivers clock driver steps."
 
+# PORT REGISTER SKEW
+# Where ROUTE_REPAIR_PORT_SKEW is set, a register that captures from an input port and misses setup at SS
+# while its clock comes before the reference register of the port's input delay is clocked later, by
+# BUFx2 stages in front of its clock pin. The shift stays within 25 ps past the reference, since
+# sign-off holds port registers to 30 ps of the mean, leaves 20 ps on the paths that the register
+# launches, and keeps 5 ps of hold at FF on the paths into it.
+proc skew_stage_chain {inst count} {
+  set block [ord::get_db_block]
+  set clock_iterm [$inst findITerm CLK]
+  set net [$clock_iterm getNet]
+  lassign [$inst getLocation] x y
+  set input $net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $::skew_master [repair_name port_skew]]
+    set output [odb::dbNet_create $block [$buffer getName]_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::repair_cells $buffer
+    dict set ::repair_touched [$output getName] 1
+    set input $output
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $input
+  dict set ::repair_touched [$net getName] 1
+}
+
+set skewed 0
+if {[info exists ::env(ROUTE_REPAIR_PORT_SKEW)] && $::env(ROUTE_REPAIR_PORT_SKEW)} {
+  lassign $::env(CORNERS) slow fast
+  set ::skew_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set stage_slow 25.0
+  set stage_fast 11.0
+  set references {}
+  foreach key [array names ::clock_arrival::chosen] {
+    dict set references [lindex [split $key ,] 0] $::clock_arrival::chosen($key)
+  }
+  # A later search frees the paths of an earlier one, so the failing port paths are noted first
+  set failing_ports {}
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max 0 -scenes $slow] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set clock [get_name [get_property $path endpoint_clock]]
+    if {[$start is_top_level_port] && ![$end is_top_level_port] && [dict exists $references $clock]} {
+      lappend failing_ports [list [get_full_name $start] $end $clock [get_property $path slack]]
+    }
+  }
+  set done {}
+  foreach failing $failing_ports {
+    lassign $failing port end clock slack
+    set name [get_full_name [$end instance]]
+    set inst [sta::sta_to_db_inst [$end instance]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || $name in $done} {
+      continue
+    }
+    lappend done $name
+    set clock_pin [sta::find_pin $name/CLK]
+    set reference [get_property [dict get $references $clock] arrival_max_rise]
+    set own [get_property $clock_pin arrival_max_rise]
+    set launched 1e9
+    foreach launch [find_timing_paths -from $clock_pin -path_delay max -scenes $slow] {
+      set launched [expr {min($launched, [get_property $launch slack])}]
+    }
+    set held 1e9
+    foreach capture [find_timing_paths -to $end -path_delay min -scenes $fast] {
+      set held [expr {min($held, [get_property $capture slack])}]
+    }
+    set needed [expr {int(ceil((5.0 - $slack) / $stage_slow))}]
+    set count [expr {min($needed, int(floor(($reference + 25.0 - $own) / $stage_slow)),
+      int(floor(($launched - 20.0) / $stage_slow)), int(floor(($held - 5.0) / $stage_fast)))}]
+    utl::info FLW 939 [format "Route repair: %s misses %.1f ps from port %s, clocked %.1f ps before its reference; %d stages." \
+      $name $slack $port [expr {$reference - $own}] [expr {max($count, 0)}]]
+    if {$count > 0} {
+      skew_stage_chain $inst $count
+      incr skewed
+    }
+  }
+}
+utl::info FLW 940 "Route repair: $skewed port registers clocked later."
+
 # PLACEMENT AND ROUTING
 # The new and resized cells are legalized among the placed ones. A cell that the legalizer moves to make
 # room has its nets routed again too, and the wires of every touched net are removed, so that the router
