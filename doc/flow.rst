@@ -343,7 +343,12 @@ its pin, since sign-off wants one between the port and the logic (the scan stitc
 ports straight to the chain ends). Where ``ROUTE_REPAIR_CLOCK_SLEW`` is set, a clock net whose slowest
 register or macro clock pin is over it at SS gets the next stronger buffer as its driver, for up to three
 rounds with the parasitics read again after each. The lane sets it to 62 ps, since on its clock pins the
-slew at SS is 1.06 to 1.52 times the slew at TT, where sign-off's limit is 60 ps. The new and
+slew at SS is 1.06 to 1.52 times the slew at TT, where sign-off's limit is 60 ps. Where ``ROUTE_REPAIR_PORT_SKEW`` is set
+(the top), a register that captures from an input port and misses setup gets BUFx2 stages in front of its
+clock pin, as far as 25 ps past the input delay's reference register, the 20 ps kept on the paths that it
+launches and 5 ps of hold at FF allow. On top run 23's routed database with placement estimates this
+gave one stage each to lane 7's and lane 6's clamp enable registers (-142.1 to -131.1 ps and -80.4 to
+-73.9 ps) and to the power controller's idle register. The new and
 resized cells are then legalized among the placed cells, every cell that the legalizer moved to make room
 is counted as touched, the wires of all touched nets are removed, and the global and detailed routers
 connect them again incrementally. The swaps then read parasitics extracted from the repaired database.

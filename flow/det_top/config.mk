@@ -124,6 +124,9 @@ export ROUTE_ECO_SLVT_SHARE = 0.28
 export ROUTE_REPAIR = 1
 export ROUTE_REPAIR_BUFFER = BUFx4f_ASAP7_75t_R
 export ROUTE_REPAIR_MAX_SLEW = 300
+# Lane 7's clamp enable register misses from pwr_south_iso on the derates of the top's deep tree, and its
+# clock may come up to 30 ps after the mean, which sign-off allows at a port register
+export ROUTE_REPAIR_PORT_SKEW = 1
 
 # GDS
 # The lanes' layout comes from the routed lane. Until that exists the top's GDS holds empty lane cells.
