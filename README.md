@@ -84,10 +84,11 @@ sense.
   repair after routing that buffers slow nets and ports and steps up weak
   clock drivers (`409c21d`, `a4d7881`), and synthesis and reciprocal changes
   under which no register of the synthesized lane is proved different from
-  the RTL (`a4d7881`, `a0eda6e`; *Lane RTL comparison*). Lane run 12 took
-  the strap change through global route (-34.9 ps, no overflow) and was
-  stopped in its second detailed-route pass; the route repair has run on
-  the flow's stock small design only.
+  the RTL (`a4d7881`, `a0eda6e`; *Lane RTL comparison*). Lane run 13 (`a0eda6e`,
+  all of these) reached global route at -7.5 ps without overflow, and its
+  detailed route was still running when this was written (39,535 and 7,516
+  violations after two passes), so none of the answers is measured on a
+  routed lane yet.
 - Top run 22 misses setup by 21.8 ps at SS and hold by 31.0 ps at FF. The
   hold misses are the decoder port registers, where the same endpoint has
   38.9 ps of setup slack at SS and misses hold by 40.5 ps at FF on the
@@ -96,6 +97,9 @@ sense.
   tree in the lanes and the top closes it. Holding lane 7's clamp enable
   beside `pwr_south_iso` (trial `t17`) did not hold it there and was not
   kept. The top's own four scan outputs need a buffer after their AND gate.
+  Top run 23 (views of lane run 12's global route) routed to no violations;
+  its repair after routing, with a new step that clocks failing port
+  registers later, waits for lane run 13.
   Run 22 was routed with lane run 10's final views, whose LEF differs from
   run 11's in the implant obstructions only, and its clock balance rests on
   run 10's insertion delay.
