@@ -398,12 +398,13 @@ lane views is an estimate, as its record says. Blank cells were not measured.
    * - lane run 13, ``r13`` (*Lane routing*), RTL ``a0eda6e``
      - lane
      - from synthesis with word-by-word register arrays, ``-nofsm``, the RAM gap and the M5 straps half a
-       pitch in (three threads to global route); detailed route on twelve threads
+       pitch in (three threads to global route); detailed route on twelve threads stopped in its fourth
+       pass after 4 h 25 min
      - +23.8 placed; +0.03 after the tree; -7.5 at global route
      -
      - +10.0 after the tree; +5.2 at global route
      - 0
-     -
+     - 39,535, 7,516, 5,463 after passes 1 to 3; 4,129 at 30% of pass 4
      - 95,457 cells at synthesis, 104,878 after the tree
    * - top run 23, ``t23`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top

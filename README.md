@@ -86,9 +86,11 @@ sense.
   under which no register of the synthesized lane is proved different from
   the RTL (`a4d7881`, `a0eda6e`; *Lane RTL comparison*). Lane run 13 (`a0eda6e`,
   all of these) reached global route at -7.5 ps without overflow, and its
-  detailed route was still running when this was written (39,535 and 7,516
-  violations after two passes), so none of the answers is measured on a
-  routed lane yet.
+  detailed route was stopped in its fourth pass after 4 h 25 min (39,535,
+  7,516 and 5,463 violations after three passes), so none of the answers is
+  measured on a routed lane yet. Its passes ran about three times as long as
+  run 11's, and the moved M5 straps, which now stand 1.8 to 1.9 um from
+  both RAM pin edges, are suspected (*Lane routing*, Run 13).
 - Top run 22 misses setup by 21.8 ps at SS and hold by 31.0 ps at FF. The
   hold misses are the decoder port registers, where the same endpoint has
   38.9 ps of setup slack at SS and misses hold by 40.5 ps at FF on the
