@@ -410,8 +410,10 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - top
      - from synthesis with views of lane run 12's global route; global route (26 min); detailed route on
        eight threads stopped in its third pass, then taken again from global route to no violations in
-       seven passes (1 h 45 min, 13.8 GB)
-     - -113.1 at global route (lane 7's clamp enable)
+       seven passes (1 h 45 min, 13.8 GB); repair after routing with lane run 13's global-route views
+       not finished
+     - -113.1 at global route (lane 7's clamp enable); -153.1 extracted with lane run 13's views (the LLR
+       merge behind lane 6)
      - -0.155 at global route
      - -32.6 at global route
      - 0

@@ -99,9 +99,11 @@ sense.
   tree in the lanes and the top closes it. Holding lane 7's clamp enable
   beside `pwr_south_iso` (trial `t17`) did not hold it there and was not
   kept. The top's own four scan outputs need a buffer after their AND gate.
-  Top run 23 (views of lane run 12's global route) routed to no violations;
-  its repair after routing, with a new step that clocks failing port
-  registers later, waits for lane run 13.
+  Top run 23 (views of lane run 12's global route) routed to no violations.
+  With lane run 13's global-route views its extracted setup reads -153.1 ps
+  at the LLR merge and hold -72.8 ps at a lane input, since run 13's lane
+  registers are clocked about 117 ps later than run 12's, so the top needs
+  its tree built again on the views that it is signed off with.
   Run 22 was routed with lane run 10's final views, whose LEF differs from
   run 11's in the implant obstructions only, and its clock balance rests on
   run 10's insertion delay.
