@@ -203,7 +203,7 @@ stage and takes six stages:
      - shift to a 16-bit mantissa in [1, 2); 10-bit seed from the seven bits
        below the leading one (128 entries, the reciprocal of each interval's
        middle); the floor's mantissa, exponent and seed replace the value's
-       when it is below the floor or not positive
+       when it is not positive, or when a pivot is below the floor
    * - first Newton slices
      - ``d x0`` as three slice products
    * - first Newton sum
@@ -215,10 +215,14 @@ stage and takes six stages:
      - their sum, kept to 16 bits and saturated below 1, written to the
        reciprocal register of the requesting cell
 
-The floor is ``max(n0, 1) / 16384``: a pivot of R is never below N0, so the
-floor only catches rounding at very high interference-to-noise ratios and an
-``n0`` of zero. ``n0`` holds still through a pass, so the floor and its seed
-are registered once and stay out of the loop.
+The floor is ``max(n0, 1) / 16384`` and applies to the four pivots of R
+(``r0`` to ``r3``) only. A pivot of R is never below N0, so the floor only
+catches rounding at very high interference-to-noise ratios and an ``n0`` of
+zero. The filter's requests ``1 + A'_00`` and ``1 + A'_11`` (``ra`` and
+``rc``) are not floored, since they fall below N0 whenever N0 is above one
+and the layer's SINR is low. Any request that is not positive takes the
+floor. ``n0`` holds still through a pass, so the floor and its seed are
+registered once and stay out of the loop.
 
 Pivot loop
 ----------

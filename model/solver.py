@@ -126,15 +126,15 @@ def _normalize_positive(value, exponent):
     return mantissa, exponent + SUM_BITS - MANT_BITS - leading
 
 
-def recip(sum_i, exponent, n0):
-    """1 / max(d, n0 floor) by seed table and one Newton step."""
+def recip(sum_i, exponent, n0, pivot=True):
+    """1 / d by seed table and one Newton step, a pivot d floored at n0."""
     floor_code = max(n0, 1)
     floor_mant, floor_exp = _normalize_positive(floor_code, -14)
     if sum_i <= 0:
         mant, exp_d = floor_mant, floor_exp
     else:
         mant, exp_d = _normalize_positive(sum_i, exponent)
-        if (exp_d, mant) < (floor_exp, floor_mant):
+        if pivot and (exp_d, mant) < (floor_exp, floor_mant):
             mant, exp_d = floor_mant, floor_exp
     seed = SEED[(mant >> (MANT_BITS - 1 - SEED_BITS)) & ((1 << SEED_BITS) - 1)]
     product_bits = MANT_BITS + SEED_WIDTH
@@ -167,6 +167,7 @@ class Op:
 
 CONSTANTS = ("zero", "one", "n0")
 RECIPS = ("r0", "r1", "r2", "r3", "ra", "rc")
+PIVOTS = RECIPS[:4]
 
 
 class Builder:
@@ -337,7 +338,7 @@ def run(ops, env, n0):
     for op in ops:
         value, partial = mac(env[op.a], env[op.b], env[op.c], op.conj, op.sub, op.real)
         if op.recip is not None:
-            env[op.recip] = recip(partial[0], partial[1], n0)
+            env[op.recip] = recip(partial[0], partial[1], n0, op.recip in PIVOTS)
         else:
             env[op.dst] = value
     return env

@@ -86,6 +86,12 @@ module det_recip #(
 
   assign value_exp = 11'(signed'(request_exp)) + 11'(SUM - MANT) - 11'(leading);
 
+  // Only the pivots of R (indices 0 to 3) are floored at N0. The terms 1 + A' of the filter are
+  // not pivots and fall below N0 at low SINR, so they keep their own value.
+  logic pivot;
+
+  assign pivot = request_index < 3'd4;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       count_valid <= 1'b0;
@@ -100,8 +106,8 @@ module det_recip #(
     count_leading <= leading;
     count_exp <= value_exp;
     count_negative <= request_sum[SUM-1] || request_sum == '0;
-    count_below <= value_exp < floor_exp_held;
-    count_equal <= value_exp == floor_exp_held;
+    count_below <= pivot && value_exp < floor_exp_held;
+    count_equal <= pivot && value_exp == floor_exp_held;
   end
 
   // NORMALIZE AND SEED
