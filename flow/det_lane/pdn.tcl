@@ -6,13 +6,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 follow the rows. M5 and M6 straps repeat every 5.4 um, and the M6 straps are the
-# lane's supply pins, which the top reaches from its M7 straps. The core is 30 M5 pitches wide, so the
-# M5 straps start half a pitch in: at an offset of 0.3 um the east edge was 5.1 um from its last strap and
-# held the worst drop of lane run 11.
+# lane's supply pins, which the top reaches from its M7 straps. At an offset of 0.3 um the M5 pairs stand
+# about 4.4 um clear of both RAM pin edges, where the pins escape on M4 and their hold buffers sit.
+# Half a pitch further in, a pair 1.8 um from each pin edge tripled the detailed route's passes.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# The regular pattern ends 5.1 um short of the east edge, where the rows above and below the LLR RAMs
+# had the lane's worst drop, so one more pair stands 2.7 um from that edge
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 159.3 -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
