@@ -66,8 +66,9 @@ U and R
 ``U = sum of s * floor(|z| * 2^(p+2))`` and
 ``R = sum of s * floor(rho * 2^(p+2))`` over the terms ``(p, s)`` below, so
 both carry 2 fraction bits on a grid of ``2^(exp - j - 2)`` after the cut. The
-pairs keep the ratio ``U / R``, which places the thresholds, within 8e-5. Their
-common error only scales the LLRs, by at most 0.4%.
+pairs keep the ratio ``U / R``, which places the thresholds, within 8e-5 from
+16-QAM up, and within 1.07e-4 for QPSK, which has no threshold besides zero.
+Their common error only scales the LLRs, by at most 0.4%.
 
 .. list-table:: Constellation terms
    :header-rows: 1
@@ -102,7 +103,8 @@ by three restoring steps against ``8R`` (256-QAM only), ``4R`` (64-QAM and up)
 and ``2R`` (16-QAM and up). Each step subtracts when the rest is strictly
 larger. The final rest is the distance below, ``t_b = U - 2cR``. Outside the
 outermost region the distance above is ``t_a = 2R - t_b``, and the nearer
-threshold is the upper one when ``t_b > R``.
+threshold is the upper one when ``t_b > R``. In the outermost region the lower
+threshold is the nearer one.
 
 LLR grid and scale
 ~~~~~~~~~~~~~~~~~~

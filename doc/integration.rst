@@ -124,9 +124,12 @@ Input hold is checked with no delay outside, so an input may change right after
 the clock edge. The block is timed with every input driven by a
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF, or 10 fF on the decoder
 outputs. The decoder ports have the largest outside share because the decoder
-sits across the modem. Every top input is captured by a flop at the pin and
-every output leaves a flop, so the chip sees no combinational path through the
-block.
+sits across the modem. Every ``fe_*`` and ``dec_*`` input is captured by a
+flop at the pin and every output leaves a flop, except ``dec_llr_valid``,
+``dec_llr_data`` and ``dec_llr_last``, which pass a two-way multiplexer after
+their flops. The power-controller inputs pass at most one gate level before
+their flops. The only combinational path through the block runs from ``scan_en`` to
+``scan_out``, which is held at 0 while ``scan_en`` is low.
 
 Power controller
 ----------------
@@ -139,7 +142,7 @@ PMIC. Its sequence for a half-width carrier is:
 2. Wait for ``pwr_south_idle``.
 3. Raise ``pwr_south_iso``.
 4. Switch VDD_SW off, at least two ``clk`` cycles after iso rose, since the
-   clamps take iso through the flop at its pin. Switch it on again before lanes
+   clamps take iso through a flop. Switch it on again before lanes
    4 to 7 are needed.
 5. Hold ``pwr_south_rst_n`` low for at least 16 ``clk`` cycles with VDD_SW
    stable and the clock running, then release it.
@@ -149,8 +152,9 @@ PMIC. Its sequence for a half-width carrier is:
 lanes run throughout, and slots with eight lanes wait until step 6. What the
 detector does when the sequence is broken is stated in
 *Neiva-DET specification* (section Power domains and the power cycle). All
-four pins are on ``clk`` and are taken by a flop at the pin, so the controller
-must drive them synchronously to ``clk``.
+four pins are on ``clk``. The three inputs pass at most one gate level before
+their flops and ``pwr_south_idle`` leaves a flop, so the controller must drive
+the inputs synchronously to ``clk``.
 
 Supplies and bumps
 ------------------
@@ -185,8 +189,8 @@ Clamps
 Every output of lanes 4 to 7 passes through its own ``det_clamp`` in the spine,
 on VDD, before it reaches any top logic. The clamps are in the RTL and the
 netlist, so the chip's flow must not insert isolation cells of its own for
-``PD_SOUTH``. ``pwr_south_iso`` enables all of them, through the flop at its
-pin.
+``PD_SOUTH``. ``pwr_south_iso`` enables all of them, through a flop for each
+south lane beside its clamps.
 
 .. list-table::
    :header-rows: 1
@@ -241,22 +245,16 @@ either level.
 Not signed off yet
 ------------------
 
-The block is not signed off, and no hand-off view has been written from a
-routed database yet. What stands open:
+The block is not signed off. What stands open:
 
-- Both levels have been taken through placement only (the top through global
-  route, on stand-in lane views). Routing, GDS, extraction, the lane abstract
-  from a routed lane, and every sign-off check beyond the function checks and
-  the early constraint checks are still to run.
-- The lane synthesizes to about 3.6 times the specification's 27,000 cells,
-  so its outline is 164.16 x 252.72 um instead of 110 x 180 um. The top's die
-  is derived from the lane's LEF and grows with it once the top is run on the
-  real lane views.
-- Neither level meets 943 ps yet, and the pivot loop of the solver is 11 cycles
-  against the limit of 7.
+- The lane synthesizes to about 3.5 times the specification's 27,000 cells,
+  so its outline is 164.16 x 252.72 um instead of 110 x 180 um, and the top's
+  die, derived from the lane's LEF, is 726.64 x 545.94 um instead of about
+  510 x 400 um.
+- The pivot loop of the solver is 11 cycles against the limit of 7.
 - The south row's clamp enable flops and every synchronizer's first stage are
   kept out of the top's chains by the flow, and no chain ends on a
   synchronizer's first stage.
-- Static IR drop and the four-state power cycle on netlists have not been run.
 
-The README's table gives each figure with the run that measured it.
+The README's table of targets and results gives each figure with the run
+that measured it, and its open items list what else remains.

@@ -36,13 +36,15 @@ distributor, the lanes, the soft-symbol maker and the LLR merge are cleared. No
 configuration is then active and the latched lane count is four. Only ``rst_n``
 resets the power-controller interface. Each pin is passed through a two-flop
 synchronizer into each domain, so a reset takes effect within three cycles of
-the clock of the side concerned, and ends within three cycles after the pin
-rises. A reset pin must stay low for at least three cycles of ``clk_fe``, with
-both clocks running.
+the clock of the side concerned (``pwr_south_idle`` from the fourth). The
+front-end side leaves reset only after the ``clk`` side, through three
+synchronizers in turn, so ``fe_chan_ready`` and ``fe_smp_ready`` rise within
+13 ``clk_fe`` cycles after the later pin rises. A reset pin must stay low for
+at least three cycles of ``clk_fe``, with both clocks running.
 
 Every valid, ready, last and status output is at a known level from the third
-cycle of either reset on. Port ready signals are low while either side of the
-FIFO behind the port is in reset. Words accepted on a front-end port between a reset pin falling and that
+cycle of either reset on (``pwr_south_idle`` from the fourth). Port ready
+signals are low while either side of the FIFO behind the port is in reset. Words accepted on a front-end port between a reset pin falling and that
 port's ready falling (at most three ``clk_fe`` cycles) are discarded. The front
 end must then start again with a configuration word. The decoder side is
 restarted by the handshake described under `Decoder restart`_.
@@ -53,7 +55,8 @@ Links
 Every data port is a valid/ready link. A word moves in a cycle in which both
 valid and ready are high at the rising edge of the link's clock. A source must
 hold valid and the word stable until the word is taken, except where
-`Decoder restart`_ says otherwise. Ready may rise and fall in any cycle and
+`Decoder restart`_ says otherwise. The front end may also drop valid or change
+its word while a reset pin is low. Ready may rise and fall in any cycle and
 never depends combinationally on valid. Every data input of ``det_top``
 (``fe_*`` and ``dec_*``) is captured by a flop at its pin, and every output
 leaves a flop. The exceptions are ``dec_llr_valid``, ``dec_llr_data`` and
@@ -355,7 +358,9 @@ to 7.
    * - 2
      -
      - raises ``pwr_south_idle`` once no pass with N = 8 is open and every LLR
-       of lanes 4 to 7 has left the merge
+       of lanes 4 to 7 has left the merge, within 16 ``clk`` cycles after the
+       later of ``pwr_south_req`` being sampled high and the last LLR word of
+       the last N = 8 pass leaving the decoder port
    * - 3
      - raises ``pwr_south_iso``, switches VDD_SW off and on, drives
        ``pwr_south_rst_n`` low for at least 16 ``clk`` cycles, releases it
@@ -448,8 +453,10 @@ reset that holds ``rst_n`` low at *n* edges therefore acts as follows:
    * - ``idle``
      - 1
      - out
-     - the lane holds no work: no round open and the LLR buffers empty;
-       rises within 16 cycles after the last LLR word has left
+     - the lane holds no work: no round queued or open, the work, sample
+       and soft queues empty and the LLR buffers empty; rises within 16
+       cycles after the last LLR word has left, and falls within two cycles
+       after a beat is taken on either link
    * - ``scan_en``
      - 1
      - in
@@ -479,12 +486,13 @@ reset that holds ``rst_n`` low at *n* edges therefore acts as follows:
      - ``[15:0]`` n0
    * - 3
      - round
-     - ``[4:0]`` tones of unit A, ``[9:5]`` tones of unit B (0 to 16 each)
+     - ``[4:0]`` tones of unit A, ``[9:5]`` tones of unit B (0, or 4 to 16 each)
 
 Opcodes 4 to 15 are reserved, and a lane discards them. The top sends the
 pass, scales and noise beats, in that order, to every active lane when a pass
-opens. A lane takes these three beats only when it holds no work, so they wait
-on the link until then. The top sends one round beat for each round in which
+opens. A lane applies these three beats only when it holds no work, so until
+then they wait at the head of its work queue and later beats wait behind
+them. The top sends one round beat for each round in which
 the lane has a unit, before any channel beat of that round. A round beat with
 both counts zero is never sent, and unit A of a round is never empty when
 unit B has tones. Beats of different words may interleave, but the beats of one

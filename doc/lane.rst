@@ -206,17 +206,18 @@ reset.
 Progress
 --------
 
-The lane relies on four rules of the top:
+The lane relies on three rules of the top:
 
-- The pass, scales and noise beats of a pass come after every LLR of the
-  previous pass has left the decoder port.
 - A round beat comes before any channel beat of its round.
 - The round beat and the channel of round *r* + 2 are sent only after the lane
   has taken its last sample beat of round *r*.
 - A sample word is sent only after the channel of its tone.
 
-Under these rules a beat waits at the head of the work queue only for work that
-is already ahead of it. Let *r* be the round at the feeder.
+The pass, scales and noise beats of a pass may come before the previous pass
+has left the lane. Such beats wait at the head of the work queue until the lane
+has drained, so the lane does not rely on their order. Under these rules a beat
+waits at the head of the work queue only for work that is already ahead of it.
+Let *r* be the round at the feeder.
 
 - A round beat never waits. When the beat of round *q* arrives, every sample
   beat of round *q* - 2 has been taken. A round has at least four REs (a unit
@@ -232,7 +233,7 @@ is already ahead of it. Let *r* be the round at the feeder.
   sample queue. The channel of that RE's tone came before it and has been
   written, because its bank belongs to round *r*, so the feeder goes on.
 - A pass, scales or noise beat waits only for the lane to drain the previous
-  pass, which the top has already seen leave the decoder port.
+  pass, whose beats are all ahead of it.
 
 The soft-symbol link is independent of the work link. Its beats come in the
 lane's RE order, so the soft word that the feeder waits for is always the next

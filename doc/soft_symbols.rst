@@ -6,8 +6,8 @@ decoder (sixteen 4-bit LLRs of one group and RE) into the soft-symbol beats of
 the group's two layers: the mean ``E[x]`` of each axis and the residual
 variance ``E|x|^2 - |E[x]|^2`` of the layer, in the beat format of
 *Neiva-DET interface*. It works on one layer a cycle, both axes side by side,
-so it takes a word every two cycles. Pass two needs about 0.24 words a cycle
-at full carrier (eight lanes, two words per RE, about 68 cycles per RE and
+so it takes a word every two cycles. Pass two needs about 0.26 words a cycle
+at full carrier (eight lanes, two words per RE, about 63 cycles per RE and
 lane), so the maker runs at about half load. The bit-exact reference is
 ``model/soft_symbols.py`` (``soft_beats``).
 

@@ -368,9 +368,8 @@ The detector has two bounds:
 The factorization of pass one is shared by the S symbols of a tone, so the
 budget holds at S = 14, and a slot with fewer symbols takes more cycles per RE
 in pass one. *Lane solver* (section Operation count) counts 131.4 operations
-per group-RE at S = 14, and its unit testbench measures the cycles that the
-table below uses: 33.8 per group-RE in pass two and 7.96 in pass one with four
-cells, 27.6 and 8.14 with five.
+per group-RE at S = 14, and the table below is built on the cycles per
+group-RE that its unit testbench measures (*Lane solver*, section Throughput).
 
 .. list-table:: Throughput per 1,000 REs (cycles of ``clk``, S = 14)
    :header-rows: 1
@@ -382,37 +381,37 @@ cells, 27.6 and 8.14 with five.
      - limit
      - load
    * - 3,276 tones, N = 8, four MAC cells
-     - 2,000 (port)
-     - 8,450 (lanes)
-     - 10,450
+     - 2,320 (lanes)
+     - 7,830 (lanes)
+     - 10,150
      - 11,556
-     - 90%
-   * - 3,276 tones, N = 8, five MAC cells
-     - 2,035 (lanes)
-     - 6,900 (lanes)
-     - 8,935
-     - 11,556
-     - 77%
-   * - 1,596 tones, N = 4, four MAC cells
-     - 3,980 (lanes)
-     - 16,900 (lanes)
-     - 20,880
-     - 23,720
      - 88%
+   * - 3,276 tones, N = 8, five MAC cells
+     - 2,350 (lanes)
+     - 6,250 (lanes)
+     - 8,600
+     - 11,556
+     - 74%
+   * - 1,596 tones, N = 4, four MAC cells
+     - 4,650 (lanes)
+     - 15,650 (lanes)
+     - 20,300
+     - 23,720
+     - 86%
 
-Pass one is bound by the port, or just above it by the lanes, and pass two by
-the lanes. The pass boundary adds the fill and drain of one round on top,
-because a configuration waits until the previous pass has left the port. With
-four cells the margin is 10%. These figures rest on the solver's unit
-testbench. The figure at the top is planned from the sustained workload
-run.
+Both passes are bound by the lanes, pass one above the port's 2,000. The
+pass boundary adds the fill and drain of one round on top, because a
+configuration waits until the previous pass has left the port. With four cells
+the margin is 12%. These figures rest on the solver's unit testbench. The
+sustained workload run measures the figure at the top (README, section
+Targets and results).
 
 Link loads
 ~~~~~~~~~~
 
 At *S* = 14 a lane receives 16 channel beats and 56 sample beats per tone, about
 5.1 work beats per RE. In pass one the port allows a lane 16 cycles per RE, so
-its work link is about a third busy. In pass two a lane spends about 68 cycles
+its work link is about a third busy. In pass two a lane spends about 63 cycles
 per RE and receives four soft beats, so its soft-symbol link is busy for under a
 tenth of the time.
 
@@ -488,9 +487,11 @@ Resets
 domain. Both are asserted asynchronously at the pins, and each is passed
 through a two-flop synchronizer into both domains. Every register resets
 synchronously, because ASAP7 has no scan flop with an asynchronous reset. A
-reset takes effect within three cycles of the clock of the side concerned and
-ends within three cycles after the pin rises. The lanes' ``rst_n`` is
-synchronous and driven by the top.
+reset takes effect within three cycles of the clock of the side concerned
+(``pwr_south_idle`` from the fourth). The front-end side leaves reset only
+after the ``clk`` side, and *Neiva-DET interface* (section Clocks and resets)
+gives when its ports are ready again. The lanes' ``rst_n`` is synchronous and
+driven by the top.
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -505,7 +506,7 @@ synchronous and driven by the top.
      - nothing
      - ``fe_*_ready`` low while either side of its FIFO is in reset,
        ``dec_restart`` high within three ``clk`` cycles, ``pwr_south_idle`` low
-       during the reset
+       during the reset (from the fourth ``clk`` cycle)
    * - ``rst_fe_n``
      - the same data path as ``rst_n`` in both domains, and sets N to 4
      - the power-controller interface
@@ -672,12 +673,14 @@ Port budgets
      - 65%
      - 330 ps
      - inputs go straight into a flop beside the pin, outputs leave a flop
-       beside the pin
+       beside the pin (``dec_llr_valid``, ``dec_llr_data`` and
+       ``dec_llr_last`` through a two-way multiplexer after it)
    * - ``pwr_*``
      - 943 ps
      - 50%
      - 471 ps
-     - a flop at the pin
+     - inputs pass at most one gate level before their flops,
+       ``pwr_south_idle`` leaves a flop
    * - ``scan_*``
      - 10 ns
      - 50%
@@ -826,8 +829,8 @@ it. The lane and top drops add, so we share the 2.4% out:
 
 Each ``fakeram7_64x256`` counts 2.5 mW and each ``fakeram_256x64`` 1.5 mW, so
 the macros of a lane draw 11 mW and those of the detector 88 mW. The logic's
-power comes from the activity of the sustained workload run. The drop at both
-levels is planned and has not been measured.
+power comes from the activity of the sustained workload run. The measured
+drops are given in the README (section Targets and results).
 
 Scan
 ----
@@ -858,34 +861,24 @@ Targets
 
    * - target
      - limit
-     - status
    * - clock ``clk``, SS, 5% OCV
      - 943 ps, setup and hold met in every mode
-     - not met
    * - clock ``clk_fe``
      - 1,017 ps
-     - not met
    * - throughput at 3,276 tones, S = 14, N = 8
      - 11,556 cycles per 1,000 REs
-     - met (10,701 measured)
    * - SLVT share of cells
      - at most 32%
-     - met in the lane
    * - lane utilization
      - 52%
-     - outline derived again
    * - channels between lanes
      - at most 12 um
-     - met (10 um)
    * - static IR drop at 1.25 times pass-two power
      - 3% a rail (lane 0.5%, top 1.9% at pass-two power)
-     - not run
    * - power cycle on the final netlists, four-state
      - no unknown at a top flop or output, later results match the model
-     - passes on the RTL, not run on netlists
    * - pivot loop
      - at most 7 cycles
-     - not met (11 in the RTL)
 
-The measured figures, with the run and commit of each, are in the README and
-the run table.
+The status of each target, with the figure and the run that measured it, is in
+the README's table of targets and results.

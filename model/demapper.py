@@ -29,7 +29,8 @@ LLR_MAX = 7
 # CONSTELLATION
 # Terms (power of two, sign) of 2^j a and 2^j a^2 for a = 1 / sqrt(N),
 # N = 2, 10, 42, 170 (3GPP TS 38.211 section 5.1) and j = 0, 3, 5, 7. The
-# pairs keep the ratio of the two, which places the thresholds, within 8e-5;
+# pairs keep the ratio of the two, which places the thresholds, within 8e-5
+# from 16-QAM up and within 1.07e-4 for QPSK, whose only threshold is zero;
 # the common error, which only scales the LLRs, is at most 0.4%.
 LEVEL_TERMS = (
     ((0, 1), (-2, -1), (-4, -1), (-6, 1), (-8, 1)),
