@@ -6,9 +6,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 follow the rows. M5 and M6 straps repeat every 5.4 um, and the M6 straps are the
-# lane's supply pins, which the top reaches from its M7 straps. At an offset of 0.3 um the M5 pairs stand
-# about 4.4 um clear of both RAM pin edges, where the pins escape on M4 and their hold buffers sit.
-# Half a pitch further in, a pair 1.8 um from each pin edge tripled the detailed route's passes.
+# lane's supply pins, which the top reaches from its M7 straps. At an offset of 0.3 um the nearest M5
+# pairs on the logic side stand 5.0 and 4.1 um from the channel and LLR RAM pin edges, where the pins
+# escape on M4 and their hold buffers sit. Half a pitch further in, a pair 1.8 um in front of each pin
+# edge tripled the time of the detailed route's passes.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
