@@ -87,7 +87,8 @@
       "+test=resets",
       "+test=power",
       "+test=channel_ahead",
-      "+test=config"
+      "+test=config",
+      "+test=definition"
     ]
   },
   "spec": "doc/specification.rst",

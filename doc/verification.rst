@@ -40,7 +40,8 @@ The stimulus of a pass is a pure function of its seed and of the RE that it
 belongs to, so the top bench regenerates every channel, sample and a-priori
 word itself and the case files hold only the pass parameters and the expected
 LLRs. Both sides use the same 64-bit hash, and the bench's copy has been
-compared with the model word for word.
+compared with the model word for word. The passes of ``definition`` are the
+exception: their channel and sample words are stored in the case file.
 
 - Channels are drawn per tone and TRP, each element complex Gaussian (a sum of
   four uniform draws), with TRP 1 3 dB below TRP 0.
@@ -188,6 +189,16 @@ period as 1,017/943 of it, with an offset that drifts through every phase.
        N = 8 slot, and a pass of 12 tones with S = 14.
      - every word of the valid passes, nothing else on the port
      - R3
+   * - ``definition``
+     - Seven passes of 12 tones at N = 4 with ``n0`` codes of 16,383 to 65,535
+       and low SINR, among them a pass of 4096-code channels and noiseless
+       samples and its twin with every code halved and ``n0`` quartered. The
+       expected words come from the double-precision definition of the LLR
+       (``model/definition.py``), not from the model, and every LLR is at
+       least 0.15 of a code from a rounding boundary. Pass two runs with zero
+       a-priori LLRs only.
+     - every word
+     -
 
 Every run also applies these checks in every cycle after the power-on reset:
 

@@ -220,8 +220,16 @@ module det_top_tb;
     return clip(scaled(gauss(draw(field(item, 2), 1, tone, trp, sub)), amp), -32768, 32767);
   endfunction
 
+  // An item whose field 15 is set reads its channel and sample words from the case file at that
+  // offset instead: eight words for each tone (TRP 0, then TRP 1), then two for each RE.
   function automatic logic [255:0] chan_word(int item, int tone, int trp);
     logic [255:0] word;
+    int base = int'(field(item, 15));
+    if (base != 0) begin
+      for (int n = 0; n < 4; n++)
+        word[64 * n +: 64] = case_mem[base + 8 * tone + 4 * trp + n];
+      return word;
+    end
     for (int k = 0; k < 16; k++)
       word[16 * k +: 16] = 16'(channel_code(item, tone, trp, k));
     return word;
@@ -257,6 +265,12 @@ module det_top_tb;
     longint h [2][16];
     longint x [2][2][2];
     logic [127:0] word;
+    int base = int'(field(item, 15));
+    if (base != 0) begin
+      int entry = base + 8 * item_tones(item) + 2 * (tone * item_symbols(item) + symbol);
+      word = {case_mem[entry + 1], case_mem[entry]};
+      return word;
+    end
     for (int g = 0; g < 2; g++) begin
       for (int k = 0; k < 16; k++)
         h[g][k] = channel_code(item, tone, g, k);
@@ -1033,7 +1047,7 @@ module det_top_tb;
         long_holds = 1;
       end
       "resets": slow_ack = 1;
-      "channel_ahead", "power", "modulations", "config", "arithmetic": ;
+      "channel_ahead", "power", "modulations", "config", "arithmetic", "definition": ;
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
