@@ -557,10 +557,18 @@ def main():
                   % (cells, kind, len(sched.ops), sched.length, sched.interval, sched.critical,
                      len(sched.loads), sched.registers_used))
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    with open(os.path.join(root, "rtl", "lane", "det_schedule.sv"), "w") as handle:
-        handle.write(emit(schedules))
-    with open(os.path.join(root, "rtl", "lane", "det_recip_seed.sv"), "w") as handle:
-        handle.write(emit_seed())
+    write_if_changed(os.path.join(root, "rtl", "lane", "det_schedule.sv"), emit(schedules))
+    write_if_changed(os.path.join(root, "rtl", "lane", "det_recip_seed.sv"), emit_seed())
+
+
+# An unchanged file keeps its date, so the flow does not synthesize the lane again
+def write_if_changed(path, text):
+    if os.path.exists(path):
+        with open(path) as handle:
+            if handle.read() == text:
+                return
+    with open(path, "w") as handle:
+        handle.write(text)
 
 
 if __name__ == "__main__":
