@@ -6,7 +6,7 @@ JOBS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all cases cases-check bench test signoff signoff-lane signoff-top clean
+.PHONY: all cases cases-check bench test signoff signoff-lane signoff-top signoff-own clean
 
 all: signoff
 
@@ -34,13 +34,21 @@ include flow/flow.mk
 include scripts/own/own.mk
 
 # SIGN-OFF
-signoff: signoff-lane signoff-top
+signoff: signoff-lane signoff-top signoff-own
 
 signoff-lane: lane-final
-	$(SIGNOFF) run signoff/det_lane.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/det_lane.toml -D variant=$(LANE_VARIANT) -j $(JOBS)
 
 signoff-top: signoff-lane top-final
-	$(SIGNOFF) run signoff/det_top.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/det_top.toml -D variant=$(TOP_VARIANT) -D lane_variant=$(LANE_VARIANT) -j $(JOBS)
+
+# The project's own checks read both levels' final results and the parasitics that sign-off extracts,
+# so they come last. Every check runs, and the target fails if any of them fails.
+signoff-own: signoff-lane signoff-top
+	status=0; \
+	$(MAKE) --no-print-directory -k check-own || status=1; \
+	$(MAKE) --no-print-directory top-check || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

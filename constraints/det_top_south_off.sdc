@@ -13,6 +13,17 @@ set_case_analysis 0 [get_ports scan_en]
 # The power controller holds the south row clamped, so every output of lanes 4 to 7 reaches the top as a constant
 set_case_analysis 1 [get_ports pwr_south_iso]
 
+# Case analysis does not pass through a register, so the clamp enable registers, one a south lane, are
+# held at their outputs as well. The kit's flops have an inverted output (QN), which is 0 while the
+# clamps are closed.
+set clamp_enables [get_cells {g_south[*].clamp_enable*}]
+if {[llength $clamp_enables] != 4} {
+  error "south_off: [llength $clamp_enables] clamp enable registers found, not one a south lane"
+}
+foreach pin [get_pins -of_objects $clamp_enables -filter "direction == output"] {
+  set_case_analysis [expr {[get_property $pin lib_pin_name] eq "QN" ? 0 : 1}] $pin
+}
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -395,3 +395,7 @@ aim of 20 minutes for everything.
 the lane to 52% utilization within 3 points, the macro orientations, edges and pin sides, the halos and
 hold buffer strips, the pin sides, M2 to M6 for signals and M6 for supply pins, and four scan chains, each
 from ``scan_in[k]`` to ``scan_out[k]``, that cover every scan flop.
+
+``top-ci-early`` writes lane views from that placement, synthesizes the top on them and runs the sign-off
+tool's early checks on the top's netlist. ``check-upf`` then reads ``upf/det_top.upf`` against the top's
+synthesized database, so every name of the power intent is resolved at each landing.

@@ -415,9 +415,10 @@ lanes in their rows and orientations, each north lane above its south lane,
 channels of at most 12 um, a spine of at least 24 um, every lane pin on the
 edge that faces the spine, every port on its planned edge, no top cell in a
 lane row, and one two-input clamp for each south lane output in the strip
-above its lane, whose enables all come from one driver through buffers and
-inverters only, and that driver and every synchronizer first stage are plain
-flops, not scan flops. It also traces the top's scan chains 0 to 3 from
+above its lane, whose enables come from that lane's own clamp enable register
+(``g_south[l].clamp_enable``) through buffers and inverters only, and those
+four registers and every synchronizer first stage are plain flops, not scan
+flops. It also traces the top's scan chains 0 to 3 from
 ``scan_in`` to ``scan_out`` through the SI pins, and each lane's four chains
 from their ports to the lane and back, through the clamps for the south row.
 It prints ``FLOORPLAN CHECK PASSED`` or each failure, and exits with
@@ -425,6 +426,10 @@ It prints ``FLOORPLAN CHECK PASSED`` or each failure, and exits with
 
     DB=build/det_top/results/asap7/det_top/base/3_place.odb \
       openroad -exit -no_init scripts/check_top_floorplan.tcl
+
+``make top-check`` runs it on the final database of ``TOP_VARIANT`` (or on
+``TOP_CHECK_ODB``), and ``make signoff`` runs it after the project's own
+checks.
 
 ``flow/det_top/clock_slack.tcl`` reports the worst and total negative setup
 and hold slack of each clock at each corner on a placed or globally routed

@@ -190,7 +190,10 @@ Every output of lanes 4 to 7 passes through its own ``det_clamp`` in the spine,
 on VDD, before it reaches any top logic. The clamps are in the RTL and the
 netlist, so the chip's flow must not insert isolation cells of its own for
 ``PD_SOUTH``. ``pwr_south_iso`` enables all of them, through a flop for each
-south lane beside its clamps.
+south lane beside its clamps. The UPF names each lane's flop output
+(``g_south[4..7].clamp_enable``) as the isolation signal of that lane's two
+strategies, and lists every clamp gate with ``-instance`` against the lane port
+that it isolates.
 
 .. list-table::
    :header-rows: 1

@@ -90,6 +90,20 @@ Checks
      - negative slack, or a session that does not finish
      - no final netlists or parasitics: all six sessions stop and the check
        fails
+   * - ``check-upf``
+     - the UPF against the top's database: supply, domain and strategy names,
+       the domains' instances and ports, each strategy's isolation signal as
+       a net, and each ``-instance`` clamp as a two-input gate on its lane
+       port whose enable comes from that signal through buffers and
+       inverters, with the polarity of the strategy's clamp value
+     - every name resolves, and every output of a switched domain is mapped
+       to a clamp by the one strategy that takes precedence on it, so a
+       UPF-driven tool inserts no isolation cell
+     - a name that is not found, a port without a mapped clamp, a command or
+       option that the check does not read
+     - a UPF with two strategies for the whole south row that name ``iso``
+       as the isolation signal and list no clamp, on the top's synthesized
+       database: 294 names or ports unresolved
 
 Power cycle
 -----------
@@ -126,12 +140,14 @@ on make's command line:
    * - variable
      - default
    * - ``OWN_LANE_ODB``, ``OWN_TOP_ODB``
-     - ``6_final.odb`` of each level's ``base`` run
+     - ``6_final.odb`` of each level's run (``LANE_VARIANT``, ``TOP_VARIANT``)
    * - ``OWN_LANE_NETLIST``, ``OWN_TOP_NETLIST``
-     - ``6_final.v`` of each level's ``base`` run
+     - ``6_final.v`` of each level's run
    * - ``OWN_LANE_SPEF``, ``OWN_TOP_SPEF``
      - ``build/signoff/<level>/parasitics/%s.spef``, ``%s`` being ``slow``
        or ``fast``
+   * - ``OWN_UPF``
+     - ``upf/det_top.upf``
 
 Everything is written under ``build/own``. The bad inputs of the table are
 made by ``tests/own/widen_channel.tcl`` and by ``tests/own/bad_inputs.py``
@@ -217,6 +233,10 @@ written so far:
      - no final netlists or parasitics
      - FAIL, the six sessions stop on the missing files. A trial of the Tcl
        on placed netlists without parasitics ran to the end.
+   * - ``check-upf``
+     - the top's synthesized database (``1_synth.odb``), lanes as blocks
+     - PASS, 8 isolation strategies, 292 clamps mapped, 292 domain outputs,
+       645 names resolved
 
 The power cycle has not been run to its end on netlists. On the top's
 synthesized netlist with the lane's synthesis in all eight places, Icarus

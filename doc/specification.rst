@@ -604,8 +604,8 @@ The same three mode names are used at both levels.
      - the chains, with every lane on
 
 Case analysis does not pass through a register, so ``south_off`` sets the clamp
-enable at the output of its pin flop as well as at the pin. At the lane level
-``south_off`` reads the lane's ``func`` constraints, because a north lane keeps
+enable at the outputs of the four clamp enable flops as well as at the pin. At
+the lane level ``south_off`` reads the lane's ``func`` constraints, because a north lane keeps
 running and a south lane has no supply to time.
 
 Clocks and timing budgets

@@ -147,6 +147,15 @@ top-ci-early:
 	signoff run signoff/det_top.toml --early $(TOP_WORK)/results/asap7/det_top/ci/1_2_yosys.v -D lane_views=$(LANE_VIEWS) \
 	  -j $(TOP_THREADS)
 
+# TOP CHECK
+# The floorplan and scan targets on the top's final database, unless TOP_CHECK_ODB names another
+TOP_CHECK_ODB ?= $(TOP_RESULTS)/6_final.odb
+
+.PHONY: top-check
+
+top-check:
+	DB=$(TOP_CHECK_ODB) openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl
+
 # PICTURES
 # The GUI leaves out cells that are drawn smaller than a pixel, so the picture is drawn large and reduced
 .PHONY: lane-picture lane-route-picture top-picture

@@ -184,10 +184,11 @@ if {$stray >= 10} {
 
 # CLAMPS NEXT TO THE SOUTH LANES
 # Each output of a south lane drives one two-input gate in the spine above the lane, whose other input
-# comes from the clamp enable's register, through buffers and inverters only
+# comes from that lane's own clamp enable register, through buffers and inverters only
 set clamps 0
 set enables [dict create]
 for {set l 4} {$l < 8} {incr l} {
+  set lane_enables [dict create]
   foreach iterm [$lane($l) getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
@@ -216,7 +217,7 @@ for {set l 4} {$l < 8} {incr l} {
     }
     foreach pin [$clamp getITerms] {
       if {[$pin isInputSignal] && [$pin getNet] ne [$iterm getNet]} {
-        dict incr enables [root_driver [$pin getNet]]
+        dict incr lane_enables [root_driver [$pin getNet]]
       }
     }
     set cell [$clamp getBBox]
@@ -226,10 +227,13 @@ for {set l 4} {$l < 8} {incr l} {
     }
     incr clamps
   }
-}
-
-if {[dict size $enables] > 1} {
-  fail "clamps are enabled from [dict size $enables] drivers: [dict keys $enables]"
+  set driver [string map [list "\\" ""] [lindex [dict keys $lane_enables] 0]]
+  if {[dict size $lane_enables] != 1} {
+    fail "clamps of lane $l are enabled from [dict size $lane_enables] drivers: [dict keys $lane_enables]"
+  } elseif {![string match "g_south\\\[$l\\\].clamp_enable*" $driver]} {
+    fail "clamps of lane $l are enabled from [dict keys $lane_enables], not its clamp enable register"
+  }
+  set enables [dict merge $enables $lane_enables]
 }
 
 # FLOPS KEPT OUT OF THE CHAINS

@@ -28,26 +28,52 @@ create_power_domain PD_SOUTH \
   -supply {primary SS_VDD_SW}
 
 # ISOLATION
-# The clamps already stand in the RTL as det_clamp instances in the spine.
-# These strategies describe them, and no isolation cell is to be inserted.
-# The enable iso is pwr_south_iso taken by the flop at its pin.
-set_isolation ISO_SOUTH -domain PD_SOUTH \
-  -applies_to outputs \
-  -isolation_supply_set SS_VDD \
-  -clamp_value 0 \
-  -isolation_signal iso \
-  -isolation_sense high \
-  -location parent
+# The clamps are det_clamp gates in the spine, one on every output of a south lane, and each strategy
+# lists its clamps with -instance, so no isolation cell is to be inserted. Each lane's clamps are
+# enabled by a register of their own beside them, which loads pwr_south_iso. Names are those of the
+# flat netlist, in which the clamp gates and these registers keep their RTL paths.
+# Clamp k of a lane isolates bit k of {scan_out, llr_last, llr_data, llr_valid, sf_ready, wk_ready}.
+set low_clamped {wk_ready sf_ready llr_valid}
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend low_clamped "llr_data\[$bit\]"
+}
+lappend low_clamped llr_last
+for {set bit 0} {$bit < 4} {incr bit} {
+  lappend low_clamped "scan_out\[$bit\]"
+}
 
-# idle clamps high so that a lane without power reads as idle. Naming its
-# ports gives this strategy precedence over ISO_SOUTH, which names none.
-set_isolation ISO_SOUTH_IDLE -domain PD_SOUTH \
-  -elements {u_lane4/idle u_lane5/idle u_lane6/idle u_lane7/idle} \
-  -isolation_supply_set SS_VDD \
-  -clamp_value 1 \
-  -isolation_signal iso \
-  -isolation_sense high \
-  -location parent
+foreach lane {4 5 6 7} {
+  set clamps "g_south\[$lane\].u_south_clamp"
+  set enable "g_south\[$lane\].clamp_enable"
+
+  set low_cells {}
+  set index 0
+  foreach port $low_clamped {
+    lappend low_cells [list "$clamps.g_low\[$index\].u_clamp.g_low.u_gate" u_lane$lane/$port]
+    incr index
+  }
+
+  set_isolation ISO_SOUTH_$lane -domain PD_SOUTH \
+    -elements [list u_lane$lane] \
+    -applies_to outputs \
+    -isolation_supply_set SS_VDD \
+    -clamp_value 0 \
+    -isolation_signal $enable \
+    -isolation_sense high \
+    -location parent \
+    -instance $low_cells
+
+  # idle clamps high so that a lane without power reads as idle. Naming the port gives this strategy
+  # precedence over the lane's other one, which names the instance.
+  set_isolation ISO_SOUTH_IDLE_$lane -domain PD_SOUTH \
+    -elements [list u_lane$lane/idle] \
+    -isolation_supply_set SS_VDD \
+    -clamp_value 1 \
+    -isolation_signal $enable \
+    -isolation_sense high \
+    -location parent \
+    -instance [list [list $clamps.u_clamp_idle.g_high.u_gate u_lane$lane/idle]]
+}
 
 # LEVEL SHIFTERS
 set_level_shifter LS_SOUTH -domain PD_SOUTH \

@@ -1,12 +1,13 @@
 # PROJECT CHECK INPUTS
-# The flow's final results, unless pointed elsewhere on the command line
+# The flow's final results of LANE_VARIANT and TOP_VARIANT, unless pointed elsewhere on the command line
 OWN := build/own
-OWN_LANE_RESULTS ?= build/det_lane/results/asap7/det_lane/base
-OWN_TOP_RESULTS ?= build/det_top/results/asap7/det_top/base
+OWN_LANE_RESULTS ?= $(LANE_RESULTS)
+OWN_TOP_RESULTS ?= $(TOP_RESULTS)
 OWN_LANE_ODB ?= $(OWN_LANE_RESULTS)/6_final.odb
 OWN_TOP_ODB ?= $(OWN_TOP_RESULTS)/6_final.odb
 OWN_LANE_NETLIST ?= $(OWN_LANE_RESULTS)/6_final.v
 OWN_TOP_NETLIST ?= $(OWN_TOP_RESULTS)/6_final.v
+OWN_UPF ?= upf/det_top.upf
 # Parasitics as sign-off extracts them, one file a corner (%s is SS or FF, sign-off's file names)
 OWN_LANE_SPEF ?= build/signoff/det_lane/parasitics/%s.spef
 OWN_TOP_SPEF ?= build/signoff/det_top/parasitics/%s.spef
@@ -14,9 +15,10 @@ OWN_ODB_TOOL = openroad -no_init -no_splash -exit
 
 # PROJECT CHECKS
 .PHONY: check-own check-lane-util check-channels check-slvt check-scan check-scan-lane check-scan-top \
-	check-reset-x check-power-cycle check-power-cycle-rtl check-flat-timing
+	check-reset-x check-power-cycle check-power-cycle-rtl check-flat-timing check-upf
 
-check-own: check-lane-util check-channels check-slvt check-scan check-reset-x check-power-cycle check-flat-timing
+check-own: check-lane-util check-channels check-slvt check-scan check-reset-x check-power-cycle check-flat-timing \
+	check-upf
 
 # OpenROAD's own messages go to the log, the check's lines to the terminal
 check-lane-util:
@@ -31,6 +33,13 @@ check-channels:
 	@TOP_ODB=$(OWN_TOP_ODB) timeout 1800 $(OWN_ODB_TOOL) scripts/own/check_channels.tcl > $(OWN)/channels.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(OWN)/channels.log; \
 	  grep -q '^CHECK channels' $(OWN)/channels.log || echo "CHECK channels FAIL OpenROAD stopped (exit $$status)"; \
+	  exit $$status
+
+check-upf:
+	@mkdir -p $(OWN)
+	@TOP_ODB=$(OWN_TOP_ODB) UPF=$(OWN_UPF) timeout 600 $(OWN_ODB_TOOL) scripts/own/check_upf.tcl > $(OWN)/upf.log 2>&1; \
+	  status=$$?; grep -v '^\[' $(OWN)/upf.log; \
+	  grep -q '^CHECK upf' $(OWN)/upf.log || echo "CHECK upf FAIL OpenROAD stopped (exit $$status)"; \
 	  exit $$status
 
 check-slvt:

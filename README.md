@@ -132,7 +132,7 @@ KLayout and Python 3 with NumPy.
 | `make bench` | the same without mutants, in about five minutes |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make lane-place`, `make top-place` | each level's flow through placement (`flow/flow.mk`) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's own checks (`make check-own`) and the top floorplan check (`make top-check`) |
 | `bash .ci/run` | what CI runs on every landing |
 
 Documents (`doc/`): the specification, the interface, the units (solver,
