@@ -406,6 +406,17 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - 39,535, 7,516, 5,463 after passes 1 to 3; 4,129 at 30% of pass 4
      - 95,457 cells at synthesis, 104,878 after the tree
+   * - lane run 14, ``r14`` (*Lane routing*), RTL ``bda46ed``
+     - lane
+     - from synthesis with the reciprocal floor on pivots only and the M5 straps back at 0.3 um with one
+       more pair at the east edge (three threads to global route); detailed route on twelve threads
+       stopped in its third pass after 3 h 37 min
+     - -2.0 placed; -82.4 after the tree (``scan_out[3]`` alone); -3.3 at global route
+     -
+     - +9.3 after the tree
+     - 0
+     - 37,489, 6,714 after passes 1 and 2; 6,025 at 40% of pass 3
+     - 95,357 cells at synthesis; 1,106,150 um at global route
    * - top run 23, ``t23`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
      - from synthesis with views of lane run 12's global route; global route (26 min); detailed route on

@@ -62,6 +62,14 @@ sense.
 
 ## Open items
 
+- The layout and sign-off figures in the table are of lane run 11 and top
+  run 22, whose lane RTL floored every reciprocal at N0. From `bda46ed` the
+  floor applies to the pivots of R only (the LLRs were wrong for `n0` codes
+  above 16,384 at low SINR), and no lane or top with that RTL has been
+  routed or signed off yet. The benches, coverage and mutants in the table
+  are re-run by CI on the current RTL. `make signoff` now also runs the
+  project's own checks and the top floorplan check, which have not run on
+  netlists of the current RTL (`signoff/pending`, row own-checks).
 - The lane is 3.5 times the specification's cell estimate (95,659 against
   27,000, over the sign-off bar of 81,000), mostly in the solver's four
   programmable MAC cells. *Solver synthesis* estimates what a block exponent
@@ -89,8 +97,12 @@ sense.
   detailed route was stopped in its fourth pass after 4 h 25 min (39,535,
   7,516 and 5,463 violations after three passes), so none of the answers is
   measured on a routed lane yet. Its passes ran about three times as long as
-  run 11's, and the moved M5 straps, which now stand 1.8 to 1.9 um from
-  both RAM pin edges, are suspected (*Lane routing*, Run 13).
+  run 11's. Lane run 14 (`bda46ed`, with the reciprocal floor on pivots only
+  and the M5 straps back at run 11's offset plus one pair at the east edge)
+  reached global route at -3.3 ps without overflow and left 37,489 and 6,714
+  violations after two detailed-route passes, as run 11 did, but its second
+  pass took 1 h 46 min, so the straps do not explain the slow passes. It was
+  stopped in its third pass (*Lane routing*, Run 14).
 - Top run 22 misses setup by 21.8 ps at SS and hold by 31.0 ps at FF. The
   hold misses are the decoder port registers, where the same endpoint has
   38.9 ps of setup slack at SS and misses hold by 40.5 ps at FF on the
