@@ -317,7 +317,20 @@ Routing and repair after routing
 The global router weighs layer resistance (``ENABLE_RESISTANCE_AWARE``), and design and timing are repaired
 on its parasitics before the detailed route. Placement estimates cannot see the detours that the router
 takes beside the channel RAMs' pin edge, and one such net, mostly on M2 and M3, cost lane run 10 about
-880 ps (-634 ps on the global route's parasitics, -8.9 ps with both settings in trial ``b12``). The last
+880 ps (-634 ps on the global route's parasitics, -8.9 ps with both settings in trial ``b12``).
+
+The lane's global route keeps 55% of M2 and 50% of M3 for the detailed router and 15% of M4 to M6
+(``LANE_LAYER_ADJUSTMENTS``, set in ``flow/det_lane/global_route.tcl``), in place of the platform's
+25% on every layer. The placer still reads the platform's figure from the floorplan, so placement is
+unchanged. In lane run 15 this moved a quarter of the M2 demand and a fifth of the M3 demand onto M4 and
+M5, for 4% more wire, and the detailed route's second pass ended with a fifth fewer markers. The pass
+took as long as before (1 h 48 min on twelve threads), so the setting does not shorten the route by
+itself. The same hook takes the tree's double-spaced rule off every gated clock net and keeps it on the
+ungated trunk from the clock port. The tree builder gives the rule to the root of each gated tree, 416
+nets on lane run 14's tree, and after run 15's second pass a quarter of the markers were on such nets,
+most in the solver's register files.
+
+The last
 misses are repaired on the routed database, by ``route_eco.tcl`` in ``flow/common``, which the fill stage
 sources before it places fill.
 It extracts the wires with the platform's OpenRCX rules in a session of its own (extraction drops the

@@ -93,6 +93,11 @@ export REPAIR_SDC = $(SDC_FILE)
 # read -634 ps, so the global router weighs layer resistance and the lane is repaired on its parasitics
 # (-8.9 ps in trial b12).
 export ENABLE_RESISTANCE_AWARE = 1
+# The stock adjustment of 0.25 on every layer left lane run 14 at 41% of M2 and 57% of M3 against 17% of
+# M4 and 8% of M6, and most of its detailed-route markers on M2 and M3. With less of M2 and M3 given to
+# the guides, run 15's second pass left 5,367 markers instead of 6,714 (M3 spacing 663 instead of 1,314).
+export LANE_LAYER_ADJUSTMENTS ?= M2 0.55 M3 0.5 M4-M6 0.15
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_FILLCELL_TCL = $(COMMON_FLOW)/route_eco.tcl
 export ROUTE_ECO_ROUNDS = 5
