@@ -417,6 +417,25 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - 37,489, 6,714 after passes 1 and 2; 6,025 at 40% of pass 3
      - 95,357 cells at synthesis; 1,106,150 um at global route
+   * - lane run 15, ``r15a`` (*Lane routing*), RTL ``bda46ed``
+     - lane
+     - run 14's tree with layer adjustments of 0.55 on M2, 0.5 on M3 and 0.15 on M4 to M6 at global
+       route (42 min, three threads); detailed route on twelve threads stopped early in its third pass
+     - -4.5 at global route
+     -
+     -
+     - 0
+     - 35,634, 5,367 after passes 1 and 2 (1 h 01, 1 h 48)
+     - 1,154,329 um at global route
+   * - trial ``r15b`` (*Lane routing*, Run 15)
+     - lane
+     - run 14's tree with 0.45 on M2, 0.4 on M3 and 0.2 above; stopped in global route
+     -
+     -
+     -
+     - overflow after 30 extra iterations
+     - not run
+     -
    * - top run 23, ``t23`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
      - from synthesis with views of lane run 12's global route; global route (26 min); detailed route on

@@ -102,7 +102,15 @@ sense.
   reached global route at -3.3 ps without overflow and left 37,489 and 6,714
   violations after two detailed-route passes, as run 11 did, but its second
   pass took 1 h 46 min, so the straps do not explain the slow passes. It was
-  stopped in its third pass (*Lane routing*, Run 14).
+  stopped in its third pass (*Lane routing*, Run 14). Lane run 15 (run 14's
+  tree, with less of M2 and M3 given to the global route) left 5,367
+  violations after two passes in the same time. Its markers lie in the
+  solver's logic, a quarter of them on gated clock nets that carried the
+  tree's double-spaced rule, and only one at a RAM, so the RAM gap is not
+  what slows the route. The rule is now kept on the clock trunk only. At
+  the pace of runs 12 to 15 a lane route needs five to six hours in one
+  piece, and the detailed router cannot continue a route from a saved
+  database (*Lane routing*, Run 15).
 - Top run 22 misses setup by 21.8 ps at SS and hold by 31.0 ps at FF. The
   hold misses are the decoder port registers, where the same endpoint has
   38.9 ps of setup slack at SS and misses hold by 40.5 ps at FF on the
