@@ -427,6 +427,16 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - 35,634, 5,367 after passes 1 and 2 (1 h 01, 1 h 48)
      - 1,154,329 um at global route
+   * - lane run 16, ``r16`` (*Lane routing*), RTL ``bda46ed``
+     - lane
+     - run 14's tree through global route with run 15's adjustments and the spacing rule on the clock
+       trunk only (42 min, three threads)
+     - -2.6 at global route
+     -
+     - +10.0 at global route
+     - 0
+     - not run
+     - 1,119,541 um at global route
    * - trial ``r15b`` (*Lane routing*, Run 15)
      - lane
      - run 14's tree with 0.45 on M2, 0.4 on M3 and 0.2 above; stopped in global route

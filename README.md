@@ -107,7 +107,8 @@ sense.
   violations after two passes in the same time. Its markers lie in the
   solver's logic, a quarter of them on gated clock nets that carried the
   tree's double-spaced rule, and only one at a RAM, so the RAM gap is not
-  what slows the route. The rule is now kept on the clock trunk only. At
+  what slows the route. The rule is now kept on the clock trunk only, and
+  lane run 16 with it reached global route at -2.6 ps without overflow. At
   the pace of runs 12 to 15 a lane route needs five to six hours in one
   piece, and the detailed router cannot continue a route from a saved
   database (*Lane routing*, Run 15).
