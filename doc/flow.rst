@@ -328,7 +328,9 @@ took as long as before (1 h 48 min on twelve threads), so the setting does not s
 itself. The same hook takes the tree's double-spaced rule off every gated clock net and keeps it on the
 ungated trunk from the clock port. The tree builder gives the rule to the root of each gated tree, 416
 nets on lane run 14's tree, and after run 15's second pass a quarter of the markers were on such nets,
-most in the solver's register files.
+most in the solver's register files. With both settings lane run 16's detailed route, on run 14's tree,
+ended without violations after seven passes in 1 h 24 min, where runs 14 and 15 had not finished three
+passes in over three hours.
 
 The last
 misses are repaired on the routed database, by ``route_eco.tcl`` in ``flow/common``, which the fill stage
@@ -336,7 +338,10 @@ sources before it places fill.
 It extracts the wires with the platform's OpenRCX rules in a session of its own (extraction drops the
 router's patches from the database it reads), reads the result at SS and FF, and swaps cells
 between threshold flavours: cells on paths that miss setup go to SLVT, and cells on paths within 5 ps of
-a hold miss go to RVT where their setup slack keeps 20 ps. An ASAP7 cell's flavours share their pins and
+a hold miss go to RVT where their setup slack keeps 20 ps. A cell that drives a clock net keeps its
+flavour, since a swap there moves the clock of every register behind it, which no check of the swap's
+own path sees (50 clock cells among lane run 16's first 846 setup swaps took hold from -12.4 to
+-17.9 ps). An ASAP7 cell's flavours share their pins and
 obstructions, so no wire moves and the extraction stays valid. Each kind of repair runs at most five
 rounds (``ROUTE_ECO_ROUNDS``), and setup swaps stop once SLVT cells reach 28% of the logic cells, under
 the specification's 32%. A swap hands the nets of the cell to the global router's estimate, whose detours
@@ -361,7 +366,12 @@ slew at SS is 1.06 to 1.52 times the slew at TT, where sign-off's limit is 60 ps
 clock pin, as far as 25 ps past the input delay's reference register, the 20 ps kept on the paths that it
 launches and 5 ps of hold at FF allow. On top run 23's routed database with placement estimates this
 gave one stage each to lane 7's and lane 6's clamp enable registers (-142.1 to -131.1 ps and -80.4 to
--73.9 ps) and to the power controller's idle register. The new and
+-73.9 ps) and to the power controller's idle register. Where ``ROUTE_REPAIR_HOLD_MARGIN`` is set (the
+lane, 10 ps), every endpoint under that hold slack at any corner gets a chain of BUFx2 cells in front of
+its pin, one for each 12 ps missing, as long as its setup slack at SS keeps 20 ps with 30 ps counted for
+each cell. A flop's output into the next flop's scan input has no cell to swap, and such hops between
+register files on different gated clocks made 60 of the 67 hold misses of lane run 16's first repair. The
+margin is above the swaps' 5 ps because setup swaps that come later can speed up a launching flop. The new and
 resized cells are then legalized among the placed cells, every cell that the legalizer moved to make room
 is counted as touched, the wires of all touched nets are removed, and the global and detailed routers
 connect them again incrementally. The swaps then read parasitics extracted from the repaired database.

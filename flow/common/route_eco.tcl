@@ -92,6 +92,15 @@ foreach inst [$block getInsts] {
 }
 set ::slvt_budget [expr {int($::env(ROUTE_ECO_SLVT_SHARE) * $logic_cells)}]
 
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc swap_round {min_max margin flavour guard} {
   set ::round_swaps {}
   foreach inst [path_insts $min_max $margin 2000] {
@@ -101,6 +110,11 @@ proc swap_round {min_max margin flavour guard} {
     }
     if {$flavour eq "SL" && $::slvt_cells >= $::slvt_budget} {
       break
+    }
+    # Clock buffers and gates keep their flavour: a swap moves the clock of every register behind them,
+    # which no hold check of the swap sees
+    if {[drives_clock $inst]} {
+      continue
     }
     # A hold swap slows the cell, so it is made only where setup keeps its margin
     if {$guard ne ""} {

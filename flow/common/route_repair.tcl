@@ -273,6 +273,68 @@ if {[info exists ::env(ROUTE_REPAIR_PORT_SKEW)] && $::env(ROUTE_REPAIR_PORT_SKEW
 }
 utl::info FLW 940 "Route repair: $skewed port registers clocked later."
 
+# HOLD
+# Where ROUTE_REPAIR_HOLD_MARGIN is set, every endpoint under that hold slack at any corner gets a chain
+# of BUFx2 cells in front of its pin, placed beside it. Most such endpoints are scan inputs between
+# register files on different gated clocks, where the routed clock nets differ from the tree's estimate.
+# The margin is set above the flavour swaps' own, since setup swaps that follow can speed up the launching
+# flops. An endpoint keeps at least ROUTE_ECO_SETUP_GUARD of setup slack at SS, counted with the chain.
+proc hold_chain {iterm count} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  lassign [center_of $iterm] x y
+  set input $net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $::hold_master [repair_name hold_repair]]
+    set output [odb::dbNet_create $block [$buffer getName]_net]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::repair_cells $buffer
+    dict set ::repair_touched [$output getName] 1
+    set input $output
+  }
+  $iterm disconnect
+  $iterm connect $input
+  dict set ::repair_touched [$net getName] 1
+}
+
+set hold_chains 0
+set hold_buffers 0
+if {[info exists ::env(ROUTE_REPAIR_HOLD_MARGIN)] && $::env(ROUTE_REPAIR_HOLD_MARGIN) ne ""} {
+  set margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
+  set ::hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  # A BUFx2 stage on a short net, at FF and at SS
+  set stage_fast 12.0
+  set stage_slow 30.0
+  set failing {}
+  foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    lappend failing [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  foreach item $failing {
+    lassign $item pin slack
+    set name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set count [expr {int(ceil(($margin - $slack) / $stage_fast))}]
+    set setup [get_property $pin slack_max]
+    set count [expr {min($count, int(floor(($setup - $::env(ROUTE_ECO_SETUP_GUARD)) / $stage_slow)))}]
+    if {$count <= 0} {
+      utl::warn FLW 942 [format "Route repair: %s misses hold by %.1f ps and has %.1f ps of setup slack; left alone." \
+        $name $slack $setup]
+      continue
+    }
+    hold_chain $iterm $count
+    incr hold_chains
+    incr hold_buffers $count
+  }
+}
+utl::info FLW 943 "Route repair: $hold_chains endpoints under the hold margin given $hold_buffers buffers."
+
 # PLACEMENT AND ROUTING
 # The new and resized cells are legalized among the placed ones. A cell that the legalizer moves to make
 # room has its nets routed again too, and the wires of every touched net are removed, so that the router

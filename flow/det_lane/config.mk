@@ -112,6 +112,9 @@ export ROUTE_REPAIR_MAX_SLEW = 300
 # Sign-off holds clock pins to 60 ps at TT. On the clock pins of lane run 12's tree the slew at SS is 1.06
 # to 1.52 times that at TT, so a pin over 60 ps at TT is over 62 ps at SS.
 export ROUTE_REPAIR_CLOCK_SLEW = 62
+# Lane run 16's routed clock nets left 67 endpoints, 60 of them scan inputs, up to 17.9 ps short of hold at
+# FF, where the swaps cannot help. The margin leaves room for the setup swaps that follow.
+export ROUTE_REPAIR_HOLD_MARGIN = 10
 
 # REPORTS
 # The stock metrics take minutes a stage at this size, and each stage writes its own summary instead
