@@ -28,27 +28,31 @@ proc net_driver_iterm {net} {
   return NULL
 }
 
-# A buffer on a net, driving the given loads (instance pins, and the net's port where it is an output)
+# A buffer on a net, driving the given loads, or the net's output port with every instance pin moved to
+# the buffer's input. A netlist writer names a port's net after the port, so the port keeps its net.
 proc split_net {net loads x y with_port} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $::repair_buffer [repair_name route_repair]]
-  set output [odb::dbNet_create $block [$buffer getName]_net]
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
+  set new_net [odb::dbNet_create $block [$buffer getName]_net]
   if {$with_port} {
-    foreach bterm [$net getBTerms] {
-      $bterm disconnect
-      $bterm connect $output
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $new_net
     }
+    [$buffer findITerm A] connect $new_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    foreach load $loads {
+      $load disconnect
+      $load connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   dict set ::repair_touched [$net getName] 1
-  dict set ::repair_touched [$output getName] 1
+  dict set ::repair_touched [$new_net getName] 1
   lappend ::repair_cells $buffer
   return $buffer
 }
