@@ -44,6 +44,14 @@ lane-final: lane-route
 lane-step-%:
 	$(call lane_orfs,$(LANE_VARIANT)) do-$*
 
+# LANE ECO
+# Output port nets renamed on a final database whose port buffers were added before e86fe26 (lane run 16)
+.PHONY: lane-eco-port-names
+
+lane-eco-port-names:
+	$(call lane_orfs,$(LANE_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/common/port_net_names.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_port_names
+
 # LANE VIEWS
 # LEF and one Liberty file a corner for the top, from the latest database unless LANE_VIEW_STAGE says.
 # With several corners in one session every view would get the slow clock-to-output, so each corner is
