@@ -430,13 +430,15 @@ lane views is an estimate, as its record says. Blank cells were not measured.
    * - lane run 16, ``r16`` (*Lane routing*), RTL ``bda46ed``
      - lane
      - run 14's tree through global route with run 15's adjustments and the spacing rule on the clock
-       trunk only (42 min, three threads)
-     - -2.6 at global route
-     -
-     - +10.0 at global route
+       trunk only (42 min, three threads); detailed route on twelve threads to no violations in seven
+       passes (1 h 24 min, 39.9 GB); repair after routing with hold chains (flow ``da8c33d``), fill, GDS;
+       port net names mended on the final database (``r16e``, ``9bcdbd7``)
+     - -2.6 at global route; -44.8 extracted before the swaps, +1.6 after them
+     - 0 after the swaps
+     - +10.0 at global route; +4.5 extracted before the swaps, +6.4 after them
      - 0
-     - not run
-     - 1,119,541 um at global route
+     - 25,490, 3,228, 2,155 after passes 1 to 3; 0 at the end
+     - 1,119,541 um at global route, 906 mm routed; 106,757 cells, 8.8% SLVT, 53.9% utilization
    * - trial ``r15b`` (*Lane routing*, Run 15)
      - lane
      - run 14's tree with 0.45 on M2, 0.4 on M3 and 0.2 above; stopped in global route

@@ -11,6 +11,7 @@ around a horizontal spine of shared logic (`det_top`); lanes 4 to 7 are on the
 switchable rail VDD_SW and reach the top through clamps.
 
 ![top run 22, routed to the end, with the eight lanes as abstracts](runs/det_top_route.png)
+![lane run 16, routed, M2 to M6](runs/det_lane_route.png)
 
 **Status: not signed off.** See "Targets and results" and `signoff/pending`.
 
@@ -45,31 +46,31 @@ sense.
 | mutants: 26 of 30 and 14 of 20 caught | lane 28 and 18 (`b87f806`), top 29 and 18 (`301f786`) | `signoff --only mutants` | met |
 | constraints and taps (`--early`) on both levels | pass | lane on its placed database (`36dd892`); top on its placed database (top run 12) and on its synthesized netlist (`9693769`) | met |
 | lane placed WNS at SS with OCV within 5% of 943 ps (-47 ps) | -5.1 ps, TNS -0.098 ns | lane run 5, RTL `95ac30c`, flow `c91f278` | met at placement |
-| lane main clock after the tree, SS with OCV | -1.2 ps, TNS -0.001 ns, hold +8.8 ps with the RAMs apart at their seams; run 10's placement: -55.6 ps | trial `b15`, flow `22cc9f0`; lane run 11, flow `e78adc2` (*Lane routing*) | estimate before routing |
-| lane main clock on global-route parasitics | -8.3 ps, TNS -0.122 ns, hold +9.7 ps (run 11); -29.3 ps with the seam gap (`b15`) | lane run 11, trial `b15` | estimate |
-| main clock 943 ps after routing, both levels | lane: sign-off setup +2.4 ps at SS, hold +1.2 ps at FF; top: setup -21.8 ps at SS, hold -31.0 ps at FF | lane run 11, RTL `b87f806`, flow `e78adc2`; top run 22, RTL `301f786` | lane met, top not met |
-| lane cells about 27,000 (sign-off bar 81,000) | 95,665 at synthesis, 102,867 after the tree | lane run 9, RTL `b87f806` | not met |
+| lane main clock after the tree, SS with OCV | -82.4 ps on `scan_out[3]` alone, hold +9.3 ps | lane run 14's tree (used by run 16), RTL `bda46ed` | estimate before routing |
+| lane main clock on global-route parasitics | -2.6 ps, hold +10.0 ps | lane run 16 | estimate |
+| main clock 943 ps after routing, both levels | lane: sign-off setup +1.6 ps at SS, hold +6.4 ps at FF, all three modes; top: setup -21.8 ps at SS, hold -31.0 ps at FF | lane run 16 (`r16e`), RTL `bda46ed`, flow `9bcdbd7`; top run 22, RTL `301f786` | lane met, top not met |
+| lane cells about 27,000 (sign-off bar 81,000) | 95,351 synthesized; 87,357 routed, buffers and ties aside | lane run 16 (sign-off), RTL `bda46ed` | not met |
 | top main clock, SS with OCV | sign-off on a finished route: setup -21.8 ps (15 endpoints, TNS -0.058 ns), hold -31.0 ps at FF (76 endpoints, decoder port registers); flat with lane run 11 in every position, `func` at SS: -21.8 ps, every path across a lane boundary met (+46.1 ps out of the lanes) | top run 22 (*Top placement, clock tree and routing*, section Run 22 sign-off) | not met, estimate |
 | top cells about 15,000 (sign-off bar 45,000) | 38,140 at synthesis | top run 15, RTL `7bef8a8` | within the bar, 2.5 times the estimate |
-| lane utilization 52% | 53.3% routed | `make check-lane-util`, lane run 11 | within the check's 3 points |
-| SLVT at most 32% of cells | lane 10.2%, top 7.0% on the final netlists | `check_slvt.py`, lane run 11 and top run 22 | met |
+| lane utilization 52% | 53.9% routed | `make check-lane-util`, lane run 16 (`r16e`) | within the check's 3 points |
+| SLVT at most 32% of cells | lane 8.8%, top 7.0% on the final netlists | `check_slvt.py`, lane run 16 (`r16e`) and top run 22 | met |
 | channels between lanes at most 12 um | 10.03 um | `make check-channels` on top run 22's final database | met |
 | spine carries its wires | 0 overflow, 460 nets across its middle on 22.8% of its tracks | top run 22 global route (*Top placement, clock tree and routing*) | met (estimate) |
-| scan shift through every chain | lane: 4 chains (longest 4,057 flops) shift clean; top: all 36 chains shift clean with lane run 11 in every position | `make check-scan-lane`, lane run 11; `make check-scan-top`, top run 22 (Icarus) | met |
-| static IR drop: lane 0.5%, top 1.9% | lane 0.542% on VDD and 0.515% on VSS, fed over its M6 pins at 65.5 mW; top 1.37% on VDD, 1.16% on VDD_SW and 1.35% on VSS with the eight lanes at 65.5 mW each (544.2 mW in all) | `signoff` ir on lane run 11 and top run 22 (estimates: typical fakeram view, macro powers of the specification) | lane not met, top met |
+| scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean; top: all 36 chains shift clean with lane run 11 in every position | `make check-scan-lane`, lane run 16 (`r16e`); `make check-scan-top`, top run 22 (Icarus) | met |
+| static IR drop: lane 0.5%, top 1.9% | lane 0.647% on VDD and 0.501% on VSS, fed over its M6 pins (lane run 16); lane run 11 at 65.5 mW for the top's figures; top 1.37% on VDD, 1.16% on VDD_SW and 1.35% on VSS with the eight lanes at 65.5 mW each (544.2 mW in all) | `signoff` ir on lane run 16 (`r16e`), lane run 11 and top run 22 (estimates: typical fakeram view, macro powers of the specification) | lane not met, top met |
 | four-state power cycle on the final netlists | 552 of 552 LLR words right after the cycle, no unknown control output, top register or top output, `pwr_south_idle` held | `make check-power-cycle` on top run 22 and lane run 11 (31 min) | met |
-| sign-off of both levels in all three modes | lane, every check: 17 pass (LVS, DRC and mutants among them), and setup, hold, gate-level simulation, equivalence and power fail only on the pending rows that the run showed to be stale, since removed; open: size, rtl (6,905 registers differ from the RTL, while the netlist equals the synthesized one), routing (4 M4 spacings at the RAM seams), ir (0.54%), clocks (2 pins at 66 ps), electrical (138 slews, two scan port buffers); top, every check but mutants and drc: 19 pass (gate-level simulation, routing, clocks, power and IR among them), and equivalence, the RTL proof, structure and LVS fail only on stale pending rows, since removed; open: slack, electrical (2 slews, the top's own 4 scan outputs without a port buffer), macros (implant obstructions of the lane LEF it was routed with), levels | lane run 11 (*Lane routing*, section Run 11 sign-off); top run 22 (*Top placement, clock tree and routing*, section Run 22 sign-off) | open |
+| sign-off of both levels in all three modes | lane: 21 checks pass (slack, equivalence, RTL comparison, gate-level simulation, LVS, DRC, routing, clocks, electrical, power and mutants among them), and rtl, routing, clocks and electrical failed only on their stale pending rows, since removed; open: size (87,357 cells), ir (0.647%); top, every check but mutants and drc: 19 pass (gate-level simulation, routing, clocks, power and IR among them), and equivalence, the RTL proof, structure and LVS fail only on stale pending rows, since removed; open: slack, electrical (2 slews, the top's own 4 scan outputs without a port buffer), macros (implant obstructions of the lane LEF it was routed with), levels | lane run 16 (`r16e`, *Lane routing*, section Run 16 sign-off); top run 22, RTL `301f786` (*Top placement, clock tree and routing*, section Run 22 sign-off) | open |
 
 ## Open items
 
-- The layout and sign-off figures in the table are of lane run 11 and top
-  run 22, whose lane RTL floored every reciprocal at N0. From `bda46ed` the
-  floor applies to the pivots of R only (the LLRs were wrong for `n0` codes
-  above 16,384 at low SINR), and no lane or top with that RTL has been
-  routed or signed off yet. The benches, coverage and mutants in the table
-  are re-run by CI on the current RTL. `make signoff` now also runs the
-  project's own checks and the top floorplan check, which have not run on
-  netlists of the current RTL (`signoff/pending`, row own-checks).
+- The lane figures in the table are of lane run 16, of the current RTL
+  (`bda46ed`, the reciprocal floor on the pivots of R only). The top's
+  layout and sign-off figures are still those of top run 22, built on lane
+  run 11, whose lane RTL floored every reciprocal at N0 (the LLRs were wrong
+  for `n0` codes above 16,384 at low SINR). No top has been built on lane
+  run 16's views yet, so the top's checks, flat timing and the four-state
+  power cycle have not run on final netlists of the current RTL
+  (`signoff/pending`, rows own-checks and det_top:levels).
 - The lane is 3.5 times the specification's cell estimate (95,659 against
   27,000, over the sign-off bar of 81,000), mostly in the solver's four
   programmable MAC cells. *Solver synthesis* estimates what a block exponent
@@ -79,39 +80,19 @@ sense.
 - The solver's pivot loop is 11 cycles against the limit of 7 (a row of
   `signoff/pending`), and pass one takes 9.3 cycles per group-RE in a lane
   against the decoder port's 8. The throughput limit is met all the same.
-- Lane run 11 meets setup and hold at sign-off and passes gate-level
-  simulation, equivalence, power, LVS and DRC. Still open on it: the RTL
-  comparison (6,905 registers differ, although the final netlist equals the
-  synthesized one and passes every bench run), the four M4 spacings at the
-  RAM seams, static IR drop of 0.54% against the lane's 0.5% at clock leaf
-  buffers on the east edge, two clock pins at 66 ps of slew, 138 slews over
-  the limit, and two scan ports (`scan_in[2]`, `scan_out[0]`) with no port
-  buffer. The flow and RTL now answer each of these, and none of the answers
-  has been through a routed lane yet: stacked RAMs four M4 tracks apart
-  (`22cc9f0`), M5 straps half a pitch in from either edge (`409c21d`),
-  repair after routing that buffers slow nets and ports and steps up weak
-  clock drivers (`409c21d`, `a4d7881`), and synthesis and reciprocal changes
-  under which no register of the synthesized lane is proved different from
-  the RTL (`a4d7881`, `a0eda6e`; *Lane RTL comparison*). Lane run 13 (`a0eda6e`,
-  all of these) reached global route at -7.5 ps without overflow, and its
-  detailed route was stopped in its fourth pass after 4 h 25 min (39,535,
-  7,516 and 5,463 violations after three passes), so none of the answers is
-  measured on a routed lane yet. Its passes ran about three times as long as
-  run 11's. Lane run 14 (`bda46ed`, with the reciprocal floor on pivots only
-  and the M5 straps back at run 11's offset plus one pair at the east edge)
-  reached global route at -3.3 ps without overflow and left 37,489 and 6,714
-  violations after two detailed-route passes, as run 11 did, but its second
-  pass took 1 h 46 min, so the straps do not explain the slow passes. It was
-  stopped in its third pass (*Lane routing*, Run 14). Lane run 15 (run 14's
-  tree, with less of M2 and M3 given to the global route) left 5,367
-  violations after two passes in the same time. Its markers lie in the
-  solver's logic, a quarter of them on gated clock nets that carried the
-  tree's double-spaced rule, and only one at a RAM, so the RAM gap is not
-  what slows the route. The rule is now kept on the clock trunk only, and
-  lane run 16 with it reached global route at -2.6 ps without overflow. At
-  the pace of runs 12 to 15 a lane route needs five to six hours in one
-  piece, and the detailed router cannot continue a route from a saved
-  database (*Lane routing*, Run 15).
+- Lane run 16 (`r16`, run 14's tree) detail-routed to no violations in
+  seven passes and 1 h 24 min on twelve threads, once the tree's
+  double-spaced rule was kept on the clock trunk only; runs 14 and 15, with
+  the rule on every gated clock root, had not finished three passes in over
+  three hours. Repair after routing now puts BUFx2 chains in front of
+  endpoints under 10 ps of hold slack and swaps no clock cell (`da8c33d`),
+  and keeps an output port on its own net when it buffers it (`e86fe26`).
+  The routed run 16 database was built before that last commit and was
+  mended by `make lane-eco-port-names` (`9bcdbd7`, variant `r16e`), which
+  renames two scan output nets on the final database; a rebuild from the
+  current flow does not need it. Open on run 16: the cell count and static
+  IR drop of 0.647% on VDD against the lane's 0.5%, at register trunk
+  clock buffers in the logic, which has not been looked into.
 - Top run 22 misses setup by 21.8 ps at SS and hold by 31.0 ps at FF. The
   hold misses are the decoder port registers, where the same endpoint has
   38.9 ps of setup slack at SS and misses hold by 40.5 ps at FF on the
