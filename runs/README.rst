@@ -448,6 +448,16 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - overflow after 30 extra iterations
      - not run
      -
+   * - top run 24, ``t24`` (*Top placement, clock tree and routing*), RTL ``301f786``
+     - top
+     - synthesis and placement on views of lane run 16's tree, tree and global route (34 min) on views of
+       its final database; detailed route started
+     - -52.6 placed; -93.1 at global route (lane 7's clamp enable)
+     - -0.124
+     - -18.2 at FF at global route (decoder port selects)
+     - 0
+     - not reached
+     - 430 nets across the spine on 21.3% of its tracks
    * - top run 23, ``t23`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
      - from synthesis with views of lane run 12's global route; global route (26 min); detailed route on
