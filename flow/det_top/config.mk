@@ -127,6 +127,8 @@ export ROUTE_REPAIR_MAX_SLEW = 300
 # Lane 7's clamp enable register misses from pwr_south_iso on the derates of the top's deep tree, and its
 # clock may come up to 30 ps after the mean, which sign-off allows at a port register
 export ROUTE_REPAIR_PORT_SKEW = 1
+# The decoder port registers miss hold at FF where their setup slack allows a delay stage or more
+export ROUTE_REPAIR_HOLD_MARGIN = 5
 
 # GDS
 # The lanes' layout comes from the routed lane. Until that exists the top's GDS holds empty lane cells.

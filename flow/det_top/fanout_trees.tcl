@@ -139,8 +139,10 @@ build_tree $scan_enable scan_en_tree
 
 # CLAMP ENABLE
 # Each clamp takes its enable directly or through an inverter of its own, which is moved next to it.
-# The net that feeds all of them gets the tree, and its driver and the clamp enable register stand at
-# the centre of the loads.
+# The net that feeds all of them gets the tree. Its driver and the clamp enable register stand at the
+# west end of the loads, nearest the pwr_south_iso pin: the path from the pin has only the port's half
+# period, while the tree below the register has a whole cycle to reach the far clamps and their
+# capture registers.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -209,14 +211,13 @@ set tree_index 0
 dict for {name pins} $enable_groups {
   set enable_net [$block findNet $name]
   incr removed [strip_buffers $enable_net]
-  set x 0
+  set x [[$block getDieArea] xMax]
   set y 0
   foreach pin $pins {
     lassign [pin_centre $pin] pin_x pin_y
-    incr x $pin_x
+    set x [expr {min($x, $pin_x)}]
     incr y $pin_y
   }
-  set x [expr {$x / [llength $pins]}]
   set y [expr {$y / [llength $pins]}]
   set register [driver_of $enable_net]
   set moved {}
@@ -233,7 +234,7 @@ dict for {name pins} $enable_groups {
   foreach inst $moved {
     $inst setLocation $x $y
   }
-  utl::info FLW 907 "Fanout tree on [$enable_net getName]: [llength $pins] clamps, [join [lmap inst $moved {$inst getName}] {, }] moved to the loads' centre."
+  utl::info FLW 907 "Fanout tree on [$enable_net getName]: [llength $pins] clamps, [join [lmap inst $moved {$inst getName}] {, }] moved to the west end of the loads."
   build_tree $enable_net clamp_enable_tree_$tree_index
   incr tree_index
 }
