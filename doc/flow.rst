@@ -367,9 +367,12 @@ clock pin, as far as 25 ps past the input delay's reference register, the 20 ps 
 launches and 5 ps of hold at FF allow. On top run 23's routed database with placement estimates this
 gave one stage each to lane 7's and lane 6's clamp enable registers (-142.1 to -131.1 ps and -80.4 to
 -73.9 ps) and to the power controller's idle register. Where ``ROUTE_REPAIR_HOLD_MARGIN`` is set (the
-lane, 10 ps), every endpoint under that hold slack at any corner gets a chain of BUFx2 cells in front of
-its pin, one for each 12 ps missing, as long as its setup slack at SS keeps 20 ps with 30 ps counted for
-each cell. A flop's output into the next flop's scan input has no cell to swap, and such hops between
+lane 10 ps, the top 5 ps), every endpoint under that hold slack at any corner gets a chain of BUFx2 cells
+in front of its pin, one for each 12 ps missing, as long as its setup slack at SS keeps a guard with
+30 ps counted for each cell. The guard is ``ROUTE_REPAIR_HOLD_GUARD`` where set (the top, 5 ps) and
+``ROUTE_ECO_SETUP_GUARD`` (20 ps) otherwise. The top's decoder port registers missed hold by up to
+9.8 ps with 38 to 44 ps of setup slack on top run 24's routed database, which the 20 ps guard left
+without a chain. A flop's output into the next flop's scan input has no cell to swap, and such hops between
 register files on different gated clocks made 60 of the 67 hold misses of lane run 16's first repair. The
 margin is above the swaps' 5 ps because setup swaps that come later can speed up a launching flop. The new and
 resized cells are then legalized among the placed cells, every cell that the legalizer moved to make room
@@ -380,8 +383,9 @@ An earlier attempt at resizing after routing had the global router's callbacks c
 ``global_route -start_incremental`` had run, and its detailed route rerouted untouched nets and stopped on
 broken connectivity. Removing the touched nets' wires before the incremental routes avoids both.
 The incremental detailed route can still stop on a pin without an access point (DRT-1231) on a net that
-was not touched. The repair then removes the wires of the nets that the message names and routes once
-more, and any other error ends the stage.
+was not touched. The error that reaches the script names no pin, so the repair reads the pins from the
+step's log, removes the wires of their nets and routes again, at most three times; any other error ends
+the stage. On top run 24 the pin was a scan input on an untouched branch of the scan enable tree.
 
 The lane's detailed route is the flow's longest step. Its first pass takes 1 hour 28 minutes on twelve
 threads and about 37 GB, and leaves about 50,000 violations, mostly end-of-line and spacing on M2 and M3

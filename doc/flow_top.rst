@@ -328,8 +328,13 @@ a ``BUFx4f`` drives each group from its centre, and the buffers are grouped
 again until the driver has at most 24 loads. A buffer whose group centre falls
 in a lane row is moved into the spine. Each clamp's own enable inverter is
 moved next to its clamp in the strip, and each lane's clamp enable register
-and its inverter to the centre of that lane's clamps. Repair then adds repeaters on the long upper branches and sizes the
-buffers.
+and its inverter to the west end of that lane's clamps, at their mean height.
+The path from ``pwr_south_iso`` on the west edge to the register has only the
+port's half period, less the derates on the two clock paths, while the tree
+below the register has a whole cycle to reach the clamps and the registers
+behind them. At the centre of lane 7's clamps, 663 um from the pin, the
+register missed setup by 81 ps on top run 24's global route. Repair then adds
+repeaters on the long upper branches and sizes the buffers.
 
 Clock tree
 ----------

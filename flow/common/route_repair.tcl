@@ -282,7 +282,8 @@ utl::info FLW 940 "Route repair: $skewed port registers clocked later."
 # of BUFx2 cells in front of its pin, placed beside it. Most such endpoints are scan inputs between
 # register files on different gated clocks, where the routed clock nets differ from the tree's estimate.
 # The margin is set above the flavour swaps' own, since setup swaps that follow can speed up the launching
-# flops. An endpoint keeps at least ROUTE_ECO_SETUP_GUARD of setup slack at SS, counted with the chain.
+# flops. An endpoint keeps at least ROUTE_REPAIR_HOLD_GUARD (else ROUTE_ECO_SETUP_GUARD) of setup slack at
+# SS, counted with the chain.
 proc hold_chain {iterm count} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
@@ -308,6 +309,10 @@ set hold_chains 0
 set hold_buffers 0
 if {[info exists ::env(ROUTE_REPAIR_HOLD_MARGIN)] && $::env(ROUTE_REPAIR_HOLD_MARGIN) ne ""} {
   set margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
+  set guard $::env(ROUTE_ECO_SETUP_GUARD)
+  if {[info exists ::env(ROUTE_REPAIR_HOLD_GUARD)] && $::env(ROUTE_REPAIR_HOLD_GUARD) ne ""} {
+    set guard $::env(ROUTE_REPAIR_HOLD_GUARD)
+  }
   set ::hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   # A BUFx2 stage on a short net, at FF and at SS
   set stage_fast 12.0
@@ -326,7 +331,7 @@ if {[info exists ::env(ROUTE_REPAIR_HOLD_MARGIN)] && $::env(ROUTE_REPAIR_HOLD_MA
     }
     set count [expr {int(ceil(($margin - $slack) / $stage_fast))}]
     set setup [get_property $pin slack_max]
-    set count [expr {min($count, int(floor(($setup - $::env(ROUTE_ECO_SETUP_GUARD)) / $stage_slow)))}]
+    set count [expr {min($count, int(floor(($setup - $guard) / $stage_slow)))}]
     if {$count <= 0} {
       utl::warn FLW 942 [format "Route repair: %s misses hold by %.1f ps and has %.1f ps of setup slack; left alone." \
         $name $slack $setup]
@@ -383,25 +388,39 @@ if {[llength $::repair_cells] > 0} {
       lappend route_args $flag $::env($variable)
     }
   }
-  # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. That
-  # net's wires are removed as well and the route is run once more.
-  if {[catch {detailed_route {*}$route_args} message]} {
-    if {![string match *DRT-1231* $message]} {
+  # The router can stop on a pin without an access point (DRT-1231), on a net that was not touched too.
+  # The error names only the message, so the pins are read from the step's log. Their nets' wires are
+  # removed as well and the route is run again, at most three times.
+  set attempts 0
+  while {[catch {detailed_route {*}$route_args} message]} {
+    incr attempts
+    if {![string match *DRT-1231* $message] || $attempts > 3} {
       error $message
     }
     set stuck {}
-    foreach word [regsub -all {[(),:]} $message { }] {
-      set net [[ord::get_db_block] findNet $word]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend stuck $word
+    foreach log [glob -nocomplain [file join $::env(LOG_DIR) *.tmp.log]] {
+      set channel [open $log]
+      foreach line [split [read $channel] "\n"] {
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+          continue
+        }
+        regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+          continue
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          lappend stuck [$net getName]
+        }
       }
+      close $channel
     }
     if {$stuck eq {}} {
-      error "route repair: no net named in: $message"
+      error "route repair: DRT-1231 names no pin with a routed net in [file join $::env(LOG_DIR) *.tmp.log]"
     }
     utl::warn FLW 938 "Route repair: DRT-1231 on [join $stuck {, }]; their wires are removed and the route runs again."
-    detailed_route {*}$route_args
   }
   global_route -start_incremental
 }

@@ -127,8 +127,11 @@ export ROUTE_REPAIR_MAX_SLEW = 300
 # Lane 7's clamp enable register misses from pwr_south_iso on the derates of the top's deep tree, and its
 # clock may come up to 30 ps after the mean, which sign-off allows at a port register
 export ROUTE_REPAIR_PORT_SKEW = 1
-# The decoder port registers miss hold at FF where their setup slack allows a delay stage or more
+# The decoder port registers miss hold at FF by up to 10 ps once routed, with 38 to 44 ps of setup slack
+# at SS (top run 24). One stage is counted at 30 ps there, about 5 ps over a BUFx2 on a short net, so a
+# guard of 5 ps lets them take one and keeps setup met; setup swaps follow in any case.
 export ROUTE_REPAIR_HOLD_MARGIN = 5
+export ROUTE_REPAIR_HOLD_GUARD = 5
 
 # GDS
 # The lanes' layout comes from the routed lane. Until that exists the top's GDS holds empty lane cells.
