@@ -39,7 +39,20 @@ proc root_driver {net} {
   }
 }
 
-# Loads of a net, looking forward through buffers, as instance/pin or port names
+# An AND gate whose other input comes from scan_en, which holds a scan output low outside shift
+proc scan_gate {inst iterm} {
+  if {![regexp {^AND2} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach pin [$inst getITerms] {
+    if {$pin ne $iterm && [$pin isInputSignal] && [$pin getNet] ne "NULL" && [root_driver [$pin getNet]] eq "scan_en"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Loads of a net, looking forward through buffers and scan output gates, as instance/pin or port names
 proc loads_through_buffers {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -47,7 +60,7 @@ proc loads_through_buffers {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [scan_gate $inst $iterm]} {
       foreach pin [$inst getITerms] {
         if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
           lappend loads {*}[loads_through_buffers [$pin getNet]]
