@@ -448,16 +448,28 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - overflow after 30 extra iterations
      - not run
      -
+   * - top run 25, ``t25`` (*Top placement, clock tree and routing*), RTL ``301f786``
+     - top
+     - from synthesis on views of lane run 16's final database, clamp enable registers at the west end of
+       their clamps; detailed route on seven threads to no violations in seven passes (1 h 42 min); repair
+       after routing started and stopped
+     - +1.8 placed; -30.7 after the tree; -8.2 at global route; -24.0 extracted before repair
+     - -0.029 at global route
+     - -27.5 at FF at global route; -18.1 extracted before repair
+     - 0
+     - 15,818, 2,119, 1,350 after passes 1 to 3; 0 at the end
+     - 446 nets across the spine on 22.1% of its tracks; 456,137 um of wire
    * - top run 24, ``t24`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
      - synthesis and placement on views of lane run 16's tree, tree and global route (34 min) on views of
-       its final database; detailed route started
-     - -52.6 placed; -93.1 at global route (lane 7's clamp enable)
-     - -0.124
-     - -18.2 at FF at global route (decoder port selects)
+       its final database; detailed route on eight threads (1 h 48 min), repair after routing by swaps
+       alone, GDS, sign-off
+     - -52.6 placed; -93.1 at global route; sign-off -11.9 (lane 7's clamp enable); flat -76.1
+     - -0.012 at sign-off
+     - -7.5 at FF at sign-off (47 endpoints, decoder port registers); flat -18.1 (into lane 3)
      - 0
-     - not reached
-     - 430 nets across the spine on 21.3% of its tracks
+     - 16,594, 2,068, 1,392 after passes 1 to 3; 0 at the end
+     - 430 nets across the spine on 21.3% of its tracks; 455,829 um of wire; 52,013 cells, 7.1% SLVT
    * - top run 23, ``t23`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
      - from synthesis with views of lane run 12's global route; global route (26 min); detailed route on
@@ -657,6 +669,6 @@ lane views is an estimate, as its record says. Blank cells were not measured.
 
 The pictures are ``det_lane_place.png`` (the placed lane),
 ``det_top_place.png`` (the placed top on stand-in lane views),
-``det_lane_route.png`` (lane run 11, routed to the end) and
-``det_top_route.png`` (top run 22, routed to the end). *Top static IR drop*
+``det_lane_route.png`` (lane run 16, routed to the end) and
+``det_top_route.png`` (top run 24, routed to the end). *Top static IR drop*
 records the fault of the top's grid in run 15 and its fix.

@@ -212,6 +212,54 @@ are the sessions' own (ps)::
 Every path across a lane boundary meets in every session; the misses are the top's own, as in its
 sign-off (the soft-symbol slice for setup, the decoder port registers for hold).
 
+Lane run 16 and top run 24
+--------------------------
+
+The checks ran on the final netlists of lane run 16 (``r16e``, RTL ``bda46ed``) and top run 24 (``t24``,
+RTL ``301f786``), with lane run 16's netlist in every lane position and the parasitics of both levels'
+sign-off runs (``make check-... LANE_VARIANT=r16e TOP_VARIANT=t24``)::
+
+    CHECK channels PASS 10.032 um widest (u_lane0 u_lane1, limit 12 um)
+    CHECK upf PASS 8 isolation strategies, 292 clamps mapped, 292 domain outputs, 645 names resolved
+    CHECK slvt PASS 8.8% det_lane (9363 SLVT, 26180 LVT, 71214 RVT of 106757 cells, limit 32%)
+    CHECK slvt PASS 7.1% det_top (3692 SLVT, 14129 LVT, 34192 RVT of 52013 cells, limit 32%)
+    CHECK lane-util PASS 53.9% (cells 15952 um2, macros 5921 um2, core 40591 um2, limit 52 +- 3)
+    CHECK scan PASS det_lane: 4 chains, longest 4056
+
+The four-state power cycle passes on the netlists of the current RTL (40 minutes)::
+
+    POWER idle rose at cycle 6090 with 264 LLR words received
+    POWER south row down at cycle 6097, 7598 of 7598 top register bits known
+    POWER iso fell at cycle 6193 with 264 LLR words received
+    POWER 552 of 552 LLR words received, 0 wrong; unknown control 0, top state 0, top output 0; idle 0
+    CHECK power-cycle PASS netlist: 552 LLR words after a power cycle at cycle 6090, 2427 s
+
+The top floorplan check (``make top-check``) failed all four top chains and all 32 lane chain outputs,
+since every scan output leaves an AND gate with ``scan_en`` since ``301f786`` and the check followed
+buffers only. It now follows such a gate, passes on run 24 (chains of 2,046, 2,047, 2,047 and 1,437
+flops), and fails on a copy of the database with one scan input and one scan output port cut::
+
+    FAIL top chain 2 breaks after 2046 flops
+    FAIL u_lane5/scan_out[2] does not reach scan_out[26]
+    FLOORPLAN CHECK FAILED (2)
+
+Flat timing (``make check-flat-timing``) ran as one command. Its ``func`` sessions read (ps)::
+
+    session    setup worst  hold worst  setup into lanes  hold into lanes  setup out of lanes  hold out of lanes
+    func SS       -76.1         6.8          332.0             130.2             -16.9               161.7
+    func FF        26.0       -18.1          599.5             -18.1             372.2                85.0
+
+Three kinds of miss show here that sign-off, which reads the lanes by their Liberty views, does not
+show. The lanes' registers are clocked later than the top's own in the routed top: in the worst port path
+the input delay counts from a register in lane 1 at 732.6 ps, and lane 7's clamp enable register is
+clocked at 571.5 ps (early, at SS). Since the flat design's mean arrival is mostly the lanes' registers,
+every input port register of the top loses about 60 ps against sign-off (``pwr_south_iso`` to lane 7's
+clamp enable -76.1 ps, the a-priori capture registers -60.3 ps, the ``dec_llr_ready`` copies -57.4 ps).
+For the same reason lane 2's ``llr_valid`` misses setup into the LLR merge by 16.9 ps, and the
+soft-symbol link into lane 3 misses hold at FF by 18.1 ps. The tree was balanced at clock tree synthesis
+to the lanes' insertion delay, with lane registers 12 to 79 ps after the top's mean on estimated wires.
+The session log also notes 8,546 drivers without parasitics, which were not traced.
+
 Not run
 -------
 

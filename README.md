@@ -10,7 +10,7 @@ Eight lane partitions (`det_lane`, six SRAM macros each) sit in two rows of four
 around a horizontal spine of shared logic (`det_top`); lanes 4 to 7 are on the
 switchable rail VDD_SW and reach the top through clamps.
 
-![top run 22, routed to the end, with the eight lanes as abstracts](runs/det_top_route.png)
+![top run 24, routed to the end, with the eight lanes as abstracts](runs/det_top_route.png)
 ![lane run 16, routed, M2 to M6](runs/det_lane_route.png)
 
 **Status: not signed off.** See "Targets and results" and `signoff/pending`.
@@ -48,29 +48,28 @@ sense.
 | lane placed WNS at SS with OCV within 5% of 943 ps (-47 ps) | -5.1 ps, TNS -0.098 ns | lane run 5, RTL `95ac30c`, flow `c91f278` | met at placement |
 | lane main clock after the tree, SS with OCV | -82.4 ps on `scan_out[3]` alone, hold +9.3 ps | lane run 14's tree (used by run 16), RTL `bda46ed` | estimate before routing |
 | lane main clock on global-route parasitics | -2.6 ps, hold +10.0 ps | lane run 16 | estimate |
-| main clock 943 ps after routing, both levels | lane: sign-off setup +1.6 ps at SS, hold +6.4 ps at FF, all three modes; top: setup -21.8 ps at SS, hold -31.0 ps at FF | lane run 16 (`r16e`), RTL `bda46ed`, flow `9bcdbd7`; top run 22, RTL `301f786` | lane met, top not met |
+| main clock 943 ps after routing, both levels | lane: sign-off setup +1.6 ps at SS, hold +6.4 ps at FF, all three modes; top: setup -11.9 ps at SS (one endpoint), hold -7.5 ps at FF (47 endpoints) | lane run 16 (`r16e`), RTL `bda46ed`, flow `9bcdbd7`; top run 24 (`t24`), RTL `301f786` | lane met, top not met |
 | lane cells about 27,000 (sign-off bar 81,000) | 95,351 synthesized; 87,357 routed, buffers and ties aside | lane run 16 (sign-off), RTL `bda46ed` | not met |
-| top main clock, SS with OCV | sign-off on a finished route: setup -21.8 ps (15 endpoints, TNS -0.058 ns), hold -31.0 ps at FF (76 endpoints, decoder port registers); flat with lane run 11 in every position, `func` at SS: -21.8 ps, every path across a lane boundary met (+46.1 ps out of the lanes) | top run 22 (*Top placement, clock tree and routing*, section Run 22 sign-off) | not met, estimate |
+| top main clock, SS with OCV | sign-off on a finished route: setup -11.9 ps (`pwr_south_iso` to lane 7's clamp enable register, the only endpoint), hold -7.5 ps at FF (47 endpoints, decoder port input registers); flat with lane run 16 in every position: `func` at SS -76.1 ps (input port registers, whose budget counts from the lanes' later clock), -16.9 ps out of lane 2 into the LLR merge, and at FF hold -18.1 ps into lane 3 | top run 24 (*Top placement, clock tree and routing*, section Run 24 sign-off; *Own checks on the final netlists*) | not met |
 | top cells about 15,000 (sign-off bar 45,000) | 38,140 at synthesis | top run 15, RTL `7bef8a8` | within the bar, 2.5 times the estimate |
 | lane utilization 52% | 53.9% routed | `make check-lane-util`, lane run 16 (`r16e`) | within the check's 3 points |
-| SLVT at most 32% of cells | lane 8.8%, top 7.0% on the final netlists | `check_slvt.py`, lane run 16 (`r16e`) and top run 22 | met |
-| channels between lanes at most 12 um | 10.03 um | `make check-channels` on top run 22's final database | met |
-| spine carries its wires | 0 overflow, 460 nets across its middle on 22.8% of its tracks | top run 22 global route (*Top placement, clock tree and routing*) | met (estimate) |
+| SLVT at most 32% of cells | lane 8.8%, top 7.1% on the final netlists | `check_slvt.py`, lane run 16 (`r16e`) and top run 24 | met |
+| channels between lanes at most 12 um | 10.03 um | `make check-channels` on top run 24's final database | met |
+| spine carries its wires | 0 overflow, 430 nets across its middle on 21.3% of its tracks, routed to no violations | top run 24 (*Top placement, clock tree and routing*) | met |
 | scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean; top: all 36 chains shift clean with lane run 11 in every position | `make check-scan-lane`, lane run 16 (`r16e`); `make check-scan-top`, top run 22 (Icarus) | met |
-| static IR drop: lane 0.5%, top 1.9% | lane 0.647% on VDD and 0.501% on VSS, fed over its M6 pins (lane run 16); lane run 11 at 65.5 mW for the top's figures; top 1.37% on VDD, 1.16% on VDD_SW and 1.35% on VSS with the eight lanes at 65.5 mW each (544.2 mW in all) | `signoff` ir on lane run 16 (`r16e`), lane run 11 and top run 22 (estimates: typical fakeram view, macro powers of the specification) | lane not met, top met |
-| four-state power cycle on the final netlists | 552 of 552 LLR words right after the cycle, no unknown control output, top register or top output, `pwr_south_idle` held | `make check-power-cycle` on top run 22 and lane run 11 (31 min) | met |
+| static IR drop: lane 0.5%, top 1.9% | lane 0.647% on VDD and 0.501% on VSS, fed over its M6 pins, at pairs of trunk clock buffers on one thin rail (lane run 16); top 1.13% on VDD, 1.17% on VDD_SW and 1.04% on VSS with the eight lanes at 65.8 mW each (546 mW in all) | `signoff` ir on lane run 16 (`r16e`) and top run 24 (estimates: typical fakeram view, macro powers of the specification) | lane not met, top met |
+| four-state power cycle on the final netlists | 552 of 552 LLR words right after the cycle, no unknown control output, top register or top output, `pwr_south_idle` held | `make check-power-cycle` on top run 24 and lane run 16 (`r16e`, 40 min) | met |
 | sign-off of both levels in all three modes | lane: 21 checks pass (slack, equivalence, RTL comparison, gate-level simulation, LVS, DRC, routing, clocks, electrical, power and mutants among them), and rtl, routing, clocks and electrical failed only on their stale pending rows, since removed; open: size (87,357 cells), ir (0.647%); top, every check but mutants and drc: 19 pass (gate-level simulation, routing, clocks, power and IR among them), and equivalence, the RTL proof, structure and LVS fail only on stale pending rows, since removed; open: slack, electrical (2 slews, the top's own 4 scan outputs without a port buffer), macros (implant obstructions of the lane LEF it was routed with), levels | lane run 16 (`r16e`, *Lane routing*, section Run 16 sign-off); top run 22, RTL `301f786` (*Top placement, clock tree and routing*, section Run 22 sign-off) | open |
 
 ## Open items
 
-- The lane figures in the table are of lane run 16, of the current RTL
-  (`bda46ed`, the reciprocal floor on the pivots of R only). The top's
-  layout and sign-off figures are still those of top run 22, built on lane
-  run 11, whose lane RTL floored every reciprocal at N0 (the LLRs were wrong
-  for `n0` codes above 16,384 at low SINR). No top has been built on lane
-  run 16's views yet, so the top's checks, flat timing and the four-state
-  power cycle have not run on final netlists of the current RTL
-  (`signoff/pending`, rows own-checks and det_top:levels).
+- The figures in the table are of lane run 16 and top run 24, both of the
+  current RTL (lane `bda46ed`, the reciprocal floor on the pivots of R only;
+  top `301f786`). Top run 24 was synthesized and placed on views of lane run
+  16's tree database and taken from its tree to GDS on the views of lane run
+  16's final database, with lane run 16's GDS in every lane cell. The own
+  checks of both levels ran on these final netlists (*Own checks on the final
+  netlists*).
 - The lane is 3.5 times the specification's cell estimate (95,659 against
   27,000, over the sign-off bar of 81,000), mostly in the solver's four
   programmable MAC cells. *Solver synthesis* estimates what a block exponent
@@ -91,32 +90,40 @@ sense.
   mended by `make lane-eco-port-names` (`9bcdbd7`, variant `r16e`), which
   renames two scan output nets on the final database; a rebuild from the
   current flow does not need it. Open on run 16: the cell count and static
-  IR drop of 0.647% on VDD against the lane's 0.5%, at register trunk
-  clock buffers in the logic, which has not been looked into.
-- Top run 22 misses setup by 21.8 ps at SS and hold by 31.0 ps at FF. The
-  hold misses are the decoder port registers, where the same endpoint has
-  38.9 ps of setup slack at SS and misses hold by 40.5 ps at FF on the
-  global route: the 5% derates on an 810 ps tree, with no common path to
-  credit against the mean arrival, leave no window, so only a shorter clock
-  tree in the lanes and the top closes it. Holding lane 7's clamp enable
-  beside `pwr_south_iso` (trial `t17`) did not hold it there and was not
-  kept. The top's own four scan outputs need a buffer after their AND gate.
-  Top run 23 (views of lane run 12's global route) routed to no violations.
-  With lane run 13's global-route views its extracted setup reads -153.1 ps
-  at the LLR merge and hold -72.8 ps at a lane input, since run 13's lane
-  registers are clocked about 117 ps later than run 12's, so the top needs
-  its tree built again on the views that it is signed off with.
-  Run 22 was routed with lane run 10's final views, whose LEF differs from
-  run 11's in the implant obstructions only, and its clock balance rests on
-  run 10's insertion delay.
-- The top's mutants and DRC were not run to their end on run 22 (its RTL
-  and benches are run 20's, whose mutants passed; its DRC, started apart,
-  had finished 79 of about 800 windows in 25 minutes and was stopped).
-- Flat timing ran in all six sessions on runs 11 and 22, each by the check's
-  own session script, two at a time: every path across a lane boundary
-  meets (hold at least +12.9 ps at FF), and the misses are the top's own
-  (*Own checks on the final netlists*). `make check-flat-timing` as one
-  command takes about 80 minutes and was not run.
+  IR drop of 0.647% on VDD against the lane's 0.5%, at pairs of level-5
+  trunk clock buffers that the tree put on one 18 nm rail between M5 straps
+  5.4 um apart (*Lane routing*, section Run 16 sign-off). A closer strap
+  pitch or buffers kept apart needs a new lane layout.
+- Top run 24 misses setup by 11.9 ps at SS on one endpoint, lane 7's clamp
+  enable register, 663 um from `pwr_south_iso`, and hold by 7.5 ps at FF on
+  47 decoder port input registers. The decoder port window is shut by the 5%
+  derates on both clock paths of a 684 ps tree, which the input delay's
+  reference register and the port register share with no credit, and repair
+  after routing chained no hold buffer where setup kept under 20 ps. Top run
+  25 puts each clamp enable register at the west end of its clamps (lane 7's
+  missed by 30.7 ps after its tree, against 99.0 ps in run 24) and lets the
+  decoder port registers take one hold buffer with 5 ps of setup kept; it is
+  detail-routed to no violations, and its repair after routing and sign-off
+  have not run. Run 24's own repair with hold chains did not finish: its
+  incremental route swept the whole top and left 610 violations after its
+  first pass, so run 24 was repaired by flavour swaps alone.
+- Flat timing of run 24 shows what its sign-off by Liberty views does not:
+  the lanes' registers are clocked later than the top's own once routed, so
+  the input port registers lose about 60 ps against the flat mean arrival
+  (-76.1 ps at SS), lane 2's `llr_valid` misses setup into the merge by
+  16.9 ps and the soft-symbol link into lane 3 misses hold at FF by 18.1 ps.
+  The top's tree has to be balanced to the lanes' routed insertion delay, not
+  to its own estimate. The session log also counts 8,546 drivers without
+  parasitics, which were not traced.
+- Top run 24's sign-off also fails on one register clock pin at 62.2 ps
+  against 60 ps at TT (lane 2's reset register), one input buffer over the
+  slew limit (input336, 344.7 ps against 320), and the lane LEF that it was
+  placed with, whose obstructions start 0.8 um further in than the final
+  views' (pins and outline alike).
+- The top's DRC runs on 803 windows of 10 um (a fifth of the die) at about
+  four windows a minute on seven jobs, so a whole sign-off run of the top
+  takes about four hours; see *Top placement, clock tree and routing*,
+  section Run 24 sign-off, for what it had reached.
 - The top bench's runs take about 290 s against the 40 s that `signoff`
   advises, because the workload run is the full 3,276-tone slot and the
   133-PRB partial run keeps S = 12.
