@@ -257,8 +257,17 @@ every input port register of the top loses about 60 ps against sign-off (``pwr_s
 clamp enable -76.1 ps, the a-priori capture registers -60.3 ps, the ``dec_llr_ready`` copies -57.4 ps).
 For the same reason lane 2's ``llr_valid`` misses setup into the LLR merge by 16.9 ps, and the
 soft-symbol link into lane 3 misses hold at FF by 18.1 ps. The tree was balanced at clock tree synthesis
-to the lanes' insertion delay, with lane registers 12 to 79 ps after the top's mean on estimated wires.
-The session log also notes 8,546 drivers without parasitics, which were not traced.
+to the lanes' insertion delay, with lane registers 12 to 79 ps after the top's mean on estimated wires
+(lane 1: pin at 353.4 ps, registers at about 742.9 against the top's mean of 684.0 ps). On the routed
+wires the top's part of every clock path is shorter than estimated while the lanes' own insertion delay
+stays, so the lanes' registers drift further behind. Late arrivals at SS, with the derate: lane 7's
+clamp enable register, a top register, at about 632 ps (571.5 ps early), and the input delay's
+reference register in lane 1 at 732.6 ps, about 100 ps apart, where the tree's estimate put lane 1's
+registers 59 ps after the top's mean. The next top run has to balance on wires closer to the routed ones.
+The session log also notes 8,546 drivers without parasitics. In the lane alone (its netlist and sign-off
+parasitics in ``sta``) they are 1,012: 992 clock tree load cells (``clkload*``) and 20 repair buffers
+(``rebuffer*``), whose outputs drive no net, so they change no timing. The 20 dead buffers are left by
+repair and serve no function; they were not removed.
 
 Not run
 -------

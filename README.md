@@ -59,7 +59,7 @@ sense.
 | scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean; top: all 36 chains shift clean with lane run 11 in every position | `make check-scan-lane`, lane run 16 (`r16e`); `make check-scan-top`, top run 22 (Icarus) | met |
 | static IR drop: lane 0.5%, top 1.9% | lane 0.647% on VDD and 0.501% on VSS, fed over its M6 pins, at pairs of trunk clock buffers on one thin rail (lane run 16); top 1.13% on VDD, 1.17% on VDD_SW and 1.04% on VSS with the eight lanes at 65.8 mW each (546 mW in all) | `signoff` ir on lane run 16 (`r16e`) and top run 24 (estimates: typical fakeram view, macro powers of the specification) | lane not met, top met |
 | four-state power cycle on the final netlists | 552 of 552 LLR words right after the cycle, no unknown control output, top register or top output, `pwr_south_idle` held | `make check-power-cycle` on top run 24 and lane run 16 (`r16e`, 40 min) | met |
-| sign-off of both levels in all three modes | lane: 21 checks pass (slack, equivalence, RTL comparison, gate-level simulation, LVS, DRC, routing, clocks, electrical, power and mutants among them), and rtl, routing, clocks and electrical failed only on their stale pending rows, since removed; open: size (87,357 cells), ir (0.647%); top, every check but mutants and drc: 19 pass (gate-level simulation, routing, clocks, power and IR among them), and equivalence, the RTL proof, structure and LVS fail only on stale pending rows, since removed; open: slack, electrical (2 slews, the top's own 4 scan outputs without a port buffer), macros (implant obstructions of the lane LEF it was routed with), levels | lane run 16 (`r16e`, *Lane routing*, section Run 16 sign-off); top run 22, RTL `301f786` (*Top placement, clock tree and routing*, section Run 22 sign-off) | open |
+| sign-off of both levels in all three modes | lane: 21 checks pass (slack, equivalence, RTL comparison, gate-level simulation, LVS, DRC, routing, clocks, electrical, power and mutants among them), and rtl, routing, clocks and electrical failed only on their stale pending rows, since removed; open: size (87,357 cells), ir (0.647%); top: 22 checks pass (equivalence, RTL comparison, gate-level simulation, LVS, routing, IR, power, crossings and mutants among them); open: slack (-11.9 ps setup, -7.5 ps hold), electrical (one input slew), macros (obstructions of the lane LEF it was placed with); failed: clocks (one clock pin at 62.2 ps at TT); DRC still running when this was written | lane run 16 (`r16e`, *Lane routing*, section Run 16 sign-off); top run 24 (`t24`), RTL `301f786` (*Top placement, clock tree and routing*, section Run 24 sign-off) | open |
 
 ## Open items
 
@@ -113,8 +113,9 @@ sense.
   (-76.1 ps at SS), lane 2's `llr_valid` misses setup into the merge by
   16.9 ps and the soft-symbol link into lane 3 misses hold at FF by 18.1 ps.
   The top's tree has to be balanced to the lanes' routed insertion delay, not
-  to its own estimate. The session log also counts 8,546 drivers without
-  parasitics, which were not traced.
+  to its own estimate. The 8,546 drivers without parasitics that the session
+  counts drive no net (clock tree load cells, and 20 dead repair buffers a
+  lane, which were not removed).
 - Top run 24's sign-off also fails on one register clock pin at 62.2 ps
   against 60 ps at TT (lane 2's reset register), one input buffer over the
   slew limit (input336, 344.7 ps against 320), and the lane LEF that it was
