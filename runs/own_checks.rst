@@ -225,6 +225,10 @@ sign-off runs (``make check-... LANE_VARIANT=r16e TOP_VARIANT=t24``)::
     CHECK slvt PASS 7.1% det_top (3692 SLVT, 14129 LVT, 34192 RVT of 52013 cells, limit 32%)
     CHECK lane-util PASS 53.9% (cells 15952 um2, macros 5921 um2, core 40591 um2, limit 52 +- 3)
     CHECK scan PASS det_lane: 4 chains, longest 4056
+    CHECK scan PASS det_top: 36 chains, longest 4056
+    CHECK reset-x PASS det_lane rtl: 629 samples of the control outputs, none unknown
+    CHECK reset-x PASS det_lane netlist: 629 samples of the control outputs, none unknown
+    CHECK reset-x PASS det_top rtl: 1831 samples of the control outputs, none unknown
 
 The four-state power cycle passes on the netlists of the current RTL (40 minutes)::
 

@@ -56,7 +56,7 @@ sense.
 | SLVT at most 32% of cells | lane 8.8%, top 7.1% on the final netlists | `check_slvt.py`, lane run 16 (`r16e`) and top run 24 | met |
 | channels between lanes at most 12 um | 10.03 um | `make check-channels` on top run 24's final database | met |
 | spine carries its wires | 0 overflow, 430 nets across its middle on 21.3% of its tracks, routed to no violations | top run 24 (*Top placement, clock tree and routing*) | met |
-| scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean; top: all 36 chains shift clean with lane run 11 in every position | `make check-scan-lane`, lane run 16 (`r16e`); `make check-scan-top`, top run 22 (Icarus) | met |
+| scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean; top: all 36 chains shift clean with lane run 16 in every position | `make check-scan`, lane run 16 (`r16e`) and top run 24 (Icarus) | met |
 | static IR drop: lane 0.5%, top 1.9% | lane 0.647% on VDD and 0.501% on VSS, fed over its M6 pins, at pairs of trunk clock buffers on one thin rail (lane run 16); top 1.13% on VDD, 1.17% on VDD_SW and 1.04% on VSS with the eight lanes at 65.8 mW each (546 mW in all) | `signoff` ir on lane run 16 (`r16e`) and top run 24 (estimates: typical fakeram view, macro powers of the specification) | lane not met, top met |
 | four-state power cycle on the final netlists | 552 of 552 LLR words right after the cycle, no unknown control output, top register or top output, `pwr_south_idle` held | `make check-power-cycle` on top run 24 and lane run 16 (`r16e`, 40 min) | met |
 | sign-off of both levels in all three modes | lane: 21 checks pass (slack, equivalence, RTL comparison, gate-level simulation, LVS, DRC, routing, clocks, electrical, power and mutants among them), and rtl, routing, clocks and electrical failed only on their stale pending rows, since removed; open: size (87,357 cells), ir (0.647%); top: 22 checks pass (equivalence, RTL comparison, gate-level simulation, LVS, routing, IR, power, crossings and mutants among them); open: slack (-11.9 ps setup, -7.5 ps hold), electrical (one input slew), macros (obstructions of the lane LEF it was placed with); failed: clocks (one clock pin at 62.2 ps at TT); DRC still running when this was written | lane run 16 (`r16e`, *Lane routing*, section Run 16 sign-off); top run 24 (`t24`), RTL `301f786` (*Top placement, clock tree and routing*, section Run 24 sign-off) | open |
