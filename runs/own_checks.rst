@@ -247,11 +247,20 @@ flops), and fails on a copy of the database with one scan input and one scan out
     FAIL u_lane5/scan_out[2] does not reach scan_out[26]
     FLOORPLAN CHECK FAILED (2)
 
-Flat timing (``make check-flat-timing``) ran as one command. Its ``func`` sessions read (ps)::
+Flat timing (``make check-flat-timing``) ran as one command, its six sessions one after another in
+2 h 26 min (22 to 28 minutes each, 12.2 to 13.5 GB), and failed::
 
-    session    setup worst  hold worst  setup into lanes  hold into lanes  setup out of lanes  hold out of lanes
-    func SS       -76.1         6.8          332.0             130.2             -16.9               161.7
-    func FF        26.0       -18.1          599.5             -18.1             372.2                85.0
+    CHECK flat-timing FAIL worst setup ps func:-76.1 south_off:-60.3 shift:2845.1; worst hold ps func/SS:6.8 func/FF:-18.1 south_off/SS:6.8 south_off/FF:-18.1 shift/SS:6.8 shift/FF:-18.1
+
+The sessions' own figures (ps)::
+
+    session         setup worst  hold worst  setup into lanes  hold into lanes  setup out of lanes  hold out of lanes
+    func SS            -76.1         6.8          332.0             130.2             -16.9               161.7
+    func FF             26.0       -18.1          599.5             -18.1             372.2                85.0
+    south_off SS       -60.3         6.8          332.0             130.2             -16.9               167.2
+    south_off FF        86.3       -18.1          599.5             -18.1             372.2                99.1
+    shift SS          2845.1         6.8         3864.8             130.2            3900.2               161.7
+    shift FF          2979.8       -18.1         4192.8             -18.1            4198.0                85.0
 
 Three kinds of miss show here that sign-off, which reads the lanes by their Liberty views, does not
 show. The lanes' registers are clocked later than the top's own in the routed top: in the worst port path

@@ -51,7 +51,7 @@ sense.
 | main clock 943 ps after routing, both levels | lane: sign-off setup +1.6 ps at SS, hold +6.4 ps at FF, all three modes; top: setup -11.9 ps at SS (one endpoint), hold -7.5 ps at FF (47 endpoints) | lane run 16 (`r16e`), RTL `bda46ed`, flow `9bcdbd7`; top run 24 (`t24`), RTL `301f786` | lane met, top not met |
 | lane cells about 27,000 (sign-off bar 81,000) | 95,351 synthesized; 87,357 routed, buffers and ties aside | lane run 16 (sign-off), RTL `bda46ed` | not met |
 | top main clock, SS with OCV | sign-off on a finished route: setup -11.9 ps (`pwr_south_iso` to lane 7's clamp enable register, the only endpoint), hold -7.5 ps at FF (47 endpoints, decoder port input registers); flat with lane run 16 in every position: `func` at SS -76.1 ps (input port registers, whose budget counts from the lanes' later clock), -16.9 ps out of lane 2 into the LLR merge, and at FF hold -18.1 ps into lane 3 | top run 24 (*Top placement, clock tree and routing*, section Run 24 sign-off; *Own checks on the final netlists*) | not met |
-| top cells about 15,000 (sign-off bar 45,000) | 38,140 at synthesis | top run 15, RTL `7bef8a8` | within the bar, 2.5 times the estimate |
+| top cells about 15,000 (sign-off bar 45,000) | 40,872 at synthesis | top run 24 (sign-off), RTL `301f786` | within the bar, 2.7 times the estimate |
 | lane utilization 52% | 53.9% routed | `make check-lane-util`, lane run 16 (`r16e`) | within the check's 3 points |
 | SLVT at most 32% of cells | lane 8.8%, top 7.1% on the final netlists | `check_slvt.py`, lane run 16 (`r16e`) and top run 24 | met |
 | channels between lanes at most 12 um | 10.03 um | `make check-channels` on top run 24's final database | met |
@@ -59,7 +59,7 @@ sense.
 | scan shift through every chain | lane: 4 chains (longest 4,056 flops) shift clean; top: all 36 chains shift clean with lane run 16 in every position | `make check-scan`, lane run 16 (`r16e`) and top run 24 (Icarus) | met |
 | static IR drop: lane 0.5%, top 1.9% | lane 0.647% on VDD and 0.501% on VSS, fed over its M6 pins, at pairs of trunk clock buffers on one thin rail (lane run 16); top 1.13% on VDD, 1.17% on VDD_SW and 1.04% on VSS with the eight lanes at 65.8 mW each (546 mW in all) | `signoff` ir on lane run 16 (`r16e`) and top run 24 (estimates: typical fakeram view, macro powers of the specification) | lane not met, top met |
 | four-state power cycle on the final netlists | 552 of 552 LLR words right after the cycle, no unknown control output, top register or top output, `pwr_south_idle` held | `make check-power-cycle` on top run 24 and lane run 16 (`r16e`, 40 min) | met |
-| sign-off of both levels in all three modes | lane: 21 checks pass (slack, equivalence, RTL comparison, gate-level simulation, LVS, DRC, routing, clocks, electrical, power and mutants among them), and rtl, routing, clocks and electrical failed only on their stale pending rows, since removed; open: size (87,357 cells), ir (0.647%); top: 22 checks pass (equivalence, RTL comparison, gate-level simulation, LVS, routing, IR, power, crossings and mutants among them); open: slack (-11.9 ps setup, -7.5 ps hold), electrical (one input slew), macros (obstructions of the lane LEF it was placed with); failed: clocks (one clock pin at 62.2 ps at TT); DRC still running when this was written | lane run 16 (`r16e`, *Lane routing*, section Run 16 sign-off); top run 24 (`t24`), RTL `301f786` (*Top placement, clock tree and routing*, section Run 24 sign-off) | open |
+| sign-off of both levels in all three modes | lane: 21 checks pass (slack, equivalence, RTL comparison, gate-level simulation, LVS, DRC, routing, clocks, electrical, power and mutants among them), and rtl, routing, clocks and electrical failed only on their stale pending rows, since removed; open: size (87,357 cells), ir (0.647%); top: 24 checks pass (equivalence, RTL comparison, gate-level simulation, DRC, LVS, routing, IR, power, crossings and mutants among them); open: slack (-11.9 ps setup, -7.5 ps hold), electrical (one input slew), macros (obstructions of the lane LEF it was placed with); failed: clocks (one clock pin at 62.2 ps at TT, no pending row at the run's start); DRC passes on 803 windows | lane run 16 (`r16e`, *Lane routing*, section Run 16 sign-off); top run 24 (`t24`), RTL `301f786` (*Top placement, clock tree and routing*, section Run 24 sign-off) | open |
 
 ## Open items
 
@@ -121,10 +121,9 @@ sense.
   slew limit (input336, 344.7 ps against 320), and the lane LEF that it was
   placed with, whose obstructions start 0.8 um further in than the final
   views' (pins and outline alike).
-- The top's DRC runs on 803 windows of 10 um (a fifth of the die) at about
-  four windows a minute on seven jobs, so a whole sign-off run of the top
-  takes about four hours; see *Top placement, clock tree and routing*,
-  section Run 24 sign-off, for what it had reached.
+- The top's DRC runs on 803 windows of 10 um (a fifth of the die) and took
+  3 h 11 min of the 3 h 12 min sign-off run of top run 24, on up to seven
+  jobs.
 - The top bench's runs take about 290 s against the 40 s that `signoff`
   advises, because the workload run is the full 3,276-tone slot and the
   133-PRB partial run keeps S = 12.
