@@ -23,12 +23,13 @@ bench:
 	$(SIGNOFF) run signoff/det_lane.toml --only lock,design,bench --out build/signoff/bench-lane
 	$(SIGNOFF) run signoff/det_top.toml --only lock,design,bench --out build/signoff/bench-top
 
-# The test command: benches, coverage and mutants of both levels
+# The test command: benches, coverage and mutants of both levels, and the lane bench at five MAC cells
 MUTANT_JOBS ?= 12
 
 test:
 	$(SIGNOFF) run signoff/det_lane.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/test-lane
 	$(SIGNOFF) run signoff/det_top.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out build/signoff/test-top
+	tests/unit/lane/run.sh 5
 
 include flow/flow.mk
 include scripts/own/own.mk

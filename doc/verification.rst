@@ -360,6 +360,28 @@ pass one at S = 14. A build with the pass-two limit lowered to 61 fails
 
    lane too slow: 62.2 cycles per RE in pass 2 with every link ready, above the limit of 61
 
+Lane at five MAC cells
+----------------------
+
+The sign-off benches build the lane at its default of four MAC cells, and the
+mutant draw and coverage read the RTL at that count, so the code that only a
+five-cell lane uses (its schedule, the sequencer's wide batches and the solver
+output's cell order) is not seen by them. ``tests/unit/lane/run.sh 5`` builds
+the lane bench with ``det_lane #(.MAC_CELLS(5))`` from a copy of
+``tb/det_lane_tb.sv`` and runs all nine lane runs against the same case
+files, since the LLRs do not depend on the cell count. ``make test`` runs it
+after the sign-off checks, and it fails when any run fails or when the copy
+has no ``dut`` to set.
+
+Every run passes on the RTL at the time of writing. A build whose solver
+output takes a five-cell batch's results in the wrong cell order (source
+``position + 1`` in place of ``position - 1`` in ``det_solver_output``) fails
+all nine runs, ``passes`` with its first error at word 2 of pass 1::
+
+   ERROR 39284919 ns cycle 41659: pass 1 word 2: LLR 7257797977799797 last 0, expected c997969779979977 last 0
+
+Three cells are outside the throughput limit and do not build.
+
 Watchdogs and run time
 ----------------------
 

@@ -137,7 +137,7 @@ KLayout and Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels |
+| `make test` | the test command: `signoff run --only lock,design,bench,coverage,mutants` on both levels, then the lane bench at five MAC cells (`tests/unit/lane/run.sh 5`) |
 | `make bench` | the same without mutants, in about five minutes |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make lane-place`, `make top-place` | each level's flow through placement (`flow/flow.mk`) |
