@@ -376,16 +376,23 @@ without a chain. A flop's output into the next flop's scan input has no cell to 
 register files on different gated clocks made 60 of the 67 hold misses of lane run 16's first repair. The
 margin is above the swaps' 5 ps because setup swaps that come later can speed up a launching flop. The new and
 resized cells are then legalized among the placed cells, every cell that the legalizer moved to make room
-is counted as touched, the wires of all touched nets are removed, and the global and detailed routers
+is counted as touched, the wires of all touched nets are set aside, and the global and detailed routers
 connect them again incrementally. The swaps then read parasitics extracted from the repaired database.
 
 An earlier attempt at resizing after routing had the global router's callbacks crash unless
 ``global_route -start_incremental`` had run, and its detailed route rerouted untouched nets and stopped on
 broken connectivity. Removing the touched nets' wires before the incremental routes avoids both.
-The incremental detailed route can still stop on a pin without an access point (DRT-1231) on a net that
-was not touched. The error that reaches the script names no pin, so the repair reads the pins from the
-step's log, removes the wires of their nets and routes again, at most three times; any other error ends
-the stage. On top run 24 the pin was a scan input on an untouched branch of the scan enable tree.
+The incremental detailed route can stop on a pin without an access point (DRT-1231), also on a cell
+that the repair neither added nor moved. The error that reaches the script names no pin, so the repair
+reads the pins from what the step's log gained during that route. Each cell named is given a free site on
+either side and legalized again, which moves it or its neighbours where they abut, the nets of that cell
+and of every cell moved with it are set aside as well, and the route runs again, at most three times. If it still
+stops, the whole repair is taken back (connections, new cells and nets, swapped masters, moved cells, and
+the wires that were set aside, which the stopped router has not changed) with warning FLW-0947, and the
+stage goes on with the routed database as it was, so that the flavour swaps, fill and sign-off follow.
+What the repair would have mended then shows in sign-off. Any other router error ends the stage. A hold
+miss that would take more than four BUFx2 stages (about 48 ps at FF) is left alone with warning
+FLW-0946, since it comes from the constraints or the views rather than the wires.
 
 The lane's detailed route is the flow's longest step. Its first pass takes 1 hour 28 minutes on twelve
 threads and about 37 GB, and leaves about 50,000 violations, mostly end-of-line and spacing on M2 and M3

@@ -448,6 +448,16 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - overflow after 30 extra iterations
      - not run
      -
+   * - top trial ``tc1`` (*Top placement, clock tree and routing*, Trial tc1), RTL ``301f786``
+     - top
+     - from synthesis on views of the lane's CI placement (no buffering, no tree); global route without its
+       repair; detailed route on fourteen threads (1 h 19 min); repair after routing with hold chains
+     - not meaningful (lane views from global placement)
+     -
+     -
+     - 0
+     - 23,126, 4,607, 4,024 after passes 1 to 3; 0 after 13
+     - 536,353 um of wire; repair: 241 hold buffers, 4,491 cells moved
    * - top run 25, ``t25`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
      - from synthesis on views of lane run 16's final database, clamp enable registers at the west end of

@@ -9,6 +9,10 @@ set ::repair_buffer [[ord::get_db] findMaster $::env(ROUTE_REPAIR_BUFFER)]
 set ::repair_serial 0
 set ::repair_touched [dict create]
 set ::repair_cells {}
+set ::repair_new_insts {}
+set ::repair_new_nets {}
+set ::repair_reconnects {}
+set ::repair_swaps {}
 
 proc repair_name {prefix} {
   return ${prefix}_[incr ::repair_serial]
@@ -17,6 +21,25 @@ proc repair_name {prefix} {
 proc center_of {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Every change is noted, so that the repair can be taken back whole
+proc new_inst {master name} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  lappend ::repair_new_insts $inst
+  return $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  lappend ::repair_new_nets $net
+  return $net
+}
+
+proc reconnect {iterm net} {
+  lappend ::repair_reconnects [list $iterm [$iterm getNet]]
+  $iterm disconnect
+  $iterm connect $net
 }
 
 proc net_driver_iterm {net} {
@@ -31,20 +54,17 @@ proc net_driver_iterm {net} {
 # A buffer on a net, driving the given loads, or the net's output port with every instance pin moved to
 # the buffer's input. A netlist writer names a port's net after the port, so the port keeps its net.
 proc split_net {net loads x y with_port} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $::repair_buffer [repair_name route_repair]]
-  set new_net [odb::dbNet_create $block [$buffer getName]_net]
+  set buffer [new_inst $::repair_buffer [repair_name route_repair]]
+  set new_net [new_net [$buffer getName]_net]
   if {$with_port} {
     foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $new_net
+      reconnect $iterm $new_net
     }
     [$buffer findITerm A] connect $new_net
     [$buffer findITerm Y] connect $net
   } else {
     foreach load $loads {
-      $load disconnect
-      $load connect $new_net
+      reconnect $load $new_net
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $new_net
@@ -179,6 +199,7 @@ if {[info exists ::env(ROUTE_REPAIR_CLOCK_SLEW)] && $::env(ROUTE_REPAIR_CLOCK_SL
       }
       utl::info FLW 936 [format "Route repair: %s drives a clock sink at %.1f ps, %s to %s." \
         [$inst getName] $slowest [[$inst getMaster] getName] [$master getName]]
+      lappend ::repair_swaps [list $inst [$inst getMaster]]
       $inst swapMaster $master
       if {[lsearch -exact $::repair_cells $inst] < 0} {
         lappend ::repair_cells $inst
@@ -201,14 +222,13 @@ utl::info FLW 935 "Route repair: $slew_nets nets split for slew, $port_buffers p
 # sign-off holds port registers to 30 ps of the mean, leaves 20 ps on the paths that the register
 # launches, and keeps 5 ps of hold at FF on the paths into it.
 proc skew_stage_chain {inst count} {
-  set block [ord::get_db_block]
   set clock_iterm [$inst findITerm CLK]
   set net [$clock_iterm getNet]
   lassign [$inst getLocation] x y
   set input $net
   for {set stage 0} {$stage < $count} {incr stage} {
-    set buffer [odb::dbInst_create $block $::skew_master [repair_name port_skew]]
-    set output [odb::dbNet_create $block [$buffer getName]_net]
+    set buffer [new_inst $::skew_master [repair_name port_skew]]
+    set output [new_net [$buffer getName]_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
@@ -218,8 +238,7 @@ proc skew_stage_chain {inst count} {
     dict set ::repair_touched [$output getName] 1
     set input $output
   }
-  $clock_iterm disconnect
-  $clock_iterm connect $input
+  reconnect $clock_iterm $input
   dict set ::repair_touched [$net getName] 1
 }
 
@@ -285,13 +304,12 @@ utl::info FLW 940 "Route repair: $skewed port registers clocked later."
 # flops. An endpoint keeps at least ROUTE_REPAIR_HOLD_GUARD (else ROUTE_ECO_SETUP_GUARD) of setup slack at
 # SS, counted with the chain.
 proc hold_chain {iterm count} {
-  set block [ord::get_db_block]
   set net [$iterm getNet]
   lassign [center_of $iterm] x y
   set input $net
   for {set stage 0} {$stage < $count} {incr stage} {
-    set buffer [odb::dbInst_create $block $::hold_master [repair_name hold_repair]]
-    set output [odb::dbNet_create $block [$buffer getName]_net]
+    set buffer [new_inst $::hold_master [repair_name hold_repair]]
+    set output [new_net [$buffer getName]_net]
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
     $buffer setLocation $x $y
@@ -300,13 +318,13 @@ proc hold_chain {iterm count} {
     dict set ::repair_touched [$output getName] 1
     set input $output
   }
-  $iterm disconnect
-  $iterm connect $input
+  reconnect $iterm $input
   dict set ::repair_touched [$net getName] 1
 }
 
 set hold_chains 0
 set hold_buffers 0
+set too_far 0
 if {[info exists ::env(ROUTE_REPAIR_HOLD_MARGIN)] && $::env(ROUTE_REPAIR_HOLD_MARGIN) ne ""} {
   set margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
   set guard $::env(ROUTE_ECO_SETUP_GUARD)
@@ -329,9 +347,18 @@ if {[info exists ::env(ROUTE_REPAIR_HOLD_MARGIN)] && $::env(ROUTE_REPAIR_HOLD_MA
     if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
+    # A miss that would take more than four stages (about 48 ps at FF) comes from the constraints or
+    # the views, not from the wires, and an endpoint without a setup path has an unbounded setup slack
     set count [expr {int(ceil(($margin - $slack) / $stage_fast))}]
+    if {$count > 4} {
+      incr too_far
+      if {$too_far <= 10} {
+        utl::warn FLW 946 [format "Route repair: %s misses hold by %.1f ps, beyond four stages; left alone." $name $slack]
+      }
+      continue
+    }
     set setup [get_property $pin slack_max]
-    set count [expr {min($count, int(floor(($setup - $guard) / $stage_slow)))}]
+    set count [expr {int(min($count, floor(($setup - $guard) / $stage_slow)))}]
     if {$count <= 0} {
       utl::warn FLW 942 [format "Route repair: %s misses hold by %.1f ps and has %.1f ps of setup slack; left alone." \
         $name $slack $setup]
@@ -342,21 +369,14 @@ if {[info exists ::env(ROUTE_REPAIR_HOLD_MARGIN)] && $::env(ROUTE_REPAIR_HOLD_MA
     incr hold_buffers $count
   }
 }
-utl::info FLW 943 "Route repair: $hold_chains endpoints under the hold margin given $hold_buffers buffers."
+utl::info FLW 943 "Route repair: $hold_chains endpoints under the hold margin given $hold_buffers buffers,\
+ $too_far left alone beyond four stages."
 
 # PLACEMENT AND ROUTING
 # The new and resized cells are legalized among the placed ones. A cell that the legalizer moves to make
-# room has its nets routed again too, and the wires of every touched net are removed, so that the router
-# connects them afresh and leaves the rest as it was.
-if {[llength $::repair_cells] > 0} {
-  set before [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-    }
-  }
-  detailed_placement
-  check_placement
+# room has its nets routed again too. The wires of every touched net are set aside, so that the router
+# connects them afresh and leaves the rest as it was, and so that the repair can be taken back.
+proc note_moved_cells {before} {
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -366,7 +386,10 @@ if {[llength $::repair_cells] > 0} {
       incr moved
     }
   }
-  utl::info FLW 937 "Route repair: $moved placed cells moved to make room."
+  return $moved
+}
+
+proc set_wires_aside {} {
   foreach inst $::repair_cells {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
@@ -375,11 +398,99 @@ if {[llength $::repair_cells] > 0} {
     }
   }
   dict for {name unused} $::repair_touched {
-    set wire [[[ord::get_db_block] findNet $name] getWire]
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [dict exists $::repair_wires $name]} {
+      continue
+    }
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+      $wire detach
+      dict set ::repair_wires $name $wire
     }
   }
+}
+
+# Pins that the router's last attempt found without an access point (DRT-1231). The error that reaches
+# the script names only the message, so the pins are read from what the step's log gained since.
+proc log_sizes {} {
+  set sizes [dict create]
+  foreach log [glob -nocomplain [file join $::env(LOG_DIR) *.tmp.log]] {
+    dict set sizes $log [file size $log]
+  }
+  return $sizes
+}
+
+proc stuck_pins {sizes} {
+  set pins {}
+  foreach log [glob -nocomplain [file join $::env(LOG_DIR) *.tmp.log]] {
+    set channel [open $log]
+    if {[dict exists $sizes $log]} {
+      seek $channel [dict get $sizes $log]
+    }
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $channel
+  }
+  return [lsort -unique $pins]
+}
+
+# The whole repair is taken back: connections, new cells and nets, swapped masters, moved cells and the
+# wires set aside
+proc undo_repair {before} {
+  foreach change [lreverse $::repair_reconnects] {
+    lassign $change iterm net
+    $iterm disconnect
+    if {$net ne "NULL"} {
+      $iterm connect $net
+    }
+  }
+  foreach inst $::repair_new_insts {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $::repair_new_nets {
+    odb::dbNet_destroy $net
+  }
+  foreach change [lreverse $::repair_swaps] {
+    lassign $change inst master
+    $inst swapMaster $master
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] x y orient
+      if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+      }
+    }
+  }
+  dict for {name wire} $::repair_wires {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+  }
+  set ::repair_wires [dict create]
+  set ::repair_cells {}
+}
+
+set ::repair_wires [dict create]
+set ::repair_undone 0
+if {[llength $::repair_cells] > 0} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  detailed_placement
+  check_placement
+  utl::info FLW 937 "Route repair: [note_moved_cells $before] placed cells moved to make room."
+  set_wires_aside
   global_route -end_incremental
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1]
   foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
@@ -388,39 +499,60 @@ if {[llength $::repair_cells] > 0} {
       lappend route_args $flag $::env($variable)
     }
   }
-  # The router can stop on a pin without an access point (DRT-1231), on a net that was not touched too.
-  # The error names only the message, so the pins are read from the step's log. Their nets' wires are
-  # removed as well and the route is run again, at most three times.
+
+  # A pin without an access point (DRT-1231) stops the router, also on a cell that the repair did not
+  # move. Each cell named is given a free site on either side and legalized again, which moves it or
+  # its neighbours where they abut, its nets and those of any cell moved with it are routed again, and
+  # the route runs once more, at most three times. If it still stops, the repair is taken back and the
+  # stage goes on with the routed database as it was. Any other error ends the stage.
   set attempts 0
+  set sizes [log_sizes]
   while {[catch {detailed_route {*}$route_args} message]} {
     incr attempts
-    if {![string match *DRT-1231* $message] || $attempts > 3} {
+    if {![string match *DRT-1231* $message]} {
       error $message
     }
+    set pins [stuck_pins $sizes]
+    if {$attempts > 3} {
+      utl::warn FLW 947 "Route repair: DRT-1231 after $attempts routes ([join $pins {, }]); the repair is taken back."
+      # The global router stays in its incremental mode, as after a repair that routed, and nothing
+      # that it would route again is used
+      global_route -start_incremental
+      undo_repair $before
+      set ::repair_undone 1
+      break
+    }
     set stuck {}
-    foreach log [glob -nocomplain [file join $::env(LOG_DIR) *.tmp.log]] {
-      set channel [open $log]
-      foreach line [split [read $channel] "\n"] {
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-          continue
-        }
-        regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name
-        set inst [[ord::get_db_block] findInst $inst_name]
-        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-          continue
-        }
-        set net [[$inst findITerm $pin_name] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          lappend stuck [$net getName]
-        }
+    foreach pin $pins {
+      regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
       }
-      close $channel
+      lappend stuck $inst
+      if {[lsearch -exact $::repair_cells $inst] < 0} {
+        lappend ::repair_cells $inst
+      }
     }
     if {$stuck eq {}} {
-      error "route repair: DRT-1231 names no pin with a routed net in [file join $::env(LOG_DIR) *.tmp.log]"
+      error "route repair: DRT-1231 names no placed cell in the log ($message)"
     }
-    utl::warn FLW 938 "Route repair: DRT-1231 on [join $stuck {, }]; their wires are removed and the route runs again."
+    utl::warn FLW 938 "Route repair: DRT-1231 on [join $pins {, }]; the cells are legalized again and the route runs again."
+    global_route -start_incremental
+    foreach inst $stuck {
+      dpl::set_padding_inst $inst 1 1
+    }
+    detailed_placement
+    check_placement
+    utl::info FLW 948 "Route repair: [note_moved_cells $before] more placed cells moved."
+    set_wires_aside
+    global_route -end_incremental
+    set sizes [log_sizes]
   }
-  global_route -start_incremental
+  dict for {name wire} $::repair_wires {
+    odb::dbWire_destroy $wire
+  }
+  if {!$::repair_undone} {
+    global_route -start_incremental
+  }
 }

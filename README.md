@@ -107,6 +107,18 @@ sense.
   have not run. Run 24's own repair with hold chains did not finish: its
   incremental route swept the whole top and left 610 violations after its
   first pass, so run 24 was repaired by flavour swaps alone.
+- No whole `make signoff` of the current flow has run here, and none has
+  reached the top's sign-off. The top figures in the table are those of run
+  24, whose repair after routing ran with flavour swaps alone
+  (`ROUTE_REPAIR_HOLD_MARGIN=` on the command line). With the committed
+  setting the repair chains hold buffers, and its incremental detailed route
+  can stop on pins without an access point (DRT-1231), 16 of them on a clean
+  build of flow `a1f6d51` (reported; not run here). The repair now legalizes the named cells again
+  before each of up to three further routes and, if the router still stops,
+  takes itself back and leaves the routed database as it was, so that fill
+  and sign-off follow (*Lane implementation flow*, section Routing and repair after routing). The
+  take-back was exercised with a stand-in router on a trial top; a real
+  route that stops this way has not been seen since.
 - Flat timing of run 24 shows what its sign-off by Liberty views does not:
   the lanes' registers are clocked later than the top's own once routed, so
   the input port registers lose about 60 ps against the flat mean arrival
