@@ -773,3 +773,6 @@ What is not covered
   sides of its FIFO are out of reset, it is not checked.
 - Scan, the four-state power cycle and the gate-level runs are separate
   checks.
+- The top bench, coverage and mutants see four-cell lanes only. A lane of
+  five cells is run alone, in the nine lane runs (section Lane at five MAC
+  cells), and no mutant is drawn in its code.
