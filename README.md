@@ -118,7 +118,11 @@ sense.
   takes itself back and leaves the routed database as it was, so that fill
   and sign-off follow (*Lane implementation flow*, section Routing and repair after routing). The
   take-back was exercised with a stand-in router on a trial top; a real
-  route that stops this way has not been seen since.
+  route that stops this way has not been seen since. The cause of DRT-1231
+  on cells that the repair did not move is not known, and on trial `tc1`,
+  whose repair moved 4,491 cells, the incremental global route had not
+  finished after 2 h 10 min (*Top placement, clock tree and routing*,
+  section Trial tc1).
 - Flat timing of run 24 shows what its sign-off by Liberty views does not:
   the lanes' registers are clocked later than the top's own once routed, so
   the input port registers lose about 60 ps against the flat mean arrival
