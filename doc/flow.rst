@@ -375,18 +375,18 @@ in front of its pin, one for each 12 ps missing, as long as its setup slack at S
 without a chain. A flop's output into the next flop's scan input has no cell to swap, and such hops between
 register files on different gated clocks made 60 of the 67 hold misses of lane run 16's first repair. The
 margin is above the swaps' 5 ps because setup swaps that come later can speed up a launching flop. The new and
-resized cells are then legalized among the placed cells, every cell that the legalizer moved to make room
-is counted as touched, the wires of all touched nets are set aside, and the global and detailed routers
-connect them again incrementally. The swaps then read parasitics extracted from the repaired database.
+resized cells are then legalized with every other placed cell locked, so that only they move, the wires of
+all touched nets are set aside, and the global and detailed routers connect them again incrementally. The
+swaps then read parasitics extracted from the repaired database.
 
 An earlier attempt at resizing after routing had the global router's callbacks crash unless
 ``global_route -start_incremental`` had run, and its detailed route rerouted untouched nets and stopped on
 broken connectivity. Removing the touched nets' wires before the incremental routes avoids both.
 The incremental detailed route can stop on a pin without an access point (DRT-1231), also on a cell
 that the repair neither added nor moved. The error that reaches the script names no pin, so the repair
-reads the pins from what the step's log gained during that route. Each cell named is given a free site on
-either side and legalized again, which moves it or its neighbours where they abut, the nets of that cell
-and of every cell moved with it are set aside as well, and the route runs again, at most three times. If it still
+reads the pins from what the step's log gained during that route. The wires of every net on an old cell
+named are set aside as well, a new cell named is given a free site on either side and legalized again,
+and the route runs again, at most three times. If it still
 stops, the whole repair is taken back (connections, new cells and nets, swapped masters, moved cells, and
 the wires that were set aside, which the stopped router has not changed) with warning FLW-0947, and the
 stage goes on with the routed database as it was, so that the flavour swaps, fill and sign-off follow.

@@ -458,6 +458,16 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - 0
      - 23,126, 4,607, 4,024 after passes 1 to 3; 0 after 13
      - 536,353 um of wire; repair: 241 hold buffers, 4,491 cells moved
+   * - top trial ``tc2`` (*Top placement, clock tree and routing*, Trial tc2), RTL ``301f786``
+     - top
+     - repair after routing on ``tc1``'s route with the placed cells locked; incremental detailed route
+       on eight threads (1 h 03 min); stopped in the flavour swaps
+     - not meaningful (lane views from global placement)
+     -
+     -
+     -
+     - 2,141 after pass 1; 0 after 10
+     - 539,469 um of wire; repair: 245 new cells, 0 cells moved
    * - top run 25, ``t25`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
      - from synthesis on views of lane run 16's final database, clamp enable registers at the west end of

@@ -373,9 +373,30 @@ utl::info FLW 943 "Route repair: $hold_chains endpoints under the hold margin gi
  $too_far left alone beyond four stages."
 
 # PLACEMENT AND ROUTING
-# The new and resized cells are legalized among the placed ones. A cell that the legalizer moves to make
-# room has its nets routed again too. The wires of every touched net are set aside, so that the router
-# connects them afresh and leaves the rest as it was, and so that the repair can be taken back.
+# The new and resized cells are legalized among the placed ones, which are locked meanwhile, so that only
+# the repair's own cells move and only their nets are routed again. Unlocked, the legalizer moved 4,491
+# cells for 241 new buffers on a top, and the incremental global route of their nets did not end in two
+# hours. The wires of every touched net are set aside, so that the router connects them afresh and leaves
+# the rest as it was, and so that the repair can be taken back.
+proc legalize_repair_cells {} {
+  set own [dict create]
+  foreach inst $::repair_cells {
+    dict set own [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $own [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
 proc note_moved_cells {before} {
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -487,8 +508,7 @@ if {[llength $::repair_cells] > 0} {
       dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
     }
   }
-  detailed_placement
-  check_placement
+  legalize_repair_cells
   utl::info FLW 937 "Route repair: [note_moved_cells $before] placed cells moved to make room."
   set_wires_aside
   global_route -end_incremental
@@ -501,10 +521,10 @@ if {[llength $::repair_cells] > 0} {
   }
 
   # A pin without an access point (DRT-1231) stops the router, also on a cell that the repair did not
-  # move. Each cell named is given a free site on either side and legalized again, which moves it or
-  # its neighbours where they abut, its nets and those of any cell moved with it are routed again, and
-  # the route runs once more, at most three times. If it still stops, the repair is taken back and the
-  # stage goes on with the routed database as it was. Any other error ends the stage.
+  # touch. The wires of every net on an old cell named are set aside, and a new cell named gets a free
+  # site on either side and is legalized again. The route then runs once more, at most three times. If
+  # it still stops, the repair is taken back and the stage goes on with the routed database as it was.
+  # Any other error ends the stage.
   set attempts 0
   set sizes [log_sizes]
   while {[catch {detailed_route {*}$route_args} message]} {
@@ -522,31 +542,40 @@ if {[llength $::repair_cells] > 0} {
       set ::repair_undone 1
       break
     }
-    set stuck {}
+    set nets 0
+    set padded 0
     foreach pin $pins {
       regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name
       set inst [[ord::get_db_block] findInst $inst_name]
-      if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      if {$inst eq "NULL"} {
         continue
       }
-      lappend stuck $inst
-      if {[lsearch -exact $::repair_cells $inst] < 0} {
-        lappend ::repair_cells $inst
+      if {[lsearch -exact $::repair_new_insts $inst] >= 0} {
+        dpl::set_padding_inst $inst 1 1
+        incr padded
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $::repair_touched [$net getName]]} {
+          dict set ::repair_touched [$net getName] 1
+          incr nets
+        }
       }
     }
-    if {$stuck eq {}} {
-      error "route repair: DRT-1231 names no placed cell in the log ($message)"
+    if {$nets == 0 && $padded == 0} {
+      error "route repair: DRT-1231 names no cell to mend in the log ($message)"
     }
-    utl::warn FLW 938 "Route repair: DRT-1231 on [join $pins {, }]; the cells are legalized again and the route runs again."
-    global_route -start_incremental
-    foreach inst $stuck {
-      dpl::set_padding_inst $inst 1 1
+    utl::warn FLW 938 "Route repair: DRT-1231 on [join $pins {, }]; $nets more nets routed again, $padded new cells moved."
+    if {$padded > 0} {
+      global_route -start_incremental
+      legalize_repair_cells
+      utl::info FLW 948 "Route repair: [note_moved_cells $before] placed cells moved."
+      set_wires_aside
+      global_route -end_incremental
+    } else {
+      set_wires_aside
     }
-    detailed_placement
-    check_placement
-    utl::info FLW 948 "Route repair: [note_moved_cells $before] more placed cells moved."
-    set_wires_aside
-    global_route -end_incremental
     set sizes [log_sizes]
   }
   dict for {name wire} $::repair_wires {

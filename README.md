@@ -111,18 +111,19 @@ sense.
   reached the top's sign-off. The top figures in the table are those of run
   24, whose repair after routing ran with flavour swaps alone
   (`ROUTE_REPAIR_HOLD_MARGIN=` on the command line). With the committed
-  setting the repair chains hold buffers, and its incremental detailed route
-  can stop on pins without an access point (DRT-1231), 16 of them on a clean
-  build of flow `a1f6d51` (reported; not run here). The repair now legalizes the named cells again
-  before each of up to three further routes and, if the router still stops,
-  takes itself back and leaves the routed database as it was, so that fill
-  and sign-off follow (*Lane implementation flow*, section Routing and repair after routing). The
-  take-back was exercised with a stand-in router on a trial top; a real
-  route that stops this way has not been seen since. The cause of DRT-1231
-  on cells that the repair did not move is not known, and on trial `tc1`,
-  whose repair moved 4,491 cells, the incremental global route had not
-  finished after 2 h 10 min (*Top placement, clock tree and routing*,
-  section Trial tc1).
+  setting the repair chains hold buffers. It now legalizes its own cells with
+  every other cell locked, and on trial `tc2` (245 new cells, none of the
+  placed cells moved) its incremental detailed route reached no violations in
+  1 h 03 min without a DRT-1231. A clean build of flow `a1f6d51` is reported
+  to stop there on 16 pins without an access point (not run here). If the
+  router stops so, the repair sets aside the wires of the named cells' nets
+  before each of up to three further routes and, if it still stops, takes
+  itself back and leaves the routed database as it was, so that fill and
+  sign-off follow (*Lane implementation flow*, section Routing and repair
+  after routing). The take-back was exercised with a stand-in router on a
+  trial top. The cause of DRT-1231 on cells that the repair did not move is
+  not known (*Top placement, clock tree and routing*, sections Trial tc1 and
+  Trial tc2).
 - Flat timing of run 24 shows what its sign-off by Liberty views does not:
   the lanes' registers are clocked later than the top's own once routed, so
   the input port registers lose about 60 ps against the flat mean arrival
