@@ -387,7 +387,7 @@ that the repair neither added nor moved. The error that reaches the script names
 reads the pins from what the step's log gained during that route. The wires of every net on an old cell
 named are set aside as well, a new cell named is given a free site on either side and legalized again,
 and the route runs again, at most three times. If it still
-stops, the whole repair is taken back (connections, new cells and nets, swapped masters, moved cells, and
+stops, or names only nets that are already set aside, the whole repair is taken back (connections, new cells and nets, swapped masters, moved cells, and
 the wires that were set aside, which the stopped router has not changed) with warning FLW-0947, and the
 stage goes on with the routed database as it was, so that the flavour swaps, fill and sign-off follow.
 What the repair would have mended then shows in sign-off. Any other router error ends the stage. A hold

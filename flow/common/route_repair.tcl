@@ -523,8 +523,8 @@ if {[llength $::repair_cells] > 0} {
   # A pin without an access point (DRT-1231) stops the router, also on a cell that the repair did not
   # touch. The wires of every net on an old cell named are set aside, and a new cell named gets a free
   # site on either side and is legalized again. The route then runs once more, at most three times. If
-  # it still stops, the repair is taken back and the stage goes on with the routed database as it was.
-  # Any other error ends the stage.
+  # it still stops, or names only nets already set aside, the repair is taken back and the stage goes on
+  # with the routed database as it was. Any other error ends the stage.
   set attempts 0
   set sizes [log_sizes]
   while {[catch {detailed_route {*}$route_args} message]} {
@@ -533,15 +533,6 @@ if {[llength $::repair_cells] > 0} {
       error $message
     }
     set pins [stuck_pins $sizes]
-    if {$attempts > 3} {
-      utl::warn FLW 947 "Route repair: DRT-1231 after $attempts routes ([join $pins {, }]); the repair is taken back."
-      # The global router stays in its incremental mode, as after a repair that routed, and nothing
-      # that it would route again is used
-      global_route -start_incremental
-      undo_repair $before
-      set ::repair_undone 1
-      break
-    }
     set nets 0
     set padded 0
     foreach pin $pins {
@@ -563,8 +554,15 @@ if {[llength $::repair_cells] > 0} {
         }
       }
     }
-    if {$nets == 0 && $padded == 0} {
-      error "route repair: DRT-1231 names no cell to mend in the log ($message)"
+    # A route that stops again with nothing new to mend would stop the same way
+    if {$attempts > 3 || ($nets == 0 && $padded == 0)} {
+      utl::warn FLW 947 "Route repair: DRT-1231 after $attempts routes ([join $pins {, }]); the repair is taken back."
+      # The global router stays in its incremental mode, as after a repair that routed, and nothing
+      # that it would route again is used
+      global_route -start_incremental
+      undo_repair $before
+      set ::repair_undone 1
+      break
     }
     utl::warn FLW 938 "Route repair: DRT-1231 on [join $pins {, }]; $nets more nets routed again, $padded new cells moved."
     if {$padded > 0} {
