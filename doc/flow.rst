@@ -375,8 +375,10 @@ in front of its pin, one for each 12 ps missing, as long as its setup slack at S
 without a chain. A flop's output into the next flop's scan input has no cell to swap, and such hops between
 register files on different gated clocks made 60 of the 67 hold misses of lane run 16's first repair. The
 margin is above the swaps' 5 ps because setup swaps that come later can speed up a launching flop. The new and
-resized cells are then legalized with every other placed cell locked, so that only they move, the wires of
-all touched nets are set aside, and the global and detailed routers connect them again incrementally. The
+resized cells are then legalized among the placed cells. In the top (``ROUTE_REPAIR_LOCK``) every other
+placed cell is locked meanwhile, so that only the repair's own cells move. In the lane the legalizer may
+move placed cells to make room, and every cell that it moves is counted as touched. The wires of all
+touched nets are set aside, and the global and detailed routers connect them again incrementally. The
 swaps then read parasitics extracted from the repaired database.
 
 An earlier attempt at resizing after routing had the global router's callbacks crash unless

@@ -448,6 +448,16 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      - overflow after 30 extra iterations
      - not run
      -
+   * - lane run 17, ``base`` (*Lane routing*, Run 17), RTL ``bda46ed``
+     - lane
+     - ``make lane-final`` from an empty build folder; routed to no violations (1 h 00 min, twelve
+       threads); fill stage first with the placed cells locked, then again unlocked
+     - +1.1 locked, +1.4 unlocked
+     - 0.0
+     - -9.1 locked, +6.5 unlocked
+     - 0
+     - 25,490, 3,228, 2,155 after passes 1 to 3; 0 after 7
+     - 1,119,541 um at global route, 906 mm routed; 565 hold buffers after routing
    * - top trial ``tc1`` (*Top placement, clock tree and routing*, Trial tc1), RTL ``301f786``
      - top
      - from synthesis on views of the lane's CI placement (no buffering, no tree); global route without its

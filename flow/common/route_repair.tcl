@@ -373,21 +373,24 @@ utl::info FLW 943 "Route repair: $hold_chains endpoints under the hold margin gi
  $too_far left alone beyond four stages."
 
 # PLACEMENT AND ROUTING
-# The new and resized cells are legalized among the placed ones, which are locked meanwhile, so that only
-# the repair's own cells move and only their nets are routed again. Unlocked, the legalizer moved 4,491
-# cells for 241 new buffers on a top, and the incremental global route of their nets did not end in two
-# hours. The wires of every touched net are set aside, so that the router connects them afresh and leaves
-# the rest as it was, and so that the repair can be taken back.
+# The new and resized cells are legalized among the placed ones. Where ROUTE_REPAIR_LOCK is set (the top)
+# the placed cells are locked meanwhile, so that only the repair's own cells move and only their nets are
+# routed again. Unlocked, the legalizer moved 4,491 cells for 241 new buffers on a top, and the
+# incremental global route of their nets did not end in two hours. A cell that the legalizer moves to
+# make room has its nets routed again too. The wires of every touched net are set aside, so that the
+# router connects them afresh and leaves the rest as it was, and so that the repair can be taken back.
 proc legalize_repair_cells {} {
   set own [dict create]
   foreach inst $::repair_cells {
     dict set own [$inst getName] 1
   }
   set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $own [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  if {[info exists ::env(ROUTE_REPAIR_LOCK)] && $::env(ROUTE_REPAIR_LOCK)} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $own [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
   }
   detailed_placement

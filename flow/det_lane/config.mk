@@ -115,6 +115,8 @@ export ROUTE_REPAIR_CLOCK_SLEW = 62
 # Lane run 16's routed clock nets left 67 endpoints, 60 of them scan inputs, up to 17.9 ps short of hold at
 # FF, where the swaps cannot help. The margin leaves room for the setup swaps that follow.
 export ROUTE_REPAIR_HOLD_MARGIN = 10
+# ROUTE_REPAIR_LOCK stays unset. On lane run 17's routed database the repair with the placed cells locked
+# ended at -9.1 ps of hold at FF, and with them free at +6.5 ps.
 
 # REPORTS
 # The stock metrics take minutes a stage at this size, and each stage writes its own summary instead

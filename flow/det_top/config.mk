@@ -132,6 +132,9 @@ export ROUTE_REPAIR_PORT_SKEW = 1
 # guard of 5 ps lets them take one and keeps setup met; setup swaps follow in any case.
 export ROUTE_REPAIR_HOLD_MARGIN = 5
 export ROUTE_REPAIR_HOLD_GUARD = 5
+# The repair's cells stand among crowded port registers and lane pins. Legalized among free cells, 241 new
+# buffers moved 4,491 placed cells on trial tc1, whose incremental global route did not end in two hours.
+export ROUTE_REPAIR_LOCK = 1
 
 # GDS
 # The lanes' layout comes from the routed lane. Until that exists the top's GDS holds empty lane cells.

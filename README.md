@@ -111,10 +111,12 @@ sense.
   reached the top's sign-off. The top figures in the table are those of run
   24, whose repair after routing ran with flavour swaps alone
   (`ROUTE_REPAIR_HOLD_MARGIN=` on the command line). With the committed
-  setting the repair chains hold buffers. It now legalizes its own cells with
-  every other cell locked, and on trial `tc2` (245 new cells, none of the
-  placed cells moved) its incremental detailed route reached no violations in
-  1 h 03 min without a DRT-1231. A clean build of flow `a1f6d51` is reported
+  setting the repair chains hold buffers. In the top it now legalizes its own
+  cells with every other cell locked, and on trial `tc2` (245 new cells, none
+  of the placed cells moved) its incremental detailed route reached no
+  violations in 1 h 03 min without a DRT-1231. The lane's repair leaves the
+  placed cells free, since locked they cost lane run 17 about 10 ps of hold
+  (*Lane routing*, section Run 17). A clean build of flow `a1f6d51` is reported
   to stop there on 16 pins without an access point (not run here). If the
   router stops so, the repair sets aside the wires of the named cells' nets
   before each of up to three further routes and, if it still stops, takes
