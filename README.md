@@ -126,6 +126,11 @@ sense.
   trial top. The cause of DRT-1231 on cells that the repair did not move is
   not known (*Top placement, clock tree and routing*, sections Trial tc1 and
   Trial tc2).
+- Lane run 17 is `make lane-final` from an empty build folder with the
+  current flow (variant `base`). It repeats run 16 to the routed database,
+  and its sign-off is open on size and IR drop alone, with 26 checks passed
+  (setup +1.4 ps at SS, hold +6.5 ps at FF; *Lane routing*, section Run 17
+  sign-off). The table's lane figures are run 16's, which run 17 repeats within 0.2 ps.
 - Flat timing of run 24 shows what its sign-off by Liberty views does not:
   the lanes' registers are clocked later than the top's own once routed, so
   the input port registers lose about 60 ps against the flat mean arrival
