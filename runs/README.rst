@@ -478,6 +478,17 @@ lane views is an estimate, as its record says. Blank cells were not measured.
      -
      - 2,141 after pass 1; 0 after 10
      - 539,469 um of wire; repair: 245 new cells, 0 cells moved
+   * - top run 26, ``t26`` (*Top placement, clock tree and routing*, Run 26), RTL ``301f786``
+     - top
+     - placed on lane run 17's tree views, tree onwards on its final views; detailed route on eight threads
+       (1 h 06 min); repair after routing with the placed cells locked (111 hold buffers, 0 cells moved),
+       incremental route to no violations; fill and sign-off not run
+     - +1.1 (repair's own extraction)
+     - 0.0
+     - -0.9
+     - 0
+     - 16,356 after pass 1; 0 after 8; repair route 575 after pass 1, 0 after 5
+     - 551,757 um at global route; SLVT 4,122 of 61,453 cells
    * - top run 25, ``t25`` (*Top placement, clock tree and routing*), RTL ``301f786``
      - top
      - from synthesis on views of lane run 16's final database, clamp enable registers at the west end of

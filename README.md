@@ -114,7 +114,11 @@ sense.
   setting the repair chains hold buffers. In the top it now legalizes its own
   cells with every other cell locked, and on trial `tc2` (245 new cells, none
   of the placed cells moved) its incremental detailed route reached no
-  violations in 1 h 03 min without a DRT-1231. The lane's repair leaves the
+  violations in 1 h 03 min without a DRT-1231. On top run 26, on lane run
+  17's views, it chained 111 hold buffers without moving a placed cell and
+  its incremental route reached no violations without a DRT-1231 (setup
+  +1.1 ps and hold -0.9 ps after the swaps); that run's fill and sign-off
+  have not run. The lane's repair leaves the
   placed cells free, since locked they cost lane run 17 about 10 ps of hold
   (*Lane routing*, section Run 17). A clean build of flow `a1f6d51` is reported
   to stop there on 16 pins without an access point (not run here). If the
